@@ -1,0 +1,182 @@
+Interface
+=========
+
+This is what is seen at the ports and registers of ``nuc``, in enough detail
+to verify the block from its pins. The arithmetic and the frame schedule are in
+:doc:`specification`.
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ============================================
+Port                   Dir  Width  Clock       Function
+=====================  ===  =====  ==========  ============================================
+``clk``                in   1                  core clock, 103 MHz (25 MHz in scan shift)
+``rst_n``              in   1      async       core reset, active low
+``s_axis_tdata``       in   192    ``clk``     four pixels {coupling, gain, raw}, or header
+``s_axis_tvalid``      in   1      ``clk``     beat valid
+``s_axis_tuser``       in   1      ``clk``     header beat
+``s_axis_tlast``       in   1      ``clk``     last beat of a line
+``s_axis_tready``      out  1      ``clk``     beat accepted when high with ``tvalid``
+``m_axis_tdata``       out  64     ``clk``     four corrected pixels
+``m_axis_tvalid``      out  1      ``clk``     beat valid
+``m_axis_tuser``       out  1      ``clk``     first beat of a frame
+``m_axis_tlast``       out  1      ``clk``     last beat of a line
+``m_axis_tready``      in   1      ``clk``     sink ready
+``ring_clk``           in   1                  ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``         in   1      async       ring reset, active low
+``ring_in_data``       in   8      ring_clk    byte from the previous node
+``ring_in_valid``      in   1      ring_clk    byte valid
+``ring_out_data``      out  8      ring_clk    byte to the next node
+``ring_out_valid``     out  1      ring_clk    byte valid
+``test_mode``          in   1      static      scan test mode
+``test_scan_en``       in   1      ``clk``     scan shift enable
+``test_scan_in``       in   8      ``clk``     scan chain inputs
+``test_scan_out``      out  8      ``clk``     scan chain outputs
+``test_bist_en``       in   1      static      run the memory BIST
+``test_bist_done``     out  1      ``clk``     BIST finished
+``test_bist_fail``     out  1      ``clk``     a macro failed its BIST
+=====================  ===  =====  ==========  ============================================
+
+The pixel streams follow AXI4-Stream: a transfer happens at a rising edge of
+``clk`` where ``tvalid`` and ``tready`` are both high. ``m_axis_tvalid`` and the
+output payload stay stable until taken. ``s_axis_tready`` may rise and fall at
+any cycle, and is high at most every other cycle.
+
+``test_mode`` and ``test_bist_en`` change only while the engine is idle and
+the ring is quiet, and ``test_bist_en`` stays high until ``test_bist_done``.
+The chain outputs are tied low in the RTL and connected by scan stitching.
+
+Ring packets
+------------
+
+The ring carries packets of four bytes, one byte a ``ring_clk`` cycle with
+``ring_in_valid`` high. The byte count restarts at 0 whenever ``ring_in_valid``
+is low, so a packet is four consecutive valid bytes and packets may follow
+each other with no gap.
+
+====  ===========  ================================================================
+Byte  Name         Content
+====  ===========  ================================================================
+0     command      bit 7: 1 write, 0 read; bits 6:0 node id
+1     address      register address
+2     data         write data; for a read, the addressed node puts the register here
+3     status       0x00 from the originator; the addressed node puts its code here
+====  ===========  ================================================================
+
+The node forwards every byte and its valid one ``ring_clk`` cycle later.
+Packets with another node id pass unchanged. For its own id (parameter
+``NODE_ID``, default 0x21), the node replaces byte 2 of a read and byte 3 of
+every packet.
+
+======  ============  ===============================================================
+Code    Name          Meaning
+======  ============  ===============================================================
+0x00    NONE          no node served the packet (left by the originator)
+0x01    OK            done
+0x02    BUSY          the core is in reset or the memory BIST is running; commits are
+                      staged and transferred later, table requests are not applied
+0x03    NOT_READY     ``TABLE_DATA`` read before its prefetch landed; data is 0x00
+0x04    REFUSED       a table request met one still pending; nothing was changed
+0x05    BAD_ADDRESS   unmapped register, or a table address beyond line 191; nothing
+                      was changed and read data is 0x00
+======  ============  ===============================================================
+
+Registers
+---------
+
+Registers are eight bits wide. A write to the last byte of a configuration
+register commits the whole staged set (see :doc:`specification`, Configuration).
+Writes to read-only registers return BAD_ADDRESS.
+
+=======  ====================  ====  ======  ===================================================
+Address  Name                  Type  Reset   Content
+=======  ====================  ====  ======  ===================================================
+0x00     ``ID``                RO    0x4E    block identifier
+0x01     ``VERSION``           RO    0x01    register map version
+0x02     ``CONTROL``           RW    0x00    bit 0 ``UPDATE_EN``, bit 1 ``MOTION_BYPASS``;
+                                             commits
+0x03     ``UPDATE_RATE``       RW    0x10    bits 5:0, rate = value / 256; bits 7:6 read 0;
+                                             commits
+0x04     ``T_REF_L``           RW    0x00    ``T_REF[7:0]``
+0x05     ``T_REF_H``           RW    0x00    ``T_REF[15:8]``; commits
+0x06     ``EDGE_THRESHOLD_L``  RW    0x00    ``EDGE_THRESHOLD[7:0]``
+0x07     ``EDGE_THRESHOLD_H``  RW    0x01    ``EDGE_THRESHOLD[15:8]``; commits
+0x08     ``MOTION_THRESHOLD_L`` RW   0x40    ``MOTION_THRESHOLD[7:0]``
+0x09     ``MOTION_THRESHOLD_H`` RW   0x00    ``MOTION_THRESHOLD[15:8]``; commits
+0x0A     ``TABLE_ADDR_L``      RW    0x00    table address, column
+0x0B     ``TABLE_ADDR_H``      RW    0x00    table address, line; starts a prefetch read
+0x0C     ``TABLE_DATA_L``      RW    0x00    read: prefetched offset [7:0]; write: staged
+0x0D     ``TABLE_DATA_H``      RW    0x00    read: prefetched offset [15:8]; write: writes
+                                             {H, L} to the table at ``TABLE_ADDR``
+0x0E     ``TABLE_CMD``         RW    0x00    write bit 0: fill the table with the staged
+                                             ``TABLE_DATA``; read: bit 0 pending, bit 1 ready
+0x0F     ``STATUS``            RO    --      see below
+0x10     ``BIST_FAIL_L``       RO    0x00    fail bits of banks 0 to 7
+0x11     ``BIST_FAIL_H``       RO    0x00    banks 8 to 11, ``lb_even``, ``lb_odd``,
+                                             ``lb_offset``, motion macro
+0x12     ``BIST_STATUS``       RO    0x00    bit 0 done, bit 1 fail
+0x13     ``FRAME_COUNT``       RO    0x00    frames completed since ``rst_n``, modulo 256
+=======  ====================  ====  ======  ===================================================
+
+``STATUS``: bit 0 core in reset, bit 1 table operation pending, bit 2 prefetch
+ready, bit 3 configuration transfer pending, bit 4 frame in progress, bit 5
+``ERR_HEADER``, bit 6 ``ERR_LINE``, bit 7 ``ERR_STRAY``.
+
+The core's status (bits 4 to 7, the BIST result and the frame count) is copied
+to the ring domain by a free-running handshake, so it lags the core by a few
+``ring_clk`` cycles.
+
+Table access
+~~~~~~~~~~~~
+
+The table address is {line, column}: ``TABLE_ADDR_H`` is the line (0 to 191)
+and ``TABLE_ADDR_L`` the column. A write to ``TABLE_ADDR_H`` requests a read
+of that offset (the prefetch) and clears the ready bit. When the read lands,
+the ready bit is set and ``TABLE_DATA_L`` and ``TABLE_DATA_H`` read the offset.
+A write to ``TABLE_DATA_H`` requests a write of the staged {H, L} to the
+current address, and when it lands the prefetched value becomes the written
+one and the ready bit is set. A fill writes the staged value to every offset
+and leaves the ready bit clear. Only one table request can be pending.
+
+Races
+-----
+
+Where two requests meet on one register or resource, the outcome is:
+
+=======================================  ================================================
+Case                                     Outcome
+=======================================  ================================================
+table request while one is pending       REFUSED, nothing changed, the first completes
+``TABLE_DATA`` read before prefetch      NOT_READY, data 0x00; retry
+table request during a frame             waits for the end of the frame and its flush
+header while a table operation runs      not accepted until the operation is done
+table request while the core is in       BUSY, not applied
+reset or ``test_bist_en`` is high
+commit during a transfer                 staged; a second transfer follows, and the core
+                                         gets the last values written
+two commits before the next header       the core uses the last whole set transferred
+                                         before the header
+configuration write during core reset    staged, BUSY; transferred after the release
+``rst_n`` during a table operation       ring side abandons it (pending clears); a write
+                                         may or may not have reached the table
+``ring_rst_n`` during a table operation  the core finishes it; the answer is dropped
+``rst_n`` mid-frame                      output stops at once; the next frame restarts
+                                         at a header after the first transfer lands
+``ring_rst_n`` mid-frame                 frame continues; reset values apply from the
+                                         header after their transfer
+=======================================  ================================================
+
+Register reads never wait. A read of a configuration register returns the
+staged value, and a low byte reads back as written even before its high byte
+commits the pair.
+
+Where several codes apply, BAD_ADDRESS wins over BUSY, and BUSY over
+REFUSED. Every accepted table request clears the ready bit. The pending bit
+stays set until the answer has crossed back, so a request sent a few
+``ring_clk`` cycles after the answer landed can still be REFUSED.
+
+After ``ring_rst_n`` rises the node ignores the ring until its third
+``ring_clk`` edge, and a packet whose bytes straddle that moment is lost. A
+packet must start after a cycle with ``ring_in_valid`` low. After ``rst_n``
+rises the node answers BUSY for two to three more ``ring_clk`` cycles.

@@ -1,0 +1,315 @@
+Tungurahua-NUC specification
+============================
+
+``nuc`` corrects the raw stream of a 256x192 microbolometer for fixed-pattern
+noise without a shutter. Each pixel is corrected with a stored offset, a
+substrate-coupling term and a gain. The stored offsets are refined from the
+scene itself, frame by frame, by an edge-preserving local mean that is allowed
+to act only where the scene is still. The block runs at 103 MHz in IHP SG13G2,
+holds its offset table in twelve single-port SRAMs and takes its configuration
+from the chip's 8-bit register ring.
+
+The ports, registers and the outcome of every race are given in
+:doc:`interface`. Chip-level hook-up is in :doc:`integration`, and the findings
+of the plan's review are in :doc:`design_review`.
+
+Frame format
+------------
+
+A frame is one header beat followed by 192 lines of 64 pixel beats. A beat
+carries four pixels, so a line is 256 pixels wide. The header beat has
+``s_axis_tuser`` set and carries the substrate temperature in
+``s_axis_tdata[15:0]`` (unsigned). Pixel *k* of a pixel beat (k = 0 to 3) is
+``s_axis_tdata[48k+47:48k]`` = {coupling, gain, raw}, and pixel *k* of beat *n*
+of a line is column 4n+k. ``s_axis_tlast`` marks beat 63 of every line.
+
+The output carries the 192 x 64 corrected beats of the frame and nothing for
+the header. Output pixel *k* is ``m_axis_tdata[16k+15:16k]``.
+``m_axis_tuser`` is set on beat 0 of line 0 and ``m_axis_tlast`` on beat 63 of
+every line.
+
+Throughput and latency
+----------------------
+
+Two correction lanes (``LANES`` = 2) take two pixels a cycle. Beats are
+accepted only in phase 0 of a free-running two-cycle slot, so the input takes
+at most one beat every two cycles. A full frame at full rate takes 2 x 12,289
+cycles for the header and the pixel beats, plus the flush that writes back the
+last line's update (see `Offset table schedule`_). Consecutive headers are
+accepted at most 25,000 cycles apart when the source and sink never stall.
+
+The latency of a beat is the number of ``clk`` cycles from the edge at which
+it is accepted (``s_axis_tvalid`` and ``s_axis_tready`` high) to the edge at
+which the corrected beat is taken at the output (``m_axis_tvalid`` and
+``m_axis_tready`` high), with the sink always ready. It is at most 13 cycles,
+and the two-lane pipeline gives 11:
+
+====  =============================================================
+Edge  Step
+====  =============================================================
+0     beat register; bank select and word address requested
+1     address and enables registered at the bank tile
+2     macro clock edge; coupling partial products
+3     read data captured at the macro's pins; coupling sum
+4     AND-OR return registered at the lanes; raw minus coupling
+5     offset subtracted
+6     gain partial products
+7     product sum
+8     round and clamp, pixels 0 and 1
+9     pixels 2 and 3; beat written into the output FIFO
+10    output register loaded, ``m_axis_tvalid`` high
+11    transfer with the sink ready
+====  =============================================================
+
+The input accepts a beat only when the output FIFO (eight beats) has room for
+every beat in flight, so back-pressure at the output stops the input and never
+stalls the pipeline.
+
+Arithmetic
+----------
+
+All widths are exact. ``>>>`` is an arithmetic shift (floor division by a
+power of two).
+
+==================  ===========  ==================================
+Quantity            Format       Source
+==================  ===========  ==================================
+raw                 u16          pixel bits 15:0
+gain                u16, Q2.14   pixel bits 31:16
+coupling            s16, Q4.12   pixel bits 47:32, per temperature LSB
+offset              s16          offset table, in raw LSB
+T                   u16          header ``tdata[15:0]``
+``T_REF``           u16          register
+drift               s17          T - ``T_REF``, held for the frame
+==================  ===========  ==================================
+
+Correction of one pixel::
+
+    coupled   = (coupling * drift) >>> 12                      s21
+    diff      = raw - offset - coupled                         s21
+    product   = diff * gain                                    s37
+    rounded   = (product + 8192) >>> 14                        s23
+    corrected = min(max(rounded, 0), 65535)                    u16
+
+The largest ``|diff|`` is 622,591, so s21 holds it without overflow.
+
+Offset update
+-------------
+
+While line *y* streams, the offsets of line *y* - 1 are updated. The centre
+*c* is the corrected value of pixel (*y* - 1, *x*). Its neighbours are the
+corrected values of the eight pixels around it in lines *y* - 2, *y* - 1 and
+*y*, cut at the frame's edges (a corner pixel has three, an edge pixel five).
+All values are those of the current frame. A neighbour *n* takes part when
+``|n - c| <= EDGE_THRESHOLD``. With *k* taking part (0 to 8) and *s* their
+sum::
+
+    recip[k]  = floor(2^20 / k + 1/2)        k = 1..8       u21
+    d         = k * c - s                                    s20
+    r         = d * recip[k]                  Q.20           s41
+    scaled    = r * UPDATE_RATE               Q.28           s47
+    delta     = (scaled + (f << 12)) >>> 28                   s16
+    offset'   = min(max(offset + delta, -32768), 32767)
+
+*f* is the 16-bit state of the update LFSR for this pixel (below). Adding
+``f << 12`` below the binary point before the floor gives stochastic rounding:
+the expected value of *delta* is exactly ``r * UPDATE_RATE / 2^28``, so small
+residuals still move the offset on average and the table does not drift on a
+flat scene. With *k* = 0 the offset is unchanged.
+
+``UPDATE_RATE`` is six bits wide and the rate is ``UPDATE_RATE / 256``, at most
+63/256. The largest gain is 65535/16384, so rate times gain stays below 0.985.
+The update must keep rate times gain below 1 for any subset of neighbours: a
+pattern whose columns alternate in sign is a mean-of-neighbours eigenvector
+with eigenvalue down to -1, and its amplitude is multiplied each frame by
+1 - rate x gain x (1 - eigenvalue), which must stay above -1. The register's
+width enforces the bound, so no setting diverges.
+
+Update LFSR
+~~~~~~~~~~~
+
+A 16-bit Galois LFSR with feedback mask ``0xB400`` (x^16 + x^14 + x^13 + x^11
++ 1) steps as ``s' = (s >> 1) ^ (s[0] ? 16'hB400 : 0)``. It is loaded with
+``16'hACE1`` while ``rst_n`` is low and is never reloaded after that. In every
+frame whose configuration has ``UPDATE_EN`` set, it steps once for each pixel
+of the frame in raster order (line 0 to 191, column 0 to 255), whatever the
+motion gate says, and pixel *p* of that order uses the state after its own
+step. Frames with ``UPDATE_EN`` clear do not step it.
+
+Write-back
+~~~~~~~~~~
+
+The four updated offsets of beat *n* of line *y* - 1 are written back as one
+word to the address they were read from, only when ``UPDATE_EN`` is set and
+the motion gate of their 8x8 block is open (a beat lies inside one block).
+A closed gate leaves the word as it was. Offsets read for frame *f* are
+therefore those written back during frame *f* - 1 or by the ring.
+
+Motion gate
+-----------
+
+The frame is cut into 8x8 blocks, 32 across and 24 down. For each block the
+sum of the 64 corrected pixels gives its mean, ``sum >> 6`` (u16). When the
+eighth line of a block row has been corrected, each of its 32 means is
+compared with the block's mean from the previous frame and replaces it. The
+block's motion flag for this frame is set when ``|mean - previous mean| >
+MOTION_THRESHOLD``.
+
+The gate of a block in frame *f* is open when ``MOTION_BYPASS`` is set, or
+when the frames *f* - 1 and *f* - 2 were both processed with ``UPDATE_EN``
+set (the motion macro was maintained through both) and the flag of the block
+from frame *f* - 1 is clear. The count of maintained frames is cleared by
+``rst_n``, by a frame with ``UPDATE_EN`` clear and by a memory BIST, and
+counts frames up to two. Hence the first two frames after any of these have
+no open gate unless ``MOTION_BYPASS`` is set.
+
+Offset table
+------------
+
+The table holds one s16 offset per pixel, 49,152 in all, in twelve
+1024 x 64 banks. Bank *b* holds lines 16b to 16b + 15. The word address within
+the bank is ``(line mod 16) * 64 + beat`` and pixel *k* of the beat is bits
+16k+15:16k. The table is not cleared by any reset. It is written by the
+update, by the ring (single offsets and a fill of the whole table) and by the
+memory BIST, whose patterns leave it undefined.
+
+Offset table schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+While line *y* streams, its bank is read once a beat, in the slot phase of
+the beat's acceptance, and line *y* - 1 is written back once a beat in the
+other phase, so a read and a write never meet at one port. The write-back of
+beat *n* of line *y* - 1 needs column 4n+4 of line *y*, and so waits for the
+correction of beat *n* + 1 (beat 63 waits for beat 63). The bank holding the
+write-back line and the bank holding the read line are both enabled while
+either needs its port, so after each bank boundary two banks run.
+
+The write of beat *n* reaches the bank 19 cycles after the read of beat
+*n* + 1 (8 cycles of correction up to column 4n+4, 9 in the update path and 2
+in the write-back queue), and beat 63 is written 21 cycles after the read of
+beat 63. About ten words of each line are therefore written while the next
+line streams, far fewer than the 64 words between the two halves of the
+offset hold, so their addresses never meet.
+
+After the last beat of line 191 the input is held off while the flush writes
+back line 191 (neighbours cut at the bottom edge). The engine is idle again
+152 cycles after the last beat was accepted (12 cycles with ``UPDATE_EN``
+clear), so a frame at full rate takes 24,730 cycles from header to header.
+
+Line buffers
+~~~~~~~~~~~~
+
+Two two-port 256 x 32 macros hold, for even and for odd columns, the corrected
+pixels of lines *y* - 1 and *y* - 2 as one 32-bit word a column. A third holds
+the offset words of line *y* - 1 from their read to their write-back, ping-pong
+by line parity. The line buffers and the update units are clocked only in
+frames with ``UPDATE_EN`` set.
+
+Configuration
+-------------
+
+Registers are written through the ring into a staged set in the ``ring_clk``
+domain. A write to a register's last byte commits: it sets a pending bit, and
+whenever the transfer handshake is idle and the bit is set, the whole staged
+set is copied across to ``clk`` and the bit is cleared. A commit during a
+transfer leaves the bit set, so another transfer follows. A transfer also
+follows the release of either reset. The engine loads the transferred set as
+its active configuration when it accepts the next header, so a frame is always
+processed with one whole set.
+
+Table operations
+~~~~~~~~~~~~~~~~
+
+A table read, a table write and a fill are requested from the ring domain and
+carried out only between frames. A request waits while a frame is in progress
+and holds the input off from the moment it starts until it is done. A fill
+writes two banks at a time (6,144 cycles), so no table operation draws more
+macro power than a full-load frame. While ``test_bist_en`` is high no table
+operation starts.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
+Both are asynchronous and active low, and each flop takes only a reset
+synchronized to its own clock. Each reset's assertion acts at once in its own
+domain. Where it acts in the other domain, it is synchronized there on both
+edges and applied as a synchronous clear.
+
+``rst_n`` alone (core reset):
+ - clears the pipeline, the output FIFO and every handshake end in the
+   ``clk`` domain, ``m_axis_tvalid`` falls at once and nothing in flight is
+   delivered;
+ - holds ``s_axis_tready`` low until the first configuration transfer after
+   the release has landed, which needs ``ring_clk`` running and ``ring_rst_n``
+   released;
+ - clears the motion count and reloads the LFSR, and keeps the offset table;
+ - in the ring domain, abandons a pending table operation, makes the node
+   answer table requests and commits with status BUSY while the core is in
+   reset, and starts a configuration transfer of the whole staged set once the
+   release is seen.
+
+``ring_rst_n`` alone (ring reset):
+ - returns every ring register to its reset value and clears the ring node's
+   packet state and outputs;
+ - leaves the core running on its active configuration; the core-side ends of
+   the handshakes are cleared synchronously, and a table operation that has
+   started in the core finishes, with its answer dropped;
+ - starts a transfer of the reset values once released, which the core loads
+   at its next header, so the engine again runs on what the ring reads back.
+
+The minimum length of either reset is 160 ns (four ``ring_clk`` cycles) with
+both clocks running. It covers the two-stage synchronizer of the other domain
+plus one cycle. The two resets may overlap in any way.
+
+Malformed streams
+-----------------
+
+The engine trusts its own line and beat counters. A frame always produces
+exactly 192 x 64 output beats, and the stream's flags are only checked.
+
+======================================  =========================================
+Input                                   Outcome
+======================================  =========================================
+pixel beat before any header            accepted and dropped, ``ERR_STRAY`` set
+``tuser`` on a beat inside a frame      taken as a pixel beat, ``ERR_HEADER`` set
+``tlast`` missing or misplaced          beat taken by position, ``ERR_LINE`` set
+more than 192 lines                     extra beats dropped as strays
+======================================  =========================================
+
+The error bits are sticky until ``rst_n``.
+
+Modes
+-----
+
+=======  ================  ===============================================
+Mode     Clocks            Use
+=======  ================  ===============================================
+func     ``clk``, ring     normal operation, ``test_*`` inputs low
+bist     ``clk``, ring     ``test_bist_en`` high, March C- on all 16 macros
+shift    ``clk`` 40 ns     ``test_mode`` high, scan shift and capture
+=======  ================  ===============================================
+
+Memory BIST
+~~~~~~~~~~~
+
+While ``test_bist_en`` is high the input is held off and no table operation
+starts. The BIST starts when the engine is idle between frames and tests
+seven groups in turn: banks 0 and 1, 2 and 3, and so on to 10 and 11, then the
+three line-buffer macros with the motion macro. Each group runs March C-
+(w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with all-zero and all-one
+words through the macros' BIST ports. Each macro's read data is compared next
+to it and a mismatch sets that macro's sticky fail bit. ``test_bist_done``
+rises when the last group is done and ``test_bist_fail`` is the OR of the fail
+bits. Both stay until ``test_bist_en`` falls. The fail bits stay readable on
+the ring until the next BIST starts. A BIST clears the motion count and
+leaves the offset table undefined.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high the ring domain is clocked from ``clk`` through a clock
+mux, and every reset synchronizer passes its reset pin straight through, so
+scan shift has one clock and the chains never reset themselves. Clock gates
+take ``test_scan_en`` on their test enable. Eight scan chains run from
+``test_scan_in[i]`` to ``test_scan_out[i]``.

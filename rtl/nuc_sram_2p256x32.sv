@@ -1,0 +1,118 @@
+// Two-port 256x32 SRAM macro with its BIST input stage and read compare.
+module nuc_sram_2p256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [9:0]  bist_address,
+  input  logic        bist_data,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  localparam int WIDTH = 32;
+  localparam int GROUPS = WIDTH / 8;
+
+  logic              in_range;
+  logic              test_enable;
+  logic              test_write;
+  logic              test_read;
+  logic [7:0]        test_address;
+  logic              test_data;
+  logic              test_clear;
+  logic              compare_armed;
+  logic              compare_expected;
+  logic [GROUPS-1:0] group_mismatch;
+
+  // BIST INPUT STAGE
+  // The group's march covers 1024 addresses, and this macro takes part below 256 only.
+  assign in_range = (bist_address[9:8] == 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_enable <= 1'b0;
+      test_write <= 1'b0;
+      test_read <= 1'b0;
+      test_address <= '0;
+      test_data <= 1'b0;
+      test_clear <= 1'b0;
+    end else begin
+      test_enable <= bist_enable;
+      test_write <= bist_enable & bist_write & in_range;
+      test_read <= bist_enable & bist_read & in_range;
+      test_address <= bist_address[7:0];
+      test_data <= bist_data;
+      test_clear <= bist_enable & bist_clear;
+    end
+  end
+
+  // MACRO
+  // Port A writes and port B reads, in BIST as in operation. The BIST ports are released as soon as the group
+  // ends, even if this clock is already gated off.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(write_enable),
+    .A_WEN(write_enable),
+    .A_REN(1'b0),
+    .A_ADDR(write_address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(),
+    .A_BM({WIDTH{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(test_enable & bist_enable),
+    .A_BIST_MEN(test_write),
+    .A_BIST_WEN(test_write),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(test_address),
+    .A_BIST_DIN({WIDTH{test_data}}),
+    .A_BIST_BM({WIDTH{1'b1}}),
+    .B_CLK(clk),
+    .B_MEN(read_enable),
+    .B_WEN(1'b0),
+    .B_REN(read_enable),
+    .B_ADDR(read_address),
+    .B_DIN({WIDTH{1'b0}}),
+    .B_DLY(1'b1),
+    .B_DOUT(read_data),
+    .B_BM({WIDTH{1'b0}}),
+    .B_BIST_CLK(clk),
+    .B_BIST_EN(test_enable & bist_enable),
+    .B_BIST_MEN(test_read),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(test_read),
+    .B_BIST_ADDR(test_address),
+    .B_BIST_DIN({WIDTH{1'b0}}),
+    .B_BIST_BM({WIDTH{1'b0}})
+  );
+
+  // READ COMPARE
+  // Read data lands late in the cycle, so each byte is checked into a flag before the sticky bit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_armed <= 1'b0;
+      compare_expected <= 1'b0;
+      group_mismatch <= '0;
+      bist_fail <= 1'b0;
+    end else begin
+      compare_armed <= test_read;
+      compare_expected <= test_data;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_mismatch[group] <= compare_armed & (|(read_data[group*8 +: 8] ^ {8{compare_expected}}));
+      end
+      if (test_clear) begin
+        bist_fail <= 1'b0;
+      end else if (|group_mismatch) begin
+        bist_fail <= 1'b1;
+      end
+    end
+  end
+
+endmodule
