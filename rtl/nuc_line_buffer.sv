@@ -123,9 +123,10 @@ module nuc_line_buffer
       end
     end
 
+    assign read_capture[side] = read_data[side];
+
     always_ff @(posedge clk) begin
       read_address[side] <= {1'b0, pixel_column[7:1]};
-      read_capture[side] <= read_data[side];
       write_address[side] <= {1'b0, group_4.column[7:1]};
       write_data[side] <= {read_capture[side][15:0], group_4.pixel[LANE]};
     end
@@ -208,8 +209,9 @@ module nuc_line_buffer
 
   always_ff @(posedge clk) begin
     offset_read_port <= offset_read_address;
-    offset_read_data <= offset_read_raw;
   end
+
+  assign offset_read_data = offset_read_raw;
 
   // HAZARDS
   // A read and a write of one address in the same cycle return undefined data.

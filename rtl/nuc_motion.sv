@@ -203,10 +203,8 @@ module nuc_motion
     {3'd0, mean_request} + {3'd0, flag_request} + {3'd0, flag_read_stage[0]} + {3'd0, mean_read_stage[2]}
     + {3'd0, flag_write_stage[0]} + {3'd0, flag_write_stage[1]} <= 4'd1);
 
-  // The macro holds its read data until the next read, so the capture register can load every cycle.
-  always_ff @(posedge clk) begin
-    read_capture <= port_read_data;
-  end
+  // The wrapper's capture register loads every cycle and the macro holds its read data until the next read.
+  assign read_capture = port_read_data;
 
   // GATE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -34,7 +34,6 @@ module nuc_offset_bank #(
   logic [63:0] access_data;
   logic [3:0]  access_mask;
   logic [63:0] access_bit_mask;
-  logic [63:0] macro_read_data;
   logic        bist_enable;
 
   nuc_clock_gate u_clock_gate (
@@ -71,7 +70,7 @@ module nuc_offset_bank #(
     assign access_bit_mask[16 * pixel +: 16] = {16{access_mask[pixel]}};
   end
 
-  // MACRO (edge 2)
+  // MACRO (edge 2, read capture inside the wrapper at edge 3)
   assign bist_enable = bist_active & (bist_group == 3'(INDEX / 2));
 
   nuc_sram_1p1024x64 u_sram (
@@ -82,7 +81,7 @@ module nuc_offset_bank #(
     .address(access_address),
     .write_data(access_data),
     .write_mask(access_bit_mask),
-    .read_data(macro_read_data),
+    .read_data(read_data),
     .bist_enable(bist_enable),
     .bist_write(bist_write),
     .bist_read(bist_read),
@@ -91,16 +90,6 @@ module nuc_offset_bank #(
     .bist_clear(bist_clear),
     .bist_fail(bist_fail)
   );
-
-  // READ CAPTURE (edge 3)
-  // Read data arrives late in the cycle, so it goes straight into this register with no enable or mux.
-  always_ff @(posedge tile_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= macro_read_data;
-    end
-  end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) request_select && request_write |-> gate_enable);

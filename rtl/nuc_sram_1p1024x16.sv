@@ -26,6 +26,9 @@ module nuc_sram_1p1024x16 (
   logic [9:0]        test_address;
   logic              test_data;
   logic              test_clear;
+  logic [WIDTH-1:0]  macro_read_data;
+  logic              read_armed;
+  logic              read_expected;
   logic              compare_armed;
   logic              compare_expected;
   logic [GROUPS-1:0] group_mismatch;
@@ -59,7 +62,7 @@ module nuc_sram_1p1024x16 (
     .A_ADDR(address),
     .A_DIN(write_data),
     .A_DLY(1'b1),
-    .A_DOUT(read_data),
+    .A_DOUT(macro_read_data),
     .A_BM(write_mask),
     .A_BIST_CLK(clk),
     .A_BIST_EN(test_enable & bist_enable),
@@ -71,17 +74,27 @@ module nuc_sram_1p1024x16 (
     .A_BIST_BM({WIDTH{1'b1}})
   );
 
+  // READ CAPTURE
+  // The macro's read data arrives late in the cycle, so it goes straight into this register, which the callers
+  // use as their read stage and the BIST compares from.
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
   // READ COMPARE
-  // Read data lands late in the cycle, so each byte is checked into a flag before the sticky bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_armed <= 1'b0;
+      read_expected <= 1'b0;
       compare_armed <= 1'b0;
       compare_expected <= 1'b0;
       group_mismatch <= '0;
       bist_fail <= 1'b0;
     end else begin
-      compare_armed <= test_read;
-      compare_expected <= test_data;
+      read_armed <= test_read;
+      read_expected <= test_data;
+      compare_armed <= read_armed;
+      compare_expected <= read_expected;
       for (int group = 0; group < GROUPS; group++) begin
         group_mismatch[group] <= compare_armed & (|(read_data[group*8 +: 8] ^ {8{compare_expected}}));
       end
