@@ -1,0 +1,17 @@
+set clk_period 9.708
+set ring_port_clock ring_clk
+source constraints/clocks.sdc
+
+# LAYOUT
+# The layout is timed without test mode, so the ring node runs on ring_clk.
+set_case_analysis 0 [get_ports test_mode]
+# test_scan_en and test_bist_en stay free, so that shift and memory-test paths are timed and repaired too.
+
+# STREAM BUDGETS
+set pixel_input_budget 3.9
+set pixel_ready_budget 3.9
+set pixel_output_budget 4.9
+set output_ready_budget 4.9
+
+source constraints/interfaces.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,118 @@
+source flow/scan.tcl
+
+# FIRST PLACEMENT
+# Chains are stitched by place, so the cells get a first global placement here. The flow's own placement
+# follows with the chains in.
+global_placement -density [place_density_with_lb_addon]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+
+# SCAN ELEMENTS
+# An element is one flop, or the stages of one synchronizer in their order, so that a first stage only ever
+# feeds its own second stage and no chain ends on it.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+set synchronizers [synchronizer_paths $::env(RESULTS_DIR)/1_2_yosys.v $::env(DESIGN_NAME)]
+set units [scan_units $flops $synchronizers]
+
+# The ring node's flops, which take ring_clk outside test mode, go last on the last chain behind a lockup latch.
+set ring_flops {}
+foreach cell [all_registers -clock ring_clk -cells] {
+  dict set ring_flops [get_full_name $cell] 1
+}
+
+# ORDER BY PLACE
+# A serpentine over bands 40 um high: left to right in even bands, right to left in odd ones.
+set keyed {}
+foreach unit $units {
+  set inst [$block findInst [lindex $unit 0]]
+  set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+  set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
+  set band [expr {int($y / 40.0)}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  set ring [dict exists $ring_flops [lindex $unit 0]]
+  lappend keyed [list $ring $band $along $unit]
+}
+set keyed [lsort -real -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+
+# CUT INTO CHAINS
+set total [llength $flops]
+set chains [lrepeat $chain_count {}]
+set placed 0
+set chain 0
+foreach entry $keyed {
+  lassign $entry ring band along unit
+  if {$placed >= ($chain + 1) * $total / double($chain_count) && $chain < $chain_count - 1} {
+    incr chain
+  }
+  lset chains $chain [concat [lindex $chains $chain] $unit]
+  incr placed [llength $unit]
+}
+set ring_count [dict size $ring_flops]
+if {$ring_count > [llength [lindex $chains end]]} {
+  error "the ring node's $ring_count flops do not fit on the last chain"
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set previous_net [port_net "test_scan_in\[$chain\]"]
+  set previous ""
+  foreach name [lindex $chains $chain] {
+    set inst [$block findInst $name]
+    if {$previous ne "" && ![dict exists $ring_flops $previous] && [dict exists $ring_flops $name]} {
+      # The lockup latch holds the core's bit for half a cycle, so the ring node's later clock in shift
+      # cannot take the next bit.
+      set launcher [$block findInst $previous]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[$launcher findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect [[$launcher findITerm RESET_B] getNet]
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous_net
+    }
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [output_net $inst Q]
+    set previous $name
+  }
+  set bterm [$block findBTerm "test_scan_out\[$chain\]"]
+  set tie_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $previous_net
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts "Scan chain $chain: [llength [lindex $chains $chain]] flops"
+}
+global_connect
+puts "Scan stitch: $total flops, [llength $synchronizers] synchronizers, $ring_count ring flops on chain [expr {$chain_count - 1}]"
