@@ -1,0 +1,59 @@
+# TOOLS
+# gatesyn synthesizes, laypnr places and routes (it drives the stock flow in place of openroad), poppy
+# simulates and eqcheck proves equivalence. Plain openroad only draws the layout picture.
+GATESYN = gatesyn
+LAYPNR = laypnr
+OPENROAD = openroad
+
+# SYNTHESIS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	mkdir -p $(dir $@)
+	NUM_CORES=$(NUM_CORES) \
+	DESIGN_TOP=$(DESIGN) \
+	RTL_FILES="$(RTL_FILES)" \
+	SDC_FILE=constraints/nuc.sdc \
+	STDCELL_SLOW_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	MACRO_SLOW_LIBS="$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	MACRO_LEFS="$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$@ \
+	$(GATESYN) tools/synth.tcl > $(FLOW_BUILD)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_BUILD)/synth.log
+
+# PLACE AND ROUTE
+# The stock flow takes the netlist as it is and runs every layout step in laypnr.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	NUM_CORES=$(NUM_CORES) \
+	MACROS="$(MACROS)"
+
+LAYOUT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+
+# Other tools cannot read the database of laypnr, so they get the placed design as DEF.
+$(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1 || (tail -20 $(FLOW_BUILD)/write_def.log; exit 1)
+
+CONSTRAINT_CHECK = for mode in func bist shift; do \
+	MODE=$$mode ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb \
+	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	$(LAYPNR) -exit flow/check_constraints.tcl | grep -A100 "^Constraint check" || exit 1; done
+
+TIMING_REPORT = MODE=func ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	$(LAYPNR) -exit flow/report_timing.tcl
+
+TARGET_CHECK = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) \
+	$(OPENROAD) -no_init -exit flow/check_targets.tcl
+
+PICTURE = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/save_image.tcl
