@@ -67,10 +67,13 @@ First round
    * - R6
      - The lane-count rule can pick one lane against the locked frame time.
      - moderate
-     - Two lanes stand where both counts are about equally near 30,000; with
-       one lane the frame-time goal would be reset before freeze.
-     - Trial synthesis at both values in runs/; ``frame_cycles`` from the
-       workload run.
+     - The rule stands. Two lanes are kept only where both counts are about
+       equally near 30,000; with one lane the frame-time goal is reset to the
+       one-lane figure before freeze. Trial placement gave 34,414 cells with
+       one lane and 44,314 with two, so one lane is built.
+     - Trial synthesis and placement at both values in runs/;
+       ``frame_cycles`` from the workload run, held against the two-lane goal
+       until the goal is reset (pending list).
    * - R7
      - Rounding to nearest leaves a dead zone and an arithmetic shift walks the
        table down on a flat scene.

@@ -31,35 +31,42 @@ every line.
 Throughput and latency
 ----------------------
 
-Two correction lanes (``LANES`` = 2) take two pixels a cycle. Beats are
-accepted only in phase 0 of a free-running two-cycle slot, so the input takes
-at most one beat every two cycles. A full frame at full rate takes 2 x 12,289
-cycles for the header and the pixel beats, plus the flush that writes back the
-last line's update (see `Offset table schedule`_). Consecutive headers are
-accepted at most 25,000 cycles apart when the source and sink never stall.
+The parameter ``LANES`` sets the number of correction lanes, and so the
+pixels corrected a cycle. The block is built with one lane: trial placement
+gave 34,414 standard cells with one lane and 44,314 with two, and the plan
+takes the count nearer 30,000. Beats are accepted only in phase 0 of a
+free-running slot of 4 / ``LANES`` cycles, so one lane takes a beat every
+four cycles. A full frame at full rate takes 4 x 12,289 cycles for the header
+and the pixel beats, plus the flush that writes back the last line's update
+(see `Offset table schedule`_), about 49,440 cycles from header to header,
+or 0.48 ms at 103 MHz, well inside the 16.7 ms frame period.
 
 The latency of a beat is the number of ``clk`` cycles from the edge at which
 it is accepted (``s_axis_tvalid`` and ``s_axis_tready`` high) to the edge at
 which the corrected beat is taken at the output (``m_axis_tvalid`` and
 ``m_axis_tready`` high), with the sink always ready. It is at most 13 cycles,
-and the two-lane pipeline gives 11:
+which one lane meets exactly:
 
 ====  =============================================================
 Edge  Step
 ====  =============================================================
 0     beat register; bank select and word address requested
-1     address and enables registered at the bank tile
+1     address and enables registered at the bank tile; pixel 0 selected
 2     macro clock edge; coupling partial products
 3     read data captured at the macro's pins; coupling sum
-4     AND-OR return registered at the lanes; raw minus coupling
+4     AND-OR return registered at the lane; raw minus coupling
 5     offset subtracted
 6     gain partial products
 7     product sum
-8     round and clamp, pixels 0 and 1
-9     pixels 2 and 3; beat written into the output FIFO
-10    output register loaded, ``m_axis_tvalid`` high
-11    transfer with the sink ready
+8     round and clamp, pixel 0
+9     pixel 1
+10    pixel 2
+11    pixel 3; beat written into the output FIFO
+12    output register loaded, ``m_axis_tvalid`` high
+13    transfer with the sink ready
 ====  =============================================================
+
+With two lanes the pixels of a beat take two cycles and the latency is 11.
 
 The input accepts a beat only when the output FIFO (eight beats) has room for
 every beat in flight, so back-pressure at the output stops the input and never
@@ -186,15 +193,15 @@ either needs its port, so after each bank boundary two banks run.
 
 The write of beat *n* reaches the bank 19 cycles after the read of beat
 *n* + 1 (8 cycles of correction up to column 4n+4, 9 in the update path and 2
-in the write-back queue), and beat 63 is written 21 cycles after the read of
-beat 63. About ten words of each line are therefore written while the next
+in the write-back queue), and beat 63 is written 23 cycles after the read of
+beat 63 (21 with two lanes). About ten words of each line are therefore written while the next
 line streams, far fewer than the 64 words between the two halves of the
 offset hold, so their addresses never meet.
 
 After the last beat of line 191 the input is held off while the flush writes
 back line 191 (neighbours cut at the bottom edge). The engine is idle again
-152 cycles after the last beat was accepted (12 cycles with ``UPDATE_EN``
-clear), so a frame at full rate takes 24,730 cycles from header to header.
+282 cycles after the last beat was accepted (about 150 with two lanes), so
+the flush is a small part of the frame.
 
 Line buffers
 ~~~~~~~~~~~~

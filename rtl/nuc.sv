@@ -2,7 +2,7 @@
 module nuc
   import nuc_pkg::*;
 #(
-  parameter int         LANES = 2,
+  parameter int         LANES = 1,
   parameter logic [6:0] NODE_ID = 7'h21
 ) (
   input  logic         clk,
