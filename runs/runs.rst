@@ -1,0 +1,43 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at the slow corner in
+mode ``func``, hold at the same corner before the clock tree unless a column
+says otherwise. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-lanes2
+     - 4ece9d8
+     - placed
+     - 44,314
+     - +0.20
+     - 0
+     - -0.62
+     - n/a
+     - n/a
+     - 767,478
+     - :doc:`trial_lanes`
+   * - trial-lanes1
+     - e6e4109
+     - placed
+     - 34,414
+     - -3.61
+     - -4.84
+     - -0.62
+     - n/a
+     - n/a
+     - 642,829
+     - :doc:`trial_lanes`
