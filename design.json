@@ -26,19 +26,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "nuc_tb",
-    "files": ["model/nuc_model.sv", "tb/nuc_tb.sv"],
+    "files": [
+      "model/nuc_model.sv",
+      "tb/nuc_scene.sv",
+      "tb/nuc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=stalls",
+      "+test=resets",
+      "+test=ring",
+      "+test=table",
+      "+test=malformed",
+      "+test=motion",
+      "+test=bist",
+      "+test=hot_pixels"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nuc_model.sv",
@@ -48,7 +82,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/nuc.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/nuc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
