@@ -187,6 +187,7 @@ module nuc
   ) u_ring_node (
     .ring_clk(ring_clock),
     .ring_rst_n(ring_core_rst_n),
+    .test_scan_en(test_scan_en),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
@@ -207,6 +208,7 @@ module nuc
     .rst_n_pin(rst_n),
     .ring_rst_n_pin(ring_rst_n),
     .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
     .ring_clk(ring_clock),
     .ring_rst_n(ring_core_rst_n),
     .ring_config(ring_config),
@@ -256,6 +258,7 @@ module nuc
   ) u_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_scan_en(test_scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tuser(s_axis_tuser),
@@ -285,6 +288,7 @@ module nuc
   ) u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_scan_en(test_scan_en),
     .core_config_valid(core_config_valid),
     .frame_update_en(active_config.update_en),
     .s_axis_tready(s_axis_tready),
@@ -410,6 +414,7 @@ module nuc
   ) u_output (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_scan_en(test_scan_en),
     .frame_start(frame_start),
     .corrected_valid(lane_valid[0]),
     .corrected_pixel(corrected_pixel),

@@ -5,6 +5,7 @@ module nuc_cdc
   input  logic           rst_n_pin,
   input  logic           ring_rst_n_pin,
   input  logic           test_mode,
+  input  logic           test_scan_en,
   input  logic           ring_clk,
   input  logic           ring_rst_n,
   input  config_t        ring_config,
@@ -53,6 +54,13 @@ module nuc_cdc
   logic           response_ack;
   logic           status_request_ring;
   logic           status_ack;
+  logic           ring_reset_open;
+  logic           response_arrival;
+  logic           status_arrival;
+  logic           config_hold_clock;
+  logic           table_hold_clock;
+  logic           response_clock;
+  logic           status_clock;
 
   // CORE SIDE SIGNALS
   logic           ring_running_core;
@@ -70,6 +78,31 @@ module nuc_cdc
   logic           status_request;
   logic           status_ack_core;
   status_t        status_hold;
+  logic           reset_open;
+  logic           config_load;
+  logic           status_capture;
+  logic           config_clock;
+  logic           table_clock;
+  logic           response_hold_clock;
+  logic           status_hold_clock;
+
+  // GATES IN RESET
+  // Gates of registers with a reset are also open through it, so that they see clock edges while cleared.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_reset_open <= 1'b1;
+    end else begin
+      ring_reset_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
 
   // RESETS OF THE OTHER DOMAIN
   // Each reset pin is sampled as data in the other domain, so both its edges act synchronously there.
@@ -169,24 +202,42 @@ module nuc_cdc
   end
 
   // Held sets have no reset, so a reset of their own domain never changes them under a capture.
-  always_ff @(posedge ring_clk) begin
-    if (config_start) begin
-      config_hold <= ring_config;
-    end
+  nuc_clock_gate u_clock_gate_config_hold (
+    .clk(ring_clk),
+    .enable(config_start),
+    .test_enable(test_scan_en),
+    .gated_clk(config_hold_clock)
+  );
+
+  always_ff @(posedge config_hold_clock) begin
+    config_hold <= ring_config;
   end
 
   // CONFIGURATION, CORE SIDE
+  assign config_load = config_request_core & ~config_ack & ~ring_in_reset;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
-      core_config <= RESET_CONFIG;
-      core_config_valid <= 1'b0;
     end else begin
       config_ack <= config_request_core & ~ring_in_reset;
-      if (config_request_core & ~config_ack & ~ring_in_reset) begin
-        core_config <= config_hold;
-        core_config_valid <= 1'b1;
-      end
+    end
+  end
+
+  nuc_clock_gate u_clock_gate_config (
+    .clk(clk),
+    .enable(config_load | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      core_config <= RESET_CONFIG;
+      core_config_valid <= 1'b0;
+    end else if (config_load) begin
+      core_config <= config_hold;
+      core_config_valid <= 1'b1;
     end
   end
 
@@ -194,6 +245,7 @@ module nuc_cdc
   // Pending holds until the request handshake is idle again, so the held request never changes under a capture, and
   // through the done pulse, so the node's ready bit rises as pending falls.
   assign ring_table_pending = table_open | table_request | table_ack_ring | ring_table_done;
+  assign response_arrival = response_request_ring & ~response_ack & table_open & ~ring_core_in_reset;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -201,7 +253,6 @@ module nuc_cdc
       table_request <= 1'b0;
       response_ack <= 1'b0;
       ring_table_done <= 1'b0;
-      ring_table_rdata <= '0;
     end else begin
       response_ack <= response_request_ring;
       ring_table_done <= 1'b0;
@@ -215,19 +266,38 @@ module nuc_cdc
         end else if (table_ack_ring) begin
           table_request <= 1'b0;
         end
-        if (response_request_ring & ~response_ack & table_open) begin
+        if (response_arrival) begin
           table_open <= 1'b0;
           ring_table_done <= 1'b1;
-          ring_table_rdata <= response_hold;
         end
       end
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_table_request) begin
-      table_hold <= ring_table;
+  nuc_clock_gate u_clock_gate_response (
+    .clk(ring_clk),
+    .enable(response_arrival | ring_reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_table_rdata <= '0;
+    end else if (response_arrival) begin
+      ring_table_rdata <= response_hold;
     end
+  end
+
+  nuc_clock_gate u_clock_gate_table_hold (
+    .clk(ring_clk),
+    .enable(ring_table_request),
+    .test_enable(test_scan_en),
+    .gated_clk(table_hold_clock)
+  );
+
+  always_ff @(posedge table_hold_clock) begin
+    table_hold <= ring_table;
   end
 
   // TABLE REQUEST, CORE SIDE
@@ -240,14 +310,12 @@ module nuc_cdc
     if (!rst_n) begin
       table_ack <= 1'b0;
       core_table_request <= 1'b0;
-      core_table <= '0;
       answer_owed <= 1'b0;
       response_request <= 1'b0;
     end else begin
       if (table_capture) begin
         table_ack <= 1'b1;
         core_table_request <= 1'b1;
-        core_table <= table_hold;
       end else begin
         table_ack <= table_ack & table_request_core & ~ring_in_reset;
         if (table_finished) begin
@@ -273,10 +341,30 @@ module nuc_cdc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_finished) begin
-      response_hold <= core_table_rdata;
+  nuc_clock_gate u_clock_gate_table (
+    .clk(clk),
+    .enable(table_capture | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      core_table <= '0;
+    end else if (table_capture) begin
+      core_table <= table_hold;
     end
+  end
+
+  nuc_clock_gate u_clock_gate_response_hold (
+    .clk(clk),
+    .enable(table_finished),
+    .test_enable(test_scan_en),
+    .gated_clk(response_hold_clock)
+  );
+
+  always_ff @(posedge response_hold_clock) begin
+    response_hold <= core_table_rdata;
   end
 
   // STATUS SNAPSHOT
@@ -294,23 +382,44 @@ module nuc_cdc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~status_request & ~status_ack_core) begin
-      status_hold <= core_status;
-    end
+  assign status_capture = ~status_request & ~status_ack_core;
+
+  nuc_clock_gate u_clock_gate_status_hold (
+    .clk(clk),
+    .enable(status_capture),
+    .test_enable(test_scan_en),
+    .gated_clk(status_hold_clock)
+  );
+
+  always_ff @(posedge status_hold_clock) begin
+    status_hold <= core_status;
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_ack <= 1'b0;
-      ring_status <= '0;
     end else begin
       status_ack <= status_request_ring;
-      if (ring_core_in_reset) begin
-        ring_status <= '0;
-      end else if (status_request_ring & ~status_ack) begin
-        ring_status <= status_hold;
-      end
+    end
+  end
+
+  // The gate also opens for the clear while the core is in reset.
+  assign status_arrival = status_request_ring & ~status_ack;
+
+  nuc_clock_gate u_clock_gate_status (
+    .clk(ring_clk),
+    .enable(status_arrival | ring_core_in_reset | ring_reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_status <= '0;
+    end else if (ring_core_in_reset) begin
+      ring_status <= '0;
+    end else if (status_arrival) begin
+      ring_status <= status_hold;
     end
   end
 

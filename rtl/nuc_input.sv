@@ -7,6 +7,7 @@ module nuc_input
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_scan_en,
 
   // PIXEL STREAM
   input  logic [191:0]        s_axis_tdata,
@@ -51,6 +52,20 @@ module nuc_input
   logic        credit_ok;
   logic [16:0] temperature;
   logic [16:0] reference;
+  logic        reset_open;
+  logic        header_slot;
+  logic        header_clock;
+  logic        beat_clock;
+
+  // GATES IN RESET
+  // Every gate below is also open through reset, so that its registers see clock edges while cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
 
   // DECODE
   assign accept = s_axis_tvalid & s_axis_tready;
@@ -87,7 +102,18 @@ module nuc_input
   assign temperature = {1'b0, s_axis_tdata[15:0]};
   assign reference = {1'b0, core_config.t_ref};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens in every slot that could take a header, and the stream's valid and user flags only
+  // steer the multiplexer, so no input port reaches the gate's latch.
+  assign header_slot = (s_axis_tready & !frame_active) | reset_open;
+
+  nuc_clock_gate u_clock_gate_header (
+    .clk(clk),
+    .enable(header_slot),
+    .test_enable(test_scan_en),
+    .gated_clk(header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_config <= '0;
       drift <= '0;
@@ -107,7 +133,14 @@ module nuc_input
 
   // BEAT REGISTER
   // Loads in every open slot, accepted or not; only pixel_valid marks a beat.
-  always_ff @(posedge clk or negedge rst_n) begin
+  nuc_clock_gate u_clock_gate_beat (
+    .clk(clk),
+    .enable(s_axis_tready | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
     end else if (s_axis_tready) begin

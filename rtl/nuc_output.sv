@@ -5,6 +5,7 @@ module nuc_output #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_scan_en,
   input  logic                   frame_start,
 
   // CORRECTED PIXELS
@@ -25,21 +26,37 @@ module nuc_output #(
   localparam int STORAGE = FIFO_DEPTH - 1;
   localparam int GROUP = 16 * LANES;
   localparam int FIRST = 4 - LANES;
+  localparam int PACK_GROUPS = FIRST / LANES;
 
-  logic [16*FIRST-1:0] pack;
-  logic                push;
-  logic [63:0]         push_data;
-  logic                push_user;
-  logic                push_last;
+  logic                   reset_open;
+  logic [16*FIRST-1:0]    pack;
+  logic [PACK_GROUPS-1:0] pack_load;
+  logic                   push;
+  logic [63:0]            push_data;
+  logic                   push_user;
+  logic                   push_last;
 
-  logic [65:0]         storage [STORAGE];
-  logic [2:0]          write_pointer;
-  logic [2:0]          read_pointer;
-  logic [2:0]          count;
-  logic [65:0]         storage_head;
-  logic                head_free;
-  logic                storage_pop;
-  logic                storage_push;
+  logic [65:0]            storage [STORAGE];
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [2:0]             count;
+  logic [65:0]            storage_head;
+  logic                   head_free;
+  logic                   storage_pop;
+  logic                   storage_push;
+  logic [STORAGE-1:0]     entry_write;
+  logic                   head_load;
+  logic                   head_clock;
+
+  // GATES IN RESET
+  // Every gate below is also open through reset, so that its registers see clock edges while cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
 
   // PIXEL POSITION
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,12 +74,25 @@ module nuc_output #(
     end
   end
 
-  // PACKING
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pack <= '0;
-    end else if (corrected_valid && !push) begin
-      pack[16 * corrected_column[1:0] +: GROUP] <= corrected_pixel;
+  // PACKING, ONE GATE PER LANE GROUP
+  for (genvar group = 0; group < PACK_GROUPS; group++) begin : g_pack
+    logic pack_clock;
+
+    assign pack_load[group] = corrected_valid & (corrected_column[1:0] == 2'(group * LANES));
+
+    nuc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(pack_load[group] | reset_open),
+      .test_enable(test_scan_en),
+      .gated_clk(pack_clock)
+    );
+
+    always_ff @(posedge pack_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        pack[GROUP * group +: GROUP] <= '0;
+      end else if (pack_load[group]) begin
+        pack[GROUP * group +: GROUP] <= corrected_pixel;
+      end
     end
   end
 
@@ -97,7 +127,19 @@ module nuc_output #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // HEAD REGISTER
+  // The gate opens for every cycle that can load the head, so the sink's late ready only steers the
+  // multiplexer below and never reaches the gate's latch.
+  assign head_load = push | (count != 3'd0) | reset_open;
+
+  nuc_clock_gate u_clock_gate_head (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_scan_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tdata <= '0;
       m_axis_tuser <= 1'b0;
@@ -113,13 +155,25 @@ module nuc_output #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < STORAGE; entry++) begin
+  // STORAGE ENTRIES, ONE GATE EACH
+  for (genvar entry = 0; entry < STORAGE; entry++) begin : g_entry
+    logic entry_clock;
+
+    assign entry_write[entry] = storage_push & (write_pointer == 3'(entry));
+
+    nuc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write[entry] | reset_open),
+      .test_enable(test_scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
         storage[entry] <= '0;
+      end else if (entry_write[entry]) begin
+        storage[entry] <= {push_last, push_user, push_data};
       end
-    end else if (storage_push) begin
-      storage[write_pointer] <= {push_last, push_user, push_data};
     end
   end
 

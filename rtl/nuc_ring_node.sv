@@ -6,6 +6,7 @@ module nuc_ring_node
 ) (
   input  logic           ring_clk,
   input  logic           ring_rst_n,
+  input  logic           test_scan_en,
   input  logic [7:0]     ring_in_data,
   input  logic           ring_in_valid,
   output logic [7:0]     ring_out_data,
@@ -48,6 +49,21 @@ module nuc_ring_node
   localparam logic [7:0] MAP_VERSION = 8'h01;
   localparam logic [7:0] LAST_LINE = 8'd191;
 
+  // REGISTERS WRITTEN BY ADDRESS
+  localparam int REGISTERS = 10;
+  localparam logic [REGISTERS-1:0][7:0] REGISTER_ADDRESS = {
+    ADDRESS_TABLE_DATA_L,
+    ADDRESS_TABLE_ADDR_L,
+    ADDRESS_MOTION_THRESHOLD_H,
+    ADDRESS_MOTION_THRESHOLD_L,
+    ADDRESS_EDGE_THRESHOLD_H,
+    ADDRESS_EDGE_THRESHOLD_L,
+    ADDRESS_T_REF_H,
+    ADDRESS_T_REF_L,
+    ADDRESS_UPDATE_RATE,
+    ADDRESS_CONTROL
+  };
+
   // STATUS CODES
   localparam logic [7:0] STATUS_OK = 8'h01;
   localparam logic [7:0] STATUS_BUSY = 8'h02;
@@ -84,14 +100,24 @@ module nuc_ring_node
   logic       read_mapped;
   logic       read_not_ready;
   logic [7:0] status_register;
+  logic       write_slot;
   logic       write_valid;
   logic       core_busy;
   logic       commit_address;
   logic       table_address;
+  logic       table_slot;
   logic       table_start;
   logic       write_mapped;
   logic       bad_line;
   logic [7:0] write_status;
+
+  // CLOCK GATES
+  logic                 reset_open;
+  logic [REGISTERS-1:0] register_write;
+  logic [REGISTERS-1:0] register_clock;
+  logic                 table_clock;
+  logic                 prefetch_load;
+  logic                 prefetch_clock;
 
   // The low byte of a multi-byte value waits here until its high byte commits the pair.
   assign staged_config.update_en = update_en;
@@ -142,7 +168,8 @@ module nuc_ring_node
 
   // WRITE DECODE
   // A write acts on the status byte, so a packet cut short changes nothing.
-  assign write_valid = ring_in_valid & (byte_count == 2'd3) & packet_own & packet_write;
+  assign write_slot = (byte_count == 2'd3) & packet_own & packet_write;
+  assign write_valid = ring_in_valid & write_slot;
   assign core_busy = core_in_reset | core_status.bist_active;
 
   assign commit_address = (packet_address == ADDRESS_CONTROL) | (packet_address == ADDRESS_UPDATE_RATE)
@@ -168,7 +195,8 @@ module nuc_ring_node
     end
   end
 
-  assign table_start = write_valid & table_address & (write_status == STATUS_OK);
+  assign table_slot = write_slot & table_address & (write_status == STATUS_OK);
+  assign table_start = ring_in_valid & table_slot;
 
   // PACKET AND FORWARDING
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -221,91 +249,193 @@ module nuc_ring_node
     end
   end
 
+  // GATES IN RESET
+  // Every gate below is also open through reset, so that its registers see clock edges while cleared.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  // REGISTER GATES
+  // Gate enables are decoded from registers alone. The ring's valid input only steers the multiplexers
+  // behind the gates, so no port reaches a gate's latch.
+  for (genvar index = 0; index < REGISTERS; index++) begin : g_register_gate
+    assign register_write[index] = write_slot & (packet_address == REGISTER_ADDRESS[index]);
+
+    nuc_clock_gate u_clock_gate (
+      .clk(ring_clk),
+      .enable(register_write[index] | reset_open),
+      .test_enable(test_scan_en),
+      .gated_clk(register_clock[index])
+    );
+  end
+
   // CONFIGURATION REGISTERS
   // Commits are staged even while the core is busy, and the transfer follows once it can.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      update_en <= 1'b0;
-      motion_bypass <= 1'b0;
-      update_rate <= 6'h10;
-      t_ref_low <= 8'h00;
-      t_ref <= 16'h0000;
-      edge_threshold_low <= 8'h00;
-      edge_threshold <= 16'h0100;
-      motion_threshold_low <= 8'h40;
-      motion_threshold <= 16'h0040;
       commit <= 1'b0;
     end else begin
       commit <= write_valid & commit_address;
-      if (write_valid) begin
-        case (packet_address)
-          ADDRESS_CONTROL: begin
-            update_en <= packet_data[0];
-            motion_bypass <= packet_data[1];
-          end
-          ADDRESS_UPDATE_RATE: update_rate <= packet_data[5:0];
-          ADDRESS_T_REF_L: t_ref_low <= packet_data;
-          ADDRESS_T_REF_H: t_ref <= {packet_data, t_ref_low};
-          ADDRESS_EDGE_THRESHOLD_L: edge_threshold_low <= packet_data;
-          ADDRESS_EDGE_THRESHOLD_H: edge_threshold <= {packet_data, edge_threshold_low};
-          ADDRESS_MOTION_THRESHOLD_L: motion_threshold_low <= packet_data;
-          ADDRESS_MOTION_THRESHOLD_H: motion_threshold <= {packet_data, motion_threshold_low};
-          default: ;
-        endcase
-      end
+    end
+  end
+
+  always_ff @(posedge register_clock[0] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      update_en <= 1'b0;
+      motion_bypass <= 1'b0;
+    end else if (ring_in_valid & register_write[0]) begin
+      update_en <= packet_data[0];
+      motion_bypass <= packet_data[1];
+    end
+  end
+
+  always_ff @(posedge register_clock[1] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      update_rate <= 6'h10;
+    end else if (ring_in_valid & register_write[1]) begin
+      update_rate <= packet_data[5:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[2] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      t_ref_low <= 8'h00;
+    end else if (ring_in_valid & register_write[2]) begin
+      t_ref_low <= packet_data;
+    end
+  end
+
+  always_ff @(posedge register_clock[3] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      t_ref <= 16'h0000;
+    end else if (ring_in_valid & register_write[3]) begin
+      t_ref <= {packet_data, t_ref_low};
+    end
+  end
+
+  always_ff @(posedge register_clock[4] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      edge_threshold_low <= 8'h00;
+    end else if (ring_in_valid & register_write[4]) begin
+      edge_threshold_low <= packet_data;
+    end
+  end
+
+  always_ff @(posedge register_clock[5] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      edge_threshold <= 16'h0100;
+    end else if (ring_in_valid & register_write[5]) begin
+      edge_threshold <= {packet_data, edge_threshold_low};
+    end
+  end
+
+  always_ff @(posedge register_clock[6] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      motion_threshold_low <= 8'h40;
+    end else if (ring_in_valid & register_write[6]) begin
+      motion_threshold_low <= packet_data;
+    end
+  end
+
+  always_ff @(posedge register_clock[7] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      motion_threshold <= 16'h0040;
+    end else if (ring_in_valid & register_write[7]) begin
+      motion_threshold <= {packet_data, motion_threshold_low};
     end
   end
 
   // TABLE ACCESS
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      table_column <= '0;
-      table_line <= '0;
-      table_data_low <= '0;
-      table_data_high <= '0;
-      prefetch <= '0;
       prefetch_ready <= 1'b0;
       table_request <= 1'b0;
-      table_request_data <= '0;
     end else begin
       table_request <= table_start;
-      if (write_valid & (packet_address == ADDRESS_TABLE_ADDR_L)) begin
-        table_column <= packet_data;
-      end
-      if (write_valid & (packet_address == ADDRESS_TABLE_DATA_L)) begin
-        table_data_low <= packet_data;
-      end
       if (table_start) begin
         prefetch_ready <= 1'b0;
-        case (packet_address)
-          ADDRESS_TABLE_ADDR_H: begin
-            table_line <= packet_data;
-            table_request_data.op <= TABLE_READ;
-            table_request_data.line <= packet_data;
-            table_request_data.column <= table_column;
-            table_request_data.data <= {table_data_high, table_data_low};
-          end
-          ADDRESS_TABLE_DATA_H: begin
-            table_data_high <= packet_data;
-            table_request_data.op <= TABLE_WRITE;
-            table_request_data.line <= table_line;
-            table_request_data.column <= table_column;
-            table_request_data.data <= {packet_data, table_data_low};
-          end
-          default: begin
-            table_request_data.op <= TABLE_FILL;
-            table_request_data.line <= table_line;
-            table_request_data.column <= table_column;
-            table_request_data.data <= {table_data_high, table_data_low};
-          end
-        endcase
-      end else if (table_done & (table_request_data.op != TABLE_FILL)) begin
+      end else if (prefetch_load) begin
         prefetch_ready <= 1'b1;
-        if (table_request_data.op == TABLE_READ) begin
-          prefetch <= table_rdata;
-        end else begin
-          prefetch <= table_request_data.data;
+      end
+    end
+  end
+
+  always_ff @(posedge register_clock[8] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      table_column <= '0;
+    end else if (ring_in_valid & register_write[8]) begin
+      table_column <= packet_data;
+    end
+  end
+
+  always_ff @(posedge register_clock[9] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      table_data_low <= '0;
+    end else if (ring_in_valid & register_write[9]) begin
+      table_data_low <= packet_data;
+    end
+  end
+
+  nuc_clock_gate u_clock_gate_table (
+    .clk(ring_clk),
+    .enable(table_slot | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      table_line <= '0;
+      table_data_high <= '0;
+      table_request_data <= '0;
+    end else if (table_start) begin
+      case (packet_address)
+        ADDRESS_TABLE_ADDR_H: begin
+          table_line <= packet_data;
+          table_request_data.op <= TABLE_READ;
+          table_request_data.line <= packet_data;
+          table_request_data.column <= table_column;
+          table_request_data.data <= {table_data_high, table_data_low};
         end
+        ADDRESS_TABLE_DATA_H: begin
+          table_data_high <= packet_data;
+          table_request_data.op <= TABLE_WRITE;
+          table_request_data.line <= table_line;
+          table_request_data.column <= table_column;
+          table_request_data.data <= {packet_data, table_data_low};
+        end
+        default: begin
+          table_request_data.op <= TABLE_FILL;
+          table_request_data.line <= table_line;
+          table_request_data.column <= table_column;
+          table_request_data.data <= {table_data_high, table_data_low};
+        end
+      endcase
+    end
+  end
+
+  // PREFETCH
+  assign prefetch_load = table_done & (table_request_data.op != TABLE_FILL);
+
+  nuc_clock_gate u_clock_gate_prefetch (
+    .clk(ring_clk),
+    .enable(prefetch_load | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(prefetch_clock)
+  );
+
+  always_ff @(posedge prefetch_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      prefetch <= '0;
+    end else if (prefetch_load & !table_start) begin
+      if (table_request_data.op == TABLE_READ) begin
+        prefetch <= table_rdata;
+      end else begin
+        prefetch <= table_request_data.data;
       end
     end
   end

@@ -6,6 +6,7 @@ module nuc_sequencer
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_scan_en,
 
   // INPUT
   input  logic                  core_config_valid,
@@ -101,6 +102,8 @@ module nuc_sequencer
   logic [7:0]       queue_line [2];
   logic [5:0]       queue_beat [2];
   logic [63:0]      queue_word [2];
+  logic [1:0]       queue_write;
+  logic             reset_open;
 
   logic [1:0]       table_op;
   logic [7:0]       table_line;
@@ -114,11 +117,16 @@ module nuc_sequencer
   logic             table_fill;
   logic             table_finish;
   logic [15:0]      table_read_value;
+  logic             table_arrival;
+  logic             table_clock;
+  logic             table_result_clock;
 
   logic             send_write;
   logic             send_table;
   logic             send_fill;
   logic             send_any;
+  logic             request_slot;
+  logic             request_clock;
   logic             next_read;
   logic             next_write;
   logic             next_table;
@@ -131,6 +139,16 @@ module nuc_sequencer
   logic             previous_write;
   logic [BANKS-1:0] bank_wanted;
   logic             update_wanted;
+
+  // GATES IN RESET
+  // Every register gate below is also open through reset, so that its registers see clock edges while cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
 
   // SLOT PHASE
   assign phase_next = (slot_phase == 2'(SLOT - 1)) ? 2'd0 : slot_phase + 2'd1;
@@ -291,17 +309,29 @@ module nuc_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < 2; entry++) begin
+  // QUEUE ENTRIES, ONE GATE EACH
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue_entry
+    logic entry_clock;
+
+    assign queue_write[entry] = queue_push & (queue_tail == 1'(entry));
+
+    nuc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(queue_write[entry] | reset_open),
+      .test_enable(test_scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
         queue_line[entry] <= '0;
         queue_beat[entry] <= '0;
         queue_word[entry] <= '0;
+      end else if (queue_write[entry]) begin
+        queue_line[entry] <= wb_line;
+        queue_beat[entry] <= wb_beat;
+        queue_word[entry] <= wb_word;
       end
-    end else if (queue_push) begin
-      queue_line[queue_tail] <= wb_line;
-      queue_beat[queue_tail] <= wb_beat;
-      queue_word[queue_tail] <= wb_word;
     end
   end
 
@@ -324,7 +354,18 @@ module nuc_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens while a request waits in idle, and the header and BIST inputs only steer the
+  // multiplexer, so no input port reaches the gate's latch.
+  assign table_arrival = (state == STATE_IDLE) & core_table_request & !table_served;
+
+  nuc_clock_gate u_clock_gate_table (
+    .clk(clk),
+    .enable(table_arrival | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge rst_n) begin
     if (!rst_n) begin
       table_op <= '0;
       table_line <= '0;
@@ -363,12 +404,23 @@ module nuc_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_table_done <= 1'b0;
-      core_table_rdata <= '0;
     end else begin
       core_table_done <= table_finish;
-      if (table_finish) begin
-        core_table_rdata <= (table_op == TABLE_READ) ? table_read_value : table_data;
-      end
+    end
+  end
+
+  nuc_clock_gate u_clock_gate_table_result (
+    .clk(clk),
+    .enable(table_finish | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(table_result_clock)
+  );
+
+  always_ff @(posedge table_result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      core_table_rdata <= '0;
+    end else if (table_finish) begin
+      core_table_rdata <= (table_op == TABLE_READ) ? table_read_value : table_data;
     end
   end
 
@@ -435,7 +487,17 @@ module nuc_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every open input slot of a frame opens the gate, and the stream's valid only steers the multiplexer.
+  assign request_slot = (s_axis_tready & frame_active) | send_write | send_table | send_fill;
+
+  nuc_clock_gate u_clock_gate_request (
+    .clk(clk),
+    .enable(request_slot | reset_open),
+    .test_enable(test_scan_en),
+    .gated_clk(request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       request_table <= 1'b0;
       request_bank <= '0;
