@@ -249,9 +249,11 @@ module nuc_update_path
       end
     end
   end else begin : g_word_single
-    always_ff @(posedge clk_update) begin
-      if (lane_valid[0] && stage_tag[STAGES].column[1:0] != 2'd3) begin
-        word_low[16*stage_tag[STAGES].column[1:0] +: 16] <= lane_result;
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      always_ff @(posedge clk_update) begin
+        if (lane_valid[0] && stage_tag[STAGES].column[1:0] == 2'(slot)) begin
+          word_low[16*slot +: 16] <= lane_result;
+        end
       end
     end
   end
