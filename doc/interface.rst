@@ -125,7 +125,9 @@ ready, bit 3 configuration transfer pending, bit 4 frame in progress, bit 5
 
 The core's status (bits 4 to 7, the BIST result and the frame count) is copied
 to the ring domain by a free-running handshake, so it lags the core by a few
-``ring_clk`` cycles.
+``ring_clk`` cycles. While the core is in reset these fields read 0
+(``STATUS`` bits 4 to 7, ``BIST_FAIL_L``, ``BIST_FAIL_H``, ``BIST_STATUS`` and
+``FRAME_COUNT``).
 
 Table access
 ~~~~~~~~~~~~

@@ -178,7 +178,7 @@ The table holds one s16 offset per pixel, 49,152 in all, in twelve
 the bank is ``(line mod 16) * 64 + beat`` and pixel *k* of the beat is bits
 16k+15:16k. The table is not cleared by any reset. It is written by the
 update, by the ring (single offsets and a fill of the whole table) and by the
-memory BIST, whose patterns leave it undefined.
+memory BIST, which leaves every offset at 0.
 
 Offset table schedule
 ~~~~~~~~~~~~~~~~~~~~~
@@ -309,8 +309,14 @@ words through the macros' BIST ports. Each macro's read data is compared next
 to it and a mismatch sets that macro's sticky fail bit. ``test_bist_done``
 rises when the last group is done and ``test_bist_fail`` is the OR of the fail
 bits. Both stay until ``test_bist_en`` falls. The fail bits stay readable on
-the ring until the next BIST starts. A BIST clears the motion count and
-leaves the offset table undefined.
+the ring until the next BIST starts. A BIST clears the motion count.
+
+Each group takes 10,256 cycles: 8 to settle its clock gates (the fail bits
+of the group are cleared in the seventh), 10,240 single-cycle operations and
+8 to drain the compare pipeline. ``test_bist_done`` therefore rises exactly
+71,793 cycles after the first rising edge of ``clk`` at which
+``test_bist_en`` is high and the engine is idle. March C- ends by writing
+and reading zeros, so after a passing BIST every offset of the table reads 0.
 
 Test mode
 ~~~~~~~~~
