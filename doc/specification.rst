@@ -313,9 +313,10 @@ the ring until the next BIST starts. A BIST clears the motion count.
 
 Each group takes 10,256 cycles: 8 to settle its clock gates (the fail bits
 of the group are cleared in the seventh), 10,240 single-cycle operations and
-8 to drain the compare pipeline. ``test_bist_done`` therefore rises exactly
-71,793 cycles after the first rising edge of ``clk`` at which
-``test_bist_en`` is high and the engine is idle. March C- ends by writing
+8 to drain the compare pipeline. ``test_bist_done`` therefore rises at the
+71,792nd rising edge of ``clk`` after the first edge at which
+``test_bist_en`` is high and the engine is idle, so it is first high in the
+71,793rd cycle counted from that edge. March C- ends by writing
 and reading zeros, so after a passing BIST every offset of the table reads 0.
 
 Test mode

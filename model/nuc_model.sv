@@ -79,9 +79,10 @@ package nuc_model_pkg;
       corrected_beats = 0;
     endfunction
 
+    // March C- ends with zeros in every word
     function void memory_bist();
       maintained_frames = 0;
-      table_known = 0;
+      table_fill(16'sd0);
     endfunction
 
     // TABLE ACCESS

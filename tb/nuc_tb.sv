@@ -65,6 +65,10 @@ module nuc_tb;
 
   localparam real RESET_NS = 160.0;
 
+  // Cycles of the memory BIST up to the first with test_bist_done high, the first being the one that begins at
+  // the first edge that sees test_bist_en with the engine idle
+  localparam longint BIST_DONE_CYCLES = 71793;
+
   // DUT PORTS
   logic         clk;
   logic         rst_n;
@@ -162,6 +166,8 @@ module nuc_tb;
   bit measure_latency = 0;
   bit bist_running = 0;
   bit bist_outputs_free = 0;
+  longint bist_start_edge = -1;
+  longint bist_done_edge = -1;
   nuc_model model;
 
   // CLOCKS
@@ -262,6 +268,7 @@ module nuc_tb;
   int table_reads_checked = 0;
   int answer_codes [int];
   int gates_by_frame [int];
+  bit [BLOCK_LINES*BLOCK_COLUMNS-1:0] gate_pattern [int];
   int writes_by_frame [int];
   int max_latency = 0;
   longint frame_interval_max = 0;
@@ -351,6 +358,8 @@ module nuc_tb;
                model.written_words, model.changed_offsets);
       if (measure_latency && frame_latency > max_latency) max_latency = frame_latency;
       gates_by_frame[frame.index] = frame.frame_config.update_en ? model.open_gates : 0;
+      foreach (model.gate_open[row, column])
+        gate_pattern[frame.index][row * BLOCK_COLUMNS + column] = model.gate_open[row][column];
       writes_by_frame[frame.index] = model.written_words;
     end
     frames_checked++;
@@ -362,7 +371,11 @@ module nuc_tb;
     case (item.kind)
       EVENT_FRAME: check_frame(item.frame);
       EVENT_CORE_RESET: model.core_reset();
-      EVENT_BIST: model.memory_bist();
+      EVENT_BIST: begin
+        model.memory_bist();
+        unsure_entry.delete();
+        unsure_value.delete();
+      end
       EVENT_FILL: begin
         model.table_fill(item.value);
         unsure_entry.delete();
@@ -609,6 +622,28 @@ module nuc_tb;
       if (!test_bist_en && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0) && rst_n === 1'b1 && !bist_outputs_free)
         fail("BIST outputs high without test_bist_en");
     end
+  end
+
+  // BIST ENABLE
+  // Driven from a module process: a write from a class task left the logic behind the port unsettled
+  // until the next clk edge in the compiled simulator, a cycle late. It rises only where the input is
+  // closed, so the next edge finds the engine idle.
+  bit bist_wanted = 0;
+
+  always @(posedge clk) begin
+    #(1.0);
+    if (!bist_wanted) begin
+      test_bist_en = 1'b0;
+    end else if (!test_bist_en && s_axis_tready === 1'b0) begin
+      test_bist_en = 1'b1;
+      bist_start_edge = cycle + 1;
+      bist_done_edge = -1;
+    end
+  end
+
+  // BIST DONE EDGE
+  always @(negedge clk) begin
+    if (bist_start_edge >= 0 && bist_done_edge < 0 && test_bist_done === 1'b1) bist_done_edge = cycle;
   end
 
   // RING DRIVER
@@ -906,6 +941,25 @@ module nuc_tb;
       expect_read(ADDRESS_FRAME_COUNT, 8'(frames_completed));
     endtask
 
+    // A long rst_n: the fields copied from the core read 0 a few ring_clk cycles after it is asserted
+    task automatic check_status_in_reset();
+      @(posedge clk);
+      #(2.0);
+      rst_n = 1'b0;
+      core_reset_effects();
+      wait_ring_cycles(6);
+      check_status(8'h01, 8'hF1);
+      expect_read(ADDRESS_BIST_FAIL_L, 8'h00);
+      expect_read(ADDRESS_BIST_FAIL_H, 8'h00);
+      expect_read(ADDRESS_BIST_STATUS, 8'h00);
+      expect_read(ADDRESS_FRAME_COUNT, 8'h00);
+      check_status(8'h01, 8'hF1);
+      rst_n = 1'b1;
+      transferred_config = staged_config();
+      settle_config();
+      check_idle_status();
+    endtask
+
     // TABLE ACCESS
     // A request is retried while it is refused or the core is busy
     task automatic table_request(bit [7:0] address, bit [7:0] data, output longint request_cycle, output bit accepted);
@@ -1179,9 +1233,8 @@ module nuc_tb;
       longint limit;
       int tag;
 
-      @(posedge clk);
-      #(1.0);
-      test_bist_en = 1'b1;
+      bist_wanted = 1;
+      wait (test_bist_en === 1'b1);
       bist_outputs_free = 1;
       add_plain_event(EVENT_BIST, cycle);
       wait_cycles(3);
@@ -1204,7 +1257,11 @@ module nuc_tb;
       limit = cycle + 600000;
       while (test_bist_done !== 1'b1 && cycle < limit) @(negedge clk);
       if (test_bist_done !== 1'b1) fail("test_bist_done does not rise");
-      $display("memory BIST done at cycle %0d, fail %b", cycle, test_bist_fail);
+      if (bist_done_edge < 0) bist_done_edge = cycle;
+      $display("memory BIST done in its cycle %0d, fail %b", bist_done_edge - bist_start_edge + 1, test_bist_fail);
+      if (bist_done_edge - bist_start_edge + 1 != BIST_DONE_CYCLES)
+        fail($sformatf("test_bist_done rises in cycle %0d of the BIST, not %0d", bist_done_edge - bist_start_edge + 1,
+                       BIST_DONE_CYCLES));
       if (test_bist_fail !== 1'b0) fail("test_bist_fail is high on fault-free memories");
 
       wait_ring_cycles(30);
@@ -1214,12 +1271,12 @@ module nuc_tb;
       wait_cycles(50);
       if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0) fail("BIST result does not stay while test_bist_en is high");
 
-      @(posedge clk);
-      #(1.0);
-      test_bist_en = 1'b0;
+      bist_wanted = 0;
+      wait (test_bist_en === 1'b0);
       bist_running = 0;
       wait_cycles(10);
       bist_outputs_free = 0;
+      bist_start_edge = -1;
       if (test_bist_done !== 1'b0) fail("test_bist_done stays high after test_bist_en falls");
       if (strays_taken != 1) fail($sformatf("the beat offered during the BIST is taken %0d times", strays_taken));
       wait_ring_cycles(30);
@@ -1438,7 +1495,7 @@ module nuc_tb;
       rst_n = 1'b0;
       core_reset_effects();
       wait_ring_cycles(6);
-      check_status(8'h01, 8'h01);
+      check_status(8'h01, 8'hF1);
       ring_write(ADDRESS_T_REF_L, 8'h34, code);
       if (code != CODE_OK && code != CODE_BUSY) fail($sformatf("T_REF_L write during core reset gives code %h", code));
       expect_write(ADDRESS_T_REF_H, 8'h4E, CODE_BUSY);
@@ -1802,6 +1859,10 @@ module nuc_tb;
       if (strays_taken != 64) fail($sformatf("%0d of 64 beats of line 193 accepted as strays", strays_taken));
       drain_timeline(20000);
       check_idle_status();
+
+      // error bits and the frame count read 0 while the core is in reset
+      if (frames_completed == 0 || expected_errors() == 8'h00) fail("bench: no frame count or error bit to clear");
+      check_status_in_reset();
     endtask
 
     task automatic test_motion();
@@ -1812,14 +1873,15 @@ module nuc_tb;
       table_fill_value(16'sd0);
       settle_config();
 
-      // three maintained frames: the gates open in the third, where the scene is still
-      for (int frame = 1; frame <= 5; frame++) queue_frame(SCENE_MOVING, frame);
-      wait_headers(3, 200000);
+      // four maintained frames: the gates open in the third where the scene was still in the
+      // second, and in the fourth where it was still in the third
+      for (int frame = 1; frame <= 6; frame++) queue_frame(SCENE_MOVING, frame);
+      wait_headers(4, 300000);
       wait_cycles(1000);
       expect_write(ADDRESS_CONTROL, 8'h00);
 
       // a frozen frame clears the count, so the frame after it has no open gate (review S4)
-      wait_headers(4, 100000);
+      wait_headers(5, 100000);
       wait_cycles(1000);
       expect_write(ADDRESS_CONTROL, 8'h01);
       wait_frames_done();
@@ -1829,11 +1891,15 @@ module nuc_tb;
       end
       drain_timeline(20000);
 
-      if (gates_by_frame.num() != 5) fail($sformatf("%0d of 5 frames checked", gates_by_frame.num()));
-      if (gates_by_frame[0] != 0 || gates_by_frame[1] != 0 || gates_by_frame[4] != 0)
+      if (gates_by_frame.num() != 6) fail($sformatf("%0d of 6 frames checked", gates_by_frame.num()));
+      if (gates_by_frame[0] != 0 || gates_by_frame[1] != 0 || gates_by_frame[5] != 0)
         fail("bench: the model opens a gate in a frame that must have none");
-      if (gates_by_frame[2] < 100 || gates_by_frame[2] > 760)
-        fail($sformatf("bench: the moving scene opens %0d gates in the third frame", gates_by_frame[2]));
+      for (int frame = 2; frame <= 3; frame++) begin
+        if (gates_by_frame[frame] < 100 || gates_by_frame[frame] > 760)
+          fail($sformatf("bench: the moving scene opens %0d gates in frame %0d", gates_by_frame[frame], frame));
+      end
+      if (gate_pattern[2] == gate_pattern[3])
+        fail("bench: the third and fourth frames open the same gates, so their flags are not told apart");
       check_idle_status();
     endtask
 
@@ -1850,6 +1916,14 @@ module nuc_tb;
       wait_cycles(400);
 
       run_bist();
+
+      // zeros in every bank, which held 3 before the BIST
+      for (int bank = 0; bank < 12; bank++) begin
+        table_read_word(16 * bank, 0, read_value);
+        table_read_word(16 * bank + 7, 20 * bank + 9, read_value);
+        table_read_word(16 * bank + 15, 255, read_value);
+      end
+
       table_fill_value(-16'sd9);
       settle_config();
       queue_frame(SCENE_TEXTURE, 3);
@@ -1857,6 +1931,10 @@ module nuc_tb;
       for (int position = 0; position < 16; position++) table_read_word(position * 12 + 4, position * 15 + 1, read_value);
       drain_timeline(20000);
       check_idle_status();
+
+      // the frame count and BIST fields read 0 while the core is in reset
+      if (frames_completed == 0) fail("bench: no frame count to clear");
+      check_status_in_reset();
     endtask
 
     task automatic test_hot_pixels();
