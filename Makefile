@@ -11,31 +11,83 @@ FLOW_BUILD = build/flow
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(FLOW_BUILD)/$(DESIGN)_placed.def
 PLACED_IMAGE = $(FLOW_BUILD)/$(DESIGN)_placed.png
+ROUTED_IMAGE = $(FLOW_BUILD)/$(DESIGN)_routed.png
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place place-timing placed-def image check-targets check-targets-fault early clean-flow
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
+
+.PHONY: synth floorplan place cts grt route finish gds image routed-image place-timing placed-def \
+	check-targets check-targets-fault early signoff clean-flow
 
 synth: $(SYNTH_NETLIST)
 
-# The stock flow does not see its hooks change, so a change to them or to the constraints starts it afresh.
-LAYOUT_HOOKS = $(filter-out flow/check_% flow/save_image.tcl flow/report_timing.tcl flow/write_def.tcl,$(wildcard flow/*.tcl))
+# STAGES
+# A change to a stage's scripts removes the results of that stage and of every later one, so the next call
+# starts from there. The netlist, the settings and the constraints start the layout afresh.
+FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/post_floorplan.tcl flow/pins.tcl flow/scan.tcl \
+	flow/scan_swap.tcl flow/region.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl \
+	flow/tracks.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
+CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_HOOKS = flow/fastroute.tcl
 
-$(FLOW_BUILD)/layout.stamp: $(LAYOUT_HOOKS) flow/config.mk $(wildcard constraints/*.sdc)
-	$(ORFS) clean_all
-	mkdir -p $(FLOW_BUILD)
+$(FLOW_BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk $(wildcard constraints/*.sdc)
+	$(ORFS_SYNTH) clean_all
+	$(ORFS_SYNTH) synth
 	touch $@
 
-floorplan: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout.stamp
-	$(ORFS) floorplan
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp $(PLACE_HOOKS)
+	$(ORFS) clean_place clean_cts clean_route clean_finish
+	touch $@
 
-# Placement through the stock steps (global, repair, detailed), then every mode's constraints against it.
-$(LAYOUT_RESULTS)/3_place.odb: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout.stamp
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp $(CTS_HOOKS)
+	$(ORFS) clean_cts clean_route clean_finish
+	touch $@
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp $(ROUTE_HOOKS)
+	$(ORFS) clean_route clean_finish
+	touch $@
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(ORFS) $@
 
+$(LAYOUT_RESULTS)/3_place.odb: $(FLOW_BUILD)/place.stamp $(LAYOUT_RESULTS)/2_floorplan.odb
+	$(ORFS) $@
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.stamp $(LAYOUT_RESULTS)/3_place.odb
+	$(ORFS) $@
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(FLOW_BUILD)/route.stamp $(LAYOUT_RESULTS)/4_cts.odb
+	$(ORFS) $@
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(ORFS) $@
+
+$(FINAL_DEF): $(LAYOUT_RESULTS)/5_route.odb
+	$(ORFS) $(LAYOUT_LOGS)/6_report.log
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) $@
+
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+
+# Placement through the stock steps (global, repair, detailed), then every mode's constraints against it.
 place: $(LAYOUT_RESULTS)/3_place.odb
 	$(CONSTRAINT_CHECK)
 
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+finish: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
+
+# VIEWS AND CHECKS
 place-timing: $(LAYOUT_RESULTS)/3_place.odb
 	$(TIMING_REPORT) > $(FLOW_BUILD)/place_timing.rpt
 	grep -A12 "^tns" $(FLOW_BUILD)/place_timing.rpt
@@ -44,7 +96,12 @@ placed-def: $(PLACED_DEF)
 
 image: $(PLACED_IMAGE)
 
+routed-image: $(ROUTED_IMAGE)
+
 $(PLACED_IMAGE): $(PLACED_DEF) flow/save_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE)
+
+$(ROUTED_IMAGE): $(FINAL_DEF) flow/save_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE)
 
 check-targets: $(PLACED_DEF)
@@ -59,6 +116,205 @@ check-targets-fault: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# SIGN-OFF
+# From a clean build: synthesis, the layout to GDS, then every check of the sign-off configuration.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds routed-image
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/synth
-	rm -f $(FLOW_BUILD)/layout.stamp $(PLACED_DEF) $(PLACED_IMAGE)
+	rm -f $(FLOW_BUILD)/*.stamp $(PLACED_DEF) $(PLACED_IMAGE) $(ROUTED_IMAGE)
+
+# ==============================================================================
+# CHECKS AND CI
+# ==============================================================================
+
+CHECKS_BUILD = build/checks
+PLACED_NETLIST = $(CHECKS_BUILD)/$(DESIGN)_placed.v
+
+include tools/verify.mk
+
+.PHONY: checks equivalence equivalence-fault reset-check reset-check-fault scan-check scan-check-fault \
+	clock-gating clock-gating-fault clean-checks
+
+checks: equivalence reset-check scan-check clock-gating
+
+clock-gating: $(PLACED_NETLIST)
+	python3 checks/clock_gating.py $<
+
+# The same count on a copy of the netlist whose flops all take clk straight from the port must fail.
+clock-gating-fault: $(PLACED_NETLIST)
+	sed -E 's/\.CLK\([^)]*\)/.CLK(clk)/' $< > $(CHECKS_BUILD)/$(DESIGN)_ungated.v
+	python3 checks/clock_gating.py $(CHECKS_BUILD)/$(DESIGN)_ungated.v > $(CHECKS_BUILD)/clock_gating_fault.log; \
+		status=$$?; \
+		tail -2 $(CHECKS_BUILD)/clock_gating_fault.log; \
+		test $$status -eq 1 && grep -q "^FAIL clock-gated flop share" $(CHECKS_BUILD)/clock_gating_fault.log
+
+clean-checks:
+	rm -rf $(CHECKS_BUILD)
+
+# ==============================================================================
+# OWN CHECKS
+# ==============================================================================
+
+# Power from testbench activity, static drop and TopMetal2 spacing, on the routed design. POWER_STAGE=place
+# takes the placed design instead, with parasitics estimated from placement.
+POWER_STAGE = route
+POWER_BUILD = build/power/$(POWER_STAGE)
+
+POWER_ROUTED_NETLIST = $(LAYOUT_RESULTS)/6_final.v
+POWER_ROUTED_SPEF = $(LAYOUT_RESULTS)/6_final.spef
+
+# The flow writes the routed netlist and its parasitics with the final DEF.
+$(POWER_ROUTED_NETLIST) $(POWER_ROUTED_SPEF): $(FINAL_DEF)
+
+ifeq ($(POWER_STAGE),place)
+POWER_NETLIST = $(PLACED_NETLIST)
+POWER_DEF = $(PLACED_DEF)
+POWER_SPEF =
+POWER_LAYOUT = $(PLACED_DEF)
+else
+POWER_NETLIST = $(POWER_ROUTED_NETLIST)
+POWER_DEF = $(FINAL_DEF)
+POWER_SPEF = $(POWER_ROUTED_SPEF)
+POWER_LAYOUT = $(FINAL_GDS)
+endif
+
+POWER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+POWER_MACRO_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(POWER_MACRO_LIBS)
+
+# WINDOWS
+# Full load is 16 lines of the second back-to-back frame of the workload run, partial load 16 lines of the
+# partial run's first frame, whose update is off. Idle starts 2,000 cycles after the idle run's first frame has
+# left. The fill window starts once a table fill has held the input off for 512 cycles, and the BIST window
+# 256 cycles into the memory test, in its first pair of offset banks. Each is 4,096 cycles.
+POWER_WINDOWS = full idle partial fill bist
+POWER_RUN_full = +test=workload +window=lines +frame=2 +first_line=8 +lines=16
+POWER_RUN_idle = +test=idle +window=gap +frame=1 +delay=2000 +cycles=4096
+POWER_RUN_partial = +test=partial +window=lines +frame=1 +first_line=8 +lines=16
+POWER_RUN_fill = +test=workload +window=fill +delay=512 +cycles=4096
+POWER_RUN_bist = +test=bist +window=bist +delay=256 +cycles=4096
+POWER_SDC = $(if $(filter bist,$*),constraints/bist.sdc,constraints/func.sdc)
+
+include tools/power.mk
+
+.PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clock-slew clean-power
+.PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
+
+own-checks: power ir-drop tm2-spacing clock-slew
+
+# POWER
+$(POWER_BUILD)/%.access: $(POWER_BUILD)/%.vcd checks/macro_access.py
+	python3 checks/macro_access.py $(POWER_BUILD)/$*.log $@ $(POWER_MACRO_LIBS) || (rm -f $@; exit 1)
+
+LAYOUT_SETUP = LEF_FILES="$(POWER_LEFS)" DEF_FILE=$(POWER_DEF) LIB_FILES="$(POWER_LIBS)"
+POWER_SETUP = $(LAYOUT_SETUP) SPEF_FILE=$(POWER_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	ACTIVITY_SCOPE=power_window_tb/bench/dut MIN_ANNOTATED_PCT=95
+
+$(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_DEF) $(POWER_SPEF) checks/power_report.tcl
+	$(POWER_SETUP) WINDOW=$* SDC_FILE=$(POWER_SDC) ACTIVITY_FILE=$(POWER_BUILD)/$*.vcd ACCESS_FILE=$< REPORT_FILE=$@ \
+		INSTANCE_FILE=$(POWER_BUILD)/$*.instances $(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
+		|| (grep -E "^FAIL|^Error" $(POWER_BUILD)/$*.power.log; rm -f $@; exit 1)
+	grep -E "^Annotated pins|^Standard cells" $(POWER_BUILD)/$*.power.log
+
+power: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
+	python3 checks/power_targets.py $(POWER_BUILD)
+
+# A window that never opens (a fourth frame of the partial run, which has three) must stop the simulation's
+# rule and leave a log that the access count refuses. The power of the full-load window read under a scope
+# that matches no pin must fail, and so must the targets on a copy of the figures whose idle window is the
+# full-load one.
+POWER_FAULT = $(POWER_BUILD)/fault
+POWER_RUN_late = +test=partial +window=lines +frame=4 +first_line=8 +lines=16
+
+power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
+	mkdir -p $(POWER_FAULT)
+	! $(MAKE) --no-print-directory $(POWER_BUILD)/late.vcd > $(POWER_FAULT)/late.log 2>&1
+	grep "^POWER WINDOW FAIL" $(POWER_BUILD)/late.log
+	! python3 checks/macro_access.py $(POWER_BUILD)/late.log $(POWER_FAULT)/late.access $(POWER_MACRO_LIBS)
+	$(POWER_SETUP) ACTIVITY_SCOPE=power_window_tb/bench WINDOW=full SDC_FILE=constraints/func.sdc \
+		ACTIVITY_FILE=$(POWER_BUILD)/full.vcd ACCESS_FILE=$(POWER_BUILD)/full.access REPORT_FILE=$(POWER_FAULT)/scope.power \
+		INSTANCE_FILE=$(POWER_FAULT)/scope.instances $(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_FAULT)/scope.log 2>&1; \
+		status=$$?; \
+		grep "^FAIL" $(POWER_FAULT)/scope.log; \
+		test $$status -ne 0 && grep -q "^FAIL activity" $(POWER_FAULT)/scope.log
+	cp $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) $(POWER_FAULT)
+	cp $(POWER_BUILD)/full.power $(POWER_FAULT)/idle.power
+	python3 checks/power_targets.py $(POWER_FAULT) > $(POWER_FAULT)/targets.log; \
+		status=$$?; \
+		grep "idle" $(POWER_FAULT)/targets.log; \
+		test $$status -eq 1 && grep -q "^FAIL idle standard cells" $(POWER_FAULT)/targets.log
+
+# STATIC DROP
+# Each rail at 1.25 times the power of full load, of the table fill and of the memory BIST, fed at its five
+# TopMetal2 taps, within 2% of 1.2 V.
+IR_SETUP = POWER_SCALE=1.25 LIMIT_PCT=2.0 SUPPLY_VOLTS=1.2
+
+$(POWER_BUILD)/%.ir: $(POWER_BUILD)/%.power checks/ir_drop.tcl
+	mkdir -p $(POWER_BUILD)/ir_$*
+	$(LAYOUT_SETUP) $(IR_SETUP) WINDOW=$* SDC_FILE=$(POWER_SDC) INSTANCE_FILE=$(POWER_BUILD)/$*.instances \
+		OUTPUT_DIR=$(POWER_BUILD)/ir_$* REPORT_FILE=$@ \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/ir_drop.tcl > $(POWER_BUILD)/$*.ir.log 2>&1; \
+		status=$$?; \
+		grep -E "^Power for the grid|taps:|worst drop|^FAIL|^Error" $(POWER_BUILD)/$*.ir.log; \
+		if test $$status -ne 0; then rm -f $@; exit 1; fi
+
+ir-drop: $(POWER_BUILD)/full.ir $(POWER_BUILD)/fill.ir $(POWER_BUILD)/bist.ir
+
+# The same analysis must fail on a copy of the layout without the VDD pins, and on one whose VDD straps on
+# TopMetal1 and TopMetal2 are a twentieth of their width.
+ir-drop-fault: $(POWER_BUILD)/full.power
+	mkdir -p $(POWER_FAULT)/untapped $(POWER_FAULT)/thin
+	awk '/^ *- VDD \+ NET VDD / { skip = 1; next } skip && /^ *- / { skip = 0 } !skip' $(POWER_DEF) \
+		> $(POWER_FAULT)/untapped.def
+	! cmp -s $(POWER_DEF) $(POWER_FAULT)/untapped.def
+	$(LAYOUT_SETUP) $(IR_SETUP) DEF_FILE=$(POWER_FAULT)/untapped.def WINDOW=full SDC_FILE=constraints/func.sdc \
+		INSTANCE_FILE=$(POWER_BUILD)/full.instances OUTPUT_DIR=$(POWER_FAULT)/untapped \
+		REPORT_FILE=$(POWER_FAULT)/untapped.ir \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/ir_drop.tcl > $(POWER_FAULT)/untapped.log 2>&1; \
+		status=$$?; \
+		grep "^FAIL" $(POWER_FAULT)/untapped.log; \
+		test $$status -ne 0 && grep -q "^FAIL VDD taps" $(POWER_FAULT)/untapped.log
+	awk '/^ *- VDD \(/ { vdd = 1 } /^ *- VSS \(/ { vdd = 0 } \
+		vdd { sub(/TopMetal2 8000/, "TopMetal2 400"); sub(/TopMetal1 6000/, "TopMetal1 300") } 1' $(POWER_DEF) \
+		> $(POWER_FAULT)/thin.def
+	! cmp -s $(POWER_DEF) $(POWER_FAULT)/thin.def
+	$(LAYOUT_SETUP) $(IR_SETUP) DEF_FILE=$(POWER_FAULT)/thin.def WINDOW=full SDC_FILE=constraints/func.sdc \
+		INSTANCE_FILE=$(POWER_BUILD)/full.instances OUTPUT_DIR=$(POWER_FAULT)/thin \
+		REPORT_FILE=$(POWER_FAULT)/thin.ir \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/ir_drop.tcl > $(POWER_FAULT)/thin.log 2>&1; \
+		status=$$?; \
+		grep "worst drop" $(POWER_FAULT)/thin.log; \
+		test $$status -eq 1 && grep -q "^FAIL VDD: worst drop" $(POWER_FAULT)/thin.log
+
+# TOPMETAL2 SPACING
+TM2_SETUP = LEF_FILES="$(POWER_LEFS)" LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map
+
+tm2-spacing: $(POWER_LAYOUT)
+	$(TM2_SETUP) $(PYTHON_EXE) checks/tm2_spacing.py $<
+
+# The same check on a copy of the layout with one strap moved to 4 um from its neighbour must fail.
+tm2-spacing-fault: $(POWER_LAYOUT)
+	mkdir -p $(POWER_FAULT)
+	$(TM2_SETUP) $(PYTHON_EXE) tests/tm2_moved_strap.py $< $(POWER_FAULT)/moved_strap.gds
+	$(TM2_SETUP) $(PYTHON_EXE) checks/tm2_spacing.py $(POWER_FAULT)/moved_strap.gds > $(POWER_FAULT)/moved_strap.log; \
+		status=$$?; \
+		cat $(POWER_FAULT)/moved_strap.log; \
+		test $$status -eq 1 && grep -q "^FAIL TopMetal2 spacing" $(POWER_FAULT)/moved_strap.log
+
+# CLOCK-PIN SLEW
+# Measured only where a constraint limits the slew on clock paths. None does, so this target says so, and it
+# fails once one does, until the measurement is written.
+clock-slew:
+	@if grep -n "set_max_transition.*-clock_path" constraints/*.sdc; then \
+		echo "FAIL clock-pin slew: the constraints above limit clock slew, and no check measures it"; \
+		exit 1; \
+	fi
+	@echo "clock-pin slew: not measured, since no constraint sets set_max_transition -clock_path"
+
+clean-power:
+	rm -rf $(POWER_BUILD)

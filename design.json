@@ -61,6 +61,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=bist",
       "+test=workload",
       "+test=partial",
       "+test=idle",
@@ -70,7 +71,6 @@
       "+test=table",
       "+test=malformed",
       "+test=motion",
-      "+test=bist",
       "+test=hot_pixels"
     ]
   },

@@ -205,6 +205,7 @@ proc pin_box {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+# Pins on the notch's edges stand up to 0.25 um inside them, where the router's spacing to the notch allows.
 proc edge_of {box} {
   lassign $box x0 y0 x1 y1
   set notch_x [expr {$::notch_x * $::um}]
@@ -213,9 +214,9 @@ proc edge_of {box} {
     return top
   } elseif {$x0 == [$::die xMin]} {
     return left
-  } elseif {$x1 == round($notch_x) && $y1 <= $notch_y} {
+  } elseif {abs($x1 - round($notch_x)) <= 0.25 * $::um && $y1 <= $notch_y} {
     return notch
-  } elseif {$y0 == round($notch_y) && $x0 >= $notch_x} {
+  } elseif {abs($y0 - round($notch_y)) <= 0.25 * $::um && $x0 >= $notch_x} {
     return notch
   }
   return other

@@ -23,17 +23,35 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_taps.tcl
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Repairs keep a fifth of each capacitance and slew limit in hand for what routing adds.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/check_placed.tcl
 
 # CLOCK TREE
-# The cells' fanout limit of 8 binds the tree too.
+# The tree is built in the hook before the stock step, which then keeps it. The cells' fanout limit of 8
+# binds the tree too. The distance is the longest wire between two cells of the tree: at 1000 um the tree
+# had the least latency (2.2 ns against 3.0 at 200 to 400 um).
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export CTS_ARGS = -keep_tree
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 1000
+# Without a bound the tree builder spends skew on timing; registers on port paths must stay near the mean.
+export CTS_MAX_SKEW = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
+export LAYOUT_SDC = constraints/nuc.sdc
+# The SRAMs' inputs need about 0.3 ns of hold at the fast corner; the margin covers what routing adds.
 export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISH
+# Plain fill cells only: the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -37,11 +37,14 @@ lassign [master_size $line_master] line_width line_height
 lassign [master_size $motion_master] motion_width motion_height
 
 # TOP BAR
-# Four columns of strips, right-aligned and 40 sites apart. What is left at the left end is the logic column.
+# Four columns of strips, right-aligned. Nets between the bottom and the middle channel cross rows 1 and 2 only
+# in the gaps between columns and in the logic column at the left end, so the gaps are 120 sites wide and kept
+# free of cells (about 430 such nets overflowed three gaps of 40 sites).
 set strip_gap 19.2
+set column_gap 57.6
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-  set right [expr {$width - $margin_x - (3 - $column) * ($bank_width + $strip_gap)}]
+  set right [expr {$width - $margin_x - (3 - $column) * ($bank_width + $column_gap)}]
   lappend column_x [snap [expr {$right - $bank_width}] $site_width]
 }
 set logic_column [expr {[lindex $column_x 0] - $strip_gap - $margin_x}]

@@ -1,2 +1,3 @@
 source flow/pins.tcl
 source flow/scan_swap.tcl
+source flow/region.tcl
