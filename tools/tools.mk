@@ -28,7 +28,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 
 # PLACE AND ROUTE
 # The stock flow takes the netlist as it is and runs every layout step in laypnr.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
+
+ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
@@ -36,7 +39,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	MACROS="$(MACROS)"
 
-LAYOUT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+# The flow's synthesis step only copies the netlist and the constraints, but it runs again on every call and
+# makes every later stage run again too. Its copies are held as old here, and the stage rules of the Makefile
+# run that step only when the layout starts afresh.
+ORFS = $(ORFS_SYNTH) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Other tools cannot read the database of laypnr, so they get the placed design as DEF.
 $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl

@@ -1,0 +1,149 @@
+# VERIFICATION TOOLS
+# poppy simulates in four states and eqcheck proves equivalence. gatesyn writes the reference of the
+# equivalence check and laypnr the netlist of the placed design.
+POPPY = poppy
+EQCHECK = eqcheck
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = -DFUNCTIONAL \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
+SIMULATE = $(POPPY) sim --threads $(NUM_CORES) -nospecify $(SIM_MODELS)
+
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# PLACED NETLIST
+# The last netlist of the flow, scan stitched, and its copy without the chain outputs.
+EQUIVALENCE = $(CHECKS_BUILD)/equivalence
+
+$(PLACED_NETLIST) $(EQUIVALENCE)/in/net.v &: $(LAYOUT_RESULTS)/3_place.odb tools/write_netlist.tcl
+	mkdir -p $(EQUIVALENCE)/in
+	ODB_FILE=$< NETLIST_FILE=$(PLACED_NETLIST) EQUIVALENCE_NETLIST_FILE=$(EQUIVALENCE)/in/net.v \
+		$(LAYPNR) -exit tools/write_netlist.tcl > $(CHECKS_BUILD)/write_netlist.log 2>&1 \
+		|| (tail -20 $(CHECKS_BUILD)/write_netlist.log; exit 1)
+
+# EQUIVALENCE
+# The reference is the RTL without the chain outputs, and scan is held off in the netlist. Both clocks
+# are listed, so the rule against pulses on clocks and clears is off and crossings are left to sign-off.
+# An x of the RTL (from unique case) may take any value. eqcheck refuses a path through a link and inputs
+# in its own folder, so it runs in the real folder with its inputs in in/.
+comma = ,
+EQUIVALENCE_LIBS = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBS)))]
+
+$(EQUIVALENCE)/in/ref.v: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	$(GATESYN) ref --threads $(NUM_CORES) --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
+		--remove-port test_scan_out --findings $(EQUIVALENCE)/reference.findings -o $@ $(RTL_FILES) \
+		> $(EQUIVALENCE)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE)/reference.log; exit 1)
+
+$(EQUIVALENCE)/job.yaml: tools/equivalence.yaml
+	mkdir -p $(dir $@)
+	sed -e "s|@LIBERTY_FILES@|$(EQUIVALENCE_LIBS)|" -e "s|@THREADS@|$(NUM_CORES)|" $< > $@
+
+EQUIVALENCE_INPUTS = $(EQUIVALENCE)/in/ref.v $(EQUIVALENCE)/in/net.v $(EQUIVALENCE)/job.yaml
+
+# Only exit 0 is a proof: 1 is a difference and 2 no answer, and both fail.
+equivalence: $(EQUIVALENCE_INPUTS)
+	(cd "$$(realpath $(EQUIVALENCE))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; \
+		grep -h "Verdict" $(EQUIVALENCE)/eqcheck.out || tail -5 $(EQUIVALENCE)/eqcheck.out; \
+		echo "equivalence: exit $$status"; \
+		exit $$status
+
+# The same job on a copy of the netlist with its first nand2 made a nor2 must find the difference.
+EQUIVALENCE_FAULT = $(CHECKS_BUILD)/equivalence_fault
+
+equivalence-fault: $(EQUIVALENCE_INPUTS)
+	rm -rf $(EQUIVALENCE_FAULT)
+	mkdir -p $(EQUIVALENCE_FAULT)/in
+	cp $(EQUIVALENCE)/job.yaml $(EQUIVALENCE_FAULT)
+	cp $(EQUIVALENCE)/in/ref.v $(EQUIVALENCE)/in/ref.v.boxes $(EQUIVALENCE_FAULT)/in
+	awk '!changed && /^ sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); changed = 1 } 1' \
+		$(EQUIVALENCE)/in/net.v > $(EQUIVALENCE_FAULT)/in/net.v
+	! cmp -s $(EQUIVALENCE)/in/net.v $(EQUIVALENCE_FAULT)/in/net.v
+	(cd "$$(realpath $(EQUIVALENCE_FAULT))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; \
+		grep -h "Verdict" $(EQUIVALENCE_FAULT)/eqcheck.out || tail -5 $(EQUIVALENCE_FAULT)/eqcheck.out; \
+		echo "equivalence on a changed gate: exit $$status, 1 wanted"; \
+		test $$status -eq 1
+
+# FOUR-STATE RESET
+# The RTL and the synthesized netlist, each from an unknown start.
+reset-check: $(SYNTH_NETLIST)
+	mkdir -p $(CHECKS_BUILD)
+	$(SIMULATE) $(RTL_FILES) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset_rtl.log 2>&1; \
+		status=$$?; \
+		tail -4 $(CHECKS_BUILD)/reset_rtl.log | sed 's/^/RTL: /'; \
+		test $$status -eq 0 && grep -q "^RESET X PASS" $(CHECKS_BUILD)/reset_rtl.log
+	$(SIMULATE) $(SYNTH_NETLIST) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset_netlist.log 2>&1; \
+		status=$$?; \
+		tail -4 $(CHECKS_BUILD)/reset_netlist.log | sed 's/^/netlist: /'; \
+		test $$status -eq 0 && grep -q "^RESET X PASS" $(CHECKS_BUILD)/reset_netlist.log
+
+# A copy of the RTL whose output stage no longer resets m_axis_tuser must fail.
+RESET_FAULT = $(CHECKS_BUILD)/reset_fault
+
+reset-check-fault:
+	mkdir -p $(RESET_FAULT)
+	sed "/m_axis_tuser <= 1'b0;/d" rtl/nuc_output.sv > $(RESET_FAULT)/nuc_output.sv
+	! cmp -s rtl/nuc_output.sv $(RESET_FAULT)/nuc_output.sv
+	$(SIMULATE) $(patsubst rtl/nuc_output.sv,$(RESET_FAULT)/nuc_output.sv,$(RTL_FILES)) tests/reset_x_tb.sv \
+		--top reset_x_tb > $(RESET_FAULT)/reset.log 2>&1; \
+		status=$$?; \
+		grep -m1 "unknown control output" $(RESET_FAULT)/reset.log; \
+		test $$status -ne 0 && grep -q "RESET X FAIL" $(RESET_FAULT)/reset.log
+
+# SCAN SHIFT
+# Every chain of the placed netlist in shift, and the chains' lengths against the count of scan flops.
+scan-check: $(PLACED_NETLIST)
+	$(SIMULATE) $< tests/scan_shift_tb.sv --top scan_shift_tb +flops=$$(grep -c '\.SCD(' $<) \
+		> $(CHECKS_BUILD)/scan_shift.log 2>&1; \
+		status=$$?; \
+		grep -E "^chain|^scan chains|^the chains|SCAN SHIFT" $(CHECKS_BUILD)/scan_shift.log; \
+		test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(CHECKS_BUILD)/scan_shift.log
+
+# A copy of the netlist with the scan input of its thousandth scan flop cut must fail.
+SCAN_FAULT = $(CHECKS_BUILD)/scan_fault
+
+scan-check-fault: $(PLACED_NETLIST)
+	mkdir -p $(SCAN_FAULT)
+	awk '/\.SCD\(/ && ++flop == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD()") } 1' $< > $(SCAN_FAULT)/netlist.v
+	! cmp -s $< $(SCAN_FAULT)/netlist.v
+	$(SIMULATE) $(SCAN_FAULT)/netlist.v tests/scan_shift_tb.sv --top scan_shift_tb \
+		+flops=$$(grep -c '\.SCD(' $<) > $(SCAN_FAULT)/scan_shift.log 2>&1; \
+		status=$$?; \
+		grep "did not come out" $(SCAN_FAULT)/scan_shift.log; \
+		test $$status -ne 0 && grep -q "SCAN SHIFT FAIL" $(SCAN_FAULT)/scan_shift.log
+
+# MODEL SELF-TEST
+# The reference model alone: arithmetic corners, alternating columns at the largest rate and gain, and a
+# flat scene with a fixed pattern and temporal noise over 300 frames (review R7).
+MODEL_BENCH = model/nuc_model.sv tb/nuc_scene.sv tb/nuc_model_tb.sv
+
+model-check:
+	mkdir -p $(CHECKS_BUILD)
+	$(POPPY) sim --threads $(NUM_CORES) --top nuc_model_tb $(MODEL_BENCH) > $(CHECKS_BUILD)/model.log 2>&1 || true
+	grep -E "^model|BENCH" $(CHECKS_BUILD)/model.log
+	tail -1 $(CHECKS_BUILD)/model.log | grep -q "BENCH PASS"
+
+# The same runs on a copy of the model that truncates the scaled residual, without the LFSR's fraction,
+# must fail: the flat scene then walks the table down.
+model-check-fault:
+	mkdir -p $(CHECKS_BUILD)/model_fault
+	sed 's/(scaled + (longint.(fraction) << 12)) >>> 28/scaled >>> 28/' model/nuc_model.sv > $(CHECKS_BUILD)/model_fault/nuc_model.sv
+	! cmp -s model/nuc_model.sv $(CHECKS_BUILD)/model_fault/nuc_model.sv || (echo "fault not planted"; exit 1)
+	$(POPPY) sim --threads $(NUM_CORES) --top nuc_model_tb $(CHECKS_BUILD)/model_fault/nuc_model.sv tb/nuc_scene.sv \
+		tb/nuc_model_tb.sv > $(CHECKS_BUILD)/model_fault.log 2>&1 || true
+	grep -E "^model|BENCH" $(CHECKS_BUILD)/model_fault.log
+	tail -1 $(CHECKS_BUILD)/model_fault.log | grep -q "BENCH FAIL"
+
+# TOOLS
+# The four design tools, the plain layout tool and the sign-off command must be on the path.
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) signoff; do \
+		command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
