@@ -1,0 +1,113 @@
+# DESIGN
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+
+# PARASITICS
+# Without extracted parasitics the wires are estimated from placement, and the figures are marked so.
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+  set parasitics extracted
+} else {
+  source $::env(RC_FILE)
+  estimate_parasitics -placement
+  set parasitics estimated
+}
+
+# ACTIVITY
+read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FILE)
+
+# Every pin of a cell counts, clock pins included, so gated and stopped clocks are seen.
+set pins 0
+set annotated 0
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] eq "internal"} {
+      continue
+    }
+    incr pins
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+      incr annotated
+    }
+  }
+}
+set annotated_pct [expr {100.0 * $annotated / max($pins, 1)}]
+puts [format "Annotated pins: %d of %d (%.1f%%)" $annotated $pins $annotated_pct]
+if {$annotated_pct < $::env(MIN_ANNOTATED_PCT)} {
+  puts "FAIL activity: only [format %.1f $annotated_pct]% of the pins have simulated activity"
+  exit 1
+}
+
+# MACRO ACCESSES
+# The timer takes the macros' enables as independent of their gated clocks, so it charges an access only
+# for the share of edges at which the enables' duty cycles would line up. The clock pins' access energy is
+# taken from the counted edges instead, and their own activity is set to nothing.
+set scene [sta::cmd_scene]
+foreach inst [get_cells -filter "ref_name =~ RM_*"] {
+  set macro_cell([string map {\\ ""} [get_full_name $inst]]) $inst
+}
+array set access_mw {}
+set access_total_mw 0.0
+set access [open $::env(ACCESS_FILE)]
+while {[gets $access line] >= 0} {
+  lassign $line kind name pin cell edges power_mw
+  if {$kind eq "window_ns"} {
+    set window_ns $name
+  }
+  if {$kind ne "edge"} {
+    continue
+  }
+  if {![info exists macro_cell($name)]} {
+    puts "FAIL macro access: $name is not a macro of the layout"
+    exit 1
+  }
+  set inst $macro_cell($name)
+  set_power_activity -pins [get_pins -of_objects $inst -filter "lib_pin_name == $pin"] -density 0 -duty 0
+  if {![info exists access_mw($inst)]} {
+    set access_mw($inst) 0.0
+  }
+  set access_mw($inst) [expr {$access_mw($inst) + $power_mw}]
+  set access_total_mw [expr {$access_total_mw + $power_mw}]
+}
+close $access
+
+# POWER
+report_power
+lassign [sta::design_power $scene] internal switching leakage total
+set macro [lindex [sta::design_power $scene] 19]
+set pad [lindex [sta::design_power $scene] 23]
+set cells_mw [expr {($total - $macro - $pad) * 1e3}]
+set macro_mw [expr {$macro * 1e3 + $access_total_mw}]
+puts [format "Standard cells %.3f mW, macros %.3f mW (%.3f mW of accesses), total %.3f mW" \
+  $cells_mw $macro_mw $access_total_mw [expr {$cells_mw + $macro_mw}]]
+
+set report [open $::env(REPORT_FILE) w]
+puts $report "window $::env(WINDOW)"
+puts $report "parasitics $parasitics"
+puts $report "window_ns $window_ns"
+puts $report [format "annotated_pct %.2f" $annotated_pct]
+puts $report [format "cells_mw %.4f" $cells_mw]
+puts $report [format "macro_mw %.4f" $macro_mw]
+puts $report [format "access_mw %.4f" $access_total_mw]
+puts $report [format "total_mw %.4f" [expr {$cells_mw + $macro_mw}]]
+puts $report [format "leakage_mw %.4f" [expr {$leakage * 1e3}]]
+close $report
+
+# INSTANCES
+# Each instance's power in the window, macros with their counted accesses, for the static drop.
+set instances [open $::env(INSTANCE_FILE) w]
+foreach inst [get_cells *] {
+  lassign [sta::instance_power $inst $scene] internal switching leakage total
+  if {[info exists access_mw($inst)]} {
+    set total [expr {$total + $access_mw($inst) * 1e-3}]
+  }
+  if {$total > 0.0} {
+    puts $instances [format "%.6e %s" $total [get_full_name $inst]]
+  }
+}
+close $instances
