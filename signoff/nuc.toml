@@ -70,9 +70,9 @@ reason = "each handshake's held word is taken on the other side only when the sy
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.ring_out_valid"]
+from = ["u_cdc.*"]
 to = ["test_scan_out"]
-reason = "the last scan chain ends on a ring node register; its scan output is read only in scan shift, where the ring node runs on clk"
+reason = "the stitch puts the ring-domain flops last on chain 7, so its scan output comes from a ring-domain register; it is read only in scan shift, where test mode clocks the ring domain from clk"
 
 [[fault]]
 patch = "tests/faults/bank5_read_bit_stuck.patch"

@@ -1,0 +1,16 @@
+name,figure,value
+nuc,bench_frame_cycles,49436
+nuc,bench_latency_cycles,13
+nuc,cell_area_um2,712540
+nuc,core_area_um2,9.37387e+06
+nuc,die_area_um2,9.47886e+06
+nuc,excepted_endpoints,740
+nuc,exceptions,16
+nuc,hold_slack_ns,0.058677
+nuc,max_delays_ns,9.708
+nuc,period_ns,9.708
+nuc,power_mw,33.8334
+nuc,setup_slack_ns,1.08767
+nuc,synth_cells,27397
+nuc,timed_endpoints,60906
+nuc,wire_length_um,3.89232e+06
