@@ -36,9 +36,14 @@ First round
      - A fill of all twelve banks at once or a parallel March C- draws 125 to
        147 mW of macro power against about 29 mW at full load.
      - serious
-     - Fill two banks at a time (6,144 cycles); BIST in seven groups.
-     - Power of the fill and BIST runs on the routed netlist, and static drop
-       with the larger of them (project power script).
+     - Fill two banks at a time (6,144 cycles); BIST in seven groups. With
+       one lane, full load draws only 16.7 mW of macro power, and the routed
+       netlist showed 22.9 mW for the fill and 23.1 mW for the BIST. The fill
+       now writes one bank at a time (12,288 cycles) and the BIST issues one
+       operation every other cycle.
+     - Power of the fill and BIST windows on the routed netlist against full
+       load's macro power, and static drop with each of them (project power
+       script, ``make power ir-drop``).
    * - R3
      - A ``T_REF`` commit in flight when ``rst_n`` alone falls is lost, and a
        flop released by the other domain's reset can go metastable.

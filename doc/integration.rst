@@ -42,7 +42,7 @@ Start-up
 
 1. Release ``ring_rst_n`` and ``rst_n`` with both clocks running.
 2. Fill the offset table (``TABLE_DATA``, then ``TABLE_CMD`` bit 0), or write
-   a calibrated table offset by offset. A fill takes 6,144 cycles of ``clk``.
+   a calibrated table offset by offset. A fill takes 12,288 cycles of ``clk``.
 3. Write ``T_REF``, the thresholds and ``UPDATE_RATE``, then ``CONTROL``.
 4. Start the sensor stream. Each frame uses the configuration that had reached
    the core when its header was accepted.
@@ -60,8 +60,9 @@ Input              Use
 ``test_bist_en``   1 runs the memory BIST; hold until ``test_bist_done``
 =================  =====================================================
 
-The memory BIST overwrites the offset table, so the table must be loaded
-again afterwards.
+The memory BIST takes 143,472 cycles of ``clk`` (1.4 ms at 103 MHz) and
+leaves the offset table at zero, so the table must be loaded again
+afterwards.
 
 Physical hook-up
 ----------------

@@ -230,8 +230,8 @@ Table operations
 A table read, a table write and a fill are requested from the ring domain and
 carried out only between frames. A request waits while a frame is in progress
 and holds the input off from the moment it starts until it is done. A fill
-writes two banks at a time (6,144 cycles), so no table operation draws more
-macro power than a full-load frame. While ``test_bist_en`` is high no table
+writes one bank at a time, a word a cycle (12,288 cycles), so no table
+operation draws more macro power than a full-load frame. While ``test_bist_en`` is high no table
 operation starts.
 
 Resets
@@ -311,12 +311,15 @@ rises when the last group is done and ``test_bist_fail`` is the OR of the fail
 bits. Both stay until ``test_bist_en`` falls. The fail bits stay readable on
 the ring until the next BIST starts. A BIST clears the motion count.
 
-Each group takes 10,256 cycles: 8 to settle its clock gates (the fail bits
-of the group are cleared in the seventh), 10,240 single-cycle operations and
-8 to drain the compare pipeline. ``test_bist_done`` therefore rises at the
-71,792nd rising edge of ``clk`` after the first edge at which
-``test_bist_en`` is high and the engine is idle, so it is first high in the
-71,793rd cycle counted from that edge. March C- ends by writing
+The BIST issues one operation every other cycle, so a pair of banks draws
+the access power of one bank at full rate, which stays below the macro power
+of a full-load frame with one lane. Each group takes 20,496 cycles: 8 to
+settle its clock gates (the fail bits of the group are cleared in the
+seventh), 10,240 operations over 20,480 cycles and 8 to drain the compare
+pipeline. ``test_bist_done`` therefore rises at the 143,472nd rising edge of
+``clk`` after the first edge at which ``test_bist_en`` is high and the
+engine is idle, so it is first high in the 143,473rd cycle counted from that
+edge. March C- ends by writing
 and reading zeros, so after a passing BIST every offset of the table reads 0.
 
 Test mode

@@ -42,6 +42,7 @@ module nuc_mbist (
   logic [3:0] count;
   logic [2:0] element;
   logic       second_op;
+  logic       pace;
   logic       two_ops;
   logic       descending;
   logic       element_end;
@@ -55,8 +56,8 @@ module nuc_mbist (
 
   assign bist_active = (state != IDLE);
   assign bist_clear = (state == SETTLE) & (count == CLEAR_CYCLE);
-  assign bist_write = (state == MARCH) & ((element == WRITE_ZERO) | (two_ops & second_op));
-  assign bist_read = (state == MARCH) & ((element == READ_ZERO) | (two_ops & ~second_op));
+  assign bist_write = (state == MARCH) & pace & ((element == WRITE_ZERO) | (two_ops & second_op));
+  assign bist_read = (state == MARCH) & pace & ((element == READ_ZERO) | (two_ops & ~second_op));
 
   always_comb begin
     case (element)
@@ -66,6 +67,17 @@ module nuc_mbist (
       DOWN_ONE_ZERO: bist_data = ~second_op;
       default: bist_data = 1'b0;
     endcase
+  end
+
+  // PACE
+  // One operation every other cycle keeps a pair of banks at the access rate of one bank, below the macro
+  // power of a full-load frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace <= 1'b0;
+    end else begin
+      pace <= (state == MARCH) & ~pace;
+    end
   end
 
   // SEQUENCE
@@ -105,26 +117,30 @@ module nuc_mbist (
         end
 
         MARCH: begin
-          second_op <= two_ops & ~second_op;
-          if (!bist_request | (element_end & (element == READ_ZERO))) begin
+          if (!bist_request) begin
             state <= DRAIN;
             count <= '0;
-          end else if (element_end) begin
-            element <= element + 3'd1;
-            if ((element == UP_ONE_ZERO) | (element == DOWN_ZERO_ONE)) begin
-              bist_address <= LAST_ADDRESS;
-            end else begin
-              bist_address <= '0;
-            end
-          end else if (second_op | ~two_ops) begin
-            if (descending) begin
-              bist_address <= bist_address - 10'd1;
-            end else begin
-              bist_address <= bist_address + 10'd1;
+          end else if (pace) begin
+            second_op <= two_ops & ~second_op;
+            if (element_end & (element == READ_ZERO)) begin
+              state <= DRAIN;
+              count <= '0;
+            end else if (element_end) begin
+              element <= element + 3'd1;
+              if ((element == UP_ONE_ZERO) | (element == DOWN_ZERO_ONE)) begin
+                bist_address <= LAST_ADDRESS;
+              end else begin
+                bist_address <= '0;
+              end
+            end else if (second_op | ~two_ops) begin
+              if (descending) begin
+                bist_address <= bist_address - 10'd1;
+              end else begin
+                bist_address <= bist_address + 10'd1;
+              end
             end
           end
         end
-
         DRAIN: begin
           count <= count + 4'd1;
           if (count == DRAIN_LAST) begin

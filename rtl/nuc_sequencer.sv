@@ -71,7 +71,7 @@ module nuc_sequencer
 );
 
   localparam int SLOT = 4 / LANES;
-  localparam int FILL_WRITES = BANKS * 1024 / 2;
+  localparam int FILL_WRITES = BANKS * 1024;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -109,7 +109,7 @@ module nuc_sequencer
   logic [7:0]       table_line;
   logic [7:0]       table_column;
   logic [15:0]      table_data;
-  logic [12:0]      table_count;
+  logic [13:0]      table_count;
   logic             table_served;
   logic             table_want;
   logic             table_start;
@@ -339,17 +339,17 @@ module nuc_sequencer
   assign table_single = (state == STATE_TABLE) & (table_op != TABLE_FILL);
   assign table_fill = (state == STATE_TABLE) & (table_op == TABLE_FILL);
   assign send_table = table_single
-                     & (table_count == 13'd0)
+                     & (table_count == 14'd0)
                      & (table_op == TABLE_READ | table_op == TABLE_WRITE);
-  assign send_fill = table_fill & (table_count < 13'(FILL_WRITES));
+  assign send_fill = table_fill & (table_count < 14'(FILL_WRITES));
 
   always_comb begin
     table_finish = 1'b0;
     if (state == STATE_TABLE) begin
       case (table_op)
-        TABLE_READ: table_finish = table_count == 13'd5;
-        TABLE_FILL: table_finish = table_count == 13'(FILL_WRITES + 1);
-        default: table_finish = table_count == 13'd3;
+        TABLE_READ: table_finish = table_count == 14'd5;
+        TABLE_FILL: table_finish = table_count == 14'(FILL_WRITES + 1);
+        default: table_finish = table_count == 14'd3;
       endcase
     end
   end
@@ -385,7 +385,7 @@ module nuc_sequencer
     end else if (state != STATE_TABLE) begin
       table_count <= '0;
     end else begin
-      table_count <= table_count + 13'd1;
+      table_count <= table_count + 14'd1;
     end
   end
 
@@ -461,7 +461,7 @@ module nuc_sequencer
 
   always_comb begin
     if (send_fill) begin
-      next_select = BANKS'(3) << {table_count[12:10], 1'b0};
+      next_select = BANKS'(1) << table_count[13:10];
     end else if (next_read || next_write) begin
       next_select = BANKS'(1) << next_bank;
     end else begin
@@ -533,7 +533,7 @@ module nuc_sequencer
       if (table_single && table_line[7:4] == 4'(bank)) begin
         bank_wanted[bank] = 1'b1;
       end
-      if (send_fill && table_count[12:10] == 3'(bank / 2)) begin
+      if (send_fill && table_count[13:10] == 4'(bank)) begin
         bank_wanted[bank] = 1'b1;
       end
       if (bist_active && bist_group == 3'(bank / 2)) begin

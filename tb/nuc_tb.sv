@@ -67,7 +67,7 @@ module nuc_tb;
 
   // Cycles of the memory BIST up to the first with test_bist_done high, the first being the one that begins at
   // the first edge that sees test_bist_en with the engine idle
-  localparam longint BIST_DONE_CYCLES = 71793;
+  localparam longint BIST_DONE_CYCLES = 143473;
 
   // DUT PORTS
   logic         clk;
