@@ -118,10 +118,14 @@ early: $(PLACED_DEF)
 
 # SIGN-OFF
 # From a clean build: synthesis, the layout to GDS, then every check of the sign-off configuration.
+# The project's own checks run first and all of them run; the target fails if any of them or the
+# sign-off run fails.
 signoff:
-	$(MAKE) clean-flow
+	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image
+	$(MAKE) -k checks model-check own-checks; echo $$? > $(FLOW_BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	test "$$(cat $(FLOW_BUILD)/own_checks.status)" = 0
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/synth
@@ -211,13 +215,14 @@ own-checks: power ir-drop tm2-spacing clock-slew
 $(POWER_BUILD)/%.access: $(POWER_BUILD)/%.vcd checks/macro_access.py
 	python3 checks/macro_access.py $(POWER_BUILD)/$*.log $@ $(POWER_MACRO_LIBS) || (rm -f $@; exit 1)
 
-LAYOUT_SETUP = LEF_FILES="$(POWER_LEFS)" DEF_FILE=$(POWER_DEF) LIB_FILES="$(POWER_LIBS)"
-POWER_SETUP = $(LAYOUT_SETUP) SPEF_FILE=$(POWER_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+LAYOUT_SETUP = LEF_FILES="$(POWER_LEFS)" DEF_FILE=$(POWER_DEF)
+POWER_SETUP = $(LAYOUT_SETUP) LIB_FILES="$(POWER_LIBS)" SPEF_FILE=$(POWER_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	ACTIVITY_SCOPE=power_window_tb/bench/dut MIN_ANNOTATED_PCT=95
 
 $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_DEF) $(POWER_SPEF) checks/power_report.tcl
 	$(POWER_SETUP) WINDOW=$* SDC_FILE=$(POWER_SDC) ACTIVITY_FILE=$(POWER_BUILD)/$*.vcd ACCESS_FILE=$< REPORT_FILE=$@ \
-		INSTANCE_FILE=$(POWER_BUILD)/$*.instances $(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
+		INSTANCE_FILE=$(POWER_BUILD)/$*.instances \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
 		|| (grep -E "^FAIL|^Error" $(POWER_BUILD)/$*.power.log; rm -f $@; exit 1)
 	grep -E "^Annotated pins|^Standard cells" $(POWER_BUILD)/$*.power.log
 
@@ -238,7 +243,8 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 	! python3 checks/macro_access.py $(POWER_BUILD)/late.log $(POWER_FAULT)/late.access $(POWER_MACRO_LIBS)
 	$(POWER_SETUP) ACTIVITY_SCOPE=power_window_tb/bench WINDOW=full SDC_FILE=constraints/func.sdc \
 		ACTIVITY_FILE=$(POWER_BUILD)/full.vcd ACCESS_FILE=$(POWER_BUILD)/full.access REPORT_FILE=$(POWER_FAULT)/scope.power \
-		INSTANCE_FILE=$(POWER_FAULT)/scope.instances $(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_FAULT)/scope.log 2>&1; \
+		INSTANCE_FILE=$(POWER_FAULT)/scope.instances \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_FAULT)/scope.log 2>&1; \
 		status=$$?; \
 		grep "^FAIL" $(POWER_FAULT)/scope.log; \
 		test $$status -ne 0 && grep -q "^FAIL activity" $(POWER_FAULT)/scope.log
@@ -250,13 +256,13 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 		test $$status -eq 1 && grep -q "^FAIL idle standard cells" $(POWER_FAULT)/targets.log
 
 # STATIC DROP
-# Each rail at 1.25 times the power of full load, of the table fill and of the memory BIST, fed at its five
-# TopMetal2 taps, within 2% of 1.2 V.
+# Each rail at 1.25 times the power of full load, of the table fill and of the memory BIST, cell by cell as
+# the window's power report found it, fed at its five TopMetal2 taps, within 2% of 1.2 V.
 IR_SETUP = POWER_SCALE=1.25 LIMIT_PCT=2.0 SUPPLY_VOLTS=1.2
 
 $(POWER_BUILD)/%.ir: $(POWER_BUILD)/%.power checks/ir_drop.tcl
 	mkdir -p $(POWER_BUILD)/ir_$*
-	$(LAYOUT_SETUP) $(IR_SETUP) WINDOW=$* SDC_FILE=$(POWER_SDC) INSTANCE_FILE=$(POWER_BUILD)/$*.instances \
+	$(LAYOUT_SETUP) $(IR_SETUP) WINDOW=$* INSTANCE_FILE=$(POWER_BUILD)/$*.instances \
 		OUTPUT_DIR=$(POWER_BUILD)/ir_$* REPORT_FILE=$@ \
 		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/ir_drop.tcl > $(POWER_BUILD)/$*.ir.log 2>&1; \
 		status=$$?; \
@@ -272,7 +278,7 @@ ir-drop-fault: $(POWER_BUILD)/full.power
 	awk '/^ *- VDD \+ NET VDD / { skip = 1; next } skip && /^ *- / { skip = 0 } !skip' $(POWER_DEF) \
 		> $(POWER_FAULT)/untapped.def
 	! cmp -s $(POWER_DEF) $(POWER_FAULT)/untapped.def
-	$(LAYOUT_SETUP) $(IR_SETUP) DEF_FILE=$(POWER_FAULT)/untapped.def WINDOW=full SDC_FILE=constraints/func.sdc \
+	$(LAYOUT_SETUP) $(IR_SETUP) DEF_FILE=$(POWER_FAULT)/untapped.def WINDOW=full \
 		INSTANCE_FILE=$(POWER_BUILD)/full.instances OUTPUT_DIR=$(POWER_FAULT)/untapped \
 		REPORT_FILE=$(POWER_FAULT)/untapped.ir \
 		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/ir_drop.tcl > $(POWER_FAULT)/untapped.log 2>&1; \
@@ -283,7 +289,7 @@ ir-drop-fault: $(POWER_BUILD)/full.power
 		vdd { sub(/TopMetal2 8000/, "TopMetal2 400"); sub(/TopMetal1 6000/, "TopMetal1 300") } 1' $(POWER_DEF) \
 		> $(POWER_FAULT)/thin.def
 	! cmp -s $(POWER_DEF) $(POWER_FAULT)/thin.def
-	$(LAYOUT_SETUP) $(IR_SETUP) DEF_FILE=$(POWER_FAULT)/thin.def WINDOW=full SDC_FILE=constraints/func.sdc \
+	$(LAYOUT_SETUP) $(IR_SETUP) DEF_FILE=$(POWER_FAULT)/thin.def WINDOW=full \
 		INSTANCE_FILE=$(POWER_BUILD)/full.instances OUTPUT_DIR=$(POWER_FAULT)/thin \
 		REPORT_FILE=$(POWER_FAULT)/thin.ir \
 		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/ir_drop.tcl > $(POWER_FAULT)/thin.log 2>&1; \

@@ -1,12 +1,10 @@
 # DESIGN
+# No Liberty is read. The grid analysis adds the timer's own power of every cell that has a Liberty view to
+# the power set for it here, so with Liberty loaded each cell would draw twice.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_sdc $::env(SDC_FILE)
 set scene [sta::cmd_scene]
 
 set scale $::env(POWER_SCALE)
@@ -15,7 +13,7 @@ set supply $::env(SUPPLY_VOLTS)
 
 # INSTANCE POWER
 # Every cell and macro draws the scaled power that it drew in the window. The powers come from the power
-# report's session, since the wire estimate there sets layer resistances that would also change the grid's.
+# report's session, since the wire estimate there sets layer resistances that would also replace the grid's.
 set block [ord::get_db_block]
 set instances 0
 set power_sum 0.0
@@ -49,7 +47,6 @@ puts [format "Power for the grid: %.3f mW in %d instances (%.2f times the window
 # the left edge.
 set die [$block getDieArea]
 set um [$block getDbUnitsPerMicron]
-set worst_pct 0.0
 set failed 0
 set report [open $::env(REPORT_FILE) w]
 puts $report "window $::env(WINDOW)"
@@ -84,7 +81,7 @@ foreach {net_name volts} [list VDD $supply VSS 0.0] {
   close $vsrc
   puts "$net_name taps: $top on the top edge, $left on the left edge"
   if {$top != 3 || $left != 2} {
-    puts "FAIL $net_name taps: the grid is fed at three top and two left TopMetal2 taps, and the layout has $top and $left"
+    puts "FAIL $net_name taps: $top on the top edge and $left on the left edge, where three and two feed the grid"
     set failed 1
     continue
   }
@@ -93,28 +90,29 @@ foreach {net_name volts} [list VDD $supply VSS 0.0] {
   set_pdnsim_net_voltage -net $net_name -voltage $volts
   set voltages [file join $::env(OUTPUT_DIR) $net_name.voltage]
   analyze_power_grid -net $net_name -vsrc $sources -voltage_file $voltages
+  # The worst voltage over every cell's supply pin
   set worst_volts $volts
-  set nodes 0
+  set pins 0
   set file [open $voltages]
   while {[gets $file line] >= 0} {
     set value [lindex [split $line ","] end]
     if {![string is double -strict [string trim $value]]} {
       continue
     }
-    incr nodes
+    incr pins
     if {abs($value - $volts) > abs($worst_volts - $volts)} {
       set worst_volts $value
     }
   }
   close $file
-  if {$nodes == 0} {
-    puts "FAIL $net_name: the analysis wrote no node voltages"
+  if {$pins == 0} {
+    puts "FAIL $net_name: the analysis wrote no pin voltages"
     set failed 1
     continue
   }
   set drop_pct [expr {100.0 * abs($worst_volts - $volts) / $supply}]
-  puts [format "%s: worst drop %.2f mV, %.3f%% of %.2f V, over %d nodes (limit %.2f%%)" \
-    $net_name [expr {1e3 * abs($worst_volts - $volts)}] $drop_pct $supply $nodes $limit_pct]
+  puts [format "%s: worst drop %.2f mV, %.3f%% of %.2f V, over %d pins (limit %.2f%%)" \
+    $net_name [expr {1e3 * abs($worst_volts - $volts)}] $drop_pct $supply $pins $limit_pct]
   puts $report [format "drop_%s_pct %.4f" $net_name $drop_pct]
   if {$drop_pct > $limit_pct} {
     puts [format "FAIL %s: worst drop %.3f%% is over the limit of %.2f%%" $net_name $drop_pct $limit_pct]

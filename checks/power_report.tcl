@@ -23,9 +23,10 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FILE)
 
 # Every pin of a cell counts, clock pins included, so gated and stopped clocks are seen.
+# Some names hold the hierarchy divider, so leaf cells are gathered through the hierarchy.
 set pins 0
 set annotated 0
-foreach inst [get_cells *] {
+foreach inst [get_cells -hierarchical *] {
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin direction] eq "internal"} {
       continue
@@ -99,15 +100,16 @@ puts $report [format "leakage_mw %.4f" [expr {$leakage * 1e3}]]
 close $report
 
 # INSTANCES
-# Each instance's power in the window, macros with their counted accesses, for the static drop.
+# Each instance's power in the window, macros with their counted accesses, for the static drop, under its
+# name in the database.
 set instances [open $::env(INSTANCE_FILE) w]
-foreach inst [get_cells *] {
+foreach inst [get_cells -hierarchical *] {
   lassign [sta::instance_power $inst $scene] internal switching leakage total
   if {[info exists access_mw($inst)]} {
     set total [expr {$total + $access_mw($inst) * 1e-3}]
   }
   if {$total > 0.0} {
-    puts $instances [format "%.6e %s" $total [get_full_name $inst]]
+    puts $instances [format "%.6e %s" $total [[sta::sta_to_db_inst $inst] getName]]
   }
 }
 close $instances

@@ -97,8 +97,8 @@ module power_window_tb;
       if (window == "lines") begin
         if (lines_out == (frame - 1) * LINES + first_line + lines) close_window();
       end else begin
-        if (window == "gap" && ((bench.s_axis_tvalid === 1'b1 && bench.s_axis_tready === 1'b1) || bench.m_axis_tvalid === 1'b1)) begin
-          fault("a beat moves during the frame gap");
+        if (window == "gap" && (bench.s_axis_tvalid === 1'b1 || bench.m_axis_tvalid === 1'b1)) begin
+          fault("a beat is offered during the frame gap");
         end
         if (window == "fill" && bench.s_axis_tready !== 1'b0) fault("the input is no longer held off by the fill");
         if (window == "bist" && bench.test_bist_done !== 1'b0) fault("the memory test ends inside the window");
