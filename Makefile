@@ -26,7 +26,7 @@ synth: $(SYNTH_NETLIST)
 # STAGES
 # A change to a stage's scripts removes the results of that stage and of every later one, so the next call
 # starts from there. The netlist, the settings and the constraints start the layout afresh.
-FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/post_floorplan.tcl flow/pins.tcl flow/scan.tcl \
+FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/clock_sinks.tcl flow/post_floorplan.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/region.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl \
 	flow/tracks.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl

@@ -22,10 +22,17 @@ foreach inst [$block getInsts] {
 set synchronizers [synchronizer_paths $::env(RESULTS_DIR)/1_2_yosys.v $::env(DESIGN_NAME)]
 set units [scan_units $flops $synchronizers]
 
-# The ring node's flops, which take ring_clk outside test mode, go last on the last chain behind a lockup latch.
+# The ring domain's flops, which take ring_clk outside test mode, go first on the last chain, with a lockup
+# latch between them and the core's flops.
+source flow/clock_sinks.tcl
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux_ring* [$inst getName]]} {
+    set ring_clock [[$inst findITerm X] getNet]
+  }
+}
 set ring_flops {}
-foreach cell [all_registers -clock ring_clk -cells] {
-  dict set ring_flops [get_full_name $cell] 1
+foreach inst [clock_sinks $ring_clock] {
+  dict set ring_flops [$inst getName] 1
 }
 
 # ORDER BY PLACE
@@ -61,6 +68,42 @@ set ring_count [dict size $ring_flops]
 if {$ring_count > [llength [lindex $chains end]]} {
   error "the ring node's $ring_count flops do not fit on the last chain"
 }
+set ring_part {}
+set core_part {}
+foreach name [lindex $chains end] {
+  if {[dict exists $ring_flops $name]} {
+    lappend ring_part $name
+  } else {
+    lappend core_part $name
+  }
+}
+lset chains end [concat $ring_part $core_part]
+
+# CHAIN ENDS
+# A chain's output is timed as a core output in functional mode, so each chain ends on a plain core flop:
+# not a ring-domain flop, not a synchronizer stage and none of the bridge's registers, whose fan-out the
+# crossing rules hold to the synchronizers.
+set grouped {}
+foreach unit $units {
+  if {[llength $unit] > 1} {
+    foreach name $unit {
+      dict set grouped $name 1
+    }
+  }
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set names [lindex $chains $chain]
+  for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
+    set name [lindex $names $index]
+    if {![dict exists $ring_flops $name] && ![dict exists $grouped $name] && ![string match u_cdc.* $name]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "chain $chain has no plain core flop to end on"
+  }
+  lset chains $chain [concat [lreplace $names $index $index] [list $name]]
+}
 
 # STITCH
 proc output_net {inst pin} {
@@ -89,9 +132,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   foreach name [lindex $chains $chain] {
     set inst [$block findInst $name]
-    if {$previous ne "" && ![dict exists $ring_flops $previous] && [dict exists $ring_flops $name]} {
-      # The lockup latch holds the core's bit for half a cycle, so the ring node's later clock in shift
-      # cannot take the next bit.
+    if {$previous ne "" && [dict exists $ring_flops $previous] && ![dict exists $ring_flops $name]} {
+      # The lockup latch holds the ring domain's bit for half a cycle, so a later clock of the core's flops
+      # in shift cannot take the next bit.
       set launcher [$block findInst $previous]
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
       [$latch findITerm D] connect $previous_net

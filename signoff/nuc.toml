@@ -68,12 +68,6 @@ scheme = "qualified"
 from = ["u_cdc.config_hold", "u_cdc.table_hold", "u_cdc.response_hold", "u_cdc.status_hold"]
 reason = "each handshake's held word is taken on the other side only when the synchronized request shows that it has settled"
 
-[[crossing]]
-scheme = "other"
-from = ["u_cdc.*"]
-to = ["test_scan_out"]
-reason = "the stitch puts the ring-domain flops last on chain 7, so its scan output comes from a ring-domain register; it is read only in scan shift, where test mode clocks the ring domain from clk"
-
 [[fault]]
 patch = "tests/faults/bank5_read_bit_stuck.patch"
 fails = "bench:run/test=bist"
