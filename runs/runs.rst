@@ -41,3 +41,36 @@ says otherwise. Area is standard-cell area without fill.
      - n/a
      - 642,829
      - :doc:`trial_lanes`
+   * - first-gds
+     - d9940c0
+     - sign-off
+     - 38,964
+     - +1.099
+     - 0
+     - +0.053
+     - 4,664 / 0
+     - 0
+     - 709,363
+     - :doc:`layout_first_pass`
+   * - power-r2
+     - 87388c8, 29a92ab
+     - routed, power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power_r2`
+   * - final
+     - a863a43
+     - sign-off
+     - 40,094
+     - +0.559
+     - 0
+     - +0.001
+     - n/a
+     - 0
+     - 723,947
+     - :doc:`final_signoff`
