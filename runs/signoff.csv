@@ -4,13 +4,13 @@ nuc,bench_latency_cycles,13
 nuc,cell_area_um2,712540
 nuc,core_area_um2,9.37387e+06
 nuc,die_area_um2,9.47886e+06
-nuc,excepted_endpoints,740
+nuc,excepted_endpoints,628
 nuc,exceptions,16
-nuc,hold_slack_ns,0.058677
+nuc,hold_slack_ns,0.001154
 nuc,max_delays_ns,9.708
 nuc,period_ns,9.708
-nuc,power_mw,33.8334
-nuc,setup_slack_ns,1.08767
+nuc,power_mw,32.5099
+nuc,setup_slack_ns,0.558746
 nuc,synth_cells,27397
 nuc,timed_endpoints,60906
 nuc,wire_length_um,3.89232e+06
