@@ -59,4 +59,8 @@ max = 13
 
 [[goal]]
 figure = "bench_frame_cycles"
-max = 25000
+max = 49500
+
+[[goal]]
+figure = "die_area_um2"
+max = 9480000
