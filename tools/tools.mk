@@ -44,6 +44,16 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # run that step only when the layout starts afresh.
 ORFS = $(ORFS_SYNTH) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+# ECO
+# laypnr repairs the routed design on its own extraction and routes the change.
+ECO_STAGE = SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ROUTED_ODB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_SDC=constraints/nuc.sdc SHIFT_SDC=constraints/shift.sdc \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	$(LAYPNR) -threads $(NUM_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	|| (tail -30 $(ECO_LOGS)/eco.log; exit 1)
+
 # Other tools cannot read the database of laypnr, so they get the placed design as DEF.
 $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1 || (tail -20 $(FLOW_BUILD)/write_def.log; exit 1)

@@ -72,14 +72,14 @@ equivalence-fault: $(EQUIVALENCE_INPUTS)
 		test $$status -eq 1
 
 # FOUR-STATE RESET
-# The RTL and the synthesized netlist, each from an unknown start.
-reset-check: $(SYNTH_NETLIST)
+# The RTL and the final netlist after the ECO stage, each from an unknown start.
+reset-check: $(FINAL_NETLIST)
 	mkdir -p $(CHECKS_BUILD)
 	$(SIMULATE) $(RTL_FILES) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset_rtl.log 2>&1; \
 		status=$$?; \
 		tail -4 $(CHECKS_BUILD)/reset_rtl.log | sed 's/^/RTL: /'; \
 		test $$status -eq 0 && grep -q "^RESET X PASS" $(CHECKS_BUILD)/reset_rtl.log
-	$(SIMULATE) $(SYNTH_NETLIST) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset_netlist.log 2>&1; \
+	$(SIMULATE) $(FINAL_NETLIST) tests/reset_x_tb.sv --top reset_x_tb > $(CHECKS_BUILD)/reset_netlist.log 2>&1; \
 		status=$$?; \
 		tail -4 $(CHECKS_BUILD)/reset_netlist.log | sed 's/^/netlist: /'; \
 		test $$status -eq 0 && grep -q "^RESET X PASS" $(CHECKS_BUILD)/reset_netlist.log
@@ -98,8 +98,9 @@ reset-check-fault:
 		test $$status -ne 0 && grep -q "RESET X FAIL" $(RESET_FAULT)/reset.log
 
 # SCAN SHIFT
-# Every chain of the placed netlist in shift, and the chains' lengths against the count of scan flops.
-scan-check: $(PLACED_NETLIST)
+# Every chain of the final netlist after the ECO stage in shift, and the chains' lengths against the count
+# of scan flops.
+scan-check: $(FINAL_NETLIST)
 	$(SIMULATE) $< tests/scan_shift_tb.sv --top scan_shift_tb +flops=$$(grep -c '\.SCD(' $<) \
 		> $(CHECKS_BUILD)/scan_shift.log 2>&1; \
 		status=$$?; \
@@ -109,7 +110,7 @@ scan-check: $(PLACED_NETLIST)
 # A copy of the netlist with the scan input of its thousandth scan flop cut must fail.
 SCAN_FAULT = $(CHECKS_BUILD)/scan_fault
 
-scan-check-fault: $(PLACED_NETLIST)
+scan-check-fault: $(FINAL_NETLIST)
 	mkdir -p $(SCAN_FAULT)
 	awk '/\.SCD\(/ && ++flop == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD()") } 1' $< > $(SCAN_FAULT)/netlist.v
 	! cmp -s $< $(SCAN_FAULT)/netlist.v
