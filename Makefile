@@ -15,10 +15,18 @@ ROUTED_IMAGE = $(FLOW_BUILD)/$(DESIGN)_routed.png
 
 include tools/tools.mk
 
-FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
-FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
+# The ECO stage works on the routed design and writes its results as a variant of its own, whose final
+# report and GDS the stock steps make.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_DEF = $(FINAL_RESULTS)/6_final.def
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
-.PHONY: synth floorplan place cts grt route finish gds image routed-image place-timing placed-def \
+.PHONY: synth floorplan place cts grt route eco finish gds image routed-image place-timing placed-def \
 	check-targets check-targets-fault early signoff clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -27,7 +35,7 @@ synth: $(SYNTH_NETLIST)
 # A change to a stage's scripts removes the results of that stage and of every later one, so the next call
 # starts from there. The netlist, the settings and the constraints start the layout afresh.
 FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/clock_sinks.tcl flow/post_floorplan.tcl flow/pins.tcl flow/scan.tcl \
-	flow/scan_swap.tcl flow/region.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl \
+	flow/scan_swap.tcl flow/region.tcl flow/macros.tcl flow/macro_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl \
 	flow/tracks.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
 CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl
@@ -65,11 +73,26 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(FLOW_BUILD)/route.stamp $(LAYOUT_RESULTS)/4_cts
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(ORFS) $@
 
-$(FINAL_DEF): $(LAYOUT_RESULTS)/5_route.odb
-	$(ORFS) $(LAYOUT_LOGS)/6_report.log
+$(LAYOUT_RESULTS)/5_route.sdc: $(LAYOUT_RESULTS)/5_route.odb
+	$(ORFS) $@
+
+# ECO
+# Hold and electrical repair on the extracted routed design, in every mode at both corners, then incremental
+# routing. The stage runs on every build and says in its log when it has nothing to change.
+ECO_HOLD_MARGIN = 0.04
+
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl constraints/shift.sdc
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_STAGE)
+	grep -E "^ECO|^(slow|fast|shift_slow|shift_fast) " $(ECO_LOGS)/eco.log
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_ODB) &: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_DEF)
-	$(ORFS) $@
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 
@@ -82,6 +105,8 @@ cts: $(LAYOUT_RESULTS)/4_cts.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 
 route: $(LAYOUT_RESULTS)/5_route.odb
+
+eco: $(ECO_RESULTS)/6_1_fill.odb
 
 finish: $(FINAL_DEF)
 
@@ -168,11 +193,8 @@ clean-checks:
 POWER_STAGE = route
 POWER_BUILD = build/power/$(POWER_STAGE)
 
-POWER_ROUTED_NETLIST = $(LAYOUT_RESULTS)/6_final.v
-POWER_ROUTED_SPEF = $(LAYOUT_RESULTS)/6_final.spef
-
-# The flow writes the routed netlist and its parasitics with the final DEF.
-$(POWER_ROUTED_NETLIST) $(POWER_ROUTED_SPEF): $(FINAL_DEF)
+POWER_ROUTED_NETLIST = $(FINAL_NETLIST)
+POWER_ROUTED_SPEF = $(FINAL_SPEF)
 
 ifeq ($(POWER_STAGE),place)
 POWER_NETLIST = $(PLACED_NETLIST)

@@ -86,8 +86,8 @@ detailed_placement
 puts "Clock tree: [llength $gates] root-level gates at the inner corner"
 
 # SRAM CLOCK PINS
-# The tree builder clocks a macro well ahead of the registers around it. The SRAMs' clock pins are taken off the
-# tree while it is built, and each SRAM is then hung beside its capture register (below).
+# The SRAMs' clock pins are taken off the tree while it is built, and each SRAM is then hung from its own
+# gated branch (below).
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -113,40 +113,73 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -no_inverters
 
-# SRAM BALANCE
-# Each SRAM's clock pins get a copy of the leaf cell that clocks one of its capture registers, fed from the same
-# branch, so macro and capture register take the same edge. The branch must stay within the fanout limit of 8.
+# SRAM CLOCKS
+# A macro's input pins ask for about 0.3 ns of hold at the fast corner, while its access registers launch
+# 0.2 ns after their clock; its read data leaves over 2.8 ns after the clock at the slow corner and binds setup
+# at the capture registers. Both sides gain when the macro's clock comes earlier than its registers' clocks:
+# the inputs have several nanoseconds of setup in hand, and the read data's hold is over a nanosecond. Each
+# SRAM is therefore clocked from the output of the clock gate above its capture registers, the earliest gated
+# point of its branch, through two buffers of its own, so it takes the edge up to four tree levels ahead of the
+# registers around it. A macro whose branch has no gate is hung one level below the root.
 set count 0
 dict for {macro_name pin_names} $macro_pins {
   set macro [$block findInst $macro_name]
   lassign [[$macro findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
-  set chosen ""
-  foreach register [lsort -command [list apply {{x y a b} {expr {[distance $a $x $y] - [distance $b $x $y]}}} $pin_x $pin_y] \
-      [capture_registers $macro]] {
-    set leaf [driver_of [[$register findITerm CLK] getNet]]
-    if {$leaf eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$leaf getInst] getMaster] getName]]} {
-      continue
-    }
-    set branch [[input_of [$leaf getInst]] getNet]
-    if {[llength [$branch getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
-      set chosen $leaf
+  set registers [lsort -command [list apply {{x y a b} {expr {[distance $a $x $y] - [distance $b $x $y]}}} $pin_x $pin_y] \
+    [capture_registers $macro]]
+  if {![llength $registers]} {
+    error "no capture register for $macro_name"
+  }
+  set net [[[lindex $registers 0] findITerm CLK] getNet]
+  set below $net
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      set net $below
       break
     }
+    set driver_inst [$driver getInst]
+    if {[$driver_inst findITerm GCLK] ne "NULL"} {
+      break
+    }
+    if {![regexp {^sg13g2_buf_} [[$driver_inst getMaster] getName]]} {
+      error "unexpected cell [$driver_inst getName] in the clock path of $macro_name"
+    }
+    set below $net
+    set net [[input_of $driver_inst] getNet]
   }
-  if {$chosen eq ""} {
-    error "no branch with room for the clock of $macro_name"
+  if {[llength [$net getITerms]] + 1 > $::env(CTS_CLUSTER_SIZE)} {
+    error "no room on [$net getName] for the clock of $macro_name"
   }
-  set leaf_inst [$chosen getInst]
-  set copy [odb::dbInst_create $block [$leaf_inst getMaster] "clkbuf_sram_$count"]
-  [input_of $copy] connect [[input_of $leaf_inst] getNet]
-  set net [odb::dbNet_create $block "clknet_sram_$count"]
-  $net setSigType CLOCK
-  [$copy findITerm [[$chosen getMTerm] getName]] connect $net
+  # One buffer beside the source drives the wire across, and one beside the macro drives its clock pins, so
+  # the long wire does not set the slew at the pins.
+  set source [driver_of $net]
+  if {$source ne "NULL"} {
+    lassign [$source getAvgXY] found source_x source_y
+  } else {
+    lassign [list $pin_x $pin_y] source_x source_y
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set drive [odb::dbInst_create $block $master "clkbuf_sram_${count}_drive"]
+  [$drive findITerm A] connect $net
+  set across [odb::dbNet_create $block "clknet_sram_${count}_drive"]
+  $across setSigType CLOCK
+  [$drive findITerm X] connect $across
+  $drive setLocation [expr {round($source_x)}] [expr {round($source_y)}]
+  $drive setPlacementStatus PLACED
+
+  set copy [odb::dbInst_create $block $master "clkbuf_sram_$count"]
+  [$copy findITerm A] connect $across
+  set sram_net [odb::dbNet_create $block "clknet_sram_$count"]
+  $sram_net setSigType CLOCK
+  [$copy findITerm X] connect $sram_net
   foreach pin_name $pin_names {
-    [$macro findITerm $pin_name] connect $net
+    [$macro findITerm $pin_name] connect $sram_net
   }
   $copy setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $copy setPlacementStatus PLACED
+  puts "Clock tree: $macro_name clocked from [$net getName]"
   incr count
 }
-puts "Clock tree: [dict size $macro_pins] SRAMs clocked beside their capture registers"
+detailed_placement
+puts "Clock tree: [dict size $macro_pins] SRAMs clocked from their gates"

@@ -50,3 +50,5 @@ foreach buffer $window_buffers {
   place_fixed $buffer $x $margin_y MX
   set x [snap [expr {$x + $line_width + $strip_gap}] $site_width]
 }
+
+source flow/macro_regions.tcl

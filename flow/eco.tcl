@@ -1,0 +1,95 @@
+# CORNERS
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ROUTED_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# MODES
+# The layout's constraints time functional and memory-test paths. Scan shift clocks the ring node from clk
+# through its clock mux, so its paths join as a mode of their own, at both corners.
+read_sdc -mode func $::env(LAYOUT_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set scenes {slow fast shift_slow shift_fast}
+foreach scene $scenes {
+  set_scene $scene
+  set_propagated_clock [all_clocks]
+}
+set_scene slow
+
+proc report_scenes {title} {
+  puts $title
+  foreach scene $::scenes {
+    set line [format "%-12s" $scene]
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
+      append line [format " %s %8.3f %-60s" [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    puts $line
+  }
+}
+
+# BEFORE
+# Fillers come and go with every round of routing, so only logic cells are compared.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+set before [cell_masters]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_scenes "ECO before"
+
+# REPAIR
+repair_routed_timing \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -droute_end_iter 20]
+
+# AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_scenes "ECO after"
+
+# CHANGES
+set after [cell_masters]
+set added 0
+set resized 0
+set removed 0
+set changes [open $::env(ECO_CHANGES) w]
+dict for {name master} $after {
+  if {![dict exists $before $name]} {
+    puts $changes "added $name $master"
+    incr added
+  } elseif {[dict get $before $name] ne $master} {
+    puts $changes "resized $name [dict get $before $name] $master"
+    incr resized
+  }
+}
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    puts $changes "removed $name $master"
+    incr removed
+  }
+}
+close $changes
+if {$added + $resized + $removed == 0} {
+  puts "ECO: nothing to change, the routed design meets every margin"
+} else {
+  puts "ECO: $added cells added, $resized resized, $removed removed (listed in $::env(ECO_CHANGES))"
+}
+
+write_db $::env(ECO_ODB)
