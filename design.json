@@ -71,7 +71,8 @@
       "+test=table",
       "+test=malformed",
       "+test=motion",
-      "+test=hot_pixels"
+      "+test=hot_pixels",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",

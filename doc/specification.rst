@@ -269,6 +269,19 @@ The minimum length of either reset is 160 ns (four ``ring_clk`` cycles) with
 both clocks running. It covers the two-stage synchronizer of the other domain
 plus one cycle. The two resets may overlap in any way.
 
+The inner valid flags of the correction lanes (``valid_select`` to
+``valid_product``) and the read flags and bank selects of the offset
+network's read pipeline (``read_tile`` to ``read_capture``, ``select_tile`` to
+``select_capture``) have a reset, but do not need it. Each is loaded from a
+flop that ``rst_n`` clears (``pixel_valid`` of the input and ``request_read``
+of the sequencer at the head), and each drives only flops that the reset holds.
+Both units run on the lane clock gate, whose enable flop in the sequencer is
+set asynchronously by the core reset, so the gate is open for the whole reset.
+The flags therefore load zeros at the first or second rising edge of ``clk``
+after the assertion, and a reset of 160 ns has at least 16 such edges. Any
+start state, random or left by traffic, is gone before the release, and a lost
+reset on one of these flops cannot be seen at the ports.
+
 Malformed streams
 -----------------
 
@@ -307,9 +320,12 @@ three line-buffer macros with the motion macro. Each group runs March C-
 (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with all-zero and all-one
 words through the macros' BIST ports. Each macro's read data is compared next
 to it and a mismatch sets that macro's sticky fail bit. ``test_bist_done``
-rises when the last group is done and ``test_bist_fail`` is the OR of the fail
-bits. Both stay until ``test_bist_en`` falls. The fail bits stay readable on
-the ring until the next BIST starts. A BIST clears the motion count.
+rises when the last group is done, and ``test_bist_fail`` rises with it if any
+fail bit is set. Neither is high before that cycle. Both stay until
+``test_bist_en`` falls and are low from the second rising edge of ``clk``
+after it. A fail bit stays readable on the ring until its group's turn in the
+next BIST, which clears it, or until ``rst_n``, which clears all of them. A
+ring reset alone leaves them. A BIST clears the motion count.
 
 The BIST issues one operation every other cycle, so a pair of banks draws
 the access power of one bank at full rate, which stays below the macro power

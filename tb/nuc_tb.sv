@@ -1,3 +1,22 @@
+// FAULTY MACRO SETTINGS
+// The bist_fault run sets these, and the macro views at the end of this file read them.
+package nuc_fault_pkg;
+
+  string fault_path = "";  // part of the macro's instance path; empty for none
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+  int fault_changes = 0;
+  int fault_taken = 0;  // macros that took the fault
+
+  function automatic bit path_has(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+endpackage
+
 module nuc_tb;
 
   timeunit 1ns;
@@ -68,6 +87,8 @@ module nuc_tb;
   // Cycles of the memory BIST up to the first with test_bist_done high, the first being the one that begins at
   // the first edge that sees test_bist_en with the engine idle
   localparam longint BIST_DONE_CYCLES = 143473;
+  localparam longint BIST_GROUP_CYCLES = 20496;
+  localparam int BIST_GROUPS = 7;
 
   // DUT PORTS
   logic         clk;
@@ -644,6 +665,18 @@ module nuc_tb;
   // BIST DONE EDGE
   always @(negedge clk) begin
     if (bist_start_edge >= 0 && bist_done_edge < 0 && test_bist_done === 1'b1) bist_done_edge = cycle;
+  end
+
+  // BIST RESULT HOLD
+  bit bist_result_held = 0;
+  bit bist_result_fail = 0;
+
+  always @(negedge clk) begin
+    if (bist_result_held && test_bist_en === 1'b1 && (test_bist_done !== 1'b1 || test_bist_fail !== bist_result_fail)) begin
+      fail($sformatf("BIST result done %b fail %b does not stay at 1 %b while test_bist_en is high", test_bist_done,
+                     test_bist_fail, bist_result_fail));
+      bist_result_held = 0;
+    end
   end
 
   // RING DRIVER
@@ -1282,6 +1315,118 @@ module nuc_tb;
       wait_ring_cycles(30);
       expect_read(ADDRESS_BIST_FAIL_L, 8'h00);
       expect_read(ADDRESS_BIST_FAIL_H, 8'h00);
+    endtask
+
+    // BIST WITH A FAULTY MACRO
+    // Fail bits as BIST_FAIL_H and BIST_FAIL_L read them: banks 0 to 11, then the line buffers and the motion
+    // macro, which make up the last group
+    function automatic bit [15:0] group_macros(int group);
+      bit [15:0] macros;
+      macros = '0;
+      for (int macro = 0; macro < 16; macro++) begin
+        if ((macro < 12 ? macro / 2 : BIST_GROUPS - 1) == group) macros[macro] = 1'b1;
+      end
+      return macros;
+    endfunction
+
+    task automatic wait_until_cycle(longint target);
+      while (cycle < target) @(negedge clk);
+    endtask
+
+    task automatic expect_fail_bits(bit [15:0] expected, string when);
+      bit [7:0] low;
+      bit [7:0] high;
+      bit [7:0] code_low;
+      bit [7:0] code_high;
+      ring_read(ADDRESS_BIST_FAIL_L, low, code_low);
+      ring_read(ADDRESS_BIST_FAIL_H, high, code_high);
+      if (code_low != CODE_OK || code_high != CODE_OK || {high, low} != expected)
+        fail($sformatf("BIST fail bits %h (codes %h %h) %s, expected %h", {high, low}, code_high, code_low, when,
+                       expected));
+    endtask
+
+    // One bit of one macro's read data is stuck while test_bist_en is high. fail_mask gives the fail bits that
+    // this BIST must leave, previous_mask those that the last one left. The ring copy of the fail bits lags the
+    // core, so they are read in the middle of each group's march, far from the cycles at which they change.
+    // With phase_reference set, the BIST starts four cycles off that start edge, modulo eight, so that its
+    // length is seen not to depend on the cycle at which it starts.
+    task automatic run_faulty_bist(string macro_path, int bit_index, bit stuck_value, bit [15:0] fail_mask,
+                                   bit [15:0] previous_mask, longint phase_reference, output longint start_edge);
+      bit [15:0] tested;
+      bit [7:0] status;
+      bit [7:0] code;
+      longint limit;
+
+      nuc_fault_pkg::fault_path = macro_path;
+      nuc_fault_pkg::fault_bit = bit_index;
+      nuc_fault_pkg::fault_value = stuck_value;
+      nuc_fault_pkg::fault_taken = 0;
+      nuc_fault_pkg::fault_changes++;
+      wait_cycles(2);
+      if (nuc_fault_pkg::fault_taken != 1)
+        fail($sformatf("bench: the fault for %s reached %0d macros, not one", macro_path, nuc_fault_pkg::fault_taken));
+
+      if (phase_reference >= 0) begin
+        while ((cycle + 2 - phase_reference) % 8 != 4) @(negedge clk);
+      end
+      bist_wanted = 1;
+      wait (test_bist_en === 1'b1);
+      start_edge = bist_start_edge;
+      bist_outputs_free = 1;
+      add_plain_event(EVENT_BIST, cycle);
+      wait_cycles(3);
+      bist_running = 1;
+      if (phase_reference >= 0 && (start_edge - phase_reference) % 8 == 0)
+        fail("bench: the second BIST starts in the same phase of eight as the first");
+
+      // each group clears its own fail bits as it starts, and its march finds the stuck bit
+      tested = '0;
+      for (int group = 0; group < BIST_GROUPS; group++) begin
+        tested |= group_macros(group);
+        wait_until_cycle(start_edge + group * BIST_GROUP_CYCLES + BIST_GROUP_CYCLES / 2);
+        expect_fail_bits((previous_mask & ~tested) | (fail_mask & tested),
+                         $sformatf("in the march of group %0d", group));
+        ring_read(ADDRESS_BIST_STATUS, status, code);
+        if (code != CODE_OK || status[0])
+          fail($sformatf("BIST_STATUS reads %h code %h before the BIST is done", status, code));
+      end
+
+      limit = cycle + 2 * BIST_GROUP_CYCLES;
+      while (test_bist_done !== 1'b1 && cycle < limit) @(negedge clk);
+      if (test_bist_done !== 1'b1) fail("test_bist_done does not rise");
+      if (bist_done_edge < 0) bist_done_edge = cycle;
+      $display("memory BIST with %s bit %0d stuck at %b done in its cycle %0d, fail %b", macro_path, bit_index,
+               stuck_value, bist_done_edge - start_edge + 1, test_bist_fail);
+      if (bist_done_edge - start_edge + 1 != BIST_DONE_CYCLES)
+        fail($sformatf("test_bist_done rises in cycle %0d of the BIST, not %0d", bist_done_edge - start_edge + 1,
+                       BIST_DONE_CYCLES));
+      if (test_bist_fail !== (|fail_mask))
+        fail($sformatf("test_bist_fail is %b in the first cycle of test_bist_done, not %b", test_bist_fail, |fail_mask));
+
+      // the result stays while test_bist_en is high
+      bist_result_fail = |fail_mask;
+      bist_result_held = 1;
+      wait_ring_cycles(30);
+      expect_fail_bits(fail_mask, "after the BIST");
+      expect_read(ADDRESS_BIST_STATUS, {6'b000000, |fail_mask, 1'b1});
+      wait_cycles(50);
+
+      // and clears once it falls; the fail bits stay readable
+      bist_wanted = 0;
+      wait (test_bist_en === 1'b0);
+      bist_result_held = 0;
+      bist_running = 0;
+      wait_cycles(10);
+      if (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0)
+        fail($sformatf("test_bist_done %b and test_bist_fail %b 10 cycles after test_bist_en falls", test_bist_done,
+                       test_bist_fail));
+      bist_outputs_free = 0;
+      bist_start_edge = -1;
+      nuc_fault_pkg::fault_path = "";
+      nuc_fault_pkg::fault_changes++;
+      wait_ring_cycles(30);
+      expect_read(ADDRESS_BIST_STATUS, 8'h00);
+      expect_fail_bits(fail_mask, "after test_bist_en falls");
     endtask
 
     // TESTS
@@ -1937,6 +2082,32 @@ module nuc_tb;
       check_status_in_reset();
     endtask
 
+    task automatic test_bist_fault();
+      shortint read_value;
+      longint first_start;
+      longint second_start;
+      start_up();
+      program_config(make_config(1, 0, 40, 20000, 700, 64));
+      table_fill_value(16'sd5);
+      settle_config();
+      queue_frame(SCENE_TEXTURE, 1);
+      wait_frames_done();
+      wait_cycles(400);
+
+      // bank 3, in the second group, then the motion macro, in the last one
+      run_faulty_bist("g_bank[3].u_bank.u_sram.u_macro", 37, 1'b1, 16'h0008, 16'h0000, -1, first_start);
+      run_faulty_bist("u_motion.u_macro", 9, 1'b0, 16'h8000, 16'h0008, first_start, second_start);
+
+      // every bank passed the second BIST, so the table reads 0
+      for (int bank = 0; bank < 12; bank += 3) table_read_word(16 * bank + 5, 17 * bank + 3, read_value);
+      drain_timeline(20000);
+      check_idle_status();
+
+      // the fail bits read 0 in core reset and take their reset value after it
+      check_status_in_reset();
+      expect_fail_bits(16'h0000, "after core reset");
+    endtask
+
     task automatic test_hot_pixels();
       shortint read_value;
       start_up();
@@ -2007,6 +2178,7 @@ module nuc_tb;
       "malformed": sequences.test_malformed();
       "motion": sequences.test_motion();
       "bist": sequences.test_bist();
+      "bist_fault": sequences.test_bist_fault();
       "hot_pixels": sequences.test_hot_pixels();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2016,5 +2188,145 @@ module nuc_tb;
     if (frames_checked == 0) fail("no frame was checked");
     finish_test();
   end
+
+endmodule
+
+// FAULTY MACRO VIEWS
+// These stand in for the kit's views of the two single-port macro types in every run: the kit's behavioural
+// core, with one bit of the read data stuck in the instance that nuc_fault_pkg names. A force from the bench
+// would have to name the macro through dut, which sign-off does not allow and whose names differ between the
+// RTL and the flat netlists. The end of the instance path is alike in all of them
+// (g_bank[3].u_bank.u_sram.u_macro in the RTL, u_g_bank[3].u_bank.u_sram.u_macro in a netlist), so each
+// instance finds out from its own path whether it is the faulty one.
+module nuc_tb_stuck_bit #(
+  parameter int WIDTH = 64
+) (
+  input  logic [WIDTH-1:0] clean,
+  output logic [WIDTH-1:0] read_data
+);
+
+  logic [WIDTH-1:0] stuck_mask = '0;
+  logic [WIDTH-1:0] stuck_value = '0;
+
+  always @(nuc_fault_pkg::fault_changes) begin
+    stuck_mask = '0;
+    stuck_value = '0;
+    if (nuc_fault_pkg::fault_path != "" && nuc_fault_pkg::path_has($sformatf("%m"), nuc_fault_pkg::fault_path)) begin
+      stuck_mask[nuc_fault_pkg::fault_bit] = 1'b1;
+      stuck_value[nuc_fault_pkg::fault_bit] = nuc_fault_pkg::fault_value;
+      nuc_fault_pkg::fault_taken++;
+      $display("read data bit %0d stuck at %b in %m", nuc_fault_pkg::fault_bit, nuc_fault_pkg::fault_value);
+    end
+  end
+
+  assign read_data = (clean & ~stuck_mask) | (stuck_value & stuck_mask);
+
+endmodule
+
+module RM_IHPSG13_1P_1024x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [9:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [9:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  wire [63:0] core_read_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(64),
+    .P_ADDR_WIDTH(10)
+  ) u_core (
+    .A_CLK(A_CLK),
+    .A_MEN(A_MEN),
+    .A_WEN(A_WEN),
+    .A_REN(A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DLY(A_DLY),
+    .A_DIN(A_DIN),
+    .A_DOUT(core_read_data),
+    .A_BM(A_BM),
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM)
+  );
+
+  nuc_tb_stuck_bit #(
+    .WIDTH(64)
+  ) u_stuck (
+    .clean(core_read_data),
+    .read_data(A_DOUT)
+  );
+
+endmodule
+
+module RM_IHPSG13_1P_1024x16_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [9:0]  A_ADDR,
+  input  logic [15:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [15:0] A_DOUT,
+  input  logic [15:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [9:0]  A_BIST_ADDR,
+  input  logic [15:0] A_BIST_DIN,
+  input  logic [15:0] A_BIST_BM
+);
+
+  wire [15:0] core_read_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(16),
+    .P_ADDR_WIDTH(10)
+  ) u_core (
+    .A_CLK(A_CLK),
+    .A_MEN(A_MEN),
+    .A_WEN(A_WEN),
+    .A_REN(A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DLY(A_DLY),
+    .A_DIN(A_DIN),
+    .A_DOUT(core_read_data),
+    .A_BM(A_BM),
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM)
+  );
+
+  nuc_tb_stuck_bit #(
+    .WIDTH(16)
+  ) u_stuck (
+    .clean(core_read_data),
+    .read_data(A_DOUT)
+  );
 
 endmodule
