@@ -54,6 +54,12 @@ ECO_STAGE = SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	|| (tail -30 $(ECO_LOGS)/eco.log; exit 1)
 
+# LAYOUT REPORTS
+CELL_REPORT = ODB_FILE=$(FINAL_ODB) $(LAYPNR) -exit flow/report_cells.tcl
+MACRO_OUTPUT_REPORT = ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) \
+	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	$(LAYPNR) -threads $(NUM_CORES) -exit flow/report_macro_outputs.tcl
+
 # Other tools cannot read the database of laypnr, so they get the placed design as DEF.
 $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1 || (tail -20 $(FLOW_BUILD)/write_def.log; exit 1)
