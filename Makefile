@@ -26,7 +26,7 @@ FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
-.PHONY: synth floorplan place cts grt route eco finish gds image routed-image place-timing placed-def \
+.PHONY: synth floorplan place cts grt route eco finish gds layout-reports image routed-image place-timing placed-def \
 	check-targets check-targets-fault early signoff clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -128,6 +128,21 @@ $(PLACED_IMAGE): $(PLACED_DEF) flow/save_image.tcl
 
 $(ROUTED_IMAGE): $(FINAL_DEF) flow/save_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE)
+
+# Placed cells by kind and hold buffers by endpoint, and each macro's longest output wire and worst output
+# load at the slow corner, on the final layout.
+
+layout-reports: $(FLOW_BUILD)/cells.rpt $(FLOW_BUILD)/macro_outputs.rpt
+
+$(FLOW_BUILD)/cells.rpt: $(FINAL_ODB) flow/report_cells.tcl
+	$(CELL_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	sed -n '/^Cells by kind/,$$p' $@.log > $@
+	cat $@
+
+$(FLOW_BUILD)/macro_outputs.rpt: $(FINAL_ODB) $(FINAL_SPEF) flow/report_macro_outputs.tcl
+	$(MACRO_OUTPUT_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	sed -n '/^Macro outputs/,$$p' $@.log > $@
+	cat $@
 
 check-targets: $(PLACED_DEF)
 	DEF_FILE=$< $(TARGET_CHECK)
@@ -346,3 +361,55 @@ clock-slew:
 
 clean-power:
 	rm -rf $(POWER_BUILD)
+
+# ==============================================================================
+# INTEGRATION
+# ==============================================================================
+
+INTEGRATION_BUILD = build/integration
+
+.PHONY: pin-table pin-table-fault power-table power-table-fault
+
+# PIN TABLE
+# The pin order of the final layout, committed as doc/pins.rst. PIN_TABLE_SOURCE names the build that the
+# DEF comes from.
+PIN_TABLE_DEF = $(FINAL_DEF)
+PIN_TABLE_SOURCE = the routed build of commit $(shell git rev-parse --short HEAD)
+
+pin-table: $(PIN_TABLE_DEF) checks/pin_table.py
+	python3 checks/pin_table.py $(PIN_TABLE_DEF) doc/pins.rst --source "$(PIN_TABLE_SOURCE)"
+
+# The same table from a copy of the pins whose clk stands 10 um inside the notch's top edge must fail.
+pin-table-fault: $(PIN_TABLE_DEF) checks/pin_table.py
+	mkdir -p $(INTEGRATION_BUILD)
+	awk '/^PINS / { pins = 1 } pins && /^ *- clk / { moved = 1 } moved && /FIXED/ { $$5 += 10000; moved = 0 } \
+		{ print } /^END PINS/ { exit }' $(PIN_TABLE_DEF) > $(INTEGRATION_BUILD)/moved_clk.def
+	python3 checks/pin_table.py $(INTEGRATION_BUILD)/moved_clk.def $(INTEGRATION_BUILD)/moved_clk.rst \
+		> $(INTEGRATION_BUILD)/moved_clk.log; \
+		status=$$?; \
+		cat $(INTEGRATION_BUILD)/moved_clk.log; \
+		test $$status -eq 1 && grep -q "^FAIL pin table: clk " $(INTEGRATION_BUILD)/moved_clk.log
+
+# POWER TABLE
+# The power windows, the targets, the static drop and the sign-off power check of the same layout, committed
+# as doc/power.rst. POWER_COMMIT names the commit that the layout was built from.
+POWER_COMMIT = $(shell git rev-parse --short HEAD)
+SIGNOFF_BUILD = build/signoff/$(DESIGN)
+POWER_TABLE_INPUTS = $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) \
+	$(POWER_BUILD)/full.ir $(POWER_BUILD)/fill.ir $(POWER_BUILD)/bist.ir
+POWER_TABLE_SETUP = --commit $(POWER_COMMIT) $(foreach window,$(POWER_WINDOWS),--run "$(window)=$(POWER_RUN_$(window))") \
+	--signoff $(SIGNOFF_BUILD) --config signoff/$(DESIGN).toml --def $(POWER_DEF)
+
+power-table: $(POWER_TABLE_INPUTS) checks/power_table.py checks/power_targets.py
+	python3 checks/power_table.py $(POWER_BUILD) doc/power.rst $(POWER_TABLE_SETUP)
+
+# The same table from a copy of the figures whose full-load log is the idle run's must fail.
+power-table-fault: $(POWER_TABLE_INPUTS) checks/power_table.py
+	mkdir -p $(INTEGRATION_BUILD)/swapped_log
+	cp $(POWER_TABLE_INPUTS) $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).log) $(INTEGRATION_BUILD)/swapped_log
+	cp $(POWER_BUILD)/idle.log $(INTEGRATION_BUILD)/swapped_log/full.log
+	python3 checks/power_table.py $(INTEGRATION_BUILD)/swapped_log $(INTEGRATION_BUILD)/swapped_log/power.rst \
+		$(POWER_TABLE_SETUP) > $(INTEGRATION_BUILD)/swapped_log.log; \
+		status=$$?; \
+		cat $(INTEGRATION_BUILD)/swapped_log.log; \
+		test $$status -eq 1 && grep -q "^FAIL power table: the full window's log" $(INTEGRATION_BUILD)/swapped_log.log

@@ -87,6 +87,37 @@ set macro_mw [expr {$macro * 1e3 + $access_total_mw}]
 puts [format "Standard cells %.3f mW, macros %.3f mW (%.3f mW of accesses), total %.3f mW" \
   $cells_mw $macro_mw $access_total_mw [expr {$cells_mw + $macro_mw}]]
 
+# SPLIT BY KIND
+# The groups come as total, sequential, combinational, clock, macro and pad, each as internal, switching,
+# leakage and total. The timer sums the total apart from the groups, so they agree only to rounding.
+# The counted accesses are the energy of the macros' clock pins, so they are internal power.
+set groups [sta::design_power $scene]
+if {[llength $groups] != 24} {
+  puts "FAIL power split: the timer gave [llength $groups] figures, not six groups of four"
+  exit 1
+}
+set split {}
+foreach {part index} {internal 0 switching 1 leakage 2} {
+  set all [lindex $groups $index]
+  set in_macros [lindex $groups [expr {16 + $index}]]
+  set in_pads [lindex $groups [expr {20 + $index}]]
+  set in_groups 0.0
+  foreach group {4 8 12 16 20} {
+    set in_groups [expr {$in_groups + [lindex $groups [expr {$group + $index}]]}]
+  }
+  if {abs($in_groups - $all) > 1e-3 * [lindex $groups 3]} {
+    puts [format "FAIL power split: the groups' %s power %.6e W is not the total %.6e W" $part $in_groups $all]
+    exit 1
+  }
+  dict set split cells_$part [expr {($all - $in_macros - $in_pads) * 1e3}]
+  dict set split macro_$part [expr {$in_macros * 1e3}]
+}
+dict set split macro_internal [expr {[dict get $split macro_internal] + $access_total_mw}]
+puts [format "Split of standard cells: internal %.3f mW, switching %.3f mW, leakage %.4f mW" \
+  [dict get $split cells_internal] [dict get $split cells_switching] [dict get $split cells_leakage]]
+puts [format "Split of macros: internal %.3f mW (%.3f mW of accesses), switching %.3f mW, leakage %.4f mW" \
+  [dict get $split macro_internal] $access_total_mw [dict get $split macro_switching] [dict get $split macro_leakage]]
+
 set report [open $::env(REPORT_FILE) w]
 puts $report "window $::env(WINDOW)"
 puts $report "parasitics $parasitics"
@@ -97,6 +128,9 @@ puts $report [format "macro_mw %.4f" $macro_mw]
 puts $report [format "access_mw %.4f" $access_total_mw]
 puts $report [format "total_mw %.4f" [expr {$cells_mw + $macro_mw}]]
 puts $report [format "leakage_mw %.4f" [expr {$leakage * 1e3}]]
+dict for {key value} $split {
+  puts $report [format "%s_mw %.4f" $key $value]
+}
 close $report
 
 # INSTANCES

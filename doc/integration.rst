@@ -3,7 +3,97 @@ Integration notes
 
 ``nuc`` is delivered as one hard block with its GDS, LEF, Liberty views at
 the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
-each mode. This note lists what the chip must provide around it.
+each mode. These notes say what the chip must provide around it and what it
+can rely on at the block's boundary.
+
+Unless a line names another run, every figure here comes from the routed
+build of commit a863a43, the layout of the last whole sign-off run. The pin
+order is generated from that layout into :doc:`pins`, and the power figures
+into :doc:`power`. Both are made again from the final database.
+
+Outline and pins
+----------------
+
+The outline is an L of 3770.88 x 2513.70 um less a notch of
+1885.44 x 1005.48 um at the lower right, so its inner corner lies at
+(1885.44, 1005.48). The sensor readout block sits in the notch, and the
+contrast and AGC stage lies beyond the left edge.
+
+==============  ======================================  =========  =============================
+Edge            Pins                                    Layer      Span along the edge (um)
+==============  ======================================  =========  =============================
+notch upright   ``s_axis_tdata[191:0]``, ``rst_n``      Metal3     y = 10.08 to 1001.28
+notch top       ``clk``, ``s_axis`` handshake           Metal2     x = 1890.24 to 1930.56
+left            ``m_axis`` stream and ``tready``        Metal3     y = 34.44 to 978.60
+left            two taps of each rail                   TopMetal2  y = 502.56 to 1777.56
+top             ring pins                               Metal2     x = 34.08 to 205.92
+top             test pins                               Metal2     x = 234.72 to 406.56
+top             three taps of each rail                 TopMetal2  x = 619.60 to 3144.60
+==============  ======================================  =========  =============================
+
+Signal pins are 0.2 um wide and 1 um deep. The pins on the notch's edges
+stand 0.25 um inside them, because the router keeps metal a spacing away
+from the notch. On the upright edge (x = 1885.44 um) the Metal3 pins span
+x = 1884.19 to 1885.19 um, and on the top edge (y = 1005.48 um) the Metal2
+pins span y = 1005.73 to 1006.73 um. The chip's wires from the readout block
+must therefore reach 0.25 um into the outline to meet them. All other pins
+touch the outline.
+
+Supply
+------
+
+Each rail has five TopMetal2 pins, where the chip grid feeds it. The left
+pins are the ends of the block's TopMetal2 straps. The top pins are stubs on
+TopMetal1 straps, joined to them by four TopVia2 cuts each.
+
+====  ======  ===================  ===================  ======================
+Rail  Edge    Centre (um)          Width x depth (um)   Current at 1.25x (mA)
+====  ======  ===================  ===================  ======================
+VDD   left    (5.00, 502.56)       8 x 10               18.9
+VDD   left    (5.00, 1752.56)      8 x 10               14.6
+VDD   top     (644.60, 2511.20)    6 x 5                4.7
+VDD   top     (1894.60, 2511.20)   6 x 5                4.9
+VDD   top     (3144.60, 2511.20)   6 x 5                4.9
+VSS   left    (5.00, 527.56)       8 x 10               20.6
+VSS   left    (5.00, 1777.56)      8 x 10               15.8
+VSS   top     (619.60, 2511.20)    6 x 5                3.7
+VSS   top     (1869.60, 2511.20)   6 x 5                4.0
+VSS   top     (3119.60, 2511.20)   6 x 5                4.0
+====  ======  ===================  ===================  ======================
+
+The currents are those of the static-drop analysis at 1.25 times full-load
+power (57.55 mW, 48.0 mA a rail), summed where the grid leaves each pin. We
+measured them with openroad's grid analysis on the routed layout, with the
+same cell powers and pins as the project's drop check. The left pins carry
+70% (VDD) and 76% (VSS) of the current. They are the ends of whole
+TopMetal2 straps, where each top pin reaches the grid through four via
+cuts.
+
+The chip grid must provide:
+
+- a TopMetal2 connection onto each of the ten pins that covers the pin's
+  width, and nothing else on TopMetal1 or TopMetal2 that touches the block;
+- each pin's current above, with the five pins of a rail at one potential,
+  because the block's analysis holds all five at the supply;
+- at most 0.4% of the supply (4.8 mV) from the chip's supply to any pin of a
+  rail at those currents, differences between the pins included.
+
+The static drops of the levels add, and the specification's limit is 2% a
+rail at 1.25 times full-load power. We take 1.6% of it for the block, the
+limit that its sign-off configuration holds it to, and leave 0.4% for the
+chip's grid up to the pins.
+
+==================================  =====  ================  ================
+Level                               Share  VDD measured      VSS measured
+==================================  =====  ================  ================
+block, from its pins to the cells   1.6%   0.553% (6.64 mV)  0.556% (6.67 mV)
+chip grid, up to the block's pins   0.4%   the chip's own    the chip's own
+==================================  =====  ================  ================
+
+The block's figures come from the project's drop check (``make ir-drop``) at
+1.25 times the full-load window's power, cell by cell. The sign-off
+command's own drop check found 0.33% at its own workload power of 32.51 mW
+(see :doc:`power` for what that figure covers).
 
 Clocks
 ------
@@ -15,27 +105,195 @@ Clock          Frequency   Notes
 ``ring_clk``   25 MHz      register ring; asynchronous to ``clk``
 =============  ==========  ================================================
 
-``ring_clk`` must run for the engine to start: after ``rst_n`` the input stays
-closed until the first configuration transfer from the ring domain has landed.
-In test mode the ring domain runs from ``clk`` through the block's own clock
-mux, so a scan tester drives ``clk`` alone.
+``clk`` enters on Metal2 at the notch's top edge, 4.8 um right of the inner
+corner, where the root of the block's tree and the frame sequencer sit.
+``ring_clk`` enters at the left end of the top edge, above the ring node. The
+tree is built of buffers alone. The root-level clock gates stand at the inner
+corner, and each SRAM is clocked from the branch of one of its capture
+registers.
+
+The insertion delay from each clock pin to the registers was measured in
+openroad on the routed layout with the flow's parasitics, in functional mode,
+with the constraints' 5% early and late derates. The minimum is the earliest
+early arrival, the maximum the latest late arrival, and the mean is taken
+midway between early and late over all registers, as the port budgets count
+it. The sign-off run's mean uses its own extraction, with maximum RC at the
+slow corner and minimum RC at the fast one.
+
+======  ======================  ======================  =================
+Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
+                                (ns)                    ``ring_clk`` (ns)
+======  ======================  ======================  =================
+slow    2.127 / 2.712           1.176 / 1.414           2.413 / 1.296
+typ     1.385 / 1.748           0.743 / 0.894           1.566 / 0.818
+fast    0.963 / 1.196           0.490 / 0.591           1.083 / 0.543
+======  ======================  ======================  =================
+
+The sign-off run gave means of 2.575, 1.660 and 1.139 ns for ``clk`` and
+1.334, 0.827 and 0.541 ns for ``ring_clk`` at the slow, typical and fast
+corners. The figures cover the 5,952 register clock pins that the timer
+lists on ``clk`` and the 360 on ``ring_clk``. In scan shift the ring
+registers take ``clk`` and arrive with the core's.
+
+The chip's tree must balance the neighbours' clocks against the block's mean
+arrival, not against the ``clk`` pin. The readout block launches the pixel
+stream and the AGC stage captures the corrected stream, so each of them
+should see its clock edge when the block's registers see theirs. By the two
+extractions above that is 2.41 to 2.58 ns at the slow corner, 1.57 to
+1.66 ns at the typical and 1.08 to 1.14 ns at the fast after the edge at the
+``clk`` pin. An early launch at the notch or a late capture on the left edge
+eats hold margin, and a late launch or an early capture eats the 3.9 and
+4.9 ns budgets.
+
+``ring_clk`` must run for the engine to start, because after ``rst_n`` the
+input stays closed until the first configuration transfer from the ring
+domain has landed. In test mode the ring domain runs from ``clk`` through the
+block's own clock mux, so a scan tester drives ``clk`` alone.
+
+Port budgets
+------------
+
+The port budgets are set in the constraints by interface. Every delay counts
+from the mean arrival of its clock at the block's registers. An input delay
+is the latest time after that edge at which the chip may bring the data to
+the pin. An output delay is the time that the chip may spend from the pin
+to its own capturing register, setup included, counted back from the next
+such edge. Every input is driven by a ``sg13g2_buf_4`` and every output
+carries 10 fF. The resets have no budget of their own. Each is bounded to
+9.708 ns from its pin to the synchronizers, without clock latency, and has
+no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay
+     - Max (ns)
+     - Min (ns)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - notch
+     - ``clk``
+     - input
+     - 3.9
+     - 0.0
+   * - ``s_axis_tready``
+     - notch top
+     - ``clk``
+     - output
+     - 3.9
+     - 0.0
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+     - left
+     - ``clk``
+     - output
+     - 4.9
+     - 0.0
+   * - ``m_axis_tready``
+     - left
+     - ``clk``
+     - input
+     - 4.9
+     - 0.0
+   * - ``ring_in_data``, ``ring_in_valid``
+     - top
+     - ``ring_clk``
+     - input
+     - 18.0
+     - 0.0
+   * - ``ring_out_data``, ``ring_out_valid``
+     - top
+     - ``ring_clk``
+     - output
+     - 18.0
+     - 0.0
+   * - ``test_mode``, ``test_scan_en``, ``test_scan_in``, ``test_bist_en``
+     - top
+     - ``clk``
+     - input
+     - 40% of the period
+     - 0.0
+   * - ``test_scan_out``, ``test_bist_done``, ``test_bist_fail``
+     - top
+     - ``clk``
+     - output
+     - 50% of the period
+     - 0.0
+   * - ``rst_n``, ``ring_rst_n``
+     - notch upright, top
+     - none
+     - to the synchronizers
+     - 9.708
+     - no hold check
+
+In scan shift the ring ports count from ``clk``, and the stream ports take
+40% in and 50% out of its 40 ns period, like the test ports.
+
+At the notch the chip must meet these:
+
+- the pixel stream arrives at the pins at most 3.9 ns after the block's mean
+  ``clk`` arrival, at the slow corner;
+- it changes no earlier than that mean arrival, at the fast corner, where
+  the block keeps only 0.088 ns of hold margin;
+- ``s_axis_tready`` reaches the readout block's register within 3.9 ns,
+  including its setup and any clock difference, into at most 10 fF;
+- every input has a slew no slower than a ``sg13g2_buf_4`` gives at the
+  pin.
+
+On the left edge the chip must meet these:
+
+- the corrected stream reaches the AGC stage's register within 4.9 ns,
+  including its setup and any clock difference, into at most 10 fF;
+- the AGC stage's hold is met with data that may change at the block's mean
+  ``clk`` arrival, so its clock must not arrive later than that;
+- ``m_axis_tready`` arrives within 4.9 ns and changes no earlier than the
+  mean arrival, where the block keeps 0.119 ns of hold margin.
+
+The block's own margins on these paths, measured in the same openroad
+sessions as the insertion delay:
+
+===============================  ===================  ==================
+Paths                            Setup, slow (ns)     Hold, fast (ns)
+===============================  ===================  ==================
+pixel stream in                  0.981                0.088
+``s_axis_tready`` out            3.162                0.732
+corrected stream out             2.463                0.597
+``m_axis_tready`` in             1.503                0.119
+ring in                          17.520               0.152
+ring out                         20.114               0.216
+scan in                          2.732                0.126
+test out                         1.825                0.446
+===============================  ===================  ==================
+
+The sign-off run met every port path in every mode at every corner.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low, each released
-inside the block through its own synchronizer. Each must stay low for at least
-160 ns with both clocks running. Either may be pulsed alone: a ring reset
-leaves frames running, and a core reset keeps the offset table and the ring
-registers. During scan shift both must be held high.
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+released inside the block through its own synchronizer, so the chip need not
+time the release. Each must stay low for at least 160 ns, four ``ring_clk``
+cycles, with both clocks running. The two may overlap in any way, and both
+must be held high during scan shift.
+
+Either reset may be pulsed alone (:doc:`specification`, Resets):
+
+- ``rst_n`` alone clears the core's pipeline and output at once, so nothing
+  in flight is delivered. It keeps the offset table and the ring registers,
+  and the input stays closed until the configuration has been transferred
+  again from the ring domain. Table requests get BUSY meanwhile.
+- ``ring_rst_n`` alone returns the ring registers to their reset values and
+  leaves frames running on the active configuration. The reset values are
+  transferred after the release and take effect at the next frame header.
 
 Register ring
 -------------
 
 The block is one node of the chip's 8-bit daisy-chained ring, with node id
 ``NODE_ID`` (0x21 unless the chip sets the parameter). It adds one
-``ring_clk`` cycle of delay to the ring. The register map and packet format are
-in :doc:`interface`.
+``ring_clk`` cycle of delay to the ring. The register map and packet format
+are in :doc:`interface`.
 
 Start-up
 --------
@@ -50,28 +308,108 @@ Start-up
 Test
 ----
 
-=================  =====================================================
-Input              Use
-=================  =====================================================
-``test_mode``      1 for scan; static
-``test_scan_en``   scan shift enable; also the test enable of every clock
-                   gate
-``test_scan_in``   eight chain inputs, shifted at up to 25 MHz
-``test_bist_en``   1 runs the memory BIST; hold until ``test_bist_done``
-=================  =====================================================
+==================  =====================================================
+Port                Use
+==================  =====================================================
+``test_mode``       1 for scan; static
+``test_scan_en``    scan shift enable; also the test enable of every clock
+                    gate
+``test_scan_in``    eight chain inputs
+``test_scan_out``   eight chain outputs
+``test_bist_en``    1 runs the memory BIST; static, held until
+                    ``test_bist_done``
+``test_bist_done``  BIST finished
+``test_bist_fail``  a macro failed its BIST
+==================  =====================================================
 
-The memory BIST takes 143,472 cycles of ``clk`` (1.4 ms at 103 MHz) and
-leaves the offset table at zero, so the table must be loaded again
-afterwards.
+Scan shift runs on ``clk`` at up to 25 MHz with ``test_mode`` high and both
+resets held high. In test mode the ring domain takes ``clk`` through its
+clock mux and every reset synchronizer passes its pin straight through, so
+the chains never reset themselves. Every flop of the block is a scan flop on
+one of eight chains. We counted the chains by tracing the routed netlist from
+each ``test_scan_in[i]`` to ``test_scan_out[i]``, through buffers and the
+lockup latch, and the counts agree with the stitch's log of the same build.
 
-Physical hook-up
-----------------
+=====  ======  ================================================
+Chain  Flops   Notes
+=====  ======  ================================================
+0      787
+1      787
+2      786
+3      787
+4      787
+5      786
+6      787
+7      786     360 ring-domain flops, lockup latch, 426 core flops
+=====  ======  ================================================
 
-The outline is an L that wraps the sensor readout block, which sits in the
-lower-right notch. The pixel input pins lie on the notch's two inner edges,
-the corrected stream on the left edge, and the ring and test pins on the top
-edge. ``clk`` and ``rst_n`` enter at the notch's inner corner. Each supply
-(``VDD`` and ``VSS``) has five TopMetal2 pins, three on the top edge and two
-on the left, to be joined to the chip grid. Signals use Metal1 to Metal5 only,
-and the chip may route TopMetal1 and TopMetal2 over the block away from the
-block's own straps.
+The 6,293 flops are balanced within one flop. Chain 7 starts with the ring
+node's registers, whose clock in shift comes through the ring clock mux. The
+lockup latch ``scan_lockup_7`` (``sg13g2_dllrq_1``) follows them. It is
+transparent while the last ring flop's clock is low, so it holds that flop's
+bit for half a cycle and a later clock at the core's flops cannot take the
+next bit. Every chain ends on a plain core flop, never on a synchronizer or a
+ring register.
+
+For the memory test, ``test_bist_en`` is raised while the engine is idle and
+the ring is quiet. The BIST then runs March C- through the macros' BIST
+ports in seven groups (banks 0 and 1 to banks 10 and 11, then the three line
+buffers with the motion macro). ``test_bist_done`` rises at the 143,472nd
+rising edge of ``clk`` after the first edge at which ``test_bist_en`` is high
+and the engine is idle (1.39 ms at 103 MHz). ``test_bist_fail`` is the OR of
+the macros' fail bits. Both stay until ``test_bist_en`` falls. The fail bit of each macro can be read on the ring in
+``BIST_FAIL_L`` and ``BIST_FAIL_H`` until the next BIST. A passing BIST leaves
+the offset table at zero, so the table must be loaded again afterwards.
+
+Layers and keep-outs
+--------------------
+
+===========  ==================================================================
+Layer        Use in the block
+===========  ==================================================================
+Metal1       cell wiring and the rows' supply rails
+Metal2       signals, and the signal pins on the top edge and the notch's top
+             edge
+Metal3       signals, and the signal pins on the left edge and the notch's
+             upright edge
+Metal4       signals
+Metal5       signals, and supply straps (1.6 um pairs every 75.6 um, and every
+             24 um over the SRAMs)
+TopMetal1    supply straps only, 6 um wide, vertical, one a rail every 50 um
+TopMetal2    supply straps only, 8 um wide, horizontal, one a rail every 50 um,
+             and the supply pins
+===========  ==================================================================
+
+The block owns TopMetal1 and TopMetal2 over its whole outline. Its straps
+run out to the left, top and right edges and to the bottom edge of the short
+leg, so the chip routes nothing over the block on these layers and meets the
+block's grid only at the ten supply pins. The topmost TopMetal2 strap (VDD)
+lies 7.14 um inside the top edge, so a chip TopMetal2 line wider than 5 um
+that runs along the top edge keeps the 5 um that the kit's rule TM2.bR asks
+for anywhere outside the outline.
+
+The notch holds no cell, wire or supply shape of the block on any layer. The
+block's TopMetal2 straps in the short leg stop 12.8 um (VSS) and 37.8 um
+(VDD) short of the notch's upright edge, and its TopMetal1 straps over the
+top bar start 6.9 um (VSS) and 10.7 um (VDD) above the notch's top edge.
+Inside the outline the SRAMs block Metal1 to Metal4, and the placement keeps
+halos around the macros, three lanes between the offset-bank columns and a
+fence for the ring and test logic under their pins. These matter only inside
+the block.
+
+Power
+-----
+
+:doc:`power` gives power at the typical corner from testbench activity on
+the routed netlist with extracted parasitics, for full load, idle, partial
+load, the table fill and the memory BIST. Standard cells and macros are
+apart, each split into internal, switching and leakage power, with the
+bench run and window of each figure, the ratios against the targets and the
+static-drop figures.
+
+The chip should plan its supply with the full-load window, which is the
+block's highest steady draw. Full load is 46.04 mW, 38.4 mA a rail at
+1.2 V, and the static-drop figures above are taken at 1.25 times that. The
+sign-off command's ``power_mw`` of 32.51 mW is an average over its whole
+workload run with macros taken from the timer's own estimate, so it is not
+a figure to budget with. :doc:`power` sets the two side by side.
