@@ -27,7 +27,7 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 .PHONY: synth floorplan place cts grt route eco finish gds layout-reports image routed-image place-timing placed-def \
-	check-targets check-targets-fault early signoff clean-flow
+	check-targets check-targets-fault early signoff extra-rules clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -160,12 +160,19 @@ early: $(PLACED_DEF)
 # From a clean build: synthesis, the layout to GDS, then every check of the sign-off configuration.
 # The project's own checks run first and all of them run; the target fails if any of them or the
 # sign-off run fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS =
+
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
-	$(MAKE) gds routed-image
+	$(MAKE) gds routed-image layout-reports
 	$(MAKE) -k checks model-check own-checks; echo $$? > $(FLOW_BUILD)/own_checks.status
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	test "$$(cat $(FLOW_BUILD)/own_checks.status)" = 0
+
+# The kit's extra DRC rules on the final layout, in a run of their own.
+extra-rules: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out build/signoff/extra_rules -j $(NUM_CORES)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/synth
@@ -294,8 +301,9 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 
 # STATIC DROP
 # Each rail at 1.25 times the power of full load, of the table fill and of the memory BIST, cell by cell as
-# the window's power report found it, fed at its five TopMetal2 taps, within 2% of 1.2 V.
-IR_SETUP = POWER_SCALE=1.25 LIMIT_PCT=2.0 SUPPLY_VOLTS=1.2
+# the window's power report found it, fed at its five TopMetal2 taps. The specification allows 2% of 1.2 V
+# for the chip, and the block keeps to its share of 1.6%, leaving 0.4% to the chip grid up to the taps.
+IR_SETUP = POWER_SCALE=1.25 LIMIT_PCT=1.6 SUPPLY_VOLTS=1.2
 
 $(POWER_BUILD)/%.ir: $(POWER_BUILD)/%.power checks/ir_drop.tcl
 	mkdir -p $(POWER_BUILD)/ir_$*
@@ -413,3 +421,5 @@ power-table-fault: $(POWER_TABLE_INPUTS) checks/power_table.py
 		status=$$?; \
 		cat $(INTEGRATION_BUILD)/swapped_log.log; \
 		test $$status -eq 1 && grep -q "^FAIL power table: the full window's log" $(INTEGRATION_BUILD)/swapped_log.log
+
+include checks/integration.mk

@@ -6,10 +6,20 @@ the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
 each mode. These notes say what the chip must provide around it and what it
 can rely on at the block's boundary.
 
-Unless a line names another run, every figure here comes from the routed
-build of commit a863a43, the layout of the last whole sign-off run. The pin
-order is generated from that layout into :doc:`pins`, and the power figures
-into :doc:`power`. Both are made again from the final database.
+The figures come from two routed builds, which have the same outline, pins
+and supply grid:
+
+- the clock insertion delays, the port margins and the scan chains come from
+  the build of commit 030905b, the layout after the ECO stage, measured by
+  ``make integration-figures``;
+- the outline and pin positions, the supply tap currents, the static drop,
+  the power, and the sign-off run's clock means and port results come from
+  the build of commit a863a43, the layout of the last whole sign-off run,
+  because 030905b has no power reports or whole sign-off run yet.
+
+The pin order is generated into :doc:`pins` and the power figures into
+:doc:`power`, each from the build that it names. Both are made again from
+the final database.
 
 Outline and pins
 ----------------
@@ -63,11 +73,17 @@ VSS   top     (3119.60, 2511.20)   6 x 5                4.0
 
 The currents are those of the static-drop analysis at 1.25 times full-load
 power (57.55 mW, 48.0 mA a rail), summed where the grid leaves each pin. We
-measured them with openroad's grid analysis on the routed layout, with the
-same cell powers and pins as the project's drop check. The left pins carry
-70% (VDD) and 76% (VSS) of the current. They are the ends of whole
-TopMetal2 straps, where each top pin reaches the grid through four via
-cuts.
+measured them with openroad's grid analysis (``make tap-current``) on the
+routed layout of a863a43, with that build's cell powers and the same pins as
+the project's drop check. The left pins carry 70% (VDD) and 76% (VSS) of the
+current. They are the ends of whole TopMetal2 straps, where each top pin
+reaches the grid through four via cuts.
+
+On the layout of 030905b with the cell powers of a863a43 the left pins carry
+the same 70% and 76%. The currents there are about 7% lower, because 6.5% of
+that power sits on buffers that 030905b no longer has and its 3,876 new
+cells draw nothing. The table therefore keeps the currents of a863a43 until
+030905b has power reports of its own.
 
 The chip grid must provide:
 
@@ -109,41 +125,49 @@ Clock          Frequency   Notes
 corner, where the root of the block's tree and the frame sequencer sit.
 ``ring_clk`` enters at the left end of the top edge, above the ring node. The
 tree is built of buffers alone. The root-level clock gates stand at the inner
-corner, and each SRAM is clocked from the branch of one of its capture
-registers.
+corner. Each SRAM is clocked from the output of the clock gate above its
+capture registers through two buffers of its own, so it takes the edge ahead
+of the registers around it, which gives its inputs hold margin and its read
+data setup margin. The SRAM clock pins are therefore left out of the
+insertion delays below.
 
 The insertion delay from each clock pin to the registers was measured in
-openroad on the routed layout with the flow's parasitics, in functional mode,
-with the constraints' 5% early and late derates. The minimum is the earliest
-early arrival, the maximum the latest late arrival, and the mean is taken
-midway between early and late over all registers, as the port budgets count
-it. The sign-off run's mean uses its own extraction, with maximum RC at the
-slow corner and minimum RC at the fast one.
+openroad (``make integration-figures``) on the routed layout of 030905b with
+the flow's parasitics, in functional mode, with the constraints' 5% early
+and late derates. The minimum is the earliest early arrival, the maximum the
+latest late arrival, and the mean is taken midway between early and late
+over all registers, as the port budgets count it. The sign-off run's mean
+uses its own extraction, with maximum RC at the slow corner and minimum RC
+at the fast one.
 
 ======  ======================  ======================  =================
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    2.127 / 2.712           1.176 / 1.414           2.413 / 1.296
-typ     1.385 / 1.748           0.743 / 0.894           1.566 / 0.818
-fast    0.963 / 1.196           0.490 / 0.591           1.083 / 0.543
+slow    2.446 / 3.067           1.075 / 1.297           2.773 / 1.187
+typ     1.586 / 1.987           0.680 / 0.819           1.793 / 0.752
+fast    1.096 / 1.380           0.449 / 0.544           1.226 / 0.496
 ======  ======================  ======================  =================
 
-The sign-off run gave means of 2.575, 1.660 and 1.139 ns for ``clk`` and
-1.334, 0.827 and 0.541 ns for ``ring_clk`` at the slow, typical and fast
-corners. The figures cover the 5,952 register clock pins that the timer
-lists on ``clk`` and the 360 on ``ring_clk``. In scan shift the ring
-registers take ``clk`` and arrive with the core's.
+The figures cover the 5,933 flop clock pins on ``clk`` and the 361 register
+clock pins on ``ring_clk`` (360 flops and the lockup latch). The 19 SRAM
+clock pins are left out, as in the port budgets. In scan shift the ring
+registers take ``clk`` and arrive with the core's. The sign-off run of
+a863a43 gave means of 2.575, 1.660 and 1.139 ns for ``clk`` and 1.334, 0.827
+and 0.541 ns for ``ring_clk`` at the slow, typical and fast corners, which
+is 0.162, 0.094 and 0.056 ns later for ``clk`` than the flow's extraction of
+that layout gave.
 
 The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
-should see its clock edge when the block's registers see theirs. By the two
-extractions above that is 2.41 to 2.58 ns at the slow corner, 1.57 to
-1.66 ns at the typical and 1.08 to 1.14 ns at the fast after the edge at the
-``clk`` pin. An early launch at the notch or a late capture on the left edge
-eats hold margin, and a late launch or an early capture eats the 3.9 and
-4.9 ns budgets.
+should see its clock edge when the block's registers see theirs. By the
+flow's extraction of 030905b that is 2.77 ns at the slow corner, 1.79 ns at
+the typical and 1.23 ns at the fast after the edge at the ``clk`` pin. Until
+the sign-off means of 030905b are in, the chip should allow for the later
+sign-off means seen on a863a43. An early launch at the notch or a late
+capture on the left edge eats hold margin, and a late launch or an early
+capture eats the 3.9 and 4.9 ns budgets.
 
 ``ring_clk`` must run for the engine to start, because after ``rst_n`` the
 input stays closed until the first configuration transfer from the ring
@@ -235,7 +259,7 @@ At the notch the chip must meet these:
 - the pixel stream arrives at the pins at most 3.9 ns after the block's mean
   ``clk`` arrival, at the slow corner;
 - it changes no earlier than that mean arrival, at the fast corner, where
-  the block keeps only 0.088 ns of hold margin;
+  the block keeps only 0.183 ns of hold margin;
 - ``s_axis_tready`` reaches the readout block's register within 3.9 ns,
   including its setup and any clock difference, into at most 10 fF;
 - every input has a slew no slower than a ``sg13g2_buf_4`` gives at the
@@ -248,7 +272,7 @@ On the left edge the chip must meet these:
 - the AGC stage's hold is met with data that may change at the block's mean
   ``clk`` arrival, so its clock must not arrive later than that;
 - ``m_axis_tready`` arrives within 4.9 ns and changes no earlier than the
-  mean arrival, where the block keeps 0.119 ns of hold margin.
+  mean arrival, where the block keeps 0.170 ns of hold margin.
 
 The block's own margins on these paths, measured in the same openroad
 sessions as the insertion delay:
@@ -256,17 +280,18 @@ sessions as the insertion delay:
 ===============================  ===================  ==================
 Paths                            Setup, slow (ns)     Hold, fast (ns)
 ===============================  ===================  ==================
-pixel stream in                  0.981                0.088
-``s_axis_tready`` out            3.162                0.732
-corrected stream out             2.463                0.597
-``m_axis_tready`` in             1.503                0.119
-ring in                          17.520               0.152
-ring out                         20.114               0.216
-scan in                          2.732                0.126
-test out                         1.825                0.446
+pixel stream in                  1.640                0.183
+``s_axis_tready`` out            2.573                0.945
+corrected stream out             2.744                0.441
+``m_axis_tready`` in             1.428                0.170
+ring in                          17.018               0.193
+ring out                         20.109               0.242
+scan in                          1.912                0.172
+test out                         2.784                0.342
 ===============================  ===================  ==================
 
-The sign-off run met every port path in every mode at every corner.
+The sign-off run of a863a43 met every port path in every mode at every
+corner.
 
 Resets
 ------
@@ -326,9 +351,10 @@ Scan shift runs on ``clk`` at up to 25 MHz with ``test_mode`` high and both
 resets held high. In test mode the ring domain takes ``clk`` through its
 clock mux and every reset synchronizer passes its pin straight through, so
 the chains never reset themselves. Every flop of the block is a scan flop on
-one of eight chains. We counted the chains by tracing the routed netlist from
-each ``test_scan_in[i]`` to ``test_scan_out[i]``, through buffers and the
-lockup latch, and the counts agree with the stitch's log of the same build.
+one of eight chains. We counted the chains by tracing the routed netlist of
+030905b from each ``test_scan_in[i]`` to ``test_scan_out[i]``, through
+buffers and the lockup latch (``make integration-figures``), and the counts
+agree with the stitch's log.
 
 =====  ======  ================================================
 Chain  Flops   Notes
