@@ -26,6 +26,8 @@ FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
+include tools/views.mk
+
 .PHONY: synth floorplan place cts grt route eco finish gds layout-reports image routed-image place-timing placed-def \
 	check-targets check-targets-fault early signoff extra-rules clean-flow
 
@@ -158,15 +160,15 @@ early: $(PLACED_DEF)
 
 # SIGN-OFF
 # From a clean build: synthesis, the layout to GDS, then every check of the sign-off configuration.
-# The project's own checks run first and all of them run; the target fails if any of them or the
-# sign-off run fails.
+# The project's own checks and the hand-off views are built first and all of them run; the target fails
+# if any of them or the sign-off run fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS =
 
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image layout-reports
-	$(MAKE) -k checks model-check own-checks; echo $$? > $(FLOW_BUILD)/own_checks.status
+	$(MAKE) -k checks model-check own-checks views; echo $$? > $(FLOW_BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	test "$$(cat $(FLOW_BUILD)/own_checks.status)" = 0
 

@@ -1,0 +1,268 @@
+Hand-off views
+==============
+
+``make views`` writes the views that the chip team receives into
+``build/views/`` and reads each of them back once. The rules are in
+``tools/views.mk`` and the layout and timer scripts in ``flow/views/``. The
+run recorded here took the final database of the flow, after the ECO stage,
+of the design of commit f9a3e70, which the release run rebuilt unchanged
+(``runs/release.rst``). It took 11 minutes on four threads from an empty
+folder and ended with exit 0. An earlier run on the routed database of
+a863a43, before the ECO stage, found the same warnings.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``nuc.gds``
+     - the flow's GDS, whose SRAM cells already hold the kit's layouts
+   * - ``nuc.lef``
+     - the abstract of the L, with ``nuc_pins.csv`` giving every pin shape and its channel
+   * - ``nuc.def``
+     - the routed DEF
+   * - ``nuc.v``, ``nuc_physical.v``
+     - the netlist without and with the physical-only cells
+   * - ``nuc_slow.spef``, ``nuc_typ.spef``, ``nuc_fast.spef``
+     - parasitics at each corner
+   * - ``nuc_func.sdc``, ``nuc_bist.sdc``, ``nuc_shift.sdc``
+     - the constraints of each mode as one file of plain commands
+   * - ``nuc_func_*.lib``, ``nuc_shift_*.lib``
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+
+GDS
+~~~
+
+The flow's GDS step had merged the three SRAM layouts. The merge script
+compares each SRAM cell, flattened, with the kit's GDS of that macro, layer by
+layer, and found no difference, so the file is copied. An empty SRAM cell
+would be filled from the kit's GDS instead, and other content fails. We tried
+that path once on a copy with the SRAM cells emptied, and the filled cells
+again equalled the kit's. The cells that the three macros share hold their
+shapes three times over in the flow's GDS, exactly on top of each other.
+
+Abstract
+~~~~~~~~
+
+The abstract states the L as a polygon on the technology's ``OVERLAP`` layer
+and keeps ``SIZE`` as the bounding box, 3770.88 x 2513.70 um. The notch is
+free on every layer. Every layer from Metal1 to TopMetal2 is closed over the
+whole L, except for a channel from each pin to its edge, since the block owns
+TopMetal1 and TopMetal2 over its outline and the chip meets its grid only at
+the supply taps (the integration notes). The first run closed only the
+block's own straps on the two top layers, which let a chip router pass
+between them against that rule. The pins keep the stock abstract's antenna figures,
+and ``clk`` and ``ring_clk`` are ``USE CLOCK``.
+
+=========  ===============  ==============
+Layer      Obstructions     Pin channels
+=========  ===============  ==============
+OVERLAP    L polygon        none
+Metal1     2                none
+Metal2     50               46
+Metal3     508              261
+Metal4     2                none
+Metal5     2                none
+TopMetal1  2                none
+TopMetal2  17               10 supply taps
+=========  ===============  ==============
+
+The pin shapes in the abstract are the real metal of the layout. A channel
+runs from the pin straight to its outline edge and is wider than the pin by
+the layer's spacing (0.21 um) on either side. A wider channel would not hold,
+since ``s_axis_tdata[54]`` has another net's Metal3 0.215 um below it. The
+pixel inputs therefore stand where the layout has them:
+
+- ``s_axis_tdata[0]`` to ``[191]`` and ``rst_n`` are Metal3 shapes of
+  1.0 x 0.2 um from x = 1884.19 to 1885.19 um, 0.25 um inside the notch's
+  upright edge at x = 1885.44. Their y runs from 9.98 (bit 0) to 982.70 um
+  (bit 191) at a pitch of 5.04 to 5.46 um, and ``rst_n`` is at 1001.18 um.
+  Each channel spans x = 1884.19 to 1885.44 and the pin's y range widened by
+  0.21 um.
+- ``clk``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast`` and
+  ``s_axis_tready`` are Metal2 shapes of 0.2 x 1.0 um from y = 1005.73 to
+  1006.73 um, 0.25 um above the notch's top edge at y = 1005.48, with their
+  left edges at x = 1890.14, 1900.22, 1910.30, 1920.38 and 1930.46 um. Each
+  channel spans y = 1005.48 to 1006.73 and the pin's x range widened by
+  0.21 um.
+
+The output, ring and test pins and the supply taps touch the die edge.
+
+Netlists
+~~~~~~~~
+
+``nuc.v`` holds the 37,806 instances that have logic, macros included.
+``nuc_physical.v`` holds all 248,368, with 8 antenna diodes and 210,554 fill
+cells, and matches the parasitics. Neither has supply connections, because the timer refuses
+them (503,132 warnings on a trial with them). The kit has no tap cells.
+
+Parasitics
+~~~~~~~~~~
+
+The platform has one set of extraction rules for IHP
+(``rcx_patterns.rules``, a link to ``IHP_rcx_patterns.rules``), with a single
+nominal model, and the flow extracts once with it. We extract once the same
+way, but with the via resistances of the technology LEF (20 ohm a cut on
+Via1 to Via4, 4.0 on TopVia1, 2.2 on TopVia2) in place of the tenth of that
+which the flow's RC settings leave in the database, as sign-off does. The slow
+file states ``*C_UNIT 1.12 PF`` and the fast one ``0.88 PF``, so resistance
+stays nominal and capacitance moves by the spread that sign-off assumes. The
+kit's three magic rule sets give the same spread on this layout. Their total
+capacitance was 0.893 (min) and 1.113 (max) times their nominal. A slash
+inside a flat name (897 names, such as
+``u_cdc\.u_config_ack_sync\/first_stage``) is escaped, so that no reader takes
+it for a level of hierarchy.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's committed files are read on the routed database with all three
+corners loaded and written out as one file. The port budgets keep their
+``-reference_pin``, which is now the register whose clock arrives nearest the
+mean at all three corners. Each file holds only plain commands and needs
+neither the sign-off command's SDC procedures nor the other constraint files.
+With three corners loaded the writer named the slow library in every
+``set_driving_cell``, which a session at another corner cannot find (Error
+115 on the first read-back). The script now writes the cell name alone, as
+the committed constraints have it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model comes from a session of its own with one corner loaded, from the
+mode's file without ``set_driving_cell``. ``shift`` has its own models,
+because the chip times scan there. Scan shift uses the ring node on ``clk``
+through the clock mux, a 40 ns period, and the resets held high, and the
+``func`` models time none of that. ``bist`` needs none. Its only own port,
+``test_bist_en``, is static, and a ``bist`` model at the slow corner differs
+from the ``func`` one only in the setup of ``s_axis_tuser`` and
+``s_axis_tvalid``, which is shorter in ``bist``. At zero slew it is 0.45
+against 0.79 ns for ``s_axis_tuser`` and 1.12 against 1.36 ns for a rising
+``s_axis_tvalid``. The ``func`` models therefore cover it.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Tool
+     - Result
+   * - tech LEF and ``nuc.lef``
+     - layout tool
+     - block of 309 pins, obstructions on every layer above, 317 pin shapes as in the table, no channel closed
+   * - cell and SRAM LEF and ``nuc.def``
+     - layout tool
+     - 248,368 instances, the same 309 ports, a die of 6 corners and 7,583,088.8 um2, equal to the abstract's outline
+   * - ``nuc.gds`` against ``nuc_pins.csv``
+     - KLayout
+     - every channel holds only its pin's own metal
+   * - ``nuc.lef`` in a test top
+     - layout tool
+     - 307 nets from die-edge pins to every signal pin, the pixel inputs through the notch, routed with no violation
+   * - ``nuc.v``, ``nuc_physical.v``
+     - sta
+     - both link, 307 ports
+   * - SPEF at each corner
+     - sta
+     - 104 drivers unannotated, all on nets with no load (8 spare tie cells, 96 unused SRAM outputs)
+   * - the three SDC at each corner
+     - sta
+     - read into one mode each, ``check_setup`` clean but for the count below
+   * - each of the six models
+     - sta
+     - one cell ``nuc``, pins equal to the ports, timed as one instance against the same budgets
+
+Every warning that the build and the read-back printed:
+
+- Once for each ``func`` model, the model writer warned that it leaves out
+  exceptions given with ``-to`` or ``-through``, here the clock-to-clock
+  bounds of the crossings, so that the model may be too tight. No port path
+  showed a difference from it beyond the ones in the table below.
+- Once in the routing trial, the global router warned that no timing was
+  loaded.
+- None in sta at any corner. ``check_setup -multiple_clock`` counts 361
+  ring-node register pins with both clocks in every mode, with the committed
+  constraints as well, although the clock mux's select is held. Their paths
+  are timed on ``ring_clk`` alone, so the read-back reports the count and
+  does not judge it.
+
+Worst setup and hold slack as the timer read the views (ns):
+
+=======  ================  ================  ================
+Mode     Slow              Typical           Fast
+=======  ================  ================  ================
+func     +1.104 / +0.216   +2.528 / +0.153   +3.223 / +0.087
+bist     +1.104 / +0.216   +2.528 / +0.153   +3.223 / +0.087
+shift    +15.538 / +0.216  +17.247 / +0.153  +18.219 / +0.087
+=======  ================  ================  ================
+
+Hold at the fast corner agrees with sign-off's +0.086 on the same layout to
+1 ps. Setup at the slow corner reads 93 ps worse than sign-off's +1.197,
+since the views' extraction takes the LEF's via resistances and the slow
+corner's larger capacitance on every net.
+
+Model against the block
+-----------------------
+
+Each model was timed as the one instance of a top with the block's ports,
+and the block's own netlist with its parasitics at the same corner, against
+the same budgets (the mode's file without drivers and without reference
+pins). The derates apply in both. The model's delays hold none, and its checks
+hold the derated paths inside the block. Differences are the model's slack
+less the block's, worst port by port, so a positive one is a model that is
+too optimistic.
+
+=======  =======  ===========  ==========  ===========  ===============  ==============
+Model    Corner   Input setup  Input hold  Bounds       Output setup     Output hold
+=======  =======  ===========  ==========  ===========  ===============  ==============
+func     slow     -7.5         -9.6        +1297        -64.2            +54.1
+func     typical  -7.4         -5.1        +813         -39.7            +34.0
+func     fast     -7.2         -2.3        +529         -27.0            +23.0
+shift    slow     -7.5         -9.6        none         -64.2            +54.1
+shift    typical  -7.4         -5.1        none         -39.7            +34.0
+shift    fast     -7.1         -2.3        none         -27.0            +23.0
+=======  =======  ===========  ==========  ===========  ===============  ==============
+
+All figures are in ps. Input setup and hold are the port-to-register checks
+against a clock, and the bounds are the latency-free ones below, each the
+worst port of its kind.
+
+For the ``func`` model's port-to-register checks against a clock, the largest
+difference at the slow and fast corners is 9.6 ps, on the hold of
+``s_axis_tdata[35]`` at the slow corner, and the model is the more pessimistic
+there. Setup differs by 7.5 ps (slow) and 7.2 ps (fast) at most.
+
+The bounds are the paths that the constraints bound with
+``set_max_delay -ignore_clock_latency`` (``rst_n``, ``ring_rst_n`` and the
+first register of chain 7, which is a ring-domain flop behind a ``clk``
+port). A model has no inner pins, so its checks hold the capture clock's
+latency inside the block, and such a bound on the model counts that latency
+as margin. The worst of them, ``ring_rst_n``, reads 1.30 ns too much slack at
+the slow corner and 0.53 ns at the fast corner. At the chip these three ports must be judged against the
+block's own figures or flat, and not by the model.
+
+Faults
+------
+
+``make views-fault`` passed. The layout read-back of the abstract cut off
+halfway ends with exit 1 (the LEF reader stops at the early end of the file),
+the pin channel check fails on channels widened by 3 um (19 channels then take
+in the neighbouring pixel inputs' metal), the routing trial fails on the stock
+abstract, whose obstructions fill the notch (global routing ends congested),
+and the model read-back fails on a missing model. By hand, a model and a SPEF
+cut off halfway each stopped the timer with a syntax error and exit 1.
+
+Open points
+-----------
+
+- The model is too optimistic on the three latency-free bounds above, and by
+  up to 54 ps (slow) and 23 ps (fast) on hold at the outputs, whose
+  clock-to-output arcs take the derates as one lumped delay.
+- The pixel input pins keep their 0.25 um gap to the notch edge in the real
+  metal, so the chip's wires must reach into the channel, as the routing
+  trial's did.
