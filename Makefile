@@ -28,7 +28,7 @@ FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 include tools/views.mk
 
-.PHONY: synth floorplan place cts grt route eco finish gds layout-reports image routed-image place-timing placed-def \
+.PHONY: synth floorplan place cts grt route eco finish gds layout-reports doc-picture image routed-image place-timing placed-def \
 	check-targets check-targets-fault early signoff extra-rules clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -145,6 +145,10 @@ $(FLOW_BUILD)/macro_outputs.rpt: $(FINAL_ODB) $(FINAL_SPEF) flow/report_macro_ou
 	$(MACRO_OUTPUT_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	sed -n '/^Macro outputs/,$$p' $@.log > $@
 	cat $@
+
+# The README's picture of the routed layout, 800 pixels wide.
+doc-picture: $(ROUTED_IMAGE)
+	convert $< -resize 800x doc/layout.png
 
 check-targets: $(PLACED_DEF)
 	DEF_FILE=$< $(TARGET_CHECK)

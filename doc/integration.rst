@@ -6,16 +6,8 @@ the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
 each mode. These notes say what the chip must provide around it and what it
 can rely on at the block's boundary.
 
-The figures come from two routed builds, which have the same outline, pins
-and supply grid:
-
-- the clock insertion delays, the port margins and the scan chains come from
-  the build of commit 030905b, the layout after the ECO stage, measured by
-  ``make integration-figures``;
-- the outline and pin positions, the supply tap currents, the static drop,
-  the power, and the sign-off run's clock means and port results come from
-  the build of commit a863a43, the layout of the last whole sign-off run,
-  because 030905b has no power reports or whole sign-off run yet.
+The figures in these notes come from the release build of commit 142e80d,
+the final database after the ECO stage.
 
 The pin order is generated into :doc:`pins` and the power figures into
 :doc:`power`, each from the build that it names. Both are made again from
@@ -59,31 +51,25 @@ TopMetal1 straps, joined to them by four TopVia2 cuts each.
 ====  ======  ===================  ===================  ======================
 Rail  Edge    Centre (um)          Width x depth (um)   Current at 1.25x (mA)
 ====  ======  ===================  ===================  ======================
-VDD   left    (5.00, 502.56)       8 x 10               18.9
-VDD   left    (5.00, 1752.56)      8 x 10               14.6
-VDD   top     (644.60, 2511.20)    6 x 5                4.7
+VDD   left    (5.00, 502.56)       8 x 10               18.8
+VDD   left    (5.00, 1752.56)      8 x 10               14.5
+VDD   top     (644.60, 2511.20)    6 x 5                4.6
 VDD   top     (1894.60, 2511.20)   6 x 5                4.9
 VDD   top     (3144.60, 2511.20)   6 x 5                4.9
-VSS   left    (5.00, 527.56)       8 x 10               20.6
-VSS   left    (5.00, 1777.56)      8 x 10               15.8
-VSS   top     (619.60, 2511.20)    6 x 5                3.7
+VSS   left    (5.00, 527.56)       8 x 10               20.5
+VSS   left    (5.00, 1777.56)      8 x 10               15.7
+VSS   top     (619.60, 2511.20)    6 x 5                3.6
 VSS   top     (1869.60, 2511.20)   6 x 5                4.0
 VSS   top     (3119.60, 2511.20)   6 x 5                4.0
 ====  ======  ===================  ===================  ======================
 
 The currents are those of the static-drop analysis at 1.25 times full-load
-power (57.55 mW, 48.0 mA a rail), summed where the grid leaves each pin. We
-measured them with openroad's grid analysis (``make tap-current``) on the
-routed layout of a863a43, with that build's cell powers and the same pins as
-the project's drop check. The left pins carry 70% (VDD) and 76% (VSS) of the
+power (57.295 mW, 47.7 mA a rail), summed where the grid leaves each pin.
+We measured them with openroad's grid analysis (``make tap-current``) on the
+routed layout with the build's own cell powers and the same pins as the
+project's drop check. The left pins carry 70% (VDD) and 76% (VSS) of the
 current. They are the ends of whole TopMetal2 straps, where each top pin
 reaches the grid through four via cuts.
-
-On the layout of 030905b with the cell powers of a863a43 the left pins carry
-the same 70% and 76%. The currents there are about 7% lower, because 6.5% of
-that power sits on buffers that 030905b no longer has and its 3,876 new
-cells draw nothing. The table therefore keeps the currents of a863a43 until
-030905b has power reports of its own.
 
 The chip grid must provide:
 
@@ -102,13 +88,13 @@ chip's grid up to the pins.
 ==================================  =====  ================  ================
 Level                               Share  VDD measured      VSS measured
 ==================================  =====  ================  ================
-block, from its pins to the cells   1.6%   0.553% (6.64 mV)  0.556% (6.67 mV)
+block, from its pins to the cells   1.6%   0.561% (6.73 mV)  0.496% (5.96 mV)
 chip grid, up to the block's pins   0.4%   the chip's own    the chip's own
 ==================================  =====  ================  ================
 
 The block's figures come from the project's drop check (``make ir-drop``) at
 1.25 times the full-load window's power, cell by cell. The sign-off
-command's own drop check found 0.33% at its own workload power of 32.51 mW
+command's own drop check found 0.33% at its own workload power of 32.30 mW
 (see :doc:`power` for what that figure covers).
 
 Clocks
@@ -132,13 +118,13 @@ data setup margin. The SRAM clock pins are therefore left out of the
 insertion delays below.
 
 The insertion delay from each clock pin to the registers was measured in
-openroad (``make integration-figures``) on the routed layout of 030905b with
-the flow's parasitics, in functional mode, with the constraints' 5% early
-and late derates. The minimum is the earliest early arrival, the maximum the
-latest late arrival, and the mean is taken midway between early and late
-over all registers, as the port budgets count it. The sign-off run's mean
-uses its own extraction, with maximum RC at the slow corner and minimum RC
-at the fast one.
+openroad (``make integration-figures``) on the routed layout with the flow's
+parasitics, in functional mode, with the constraints' 5% early and late
+derates. The minimum is the earliest early arrival, the maximum the latest
+late arrival, and the mean is taken midway between early and late over all
+registers, as the port budgets count it. The sign-off run's mean uses its
+own extraction, with maximum RC at the slow corner and minimum RC at the
+fast one.
 
 ======  ======================  ======================  =================
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
@@ -152,22 +138,20 @@ fast    1.096 / 1.380           0.449 / 0.544           1.226 / 0.496
 The figures cover the 5,933 flop clock pins on ``clk`` and the 361 register
 clock pins on ``ring_clk`` (360 flops and the lockup latch). The 19 SRAM
 clock pins are left out, as in the port budgets. In scan shift the ring
-registers take ``clk`` and arrive with the core's. The sign-off run of
-a863a43 gave means of 2.575, 1.660 and 1.139 ns for ``clk`` and 1.334, 0.827
-and 0.541 ns for ``ring_clk`` at the slow, typical and fast corners, which
-is 0.162, 0.094 and 0.056 ns later for ``clk`` than the flow's extraction of
-that layout gave.
+registers take ``clk`` and arrive with the core's. The sign-off run gave
+means of 2.934, 1.874 and 1.270 ns for ``clk`` and 1.226, 0.757 and 0.487 ns
+for ``ring_clk`` at the slow, typical and fast corners, which is 0.161,
+0.081 and 0.044 ns later for ``clk`` than the flow's extraction gave.
 
 The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
 should see its clock edge when the block's registers see theirs. By the
-flow's extraction of 030905b that is 2.77 ns at the slow corner, 1.79 ns at
-the typical and 1.23 ns at the fast after the edge at the ``clk`` pin. Until
-the sign-off means of 030905b are in, the chip should allow for the later
-sign-off means seen on a863a43. An early launch at the notch or a late
-capture on the left edge eats hold margin, and a late launch or an early
-capture eats the 3.9 and 4.9 ns budgets.
+flow's extraction that is 2.77 ns at the slow corner, 1.79 ns at the typical
+and 1.23 ns at the fast after the edge at the ``clk`` pin. The chip should
+also allow for the later sign-off means of 2.93, 1.87 and 1.27 ns. An early
+launch at the notch or a late capture on the left edge eats hold margin, and
+a late launch or an early capture eats the 3.9 and 4.9 ns budgets.
 
 ``ring_clk`` must run for the engine to start, because after ``rst_n`` the
 input stays closed until the first configuration transfer from the ring
@@ -290,8 +274,7 @@ scan in                          1.912                0.172
 test out                         2.784                0.342
 ===============================  ===================  ==================
 
-The sign-off run of a863a43 met every port path in every mode at every
-corner.
+The sign-off run met every port path in every mode at every corner.
 
 Resets
 ------
@@ -351,10 +334,10 @@ Scan shift runs on ``clk`` at up to 25 MHz with ``test_mode`` high and both
 resets held high. In test mode the ring domain takes ``clk`` through its
 clock mux and every reset synchronizer passes its pin straight through, so
 the chains never reset themselves. Every flop of the block is a scan flop on
-one of eight chains. We counted the chains by tracing the routed netlist of
-030905b from each ``test_scan_in[i]`` to ``test_scan_out[i]``, through
-buffers and the lockup latch (``make integration-figures``), and the counts
-agree with the stitch's log.
+one of eight chains. We counted the chains by tracing the routed netlist
+from each ``test_scan_in[i]`` to ``test_scan_out[i]``, through buffers and
+the lockup latch (``make integration-figures``), and the counts agree with
+the stitch's log.
 
 =====  ======  ================================================
 Chain  Flops   Notes
@@ -423,6 +406,11 @@ halos around the macros, three lanes between the offset-bank columns and a
 fence for the ring and test logic under their pins. These matter only inside
 the block.
 
+The block holds filler cells in every free site of its rows but no metal
+fill. The chip's fill step must bring Metal1 to TopMetal2 over the block to
+the kit's density rules, which the block's own runs do not check. The kit's
+main and extra DRC rules pass on the block without fill.
+
 Power
 -----
 
@@ -434,8 +422,8 @@ bench run and window of each figure, the ratios against the targets and the
 static-drop figures.
 
 The chip should plan its supply with the full-load window, which is the
-block's highest steady draw. Full load is 46.04 mW, 38.4 mA a rail at
+block's highest steady draw. Full load is 45.836 mW, 38.2 mA a rail at
 1.2 V, and the static-drop figures above are taken at 1.25 times that. The
-sign-off command's ``power_mw`` of 32.51 mW is an average over its whole
+sign-off command's ``power_mw`` of 32.30 mW is an average over its whole
 workload run with macros taken from the timer's own estimate, so it is not
 a figure to budget with. :doc:`power` sets the two side by side.

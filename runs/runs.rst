@@ -74,3 +74,58 @@ says otherwise. Area is standard-cell area without fill.
      - 0
      - 723,947
      - :doc:`final_signoff`
+   * - closure-r1
+     - 030905b (work tree)
+     - sign-off timing
+     - 37,737
+     - +0.917
+     - 0
+     - +0.048 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`closure`
+   * - closure-r2
+     - 030905b
+     - sign-off timing
+     - 37,798
+     - +1.197
+     - 0
+     - +0.086 (fast)
+     - n/a
+     - n/a
+     - 698,078
+     - :doc:`closure`
+   * - closure-r3
+     - 030905b, gate copies (rejected)
+     - routed, ECO
+     - 37,615
+     - +0.734 (flow)
+     - 0
+     - +0.092 (fast, flow)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`closure`
+   * - release 1.0
+     - 142e80d
+     - whole sign-off, SIGNOFF PASS
+     - 37,798
+     - +1.197
+     - 0
+     - +0.086 (fast)
+     - n/a
+     - 0
+     - 698,078
+     - :doc:`release`
+   * - extra-rules
+     - 142e80d
+     - DRC with the extra rules
+     - 37,798
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - :doc:`extra_rules`

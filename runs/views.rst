@@ -4,11 +4,12 @@ Hand-off views
 ``make views`` writes the views that the chip team receives into
 ``build/views/`` and reads each of them back once. The rules are in
 ``tools/views.mk`` and the layout and timer scripts in ``flow/views/``. The
-run recorded here took the final database of the flow, after the ECO stage,
-of the design of commit f9a3e70, which the release run rebuilt unchanged
-(``runs/release.rst``). It took 11 minutes on four threads from an empty
-folder and ended with exit 0. An earlier run on the routed database of
-a863a43, before the ECO stage, found the same warnings.
+figures here are from the release run of commit 142e80d
+(``runs/release.rst``), which built the views from the final database,
+after the ECO stage, in 11 minutes on four threads and read each one back
+with exit 0. A run on the same design in the work tree gave the same
+figures, and an earlier run on the routed database of a863a43, before the
+ECO stage, found the same warnings.
 
 Views
 -----

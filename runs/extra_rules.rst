@@ -1,0 +1,46 @@
+Extra DRC rules
+===============
+
+A whole sign-off run of a block over 10,000 cells leaves the kit's extra
+DRC rules out, as a release run does. We ran them once on the closed
+database with their own configuration, ``signoff/nuc_extra_rules.toml``,
+which shares everything with ``signoff/nuc.toml`` through
+``signoff/nuc_common.toml`` but sets ``[decks] extra_rules = true``, and with
+an output folder of its own (``make extra-rules``, that is
+``signoff run signoff/nuc_extra_rules.toml --only drc --out
+build/signoff/extra_rules``).
+
+Runs
+----
+
+==========================  ===========  ===========  =======  ==========
+Layout                      Rules run    Markers      Time     Result
+==========================  ===========  ===========  =======  ==========
+a863a43, routed             862          0            1,771 s  pass
+142e80d, release, after ECO 862          0            1,835 s  pass
+==========================  ===========  ===========  =======  ==========
+
+The release run's report, from the clean checkout of the release:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1835 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x16_c2_bm_bist,
+          RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+  gds/wires  0 shapes of the database are missing from the GDS
+  gds/cells  0 cells differ between the GDS and the database
+  deck       ran 862 KLayout rules
+
+Each of the nine marker databases (front end, back end, wells and the six
+parts of the extra rules) holds no item, so no marker had to be fixed and no
+waiver was needed. The whole sign-off run ran the 590 main rules on the same
+GDS (``runs/release.rst``).
+
+Not checked
+-----------
+
+- The SRAM macros are the kit's black boxes and are not checked inside.
+- The kit's density rules were not run (``[decks] density`` is not set). The
+  block has no metal fill of its own, so the chip's fill must bring Metal1 to
+  TopMetal2 to the kit's densities over the block.
