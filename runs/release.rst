@@ -141,7 +141,21 @@ coverage, lines / branches             98.8% / 98.3%    99.1% / 98.7%
 =====================================  ===============  ===============
 
 Hold buffers on SRAM inputs count each buffer whose chain ends on an SRAM
-input pin, alone or with other loads (``make layout-reports``). Wire length
+input pin, alone or with other loads (``make layout-reports``). By the kind
+of endpoint that each chain of hold buffers reaches:
+
+===================================  ========  ========
+Endpoint                             a863a43   142e80d
+===================================  ========  ========
+SRAM inputs only                     2,962     1,748
+SRAM inputs and flops or logic       117       73
+flops only                           649       669
+flops and logic                      16        7
+logic only                           55        12
+output ports                         155       134
+total                                3,954     2,643
+===================================  ========  ========
+ Wire length
 grew by 4% because the fenced capture registers now send the read data
 across the channel from the macro's edge, where the buffered wires used to
 start near the read network.
