@@ -48,7 +48,12 @@ The sign-off report
   PASS  faults       1 of 1 items passed, 25 s
   SIGNOFF PASS nuc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-``record`` does not apply to a run that renews the record.
+``record`` does not apply to a run that renews the record. Afterwards we
+ran the same configuration once more on the same build with the release
+bars (``signoff run signoff/nuc.toml --release --out build/signoff/release``),
+in which nothing may be open. It ended ``SIGNOFF PASS nuc: 31 passed; not
+applicable: frozen, rebuilt, levels``, with ``record`` passing 17 of 17
+figures against the renewed ``runs/signoff.csv``.
 
 Every project script passed in the same run: equivalence of the placed
 netlist with the RTL (eqcheck exit 0), the four-state reset check on the
