@@ -27,7 +27,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_BUILD)/synth.log
 
 # PLACE AND ROUTE
-# The stock flow takes the netlist as it is and runs every layout step in laypnr.
+# The stock flow takes the netlist as it is and runs every layout step in laypnr. Its tree step keeps the tree
+# that the hook before it built with laypnr's own builder.
+TREE_HOOKS = tools/clock_tree_build.tcl
 LAYOUT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 
@@ -37,7 +39,9 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) \
-	MACROS="$(MACROS)"
+	MACROS="$(MACROS)" \
+	CTS_ARGS=-keep_tree \
+	CLOCK_TREE_BUILD_TCL=tools/clock_tree_build.tcl
 
 # The flow's synthesis step only copies the netlist and the constraints, but it runs again on every call and
 # makes every later stage run again too. Its copies are held as old here, and the stage rules of the Makefile
@@ -45,16 +49,18 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_SYNTH) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # ECO
+ECO_HOOKS = tools/eco_repair.tcl
 # laypnr repairs the routed design on its own extraction and routes the change.
 ECO_STAGE = SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	ROUTED_ODB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_SDC=constraints/nuc.sdc SHIFT_SDC=constraints/shift.sdc \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_TCL=tools/eco_repair.tcl ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	|| (tail -30 $(ECO_LOGS)/eco.log; exit 1)
 
 # LAYOUT REPORTS
+ROUTE_SUMMARY = python3 tools/route_summary.py $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)
 CELL_REPORT = ODB_FILE=$(FINAL_ODB) $(LAYPNR) -exit flow/report_cells.tcl
 MACRO_OUTPUT_REPORT = ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \

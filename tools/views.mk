@@ -155,10 +155,10 @@ VIEW_LAYOUT_READ = DESIGN=$(DESIGN) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef
 	LEF_FILES="$(filter-out %/sg13g2_tech.lef,$(VIEW_LEFS))" $(VIEW_LAYPNR) flow/views/read_layout.tcl
 VIEW_ACCESS_CHECK = LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map $(PYTHON_EXE) flow/views/check_access.py
 VIEW_ROUTE_TRIAL = DESIGN=$(DESIGN) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef TRACKS_TCL=$(PLATFORM_DIR)/make_tracks.tcl \
-	$(VIEW_LAYPNR) flow/views/route_pins.tcl
+	WIRING_CHECK_TCL=tools/wiring_check.tcl $(VIEW_LAYPNR) flow/views/route_pins.tcl
 
 $(VIEWS_READBACK)/layout.log: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) flow/views/read_layout.tcl \
-		flow/views/check_access.py flow/views/route_pins.tcl
+		flow/views/check_access.py flow/views/route_pins.tcl tools/wiring_check.tcl
 	mkdir -p $(VIEWS_READBACK)
 	LEF_FILE=$(VIEW_LEF) PIN_FILE=$(VIEW_PINS) DEF_FILE=$(VIEW_DEF) $(VIEW_LAYOUT_READ) > $@.part 2>&1 \
 		|| (grep -E "FAIL|ERROR|WARNING" $@.part; exit 1)

@@ -1,0 +1,9 @@
+# TREE BUILD
+# The router's tree builder, bounded in skew, since without a bound it spends skew on timing. Buffers only: it
+# copies every inverter of a clock network out to its loads, which would leave the cells above them with up to 35
+# loads against the fanout limit of 8.
+clock_tree_synthesis \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -max_skew $::env(CLOCK_SKEW_BOUND) \
+  -no_inverters
