@@ -99,26 +99,68 @@ reset-check-fault:
 
 # SCAN SHIFT
 # Every chain of the final netlist after the ECO stage in shift, and the chains' lengths against the count
-# of scan flops.
+# of scan flops. Spare flops stay off the chains, so they are left out of the count, and the chain check
+# first finds each of them tied off with its Q open.
+CHAIN_FLOPS = awk '$$1 ~ /^sg13g2_/ { spare = ($$2 ~ /^spare_/) } /\.SCD\(/ && !spare { flops++ } END { print flops + 0 }'
+
 scan-check: $(FINAL_NETLIST)
-	$(SIMULATE) $< tests/scan_shift_tb.sv --top scan_shift_tb +flops=$$(grep -c '\.SCD(' $<) \
+	mkdir -p $(CHECKS_BUILD)
+	python3 checks/scan_chains.py $< $(CHECKS_BUILD)/scan_chains.txt --top $(DESIGN) --chains 8 \
+		> $(CHECKS_BUILD)/scan_chains.log; \
+		status=$$?; \
+		grep -E "^FAIL|spare flops" $(CHECKS_BUILD)/scan_chains.log; \
+		test $$status -eq 0
+	$(SIMULATE) $< tests/scan_shift_tb.sv --top scan_shift_tb +flops=$$($(CHAIN_FLOPS) $<) \
 		> $(CHECKS_BUILD)/scan_shift.log 2>&1; \
 		status=$$?; \
 		grep -E "^chain|^scan chains|^the chains|SCAN SHIFT" $(CHECKS_BUILD)/scan_shift.log; \
 		test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(CHECKS_BUILD)/scan_shift.log
 
-# A copy of the netlist with the scan input of its thousandth scan flop cut must fail.
+# A copy of the netlist with the scan input of its thousandth scan flop, spares aside, cut must fail.
 SCAN_FAULT = $(CHECKS_BUILD)/scan_fault
 
 scan-check-fault: $(FINAL_NETLIST)
 	mkdir -p $(SCAN_FAULT)
-	awk '/\.SCD\(/ && ++flop == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD()") } 1' $< > $(SCAN_FAULT)/netlist.v
+	awk '$$1 ~ /^sg13g2_/ { spare = ($$2 ~ /^spare_/) } /\.SCD\(/ && !spare && ++flop == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD()") } 1' \
+		$< > $(SCAN_FAULT)/netlist.v
 	! cmp -s $< $(SCAN_FAULT)/netlist.v
 	$(SIMULATE) $(SCAN_FAULT)/netlist.v tests/scan_shift_tb.sv --top scan_shift_tb \
-		+flops=$$(grep -c '\.SCD(' $<) > $(SCAN_FAULT)/scan_shift.log 2>&1; \
+		+flops=$$($(CHAIN_FLOPS) $<) > $(SCAN_FAULT)/scan_shift.log 2>&1; \
 		status=$$?; \
 		grep "did not come out" $(SCAN_FAULT)/scan_shift.log; \
 		test $$status -ne 0 && grep -q "SCAN SHIFT FAIL" $(SCAN_FAULT)/scan_shift.log
+
+# SCAN TARGETS OF THE PLACED DESIGN
+# The floorplan and scan target check must fail on copies of the placed design in which the first spare
+# flop has SCE and RESET_B swapped, its Q joins the first spare tie-low net, or it loses the spare prefix and
+# so stands as a flop on no chain, and on one in which a scan flop has lost its scan enable.
+SCAN_TARGETS_FAULT = $(CHECKS_BUILD)/scan_targets_fault
+
+.PHONY: check-targets-scan-fault
+
+check-targets-scan-fault: $(PLACED_DEF)
+	mkdir -p $(SCAN_TARGETS_FAULT)
+	flop=$$(grep -o -m1 ' spare_[a-z0-9_]*_flop_1 ' $< | tr -d ' '); \
+		enable=$$(grep -o '( [^ ]* SCE )' $< | grep -v -m1 '( spare_'); \
+		test -n "$$flop" -a -n "$$enable" || { echo "no spare flop or no scan enable in $<"; exit 1; }; \
+		sed -e "s/( $$flop SCE )/( $$flop SWAP )/" -e "s/( $$flop RESET_B )/( $$flop SCE )/" \
+			-e "s/( $$flop SWAP )/( $$flop RESET_B )/" $< > $(SCAN_TARGETS_FAULT)/spare_high.def; \
+		sed -e "0,/( \(spare_[a-z0-9_]*_tie_lo_1\) L_LO )/s//( \1 L_LO ) ( $$flop Q )/" $< > $(SCAN_TARGETS_FAULT)/spare_load.def; \
+		sed -e "s/ $$flop / moved_$${flop#spare_} /g" $< > $(SCAN_TARGETS_FAULT)/spare_moved.def; \
+		ENABLE="$$enable" awk '!done && (at = index($$0, ENVIRON["ENABLE"])) { \
+			$$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["ENABLE"])); done = 1 } 1' \
+			$< > $(SCAN_TARGETS_FAULT)/enable_cut.def; \
+		for case in "spare_high:scan: spare flop $$flop is on no chain and not idle: SCE not tied low" \
+			"spare_load:scan: spare flop $$flop is on no chain and not idle: Q drives" \
+			"spare_moved:scan: 1 scan flops on no chain, among them moved_" \
+			"enable_cut:scan enable: .* not reached"; do \
+			name=$${case%%:*}; \
+			! cmp -s $< $(SCAN_TARGETS_FAULT)/$$name.def || { echo "$$name: the copy is unchanged"; exit 1; }; \
+			DEF_FILE=$(SCAN_TARGETS_FAULT)/$$name.def $(TARGET_CHECK) > $(SCAN_TARGETS_FAULT)/$$name.log 2>&1; \
+			status=$$?; \
+			grep "^MISS  scan" $(SCAN_TARGETS_FAULT)/$$name.log; \
+			test $$status -ne 0 && grep -q "^MISS  $${case#*:}" $(SCAN_TARGETS_FAULT)/$$name.log || exit 1; \
+		done
 
 # MODEL SELF-TEST
 # The reference model alone: arithmetic corners, alternating columns at the largest rate and gain, and a
