@@ -1,3 +1,4 @@
+source flow/polygon.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set faults {}
@@ -6,7 +7,7 @@ set faults {}
 # Each macro is fixed, on the 5 nm grid, inside the L and clear of the others.
 set die [$block getDieArea]
 set notch [list 0 0 0 0]
-foreach point [[$block getDieAreaPolygon] getPoints] {
+foreach point [polygon_points [$block getDieAreaPolygon]] {
   lassign $point x y
   if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
     set notch [list $x [$die yMin] [$die xMax] $y]

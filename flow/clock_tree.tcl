@@ -104,14 +104,9 @@ foreach inst [$block getInsts] {
 # TREES
 # One tree from clk. The ring node's registers stand behind the ring clock mux, which the builder treats as part
 # of the tree: in functional mode that branch is the ring_clk tree, fed through the mux, and in scan shift the
-# same branch takes clk and arrives with the core's registers.
-# Buffers only: the stock step copies every inverter of a clock network out to its loads, which would leave
-# the cells above them with up to 35 loads against the fanout limit of 8.
-clock_tree_synthesis \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -no_inverters
+# same branch takes clk and arrives with the core's registers. The tree is built of buffers alone, within the
+# skew bound of the settings, by the router's own builder (CLOCK_TREE_BUILD_TCL).
+source $::env(CLOCK_TREE_BUILD_TCL)
 
 # SRAM CLOCKS
 # A macro's input pins ask for about 0.3 ns of hold at the fast corner, while its access registers launch

@@ -7,6 +7,8 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ROUTED_ODB)
+# The extraction into the timer and the repair are the router's own (eco_extract, eco_repair).
+source $::env(ECO_REPAIR_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -40,28 +42,27 @@ proc report_scenes {title} {
 }
 
 # BEFORE
-# Fillers come and go with every round of routing, so only logic cells are compared.
+# Fillers come and go with every round of routing, so only logic and decoupling cells are compared.
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER" || [string match sg13g2_decap_* [$master getName]]} {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
   return $masters
 }
 set before [cell_masters]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+eco_extract
 report_scenes "ECO before"
 
 # REPAIR
-repair_routed_timing \
-  -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -droute_end_iter 20]
+# Hold and limits on the extracted wires in every scene above, then incremental routing of the change.
+eco_repair
 
 # AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+eco_extract
 report_scenes "ECO after"
 
 # CHANGES

@@ -1,11 +1,12 @@
 # OUTLINE
+source flow/polygon.tcl
 # The die is the L of the floorplan step. Its inner corner is the one vertex inside the bounding box.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
-foreach point [[$block getDieAreaPolygon] getPoints] {
+foreach point [polygon_points [$block getDieAreaPolygon]] {
   lassign $point x y
   if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
     set notch_x [expr {double($x) / $dbu}]

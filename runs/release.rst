@@ -56,9 +56,9 @@ applicable: frozen, rebuilt, levels``, with ``record`` passing 17 of 17
 figures against the renewed ``runs/signoff.csv``.
 
 Every project script passed in the same run: equivalence of the placed
-netlist with the RTL (eqcheck exit 0), the four-state reset check on the
-RTL and on the final netlist, the scan shift of all eight chains on the
-final netlist, the clock-gating share, the model's convergence runs, the
+netlist with the RTL (a full proof by the equivalence checker), the
+four-state reset check on the RTL and on the final netlist, the scan shift of
+all eight chains on the final netlist, the clock-gating share, the model's convergence runs, the
 power targets, the static drop of three windows, TopMetal2 spacing, and the
 read-back of every hand-off view.
 

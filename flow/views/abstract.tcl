@@ -1,3 +1,4 @@
+source flow/polygon.tcl
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -41,7 +42,7 @@ proc subtract {rects holes} {
 
 # OUTLINE
 # The die polygon cut into horizontal slabs, each slab into the spans between the polygon's upright edges.
-set outline [lmap point [[$block getDieAreaPolygon] getPoints] { lassign $point x y; list $x $y }]
+set outline [polygon_points [$block getDieAreaPolygon]]
 set edges {}
 set count [llength $outline]
 for {set index 0} {$index < $count} {incr index} {

@@ -1,3 +1,4 @@
+source flow/polygon.tcl
 set failures 0
 
 proc fail {message} {
@@ -98,7 +99,7 @@ if {$ports ne $pins} {
 }
 
 # The die polygon's area by the shoelace formula, against the OVERLAP boxes of the abstract.
-set points [[$block getDieAreaPolygon] getPoints]
+set points [polygon_points [$block getDieAreaPolygon]]
 set twice 0.0
 foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
   lassign $point x0 y0

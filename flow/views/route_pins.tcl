@@ -15,7 +15,7 @@ set dbu [$tech getDbUnitsPerMicron]
 set margin [expr {round(201.6 * $dbu)}]
 set width [expr {[$master getWidth] + 2 * $margin}]
 set height [expr {[$master getHeight] + 2 * $margin}]
-set block [odb::dbBlock_create [odb::dbChip_create $db] test_top]
+set block [odb::dbBlock_create [odb::dbChip_create $db $tech] test_top]
 $block setDefUnits $dbu
 $block setDieArea [odb::new_Rect 0 0 $width $height]
 set inst [odb::dbInst_create $block $master u_block]
@@ -57,7 +57,7 @@ source $::env(TRACKS_TCL)
 set_routing_layers -signal Metal2-Metal5
 global_route
 detailed_route -output_drc $::env(DRC_FILE)
-tee -variable wiring check_wiring
+source $::env(WIRING_CHECK_TCL)
 
 set violations 0
 set report [open $::env(DRC_FILE)]
@@ -73,8 +73,8 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "routing trial: $count nets to the block's signal pins, $unrouted unrouted, $violations violations"
-if {$unrouted || $violations || ![regexp {check_wiring: 0 faults} $wiring]} {
+puts "routing trial: $count nets to the block's signal pins, $unrouted unrouted, $violations violations, $::wiring_faults wiring faults"
+if {$unrouted || $violations || $::wiring_faults} {
   puts "FAIL routing trial"
   exit 1
 }
