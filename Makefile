@@ -28,7 +28,7 @@ FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 
 include tools/views.mk
 
-.PHONY: synth floorplan place cts grt route eco finish gds layout-reports doc-picture image routed-image place-timing placed-def \
+.PHONY: synth floorplan place cts grt route eco finish gds layout-reports route-summary doc-picture image routed-image place-timing placed-def \
 	check-targets check-targets-fault early signoff extra-rules clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -36,12 +36,12 @@ synth: $(SYNTH_NETLIST)
 # STAGES
 # A change to a stage's scripts removes the results of that stage and of every later one, so the next call
 # starts from there. The netlist, the settings and the constraints start the layout afresh.
-FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/clock_sinks.tcl flow/post_floorplan.tcl flow/pins.tcl flow/scan.tcl \
+FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/clock_sinks.tcl flow/post_floorplan.tcl flow/notch.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/region.tcl flow/macros.tcl flow/macro_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl \
 	flow/tracks.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl flow/check_placed.tcl
-CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl
-ROUTE_HOOKS = flow/fastroute.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/post_global_place.tcl flow/spares.tcl flow/check_placed.tcl
+CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl $(TREE_HOOKS)
+ROUTE_HOOKS = flow/fastroute.tcl flow/decap.tcl
 
 $(FLOW_BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk $(wildcard constraints/*.sdc)
 	$(ORFS_SYNTH) clean_all
@@ -83,7 +83,7 @@ $(LAYOUT_RESULTS)/5_route.sdc: $(LAYOUT_RESULTS)/5_route.odb
 # routing. The stage runs on every build and says in its log when it has nothing to change.
 ECO_HOLD_MARGIN = 0.04
 
-$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl constraints/shift.sdc
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl $(ECO_HOOKS) constraints/shift.sdc
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -131,10 +131,17 @@ $(PLACED_IMAGE): $(PLACED_DEF) flow/save_image.tcl
 $(ROUTED_IMAGE): $(FINAL_DEF) flow/save_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE)
 
-# Placed cells by kind and hold buffers by endpoint, and each macro's longest output wire and worst output
-# load at the slow corner, on the final layout.
+# Placed cells by kind and hold buffers by endpoint, each macro's longest output wire and worst output load at
+# the slow corner, on the final layout, and the run's overflow and router violations.
+layout-reports: $(FLOW_BUILD)/cells.rpt $(FLOW_BUILD)/macro_outputs.rpt $(FLOW_BUILD)/route_summary.txt
 
-layout-reports: $(FLOW_BUILD)/cells.rpt $(FLOW_BUILD)/macro_outputs.rpt
+route-summary: $(FLOW_BUILD)/route_summary.txt
+
+# Global route overflow and the detailed router's violations, read from the run's logs.
+$(FLOW_BUILD)/route_summary.txt: $(FINAL_ODB)
+	$(ROUTE_SUMMARY) > $@.part
+	mv $@.part $@
+	cat $@
 
 $(FLOW_BUILD)/cells.rpt: $(FINAL_ODB) flow/report_cells.tcl
 	$(CELL_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)

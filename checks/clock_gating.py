@@ -8,6 +8,7 @@ GATE_OUTPUT = "GCLK"
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 BUFFER_INPUT = "A"
 BUFFER_OUTPUTS = ("X", "Y")
+SPARE_PREFIX = "spare_"
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
@@ -49,16 +50,25 @@ def main():
                     buffer_input[pins[output]] = pins[BUFFER_INPUT]
 
     # FLOPS
-    flops = [(name, pins["CLK"]) for cell, name, pins in instances if "CLK" in pins and cell not in GATE_CELLS]
+    # Spare flops take the root clock so that a later metal change needs no clock wiring. They hold no state of
+    # the design and are counted apart from the share.
+    clocked = [(name, pins["CLK"]) for cell, name, pins in instances if "CLK" in pins and cell not in GATE_CELLS]
+    flops = [(name, net) for name, net in clocked if not name.startswith(SPARE_PREFIX)]
+    spares = [(name, net) for name, net in clocked if name.startswith(SPARE_PREFIX)]
     if not flops:
         sys.exit("no flops found")
     ungated = []
-    for name, net in flops:
+    ungated_spares = 0
+    for name, net in flops + spares:
         seen = set()
         while net in buffer_input and net not in seen:
             seen.add(net)
             net = buffer_input[net]
-        if net not in gate_outputs:
+        if net in gate_outputs:
+            continue
+        if name.startswith(SPARE_PREFIX):
+            ungated_spares += 1
+        else:
             ungated.append(name)
 
     # RESULT
@@ -68,7 +78,9 @@ def main():
     units = Counter(name.split(".")[0].split("/")[0] for name in ungated)
     for unit, count in units.most_common():
         print(f"  ungated in {unit}: {count}")
-    print(f"Clock-gated flops: {gated} of {len(flops)} ({100 * share:.1f}%), at least {100 * MINIMUM_SHARE:.0f}% wanted")
+    print(f"Spare flops: {len(spares)}, {ungated_spares} of them on the free-running clock, left out of the share")
+    print(f"Clock-gated flops: {gated} of {len(flops)} without spares ({100 * share:.1f}%), "
+          f"at least {100 * MINIMUM_SHARE:.0f}% wanted")
     if share < MINIMUM_SHARE:
         print("FAIL clock-gated flop share")
         sys.exit(1)

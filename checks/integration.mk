@@ -99,8 +99,11 @@ $(CHAIN_FIGURES):
 
 # FAULTS
 # The clock figures from a copy of the parasitics cut after its first net must fail, and so must the tap
-# currents of a copy of the layout whose VDD has lost one of its top-edge taps, and the chains of a copy of
-# the netlist in which one flop's scan input is cut off.
+# currents of a copy of the layout whose VDD has lost one of its top-edge taps, and the chains of copies of
+# the netlist in which one flop's scan input is cut off, a spare flop's SCE is tied high, a spare flop's Q
+# drives a spare inverter, or a chain flop is taken off its chain. The flop taken off is the first from the
+# thousandth scan flop on whose Q goes straight to the next SCD. It then reads its own Q, and the next flop
+# reads what it read.
 integration-figures-fault: clock-latency-fault tap-current-fault scan-chains-fault
 
 clock-latency-fault:
@@ -126,12 +129,34 @@ tap-current-fault:
 		grep "^FAIL" $(FIGURES_FAULT)/one_tap_less.log; \
 		test $$status -ne 0 && grep -q "^FAIL tap current: VDD has 2 taps on the top edge" $(FIGURES_FAULT)/one_tap_less.log
 
+# scan_chains_fault NAME TEXT: the chain check on the copy NAME.v must fail with TEXT (no comma in TEXT).
+scan_chains_fault = python3 checks/scan_chains.py $(FIGURES_FAULT)/$(1).v $(FIGURES_FAULT)/$(1).txt --top $(DESIGN) --chains 8 \
+		> $(FIGURES_FAULT)/$(1).log; \
+		status=$$?; \
+		grep "^FAIL" $(FIGURES_FAULT)/$(1).log; \
+		test $$status -eq 1 && grep -q "^FAIL scan chains: $(2)" $(FIGURES_FAULT)/$(1).log
+
 scan-chains-fault:
 	mkdir -p $(FIGURES_FAULT)
 	sed -E '0,/\.SCD\([^)]*\)/s//.SCD(scan_cut)/' $(FINAL_NETLIST) > $(FIGURES_FAULT)/chain_cut.v
 	! cmp -s $(FINAL_NETLIST) $(FIGURES_FAULT)/chain_cut.v
-	python3 checks/scan_chains.py $(FIGURES_FAULT)/chain_cut.v $(FIGURES_FAULT)/chain_cut.txt --top $(DESIGN) --chains 8 \
-		> $(FIGURES_FAULT)/chain_cut.log; \
-		status=$$?; \
-		grep "^FAIL" $(FIGURES_FAULT)/chain_cut.log; \
-		test $$status -eq 1 && grep -q "^FAIL scan chains: chain [0-9] is cut" $(FIGURES_FAULT)/chain_cut.log
+	$(call scan_chains_fault,chain_cut,chain [0-9] is cut)
+	awk '$$1 ~ /^sg13g2_/ { flop = !done && $$2 ~ /^spare_.*_flop_1$$/; high = $$2; sub(/_flop_1$$/, "_tied_high_1", high) } \
+		flop && sub(/\.SCE\([^)]*\)/, ".SCE(" high ")") { done = 1 } 1' $(FINAL_NETLIST) > $(FIGURES_FAULT)/spare_high.v
+	! cmp -s $(FINAL_NETLIST) $(FIGURES_FAULT)/spare_high.v
+	$(call scan_chains_fault,spare_high,spare flop spare_.* SCE on spare_.*_tied_high_1)
+	awk '$$1 ~ /^sg13g2_/ { gate = $$2 ~ /^spare_.*_inv_1$$/ && !gates++; \
+		if ($$2 ~ /^spare_.*_flop_2$$/ && !flops++) sub(/\(/, "(.Q(spare_fault_q), ") } \
+		gate { sub(/\.A\([^)]*\)/, ".A(spare_fault_q)") } 1' $(FINAL_NETLIST) > $(FIGURES_FAULT)/spare_load.v
+	test $$(grep -c spare_fault_q $(FIGURES_FAULT)/spare_load.v) -eq 2
+	$(call scan_chains_fault,spare_load,spare flop spare_.* Q drives spare_.*_inv_1/A)
+	awk 'FNR == 1 { pass++ } $$1 ~ /^sg13g2_/ { name = $$2 } \
+		pass == 1 && match($$0, /\.Q\([^)]*\)/) { output[name] = substr($$0, RSTART + 3, RLENGTH - 4) } \
+		pass == 1 && match($$0, /\.SCD\([^)]*\)/) { input[name] = substr($$0, RSTART + 5, RLENGTH - 6); read[input[name]] = 1; order[++flops] = name } \
+		pass == 1 { next } \
+		!taken { for (flop = 1000; flop <= flops && !taken; flop++) if (order[flop] !~ /^spare_/ && output[order[flop]] in read) taken = order[flop] } \
+		{ old = (name == taken) ? input[taken] : output[taken]; new = (name == taken) ? output[taken] : input[taken] } \
+		(at = index($$0, ".SCD(" old ")")) { $$0 = substr($$0, 1, at + 4) new substr($$0, at + 5 + length(old)) } 1' \
+		$(FINAL_NETLIST) $(FINAL_NETLIST) > $(FIGURES_FAULT)/flop_taken.v
+	! cmp -s $(FINAL_NETLIST) $(FIGURES_FAULT)/flop_taken.v
+	$(call scan_chains_fault,flop_taken,1 of the netlist's [0-9]* flops are on no chain)

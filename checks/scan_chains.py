@@ -7,6 +7,11 @@ LATCH = re.compile(r"sg13g2_dl[lh]\w*$")
 FLOP = re.compile(r"sg13g2_s?df\w*$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+PORT = re.compile(r"^\s*(?:output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", re.M)
+SPARE_PREFIX = "spare_"
+TIE_LOW = ("sg13g2_tielo", "L_LO")
+TIE_HIGH = ("sg13g2_tiehi", "L_HI")
 
 
 def fail(message):
@@ -72,7 +77,7 @@ def next_step(net, port, cells, readers):
     return elements, reached
 
 
-def trace(chain, cells, readers):
+def trace(chain, cells, readers, stitched):
     net = "test_scan_in[%d]" % chain
     port = "test_scan_out[%d]" % chain
     flops = 0
@@ -99,8 +104,47 @@ def trace(chain, cells, readers):
         if kind == "flop":
             flops += 1
             last = name
+            stitched.add(name)
         else:
             latches.append((name, cells[name][0], flops))
+
+
+def driven_nets(cells, tie):
+    cell_name, pin = tie
+    return {connections[pin] for cell, connections in cells.values() if cell == cell_name and pin in connections}
+
+
+def outside_nets(body):
+    nets = set()
+    for high, low, name in PORT.findall(body):
+        name = net_name(name)
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                nets.add("%s[%d]" % (name, bit))
+        else:
+            nets.add(name)
+    for left, right in ASSIGN.findall(body):
+        nets.update((net_name(left), net_name(right)))
+    return nets
+
+
+# A spare flop waits off the chains for a later metal change, which stitches it when it takes it into use.
+# Until then it holds its state low: D, SCD and SCE tied low, the reset tied high and Q driving nothing.
+def spare_faults(name, connections, low_nets, high_nets, readers, outside):
+    faults = []
+    for pin in ("D", "SCD", "SCE"):
+        if connections.get(pin) not in low_nets:
+            faults.append("%s on %s, not a tie-low cell" % (pin, connections.get(pin, "nothing")))
+    if connections.get("RESET_B") not in high_nets:
+        faults.append("RESET_B on %s, not a tie-high cell" % connections.get("RESET_B", "nothing"))
+    output = connections.get("Q")
+    if output:
+        loads = ["%s/%s" % (net_name(reader), pin) for reader, pin in readers.get(output, []) if reader != name]
+        if output in outside:
+            loads.append("a port or assignment")
+        if loads:
+            faults.append("Q drives %s" % ", ".join(loads[:3]))
+    return faults
 
 
 def main():
@@ -120,20 +164,49 @@ def main():
     # CHAINS
     lines = []
     lengths = []
+    stitched = set()
     for chain in range(args.chains):
-        flops, latches, last = trace(chain, cells, readers)
+        flops, latches, last = trace(chain, cells, readers, stitched)
         lengths.append(flops)
         placed = ", ".join("%s (%s) after %d flops" % (net_name(name), cell, count) for name, cell, count in latches) or "none"
         lines.append("scan chain %d flops %d latches %s last %s" % (chain, flops, placed, net_name(last or "none")))
 
     # EVERY FLOP ON A CHAIN
-    scan_flops = sum(1 for cell, connections in cells.values() if FLOP.match(cell) and "SCD" in connections)
-    plain_flops = sum(1 for cell, connections in cells.values() if FLOP.match(cell) and "SCD" not in connections)
+    # Spare flops are counted apart. Every other flop must be on a chain.
+    flops = {name: cell_pins for name, cell_pins in cells.items() if FLOP.match(cell_pins[0])}
+    spares = [name for name in flops if net_name(name).startswith(SPARE_PREFIX)]
+    counted = [name for name in flops if name in stitched or name not in spares]
+    scan_flops = sum(1 for name in counted if "SCD" in flops[name][1])
+    plain_flops = len(counted) - scan_flops
     lines.append("scan chains %d flops %d of %d scan flops and %d other flops, longest %d shortest %d"
                  % (args.chains, sum(lengths), scan_flops, plain_flops, max(lengths), min(lengths)))
+    spares_stitched = sum(1 for name in spares if name in stitched)
+    if spares_stitched:
+        lines.append("%d spare flops, %d on no chain by design and %d on chains"
+                     % (len(spares), len(spares) - spares_stitched, spares_stitched))
+    else:
+        lines.append("%d spare flops, on no chain by design" % len(spares))
     print("\n".join(lines))
-    if sum(lengths) != scan_flops + plain_flops:
-        fail("%d of the netlist's %d flops are on no chain" % (scan_flops + plain_flops - sum(lengths), scan_flops + plain_flops))
+
+    # SPARE FLOPS
+    low_nets = driven_nets(cells, TIE_LOW)
+    high_nets = driven_nets(cells, TIE_HIGH)
+    outside = outside_nets(body)
+    problems = []
+    for name in spares:
+        if name in stitched:
+            continue
+        faults = spare_faults(name, flops[name][1], low_nets, high_nets, readers, outside)
+        if faults:
+            problems.append("spare flop %s is on no chain and not idle: %s" % (net_name(name), "; ".join(faults)))
+    unstitched = [net_name(name) for name in counted if name not in stitched]
+    if unstitched:
+        problems.append("%d of the netlist's %d flops are on no chain, among them %s"
+                        % (len(unstitched), len(counted), ", ".join(unstitched[:5])))
+    if problems:
+        for problem in problems:
+            print("FAIL scan chains: " + problem)
+        sys.exit(1)
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
 

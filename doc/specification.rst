@@ -346,3 +346,81 @@ mux, and every reset synchronizer passes its reset pin straight through, so
 scan shift has one clock and the chains never reset themselves. Clock gates
 take ``test_scan_en`` on their test enable. Eight scan chains run from
 ``test_scan_in[i]`` to ``test_scan_out[i]``.
+
+Floorplan
+---------
+
+The block is an L of 3770.88 x 2513.70 um less a notch of 1885.44 x 1005.48 um
+at the lower right. The top bar holds the twelve offset banks in three rows of
+four, right-aligned. Row 0 faces down into the bottom channel, and rows 1 and 2
+face each other across the middle channel, where the bank tiles sit under
+their macros' pins. A logic column at the left end of the top bar carries the
+bank buses and holds the ring node and the memory test under the top-edge
+pins, in an exclusive region. The short leg holds the input stage and the
+correction lane beside the pixel pins on the notch, the line buffers and the
+motion macro on its edges, the update units between them and the output stage
+at the left edge. The clock root and the top-level clock gates stand at the
+inner corner.
+
+Spare cells
+~~~~~~~~~~~
+
+Fourteen clusters of spare cells allow a small function change to be made in
+the metal layers alone. Each cluster holds 21 gates and 7 tie cells:
+
+====================  =====  ==========================================
+Cell                  Count  Use
+====================  =====  ==========================================
+``sg13g2_inv_1``      3      polarity
+``sg13g2_inv_4``      1      polarity with drive
+``sg13g2_buf_4``      1      drive
+``sg13g2_nand2_1``    4      logic
+``sg13g2_nor2_1``     4      logic
+``sg13g2_xor2_1``     1      compare
+``sg13g2_xnor2_1``    1      compare
+``sg13g2_mux2_1``     2      selection
+``sg13g2_a21oi_1``    1      AND-OR
+``sg13g2_a22oi_1``    1      AND-OR
+``sg13g2_sdfrbpq_1``  2      new state bits
+``sg13g2_tielo``      6      ties the inputs low, eight at most each
+``sg13g2_tiehi``      1      ties the flops' resets inactive
+====================  =====  ==========================================
+
+The 392 cells are about 1% of the placed cells, the usual share for a block
+that may need a late fix. A cluster can build a fix of a few gates with one or
+two state bits next to the logic it belongs to, and a larger change needs a new
+netlist anyway. Every input is tied, every output is open, and every name
+starts with ``spare_``. The gates and tie cells are dont_touch.
+
+The spare flops are connected to the root clock net ``clk`` before the clock
+tree is built, so the tree builder gives them a balanced leaf and a change that
+uses one needs no clock wiring. They are left free of dont_touch, because the
+tree builder refuses a dont_touch register. D, SCD and SCE are tied low and
+RESET_B high, so each flop holds 0 after its first clock edge, and they are on
+no scan chain. A change that uses one would stitch it into the chain beside it.
+
+The clusters are placed after global placement. Each one goes to the least
+crowded 30 um square within 90 um of the centre of the cells it serves:
+
+=====================  ==============================================  ===============
+Cluster                Near                                            Centre (um)
+=====================  ==============================================  ===============
+``input``              input stage (``u_input``)                       (1635, 555)
+``lane``               correction lane and its multipliers             (1575, 765)
+``update``             update path (``u_update_path``)                 (1095, 825)
+``motion``             motion unit                                     (435, 555)
+``sequencer``          sequencer                                       (1425, 2085)
+``output``             output stage on the left edge                   (135, 555)
+``ring``               ring node, in the exclusive region              (195, 2385)
+``memory_test``        memory test, in the exclusive region            (315, 2445)
+``bank_row0_left``     banks 0 and 1, bottom channel                   (1215, 1095)
+``bank_row0_right``    banks 2 and 3, bottom channel                   (2925, 1095)
+``bank_row1_left``     banks 4 and 5, middle channel                   (1215, 1935)
+``bank_row1_right``    banks 6 and 7, middle channel                   (2895, 1905)
+``bank_row2_left``     banks 8 and 9, middle channel                   (1395, 2085)
+``bank_row2_right``    banks 10 and 11, middle channel                 (2895, 2085)
+=====================  ==============================================  ===============
+
+The sequencer's logic is placed along the middle channel, where its select and
+address registers meet the bank tiles, and not at the inner corner, so its
+cluster follows it there.

@@ -19,22 +19,7 @@ proc pass {text} {
   puts "ok    $text"
 }
 
-# The layout tool gives a polygon's points as pairs, plain OpenROAD as a vector of points.
-proc polygon_points {polygon} {
-  set points [$polygon getPoints]
-  if {[llength [lindex $points 0]] == 2} {
-    return $points
-  }
-  set pairs {}
-  for {set index 0} {$index < [$points size]} {incr index} {
-    set point [$points get $index]
-    lappend pairs [list [$point x] [$point y]]
-  }
-  if {[lindex $pairs 0] eq [lindex $pairs end]} {
-    set pairs [lrange $pairs 0 end-1]
-  }
-  return $pairs
-}
+source flow/polygon.tcl
 
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1
@@ -205,7 +190,6 @@ proc pin_box {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-# Pins on the notch's edges stand up to 0.25 um inside them, where the router's spacing to the notch allows.
 proc edge_of {box} {
   lassign $box x0 y0 x1 y1
   set notch_x [expr {$::notch_x * $::um}]
@@ -214,9 +198,9 @@ proc edge_of {box} {
     return top
   } elseif {$x0 == [$::die xMin]} {
     return left
-  } elseif {abs($x1 - round($notch_x)) <= 0.25 * $::um && $y1 <= $notch_y} {
+  } elseif {$x1 == round($notch_x) && $y1 <= $notch_y} {
     return notch
-  } elseif {abs($y0 - round($notch_y)) <= 0.25 * $::um && $x0 >= $notch_x} {
+  } elseif {$y0 == round($notch_y) && $x0 >= $notch_x} {
     return notch
   }
   return other
@@ -238,6 +222,9 @@ foreach bterm [$block getBTerms] {
     set distance [expr {hypot(($x0 + $x1) / 2.0 - $notch_x * $um, ($y0 + $y1) / 2.0 - $notch_y * $um) / $um}]
     if {$distance > 20} {
       lappend pin_faults "$name [format %.0f $distance] um from the inner corner"
+    }
+    if {[edge_of $box] ne "notch"} {
+      lappend pin_faults "$name on the [edge_of $box] edge, not notch"
     }
     continue
   }
@@ -279,15 +266,21 @@ if {[llength $pin_faults]} {
 
 # SCAN CHAINS
 # Eight chains from test_scan_in to test_scan_out through every scan flop, lengths within 1%, through buffers and
-# lockup latches, and none ending on a synchronizer's first stage.
+# lockup latches, and none ending on a synchronizer's first stage. Spare flops are counted apart.
 proc sinks_of {net} {
   lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { set iterm } else { continue }
   }
 }
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_flops [$inst getName] 1
+  } else {
     dict set scan_flops [$inst getName] 1
   }
 }
@@ -359,8 +352,45 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 if {$longest - $shortest > max(2, 0.01 * $longest)} {
   lappend chain_faults "chains of $shortest to $longest flops are not balanced"
 }
-if {[dict size $stitched] != [dict size $scan_flops]} {
-  lappend chain_faults "[expr {[dict size $scan_flops] - [dict size $stitched]}] scan flops on no chain"
+set unstitched [lmap name [dict keys $scan_flops] {
+  if {[dict exists $stitched $name]} { continue } else { set name }
+}]
+if {[llength $unstitched]} {
+  lappend chain_faults "[llength $unstitched] scan flops on no chain, among them [join [lrange $unstitched 0 4] {, }]"
+}
+
+# A spare flop stays off the chains until a metal change takes it into use and stitches it. Until then D, SCD
+# and SCE must be tied low, the reset tied high, and Q must drive nothing.
+proc tied_by {iterm master} {
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of [$iterm getNet]]
+  expr {$driver ne "NULL" && [[$driver getMaster] getName] eq $master}
+}
+set idle_spares 0
+foreach name [dict keys $spare_flops] {
+  if {[dict exists $stitched $name]} {
+    continue
+  }
+  incr idle_spares
+  set inst [$block findInst $name]
+  set spare_faults {}
+  foreach pin {D SCD SCE} {
+    if {![tied_by [$inst findITerm $pin] sg13g2_tielo]} {
+      lappend spare_faults "$pin not tied low"
+    }
+  }
+  if {![tied_by [$inst findITerm RESET_B] sg13g2_tiehi]} {
+    lappend spare_faults "RESET_B not tied high"
+  }
+  set q_net [expr {[$inst findITerm Q] eq "NULL" ? "NULL" : [[$inst findITerm Q] getNet]}]
+  if {$q_net ne "NULL" && ([llength [sinks_of $q_net]] || [llength [$q_net getBTerms]])} {
+    lappend spare_faults "Q drives [llength [sinks_of $q_net]] pins and [llength [$q_net getBTerms]] ports"
+  }
+  if {[llength $spare_faults]} {
+    lappend chain_faults "spare flop $name is on no chain and not idle: [join $spare_faults {, }]"
+  }
 }
 foreach name [dict keys $first_stages] {
   set q_net [[[$block findInst $name] findITerm Q] getNet]
@@ -384,14 +414,26 @@ if {[llength $chain_faults]} {
 } else {
   pass "scan: 8 chains of $shortest to $longest flops ($lengths), [dict size $first_stages] synchronizers kept whole"
 }
+if {$idle_spares == [dict size $spare_flops]} {
+  puts "      [dict size $spare_flops] spare flops, on no chain by design"
+} else {
+  puts "      [dict size $spare_flops] spare flops, $idle_spares on no chain by design and the rest on chains"
+}
 
 # SCAN ENABLE
 # test_scan_en reaches every scan flop and clock gate through a tree of buffers and inverter pairs, no net of it
-# driving more than 8.
+# driving more than 8. Spare flops have SCE tied low and are not counted.
+set enable_pins {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && ![dict exists $spare_flops [$inst getName]]} {
+    dict set enable_pins [$inst getName] 1
+  }
+}
 set pending [list [[$block findBTerm test_scan_en] getNet]]
 set widest 0
 set enables 0
 set buffers 0
+set enabled {}
 while {[llength $pending]} {
   set pending [lassign $pending net]
   set sinks [sinks_of $net]
@@ -400,6 +442,7 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCE"} {
       incr enables
+      dict set enabled [$inst getName] 1
     } elseif {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
       incr buffers
       foreach term [$inst getITerms] {
@@ -410,10 +453,16 @@ while {[llength $pending]} {
     }
   }
 }
-if {$widest > 8 || $enables < [dict size $scan_flops]} {
-  fault "scan enable: $enables SCE pins through $buffers buffers and inverters, widest net $widest"
+set unreached [lmap name [dict keys $enable_pins] {
+  if {[dict exists $enabled $name]} { continue } else { set name }
+}]
+set enable_text "$enables SCE pins of [dict size $enable_pins] on scan flops without spares and clock gates, through $buffers buffers and inverters, widest net $widest"
+if {[llength $unreached]} {
+  fault "scan enable: $enable_text, not reached: [join [lrange $unreached 0 4] {, }]"
+} elseif {$widest > 8} {
+  fault "scan enable: $enable_text"
 } else {
-  pass "scan enable: $enables SCE pins through $buffers buffers and inverters, widest net $widest"
+  pass "scan enable: $enable_text"
 }
 
 # ROUTING LAYERS

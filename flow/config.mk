@@ -30,18 +30,17 @@ export PLACE_DENSITY = 0.60
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/check_placed.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # CLOCK TREE
-# The tree is built in the hook before the stock step, which then keeps it. The cells' fanout limit of 8
+# The tree is built in the hook before the stock step, which then keeps it (tools/). The cells' fanout limit of 8
 # binds the tree too. The distance is the longest wire between two cells of the tree: at 1000 um the tree
 # had the least latency (2.2 ns against 3.0 at 200 to 400 um).
 export PRE_CTS_TCL = flow/clock_tree.tcl
-export CTS_ARGS = -keep_tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 1000
-# Without a bound the tree builder spends skew on timing; registers on port paths must stay near the mean.
-export CTS_MAX_SKEW = 0.15
+# Registers on port paths must stay near the mean arrival, so the tree's skew is bounded (ns).
+export CLOCK_SKEW_BOUND = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export LAYOUT_SDC = constraints/nuc.sdc
@@ -51,6 +50,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Decoupling cells go into free rows before detailed routing, which keeps rule M1.b clean. Each cell's capacitance
+# (pF) between the rails is from the kit's transistor netlist; the total is derived in the integration notes.
+export PRE_DETAIL_ROUTE_TCL = flow/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 0.03545 sg13g2_decap_4 0.01791
+export DECAP_TARGET_CAP = 3540
 
 # FINISH
 # Plain fill cells only: the decap cells break rule M1.b.

@@ -29,21 +29,17 @@ proc bus {name width} {
   return $bits
 }
 
-# The router counts the notch as an obstruction and keeps metal a spacing away from it, so pins on the notch's
-# edges stand 0.25 um inside them.
-set notch_inset 0.25
-
 # CLOCK AND RESET
 # Both enter at the inner corner of the L, where the clock root and the sequencer sit.
-pin_at clk Metal2 [expr {$notch_x + 4.8}] [expr {$notch_y + 0.5 + $notch_inset}]
-pin_at rst_n Metal3 [expr {$notch_x - 0.5 - $notch_inset}] [expr {$notch_y - 4.2}]
+pin_at clk Metal2 [expr {$notch_x + 4.8}] [expr {$notch_y + 0.5}]
+pin_at rst_n Metal3 [expr {$notch_x - 0.5}] [expr {$notch_y - 4.2}]
 
 # PIXEL INPUT
 # Pixel data on the notch's upright edge beside the lanes, lowest bit at the bottom. The handshake on the
 # notch's top edge next to the corner.
-set edge_x [expr {$notch_x - 0.5 - $notch_inset}]
+set edge_x [expr {$notch_x - 0.5}]
 spread_pins [bus s_axis_tdata 192] Metal3 $edge_x $margin_y $edge_x [expr {$notch_y - 20}]
-set edge_y [expr {$notch_y + 0.5 + $notch_inset}]
+set edge_y [expr {$notch_y + 0.5}]
 spread_pins {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready} Metal2 \
   [expr {$notch_x + 10}] $edge_y [expr {$notch_x + 50}] $edge_y
 

@@ -30,8 +30,12 @@ foreach inst [$block getInsts] {
   set type [$master getType]
   if {[$master isBlock]} {
     set kind "macros"
+  } elseif {[string match sg13g2_decap_* [$master getName]]} {
+    set kind "physical: decoupling"
   } elseif {$type eq "CORE_SPACER"} {
     set kind "physical: fill"
+  } elseif {[string match spare_* $name]} {
+    set kind "spare cells"
   } elseif {$type eq "CORE_ANTENNACELL" || [string match sg13g2_antennanp* [$master getName]]} {
     set kind "physical: antenna diodes"
   } elseif {$type eq "CORE_WELLTAP" || [string match TAP_* $name] || [string match PHY_* $name]} {

@@ -82,7 +82,20 @@ lset chains end [concat $ring_part $core_part]
 # CHAIN ENDS
 # A chain's output is timed as a core output in functional mode, so each chain ends on a plain core flop:
 # not a ring-domain flop, not a synchronizer stage and none of the bridge's registers, whose fan-out the
-# crossing rules hold to the synchronizers.
+# crossing rules hold to the synchronizers. The flop must also have a reset, so that the chain's output is
+# known once the block is out of reset. A flop without one has its reset pin on a tie cell.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set grouped {}
 foreach unit $units {
   if {[llength $unit] > 1} {
@@ -95,7 +108,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set names [lindex $chains $chain]
   for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
     set name [lindex $names $index]
-    if {![dict exists $ring_flops $name] && ![dict exists $grouped $name] && ![string match u_cdc.* $name]} {
+    if {![dict exists $ring_flops $name] && ![dict exists $grouped $name] && ![string match u_cdc.* $name]
+        && [has_reset [$block findInst $name]]} {
       break
     }
   }

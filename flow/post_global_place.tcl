@@ -1,0 +1,2 @@
+source flow/spares.tcl
+source flow/check_placed.tcl
