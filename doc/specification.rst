@@ -392,12 +392,17 @@ two state bits next to the logic it belongs to, and a larger change needs a new
 netlist anyway. Every input is tied, every output is open, and every name
 starts with ``spare_``. The gates and tie cells are dont_touch.
 
-The spare flops are connected to the root clock net ``clk`` before the clock
-tree is built, so the tree builder gives them a balanced leaf and a change that
-uses one needs no clock wiring. They are left free of dont_touch, because the
-tree builder refuses a dont_touch register. D, SCD and SCE are tied low and
-RESET_B high, so each flop holds 0 after its first clock edge, and they are on
-no scan chain. A change that uses one would stitch it into the chain beside it.
+Before the clock tree is built, a cluster's two flops are connected to the
+clock net of the register nearest to them, gated or not. The tree builder then
+gives them a leaf of the branch that clocks their neighbours, so a change that
+uses one needs no clock wiring, and the tree grows no branch of its own for
+them, as it did when they hung on the root clock. Eleven clusters clock their flops from a
+unit's gated clock and three (``bank_row0_left``, ``bank_row1_left`` and
+``bank_row2_left``) from the free-running ``clk``. The flops are left free of
+dont_touch, because the tree builder refuses a dont_touch register. D, SCD and
+SCE are tied low and RESET_B high, so each flop holds 0 after its first clock
+edge, and they are on no scan chain. A change that uses one would stitch it
+into the chain beside it.
 
 The clusters are placed after global placement. Each one goes to the least
 crowded 30 um square within 90 um of the centre of the cells it serves:
@@ -405,20 +410,20 @@ crowded 30 um square within 90 um of the centre of the cells it serves:
 =====================  ==============================================  ===============
 Cluster                Near                                            Centre (um)
 =====================  ==============================================  ===============
-``input``              input stage (``u_input``)                       (1635, 555)
+``input``              input stage (``u_input``)                       (1665, 555)
 ``lane``               correction lane and its multipliers             (1575, 765)
-``update``             update path (``u_update_path``)                 (1095, 825)
+``update``             update path (``u_update_path``)                 (1215, 825)
 ``motion``             motion unit                                     (435, 555)
 ``sequencer``          sequencer                                       (1425, 2085)
 ``output``             output stage on the left edge                   (135, 555)
-``ring``               ring node, in the exclusive region              (195, 2385)
-``memory_test``        memory test, in the exclusive region            (315, 2445)
-``bank_row0_left``     banks 0 and 1, bottom channel                   (1215, 1095)
-``bank_row0_right``    banks 2 and 3, bottom channel                   (2925, 1095)
-``bank_row1_left``     banks 4 and 5, middle channel                   (1215, 1935)
-``bank_row1_right``    banks 6 and 7, middle channel                   (2895, 1905)
-``bank_row2_left``     banks 8 and 9, middle channel                   (1395, 2085)
-``bank_row2_right``    banks 10 and 11, middle channel                 (2895, 2085)
+``ring``               ring node, in the exclusive region              (225, 2385)
+``memory_test``        memory test, in the exclusive region            (405, 2415)
+``bank_row0_left``     banks 0 and 1, bottom channel                   (1185, 1065)
+``bank_row0_right``    banks 2 and 3, bottom channel                   (2895, 1095)
+``bank_row1_left``     banks 4 and 5, middle channel                   (1185, 1935)
+``bank_row1_right``    banks 6 and 7, middle channel                   (2865, 1905)
+``bank_row2_left``     banks 8 and 9, middle channel                   (1395, 2055)
+``bank_row2_right``    banks 10 and 11, middle channel                 (2895, 2055)
 =====================  ==============================================  ===============
 
 The sequencer's logic is placed along the middle channel, where its select and

@@ -158,11 +158,35 @@ set mix {
   flop sg13g2_sdfrbpq_1 2
 }
 
+# CLOCKS
+# A cluster's flops take the clock net of the register nearest to it, gated or not, before the tree is built.
+# The tree builder then gives them a leaf of the branch that clocks their neighbours, so a change that uses one
+# needs no clock wiring and the tree grows no branch of its own for them. They stay free of dont_touch, because
+# a dont_touch register stops the tree builder.
+set registers {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$inst findITerm Q] ne "NULL" && [$clock getNet] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend registers [list $x $y [$clock getNet]]
+  }
+}
+set clock_nets [dict create]
+dict for {cluster place} $places {
+  lassign $place centre_x centre_y
+  set nearest {}
+  foreach register $registers {
+    lassign $register x y net
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net]
+    }
+  }
+  dict set clock_nets $cluster [lindex $nearest 1]
+}
+
 # CELLS
-# Inputs are tied low, the flops' resets high, and outputs stay open. The flops take the root clock before the
-# tree is built, so the tree builder gives them a balanced leaf and a later change needs no clock wiring. They
-# stay free of dont_touch, because a dont_touch register stops the tree builder.
-set clock_net [[$block findBTerm clk] getNet]
+# Inputs are tied low, the flops' resets high, and outputs stay open.
 set column_pitch [expr {round(8.16 * $dbu)}]
 set row_pitch [expr {round(3.78 * $dbu)}]
 set total 0
@@ -184,7 +208,7 @@ dict for {cluster place} $places {
           continue
         }
         switch [[$iterm getMTerm] getName] {
-          CLK { $iterm connect $clock_net }
+          CLK { $iterm connect [dict get $clock_nets $cluster] }
           RESET_B { lappend high_pins $iterm }
           default { lappend low_pins $iterm }
         }
@@ -225,8 +249,8 @@ dict for {cluster place} $places {
     incr index
   }
   incr total [llength $cells]
-  puts [format "Spares: %-16s %2d cells at (%.1f, %.1f)" $cluster [llength $cells] \
-    [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+  puts [format "Spares: %-16s %2d cells at (%.1f, %.1f), flops on %s" $cluster [llength $cells] \
+    [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] [[dict get $clock_nets $cluster] getName]]
 }
 global_connect
 puts "Spares: $total cells in [dict size $places] clusters, $flops scan flops"
