@@ -24,11 +24,14 @@ if {!$taps} {
 }
 
 # DECOUPLING
-# Cells go where the drop at the slow corner is largest. The total is derived in the integration notes.
+# The cells go where the drop is largest with only the clock network switching, which is the charge drawn at the
+# clock edge: by the tree, the clock gates, the SRAMs' clock pins and the registers.
 set_pdnsim_net_voltage -net VDD -voltage 1.2
+set_power_activity -input -activity 0
 analyze_power_grid -net VDD -corner slow -vsrc $sources
 set before [llength [$block getInsts]]
 insert_decap -target_cap $::env(DECAP_TARGET_CAP) -cells $::env(DECAP_CELLS) -net VDD
+set_power_activity -input -activity 0.1
 global_connect
 
 set added 0
