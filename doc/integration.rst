@@ -6,7 +6,7 @@ the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
 each mode. These notes say what the chip must provide around it and what it
 can rely on at the block's boundary.
 
-The figures in these notes come from the release build of commit 142e80d,
+The figures in these notes come from the release 1.1 build of commit 66bae5f,
 the final database after the ECO stage.
 
 The pin order is generated into :doc:`pins` and the power figures into
@@ -33,13 +33,12 @@ top             test pins                               Metal2     x = 234.72 to
 top             three taps of each rail                 TopMetal2  x = 619.60 to 3144.60
 ==============  ======================================  =========  =============================
 
-Signal pins are 0.2 um wide and 1 um deep. The pins on the notch's edges
-stand 0.25 um inside them, because the router keeps metal a spacing away
-from the notch. On the upright edge (x = 1885.44 um) the Metal3 pins span
-x = 1884.19 to 1885.19 um, and on the top edge (y = 1005.48 um) the Metal2
-pins span y = 1005.73 to 1006.73 um. The chip's wires from the readout block
-must therefore reach 0.25 um into the outline to meet them. All other pins
-touch the outline.
+Signal pins are 0.2 um wide and 1 um deep, and every one of them touches the
+outline. On the notch's upright edge (x = 1885.44 um) the Metal3 pins span
+x = 1884.44 to 1885.44 um, and on its top edge (y = 1005.48 um) the Metal2
+pins span y = 1005.48 to 1006.48 um. No metal of the block lies outside the
+L. The LEF cuts each pin out of its layer's obstruction with the layer's
+spacing on either side and needs no channel from the pin to the edge.
 
 Supply
 ------
@@ -51,20 +50,20 @@ TopMetal1 straps, joined to them by four TopVia2 cuts each.
 ====  ======  ===================  ===================  ======================
 Rail  Edge    Centre (um)          Width x depth (um)   Current at 1.25x (mA)
 ====  ======  ===================  ===================  ======================
-VDD   left    (5.00, 502.56)       8 x 10               18.8
-VDD   left    (5.00, 1752.56)      8 x 10               14.5
-VDD   top     (644.60, 2511.20)    6 x 5                4.6
+VDD   left    (5.00, 502.56)       8 x 10               19.0
+VDD   left    (5.00, 1752.56)      8 x 10               14.7
+VDD   top     (644.60, 2511.20)    6 x 5                4.7
 VDD   top     (1894.60, 2511.20)   6 x 5                4.9
 VDD   top     (3144.60, 2511.20)   6 x 5                4.9
-VSS   left    (5.00, 527.56)       8 x 10               20.5
-VSS   left    (5.00, 1777.56)      8 x 10               15.7
-VSS   top     (619.60, 2511.20)    6 x 5                3.6
+VSS   left    (5.00, 527.56)       8 x 10               20.7
+VSS   left    (5.00, 1777.56)      8 x 10               15.8
+VSS   top     (619.60, 2511.20)    6 x 5                3.7
 VSS   top     (1869.60, 2511.20)   6 x 5                4.0
 VSS   top     (3119.60, 2511.20)   6 x 5                4.0
 ====  ======  ===================  ===================  ======================
 
 The currents are those of the static-drop analysis at 1.25 times full-load
-power (57.295 mW, 47.7 mA a rail), summed where the grid leaves each pin.
+power (57.872 mW, 48.2 mA a rail), summed where the grid leaves each pin.
 We measured them with openroad's grid analysis (``make tap-current``) on the
 routed layout with the build's own cell powers and the same pins as the
 project's drop check. The left pins carry 70% (VDD) and 76% (VSS) of the
@@ -88,14 +87,39 @@ chip's grid up to the pins.
 ==================================  =====  ================  ================
 Level                               Share  VDD measured      VSS measured
 ==================================  =====  ================  ================
-block, from its pins to the cells   1.6%   0.561% (6.73 mV)  0.496% (5.96 mV)
+block, from its pins to the cells   1.6%   0.658% (7.90 mV)  0.559% (6.71 mV)
 chip grid, up to the block's pins   0.4%   the chip's own    the chip's own
 ==================================  =====  ================  ================
 
 The block's figures come from the project's drop check (``make ir-drop``) at
 1.25 times the full-load window's power, cell by cell. The sign-off
-command's own drop check found 0.33% at its own workload power of 32.30 mW
+command's own drop check found 0.40% at its own workload power of 32.65 mW
 (see :doc:`power` for what that figure covers).
+
+Decoupling
+~~~~~~~~~~
+
+The free rows hold 101,939 decoupling cells (97,680 ``sg13g2_decap_8`` and
+4,259 ``sg13g2_decap_4``), 3.54 nF between the rails, placed before detailed
+routing. At full load the standard cells of release 1.0 draw 29.106 mW, which
+is 235.5 pC in one cycle of 9.708 ns at 1.2 V. We size the decoupling so that
+this charge, taken from the block's own capacitance while the chip's grid has
+not yet answered, moves the rail by no more than 5% (60 mV). That asks for
+3.93 nF, of which the placed cells already hold about 0.39 nF between their
+rails, so the decap cells add 3.54 nF. A cell holds 35.45 fF (decap_8) or
+17.91 fF (decap_4), from an AC simulation of the kit's transistor netlist at
+the typical corner and 1.2 V. The SRAMs' charge is left out, since their
+internal capacitance is not given. Release 1.1's own standard cells draw
+29.568 mW at full load, 239.2 pC a cycle, which the same capacitance holds
+to 61 mV (5.1%).
+
+The cells go where the static drop is largest with only the clock network
+switching, which is the charge drawn at the clock edge. On the release
+database 98.8% of the clock tree buffers, all 32 SRAM clock buffers, 48 of
+the 53 clock gates and every cell of the lane have decap cells within about
+25 um. They take 1.27 mm2, 46% of the free row area, and add 0.079 mW of
+leakage at the typical corner (0.020 mW slow, 0.293 mW fast), which is 0.17%
+of full-load power.
 
 Clocks
 ------
@@ -130,26 +154,27 @@ fast one.
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    2.446 / 3.067           1.075 / 1.297           2.773 / 1.187
-typ     1.586 / 1.987           0.680 / 0.819           1.793 / 0.752
-fast    1.096 / 1.380           0.449 / 0.544           1.226 / 0.496
+slow    2.537 / 3.262           1.129 / 1.381           2.850 / 1.256
+typ     1.650 / 2.143           0.715 / 0.874           1.864 / 0.795
+fast    1.136 / 1.500           0.468 / 0.576           1.295 / 0.526
 ======  ======================  ======================  =================
 
-The figures cover the 5,933 flop clock pins on ``clk`` and the 361 register
-clock pins on ``ring_clk`` (360 flops and the lockup latch). The 19 SRAM
-clock pins are left out, as in the port budgets. In scan shift the ring
-registers take ``clk`` and arrive with the core's. The sign-off run gave
-means of 2.934, 1.874 and 1.270 ns for ``clk`` and 1.226, 0.757 and 0.487 ns
-for ``ring_clk`` at the slow, typical and fast corners, which is 0.161,
-0.081 and 0.044 ns later for ``clk`` than the flow's extraction gave.
+The figures cover the 5,957 flop clock pins on ``clk`` (24 of them spare
+flops) and the 365 register clock pins on ``ring_clk`` (360 flops, the
+lockup latch and four spare flops). The 19 SRAM clock pins are left out, as
+in the port budgets. In scan shift the ring registers take ``clk`` and
+arrive with the core's. The sign-off run gave means of 3.122, 2.035 and
+1.406 ns for ``clk`` and 1.299, 0.803 and 0.520 ns for ``ring_clk`` at the
+slow, typical and fast corners, which is 0.272, 0.171 and 0.111 ns later
+for ``clk`` than the flow's extraction gave.
 
 The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
 should see its clock edge when the block's registers see theirs. By the
-flow's extraction that is 2.77 ns at the slow corner, 1.79 ns at the typical
-and 1.23 ns at the fast after the edge at the ``clk`` pin. The chip should
-also allow for the later sign-off means of 2.93, 1.87 and 1.27 ns. An early
+flow's extraction that is 2.85 ns at the slow corner, 1.86 ns at the typical
+and 1.30 ns at the fast after the edge at the ``clk`` pin. The chip should
+also allow for the later sign-off means of 3.12, 2.04 and 1.41 ns. An early
 launch at the notch or a late capture on the left edge eats hold margin, and
 a late launch or an early capture eats the 3.9 and 4.9 ns budgets.
 
@@ -243,7 +268,7 @@ At the notch the chip must meet these:
 - the pixel stream arrives at the pins at most 3.9 ns after the block's mean
   ``clk`` arrival, at the slow corner;
 - it changes no earlier than that mean arrival, at the fast corner, where
-  the block keeps only 0.183 ns of hold margin;
+  the block keeps only 0.083 ns of hold margin;
 - ``s_axis_tready`` reaches the readout block's register within 3.9 ns,
   including its setup and any clock difference, into at most 10 fF;
 - every input has a slew no slower than a ``sg13g2_buf_4`` gives at the
@@ -256,7 +281,7 @@ On the left edge the chip must meet these:
 - the AGC stage's hold is met with data that may change at the block's mean
   ``clk`` arrival, so its clock must not arrive later than that;
 - ``m_axis_tready`` arrives within 4.9 ns and changes no earlier than the
-  mean arrival, where the block keeps 0.170 ns of hold margin.
+  mean arrival, where the block keeps 0.158 ns of hold margin.
 
 The block's own margins on these paths, measured in the same openroad
 sessions as the insertion delay:
@@ -264,14 +289,14 @@ sessions as the insertion delay:
 ===============================  ===================  ==================
 Paths                            Setup, slow (ns)     Hold, fast (ns)
 ===============================  ===================  ==================
-pixel stream in                  1.640                0.183
-``s_axis_tready`` out            2.573                0.945
-corrected stream out             2.744                0.441
-``m_axis_tready`` in             1.428                0.170
-ring in                          17.018               0.193
-ring out                         20.109               0.242
-scan in                          1.912                0.172
-test out                         2.784                0.342
+pixel stream in                  1.536                0.083
+``s_axis_tready`` out            3.547                0.626
+corrected stream out             2.563                0.489
+``m_axis_tready`` in             1.597                0.158
+ring in                          17.375               0.120
+ring out                         19.688               0.361
+scan in                          2.207                0.055
+test out                         1.712                0.401
 ===============================  ===================  ==================
 
 The sign-off run met every port path in every mode at every corner.
@@ -333,11 +358,11 @@ Port                Use
 Scan shift runs on ``clk`` at up to 25 MHz with ``test_mode`` high and both
 resets held high. In test mode the ring domain takes ``clk`` through its
 clock mux and every reset synchronizer passes its pin straight through, so
-the chains never reset themselves. Every flop of the block is a scan flop on
-one of eight chains. We counted the chains by tracing the routed netlist
-from each ``test_scan_in[i]`` to ``test_scan_out[i]``, through buffers and
-the lockup latch (``make integration-figures``), and the counts agree with
-the stitch's log.
+the chains never reset themselves. Every flop of the block but the 28 spare
+flops is a scan flop on one of eight chains. We counted the chains by
+tracing the routed netlist from each ``test_scan_in[i]`` to
+``test_scan_out[i]``, through buffers and the lockup latch
+(``make integration-figures``), and the counts agree with the stitch's log.
 
 =====  ======  ================================================
 Chain  Flops   Notes
@@ -369,6 +394,18 @@ and the engine is idle (1.39 ms at 103 MHz). ``test_bist_fail`` is the OR of
 the macros' fail bits. Both stay until ``test_bist_en`` falls. The fail bit of each macro can be read on the ring in
 ``BIST_FAIL_L`` and ``BIST_FAIL_H`` until the next BIST. A passing BIST leaves
 the offset table at zero, so the table must be loaded again afterwards.
+
+Spare cells
+-----------
+
+The block holds 392 spare cells in fourteen clusters, so that a later function
+change can be made in the metal layers alone. Their mix and places are in the
+specification's floorplan section. Every spare's name starts with ``spare_``.
+Their inputs are tied by the cluster's own tie cells and their outputs are
+open, so they have no load. The gates and tie cells are dont_touch and stand
+in the routed and the logical netlist alike, and the chip's flow must keep
+them. The two scan flops of a cluster are clocked from the branch of the
+registers nearest to them and are on no scan chain.
 
 Layers and keep-outs
 --------------------
@@ -406,8 +443,8 @@ halos around the macros, three lanes between the offset-bank columns and a
 fence for the ring and test logic under their pins. These matter only inside
 the block.
 
-The block holds filler cells in every free site of its rows but no metal
-fill. The chip's fill step must bring Metal1 to TopMetal2 over the block to
+The block holds decap and filler cells in every free site of its rows but no
+metal fill. The chip's fill step must bring Metal1 to TopMetal2 over the block to
 the kit's density rules, which the block's own runs do not check. The kit's
 main and extra DRC rules pass on the block without fill.
 
@@ -422,8 +459,8 @@ bench run and window of each figure, the ratios against the targets and the
 static-drop figures.
 
 The chip should plan its supply with the full-load window, which is the
-block's highest steady draw. Full load is 45.836 mW, 38.2 mA a rail at
+block's highest steady draw. Full load is 46.297 mW, 38.6 mA a rail at
 1.2 V, and the static-drop figures above are taken at 1.25 times that. The
-sign-off command's ``power_mw`` of 32.30 mW is an average over its whole
+sign-off command's ``power_mw`` of 32.65 mW is an average over its whole
 workload run with macros taken from the timer's own estimate, so it is not
 a figure to budget with. :doc:`power` sets the two side by side.

@@ -13,12 +13,18 @@ build/signoff/extra_rules``).
 Runs
 ----
 
-==========================  ===========  ===========  =======  ==========
-Layout                      Rules run    Markers      Time     Result
-==========================  ===========  ===========  =======  ==========
-a863a43, routed             862          0            1,771 s  pass
-142e80d, release, after ECO 862          0            1,835 s  pass
-==========================  ===========  ===========  =======  ==========
+=============================  ===========  ===========  =======  ==========
+Layout                         Rules run    Markers      Time     Result
+=============================  ===========  ===========  =======  ==========
+a863a43, routed                862          0            1,771 s  pass
+142e80d, release, after ECO    862          0            1,835 s  pass
+66bae5f, release 1.1           862          0            1,787 s  pass
+=============================  ===========  ===========  =======  ==========
+
+Release 1.1 adds the decap and spare cells and puts the notch pins on the
+outline. Its run, on the GDS of the clean checkout of 66bae5f, gave the same
+items as release 1.0's below: no shape missing, no cell differing, 862 rules
+and no marker, with the same two notes.
 
 The release run's report, from the clean checkout of the release:
 

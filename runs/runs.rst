@@ -5,6 +5,14 @@ One row a run that decided something. Slack is setup at the slow corner in
 mode ``func``, hold at the same corner before the clock tree unless a column
 says otherwise. Area is standard-cell area without fill.
 
+Overflow is the number of tracks by which global routing exceeds the
+adjusted capacity of its edges after the stage's own repairs. Every routed
+run kept a free track on every edge. DRC is the router's violation count
+after its last iteration, and after the ECO stage's route where the run has
+one. Both are read from the run's logs (``make route-summary``). For the
+runs before release 1.1 they were read from the logs that the build folders
+still held, and the power-r2 logs are matched to their commit by time only.
+
 .. list-table::
    :header-rows: 1
 
@@ -26,8 +34,8 @@ says otherwise. Area is standard-cell area without fill.
      - +0.20
      - 0
      - -0.62
-     - n/a
-     - n/a
+     - not routed
+     - not routed
      - 767,478
      - :doc:`trial_lanes`
    * - trial-lanes1
@@ -37,8 +45,8 @@ says otherwise. Area is standard-cell area without fill.
      - -3.61
      - -4.84
      - -0.62
-     - n/a
-     - n/a
+     - not routed
+     - not routed
      - 642,829
      - :doc:`trial_lanes`
    * - first-gds
@@ -48,7 +56,7 @@ says otherwise. Area is standard-cell area without fill.
      - +1.099
      - 0
      - +0.053
-     - 4,664 / 0
+     - 4,664
      - 0
      - 709,363
      - :doc:`layout_first_pass`
@@ -59,8 +67,8 @@ says otherwise. Area is standard-cell area without fill.
      - n/a
      - n/a
      - n/a
-     - n/a
-     - n/a
+     - 8,346
+     - 0
      - n/a
      - :doc:`power_r2`
    * - final
@@ -70,7 +78,7 @@ says otherwise. Area is standard-cell area without fill.
      - +0.559
      - 0
      - +0.001
-     - n/a
+     - 8,193
      - 0
      - 723,947
      - :doc:`final_signoff`
@@ -81,8 +89,8 @@ says otherwise. Area is standard-cell area without fill.
      - +0.917
      - 0
      - +0.048 (fast)
-     - n/a
-     - n/a
+     - 9,074
+     - 0
      - n/a
      - :doc:`closure`
    * - closure-r2
@@ -92,8 +100,8 @@ says otherwise. Area is standard-cell area without fill.
      - +1.197
      - 0
      - +0.086 (fast)
-     - n/a
-     - n/a
+     - 7,466
+     - 0
      - 698,078
      - :doc:`closure`
    * - closure-r3
@@ -103,8 +111,8 @@ says otherwise. Area is standard-cell area without fill.
      - +0.734 (flow)
      - 0
      - +0.092 (fast, flow)
-     - n/a
-     - n/a
+     - 8,576
+     - 0
      - n/a
      - :doc:`closure`
    * - release 1.0
@@ -114,7 +122,7 @@ says otherwise. Area is standard-cell area without fill.
      - +1.197
      - 0
      - +0.086 (fast)
-     - n/a
+     - 7,466
      - 0
      - 698,078
      - :doc:`release`
@@ -125,7 +133,73 @@ says otherwise. Area is standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+     - no layout run
+     - 0 (rule deck)
      - n/a
+     - :doc:`extra_rules`
+   * - 1.1 trial a
+     - 9cd7faa and work tree
+     - sign-off subset
+     - 38,294
+     - +0.973
      - 0
+     - +0.074 (fast)
+     - 6,128
+     - 0
+     - 705,793
+     - :doc:`release_1_1`
+   * - 1.1 trial c
+     - 9cd7faa and work tree
+     - sign-off subset, own checks
+     - n/a
+     - +0.675 (ECO)
+     - 0
+     - +0.084 (fast, ECO)
+     - 6,271
+     - 0
+     - n/a
+     - :doc:`release_1_1`
+   * - 1.1 trial d
+     - d859855
+     - routed, ECO, reset and scan checks
+     - n/a
+     - +1.423 (ECO)
+     - 0
+     - +0.090 (fast, ECO)
+     - 5,510
+     - 0
+     - n/a
+     - :doc:`release_1_1`
+   * - 1.1 trial e
+     - c64309f
+     - routed, ECO, reset and scan checks
+     - n/a
+     - +1.257 (ECO)
+     - 0
+     - +0.086 (fast, ECO)
+     - 6,047
+     - 0
+     - n/a
+     - :doc:`release_1_1`
+   * - release 1.1
+     - 66bae5f
+     - whole sign-off, SIGNOFF PASS
+     - 38,348
+     - +1.258
+     - 0
+     - +0.026 (fast, shift)
+     - 6,047
+     - 0
+     - 707,043
+     - :doc:`release_1_1`
+   * - extra-rules 1.1
+     - 66bae5f
+     - DRC with the extra rules
+     - 38,348
+     - n/a
+     - n/a
+     - n/a
+     - no layout run
+     - 0 (rule deck)
      - n/a
      - :doc:`extra_rules`

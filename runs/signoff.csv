@@ -1,16 +1,16 @@
 name,figure,value
 nuc,bench_frame_cycles,49436
 nuc,bench_latency_cycles,13
-nuc,cell_area_um2,698078
+nuc,cell_area_um2,707043
 nuc,core_area_um2,9.37387e+06
 nuc,die_area_um2,9.47886e+06
 nuc,excepted_endpoints,628
 nuc,exceptions,16
-nuc,hold_slack_ns,0.086435
+nuc,hold_slack_ns,0.025975
 nuc,max_delays_ns,9.708
 nuc,period_ns,9.708
-nuc,power_mw,32.2958
-nuc,setup_slack_ns,1.19737
+nuc,power_mw,32.6464
+nuc,setup_slack_ns,1.25794
 nuc,synth_cells,27426
 nuc,timed_endpoints,60922
-nuc,wire_length_um,4.04509e+06
+nuc,wire_length_um,4.02181e+06

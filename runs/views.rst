@@ -9,7 +9,9 @@ figures here are from the release run of commit 142e80d
 after the ECO stage, in 11 minutes on four threads and read each one back
 with exit 0. A run on the same design in the work tree gave the same
 figures, and an earlier run on the routed database of a863a43, before the
-ECO stage, found the same warnings.
+ECO stage, found the same warnings. The views of release 1.1, whose notch
+pins touch the outline and need no channel, are summed up in
+``runs/release_1_1.rst``.
 
 Views
 -----
