@@ -142,6 +142,22 @@ bist     +1.258 / +0.226   +2.644 / +0.136   +3.306 / +0.030
 shift    +16.558 / +0.178  +17.844 / +0.114  +18.490 / +0.026
 =======  ================  ================  ================
 
+Against release 1.0, setup / hold (ns):
+
+=======  ======  ==================  ==================
+Mode     Corner  Release 1.0         Release 1.1
+=======  ======  ==================  ==================
+func     slow    +1.197 / +0.202     +1.258 / +0.226
+func     typ     +2.540 / +0.146     +2.644 / +0.136
+func     fast    +3.235 / +0.086     +3.306 / +0.030
+bist     slow    +1.197 / +0.202     +1.258 / +0.226
+bist     typ     +2.540 / +0.146     +2.644 / +0.136
+bist     fast    +3.235 / +0.086     +3.306 / +0.030
+shift    slow    +15.533 / +0.202    +16.558 / +0.178
+shift    typ     +17.245 / +0.146    +17.844 / +0.114
+shift    fast    +18.216 / +0.086    +18.490 / +0.026
+=======  ======  ==================  ==================
+
 The worst setup path at the slow corner runs inside the lane, from
 ``gain_difference[2]`` to ``gain_low[28]``. The worst hold path at the fast
 corner runs from the port ``test_scan_in[1]`` to the first flop of chain 1,
