@@ -30,7 +30,7 @@ FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 include tools/views.mk
 
 .PHONY: synth floorplan place cts grt route timing-eco finish gds layout-reports route-summary doc-picture image routed-image place-timing placed-def \
-	check-targets check-targets-fault early signoff extra-rules clean-flow
+	check-targets check-targets-fault early signoff extra-rules eco-extra-rules clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -190,7 +190,36 @@ ECO_MODE = FINAL_RESULTS=$(CHANGE_RESULTS) EQUIVALENCE_ODB=$(CHANGE_ODB) RTL_FIL
 	CHECKS_BUILD=$(ECO_BUILD)/checks POWER_BUILD=$(ECO_BUILD)/power/$(POWER_STAGE) VIEWS_BUILD=$(ECO_BUILD)/views \
 	FIGURES_BUILD=$(ECO_BUILD)/figures INTEGRATION_BUILD=$(ECO_BUILD)/integration
 
-.PHONY: eco-checks clean-eco
+.PHONY: eco-checks eco-views-compare eco-views-compare-fault clean-eco
+
+# The abstract and the pin table of release 1.2 must equal release 1.1's, byte for byte.
+ECO_VIEW_FILES = $(DESIGN).lef $(DESIGN)_pins.csv
+ECO_VIEWS = build/eco/views
+
+eco-views-compare:
+	status=0; \
+	for file in $(ECO_VIEW_FILES); do \
+		if cmp -s build/views/$$file $(ECO_VIEWS)/$$file; then \
+			echo "$$file: release 1.2 equals release 1.1 ($$(wc -l < build/views/$$file) lines)"; \
+		else \
+			echo "FAIL $$file: release 1.2 differs from release 1.1"; \
+			diff build/views/$$file $(ECO_VIEWS)/$$file | head -5; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# The same comparison on a copy of release 1.2's views whose first pin rectangle is 5 nm wider must fail.
+eco-views-compare-fault:
+	mkdir -p $(ECO_BUILD)/views_fault
+	cp $(ECO_VIEWS)/$(DESIGN)_pins.csv $(ECO_BUILD)/views_fault/
+	awk '!done && /^ *RECT / { $$4 = sprintf("%.3f", $$4 + 0.005); done = 1 } 1' $(ECO_VIEWS)/$(DESIGN).lef \
+		> $(ECO_BUILD)/views_fault/$(DESIGN).lef
+	! cmp -s $(ECO_VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views_fault/$(DESIGN).lef
+	$(MAKE) --no-print-directory eco-views-compare ECO_VIEWS=$(ECO_BUILD)/views_fault > $(ECO_BUILD)/views_fault/compare.log 2>&1; \
+		status=$$?; \
+		grep "^FAIL" $(ECO_BUILD)/views_fault/compare.log; \
+		test $$status -ne 0 && grep -q "^FAIL $(DESIGN).lef" $(ECO_BUILD)/views_fault/compare.log
 
 eco-checks: $(CHANGE_GDS) $(ECO_DESIGN)
 	$(MAKE) -k $(ECO_MODE) checks model-check own-checks views
@@ -200,7 +229,7 @@ signoff:
 	$(MAKE) gds routed-image layout-reports
 	$(MAKE) -k checks model-check own-checks views; echo $$? > $(FLOW_BUILD)/own_checks.status
 	$(MAKE) eco-gds eco-synth eco-diff
-	$(MAKE) -k eco-checks; echo $$? > $(ECO_BUILD)/own_checks.status
+	$(MAKE) -k eco-checks eco-views-compare eco-views-compare-fault; echo $$? > $(ECO_BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff.status
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS); \
 		echo $$? > $(ECO_BUILD)/signoff.status
@@ -215,6 +244,9 @@ clean-eco:
 # The kit's extra DRC rules on the final layout, in a run of their own.
 extra-rules: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out build/signoff/extra_rules -j $(NUM_CORES)
+
+eco-extra-rules: $(CHANGE_GDS)
+	signoff run signoff/$(DESIGN)_eco1_extra_rules.toml --only drc --out build/signoff/eco1_extra_rules -j $(NUM_CORES)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/synth
@@ -273,7 +305,7 @@ CHANGE_SPEF = $(CHANGE_RESULTS)/6_final.spef
 
 CHANGE_START = $(ECO_RESULTS)/6_final.odb
 
-$(CHANGE_RESULTS)/6_1_fill.odb: $(CHANGE_START) flow/eco_change.tcl
+$(CHANGE_RESULTS)/6_1_fill.odb: $(CHANGE_START) flow/eco_change.tcl $(CHANGE_HOOKS)
 	mkdir -p $(CHANGE_RESULTS) $(CHANGE_LOGS)
 	cp $(ECO_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_1_fill.sdc

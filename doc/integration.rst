@@ -7,7 +7,37 @@ each mode. These notes say what the chip must provide around it and what it
 can rely on at the block's boundary.
 
 The figures in these notes come from the release 1.1 build of commit 66bae5f,
-the final database after the ECO stage.
+the final database after the ECO stage. Release 1.2 changes two reset values
+in the metal layers alone (below), and every figure here holds for it too
+unless this section says otherwise.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's database with a metal-only change: ``VERSION``
+reads 0x02 and ``UPDATE_RATE`` resets to 0x08 (:doc:`interface`, Registers).
+No cell was added, removed, moved or resized, and only Metal1 to Metal5 and
+their vias changed, on 29 nets. The base layers, TopMetal1 and TopMetal2, the
+grid, the clock tree and the pins are those of release 1.1. A chip that has
+integrated release 1.1 takes release 1.2 by replacing the block's views:
+
+=========================================  ===================================================
+View                                       Release 1.2 against release 1.1
+=========================================  ===================================================
+``nuc.lef``, ``nuc_pins.csv``              unchanged, byte for byte (``make eco-views-compare``)
+``nuc_shift.sdc``                          unchanged
+``nuc.gds``, ``nuc.def``                   the routing of 29 nets on Metal1 to Metal5
+``nuc.v``, ``nuc_physical.v``              eleven spare cells connected, 11 nets added
+``nuc_{slow,typ,fast}.spef``               the changed nets and their neighbours
+``nuc_func_*.lib``, ``nuc_shift_*.lib``    timing models written again from the changed
+                                           database
+``nuc_func.sdc``, ``nuc_bist.sdc``         the port budgets' reference register, the flop
+                                           nearest the mean clock arrival, is
+                                           ``g_bank[11].u_bank.access_data[17]`` in place of
+                                           ``access_data[21]``
+=========================================  ===================================================
+
+The pin order in :doc:`pins` therefore stands for both releases.
 
 The pin order is generated into :doc:`pins` and the power figures into
 :doc:`power`, each from the build that it names. Both are made again from
@@ -406,6 +436,11 @@ open, so they have no load. The gates and tie cells are dont_touch and stand
 in the routed and the logical netlist alike, and the chip's flow must keep
 them. The two scan flops of a cluster are clocked from the branch of the
 registers nearest to them and are on no scan chain.
+
+Release 1.2 uses eleven of them: four inverters of the ``ring`` cluster, a
+nand2 and both mux2 of the same cluster, and four inverters of the ``motion``
+cluster (the specification's section on release 1.2). The chip's flow must keep
+the others unconnected, as before.
 
 Layers and keep-outs
 --------------------

@@ -93,11 +93,11 @@ Writes to read-only registers return BAD_ADDRESS.
 Address  Name                  Type  Reset   Content
 =======  ====================  ====  ======  ===================================================
 0x00     ``ID``                RO    0x4E    block identifier
-0x01     ``VERSION``           RO    0x01    register map version
+0x01     ``VERSION``           RO    0x02    register map version (0x01 in release 1.1)
 0x02     ``CONTROL``           RW    0x00    bit 0 ``UPDATE_EN``, bit 1 ``MOTION_BYPASS``;
                                              commits
-0x03     ``UPDATE_RATE``       RW    0x10    bits 5:0, rate = value / 256; bits 7:6 read 0;
-                                             commits
+0x03     ``UPDATE_RATE``       RW    0x08    bits 5:0, rate = value / 256; bits 7:6 read 0;
+                                             commits (0x10 in release 1.1)
 0x04     ``T_REF_L``           RW    0x00    ``T_REF[7:0]``
 0x05     ``T_REF_H``           RW    0x00    ``T_REF[15:8]``; commits
 0x06     ``EDGE_THRESHOLD_L``  RW    0x00    ``EDGE_THRESHOLD[7:0]``
@@ -118,6 +118,27 @@ Address  Name                  Type  Reset   Content
 0x12     ``BIST_STATUS``       RO    0x00    bit 0 done, bit 1 fail
 0x13     ``FRAME_COUNT``       RO    0x00    frames completed since ``rst_n``, modulo 256
 =======  ====================  ====  ======  ===================================================
+
+The reset values are those of release 1.2. After ``rst_n`` alone, ``ring_rst_n``
+alone or both, ``UPDATE_RATE`` reads 0x08 and the core updates at 8/256 until
+another rate is written and transferred, since the core's own reset
+configuration and the ring node's staged register both hold 0x08.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes two reset values and nothing else. Ports, pins, the other
+registers, the arithmetic, the latency and the frame time are those of release
+1.1.
+
+===============  ============  ============  ====================================
+Register         Release 1.1   Release 1.2   Effect
+===============  ============  ============  ====================================
+``VERSION``      0x01          0x02          firmware can tell the releases apart
+``UPDATE_RATE``  0x10          0x08          firmware that sets ``UPDATE_EN``
+                                             without writing the rate learns at
+                                             8/256 a frame
+===============  ============  ============  ====================================
 
 ``STATUS``: bit 0 core in reset, bit 1 table operation pending, bit 2 prefetch
 ready, bit 3 configuration transfer pending, bit 4 frame in progress, bit 5

@@ -125,7 +125,7 @@ residuals still move the offset on average and the table does not drift on a
 flat scene. With *k* = 0 the offset is unchanged.
 
 ``UPDATE_RATE`` is six bits wide and the rate is ``UPDATE_RATE / 256``, at most
-63/256. The largest gain is 65535/16384, so rate times gain stays below 0.985.
+63/256. It resets to 0x08, a rate of 8/256 (0x10 in release 1.1). The largest gain is 65535/16384, so rate times gain stays below 0.985.
 The update must keep rate times gain below 1 for any subset of neighbours: a
 pattern whose columns alternate in sign is a mean-of-neighbours eigenvector
 with eigenvalue down to -1, and its amplitude is multiplied each frame by
@@ -429,3 +429,35 @@ Cluster                Near                                            Centre (u
 The sequencer's logic is placed along the middle channel, where its select and
 address registers meet the bank tiles, and not at the inner corner, so its
 cluster follows it there.
+
+Release 1.2
+-----------
+
+Release 1.2 resets ``UPDATE_RATE`` to 0x08 in place of 0x10 and reads
+``VERSION`` as 0x02 in place of 0x01 (:doc:`interface`, Registers). Every copy
+of the configuration with a reset value takes the new rate: the ring node's
+staged register and the core's reset configuration, which applies until the
+first transfer lands. The held copy inside the clock-domain bridge has no
+reset. The reset rows of the races table hold as before.
+
+The change was made after release 1.1's base layers were final, so it is built
+in the metal layers alone from the spare cells above. ``rtl/`` keeps release
+1.1's RTL, and the change stands as patches to the RTL, the model and the bench
+in ``eco/``, which the build applies to a copy. Four spare inverter pairs, one
+nand2 and two mux2 carry it:
+
+================================  ==========================================  ==============================
+Register                          Change                                      Spare cells
+================================  ==========================================  ==============================
+``u_ring_node.update_rate[3]``    resets to 1: inverters at D and Q           ``ring``: inv_1, inv_2
+``u_ring_node.update_rate[4]``    resets to 0: inverters at D and Q           ``ring``: inv_3, inv_strong_1
+``u_cdc.core_config[51]``         resets to 1 (rate bit 3): inverters         ``motion``: inv_1, inv_2
+``u_cdc.core_config[52]``         resets to 0 (rate bit 4): inverters         ``motion``: inv_3, inv_strong_1
+``u_ring_node.ring_out_data[0]``  forced to 0 on a read of address 0x01       ``ring``: nand_1, mux_1
+``u_ring_node.ring_out_data[1]``  forced to 1 on a read of address 0x01       ``ring``: mux_2
+================================  ==========================================  ==============================
+
+Each register whose reset value changes keeps its cell and its clear and now
+holds the complement of its value, so the chains shift through it as before.
+The nand2 combines two decodes that release 1.1 already has, the address 0x01
+and the read slot of the third packet byte.

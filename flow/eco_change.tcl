@@ -2,6 +2,8 @@
 # cells are reconnected and only Metal1 to Metal5 and their vias are routed again. The logic difference is in
 # eco/logic_diff.py's report.
 read_db $::env(START_ODB)
+# The detailed routing of the change is the router's own (change_route).
+source $::env(CHANGE_ROUTE_TCL)
 set block [ord::get_db_block]
 
 proc find_inst {name} {
@@ -171,8 +173,8 @@ foreach {name net} $::touched {
 }
 
 # ROUTING
-# The touched nets lose their wires and are routed again. The router cures antennas with metal alone, so that no
-# cell is added.
+# The touched nets lose their wires and are routed again, curing antennas with metal alone so that no cell is
+# added.
 foreach {name net} $::touched {
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
@@ -180,8 +182,7 @@ foreach {name net} $::touched {
   }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -bridge_antennas -verbose 1
+change_route
 
 # NO CELL CHANGED
 set changed 0
