@@ -229,7 +229,7 @@ signoff:
 	$(MAKE) gds routed-image layout-reports
 	$(MAKE) -k checks model-check own-checks views; echo $$? > $(FLOW_BUILD)/own_checks.status
 	$(MAKE) eco-gds eco-synth eco-diff
-	$(MAKE) -k eco-checks eco-views-compare eco-views-compare-fault; echo $$? > $(ECO_BUILD)/own_checks.status
+	$(MAKE) -k eco-checks eco-views-compare eco-views-compare-fault eco-old-bench; echo $$? > $(ECO_BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff.status
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS); \
 		echo $$? > $(ECO_BUILD)/signoff.status
