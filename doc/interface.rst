@@ -89,35 +89,35 @@ Registers are eight bits wide. A write to the last byte of a configuration
 register commits the whole staged set (see :doc:`specification`, Configuration).
 Writes to read-only registers return BAD_ADDRESS.
 
-=======  ====================  ====  ======  ===================================================
-Address  Name                  Type  Reset   Content
-=======  ====================  ====  ======  ===================================================
-0x00     ``ID``                RO    0x4E    block identifier
-0x01     ``VERSION``           RO    0x02    register map version (0x01 in release 1.1)
-0x02     ``CONTROL``           RW    0x00    bit 0 ``UPDATE_EN``, bit 1 ``MOTION_BYPASS``;
-                                             commits
-0x03     ``UPDATE_RATE``       RW    0x08    bits 5:0, rate = value / 256; bits 7:6 read 0;
-                                             commits (0x10 in release 1.1)
-0x04     ``T_REF_L``           RW    0x00    ``T_REF[7:0]``
-0x05     ``T_REF_H``           RW    0x00    ``T_REF[15:8]``; commits
-0x06     ``EDGE_THRESHOLD_L``  RW    0x00    ``EDGE_THRESHOLD[7:0]``
-0x07     ``EDGE_THRESHOLD_H``  RW    0x01    ``EDGE_THRESHOLD[15:8]``; commits
-0x08     ``MOTION_THRESHOLD_L`` RW   0x40    ``MOTION_THRESHOLD[7:0]``
-0x09     ``MOTION_THRESHOLD_H`` RW   0x00    ``MOTION_THRESHOLD[15:8]``; commits
-0x0A     ``TABLE_ADDR_L``      RW    0x00    table address, column
-0x0B     ``TABLE_ADDR_H``      RW    0x00    table address, line; starts a prefetch read
-0x0C     ``TABLE_DATA_L``      RW    0x00    read: prefetched offset [7:0]; write: staged
-0x0D     ``TABLE_DATA_H``      RW    0x00    read: prefetched offset [15:8]; write: writes
-                                             {H, L} to the table at ``TABLE_ADDR``
-0x0E     ``TABLE_CMD``         RW    0x00    write bit 0: fill the table with the staged
-                                             ``TABLE_DATA``; read: bit 0 pending, bit 1 ready
-0x0F     ``STATUS``            RO    --      see below
-0x10     ``BIST_FAIL_L``       RO    0x00    fail bits of banks 0 to 7
-0x11     ``BIST_FAIL_H``       RO    0x00    banks 8 to 11, ``lb_even``, ``lb_odd``,
-                                             ``lb_offset``, motion macro
-0x12     ``BIST_STATUS``       RO    0x00    bit 0 done, bit 1 fail
-0x13     ``FRAME_COUNT``       RO    0x00    frames completed since ``rst_n``, modulo 256
-=======  ====================  ====  ======  ===================================================
+=======  ======================  ====  ======  ===================================================
+Address  Name                    Type  Reset   Content
+=======  ======================  ====  ======  ===================================================
+0x00     ``ID``                  RO    0x4E    block identifier
+0x01     ``VERSION``             RO    0x02    register map version (0x01 in release 1.1)
+0x02     ``CONTROL``             RW    0x00    bit 0 ``UPDATE_EN``, bit 1 ``MOTION_BYPASS``;
+                                               commits
+0x03     ``UPDATE_RATE``         RW    0x08    bits 5:0, rate = value / 256; bits 7:6 read 0;
+                                               commits (0x10 in release 1.1)
+0x04     ``T_REF_L``             RW    0x00    ``T_REF[7:0]``
+0x05     ``T_REF_H``             RW    0x00    ``T_REF[15:8]``; commits
+0x06     ``EDGE_THRESHOLD_L``    RW    0x00    ``EDGE_THRESHOLD[7:0]``
+0x07     ``EDGE_THRESHOLD_H``    RW    0x01    ``EDGE_THRESHOLD[15:8]``; commits
+0x08     ``MOTION_THRESHOLD_L``  RW    0x40    ``MOTION_THRESHOLD[7:0]``
+0x09     ``MOTION_THRESHOLD_H``  RW    0x00    ``MOTION_THRESHOLD[15:8]``; commits
+0x0A     ``TABLE_ADDR_L``        RW    0x00    table address, column
+0x0B     ``TABLE_ADDR_H``        RW    0x00    table address, line; starts a prefetch read
+0x0C     ``TABLE_DATA_L``        RW    0x00    read: prefetched offset [7:0]; write: staged
+0x0D     ``TABLE_DATA_H``        RW    0x00    read: prefetched offset [15:8]; write: writes
+                                               {H, L} to the table at ``TABLE_ADDR``
+0x0E     ``TABLE_CMD``           RW    0x00    write bit 0: fill the table with the staged
+                                               ``TABLE_DATA``; read: bit 0 pending, bit 1 ready
+0x0F     ``STATUS``              RO    --      see below
+0x10     ``BIST_FAIL_L``         RO    0x00    fail bits of banks 0 to 7
+0x11     ``BIST_FAIL_H``         RO    0x00    banks 8 to 11, ``lb_even``, ``lb_odd``,
+                                               ``lb_offset``, motion macro
+0x12     ``BIST_STATUS``         RO    0x00    bit 0 done, bit 1 fail
+0x13     ``FRAME_COUNT``         RO    0x00    frames completed since ``rst_n``, modulo 256
+=======  ======================  ====  ======  ===================================================
 
 The reset values are those of release 1.2. After ``rst_n`` alone, ``ring_rst_n``
 alone or both, ``UPDATE_RATE`` reads 0x08 and the core updates at 8/256 until
