@@ -37,7 +37,10 @@ View                                       Release 1.2 against release 1.1
                                            ``access_data[21]``
 =========================================  ===================================================
 
-The pin order in :doc:`pins` therefore stands for both releases.
+The pin order in :doc:`pins` therefore stands for both releases. The worst
+slack of every mode and corner is release 1.1's to within 0.3 ps, full-load
+power is 46.298 mW against 46.297 mW, and the static drop is unchanged
+(``runs/release_1_2.rst``), so :doc:`power` and the figures below stand too.
 
 The pin order is generated into :doc:`pins` and the power figures into
 :doc:`power`, each from the build that it names. Both are made again from

@@ -19,12 +19,20 @@ Layout                         Rules run    Markers      Time     Result
 a863a43, routed                862          0            1,771 s  pass
 142e80d, release, after ECO    862          0            1,835 s  pass
 66bae5f, release 1.1           862          0            1,787 s  pass
+19ae5df, release 1.2           862          0            1,896 s  pass
 =============================  ===========  ===========  =======  ==========
 
 Release 1.1 adds the decap and spare cells and puts the notch pins on the
 outline. Its run, on the GDS of the clean checkout of 66bae5f, gave the same
 items as release 1.0's below: no shape missing, no cell differing, 862 rules
 and no marker, with the same two notes.
+
+Release 1.2 is release 1.1's layout with 29 nets routed again on Metal1 to
+Metal5. Its own configuration (``signoff/nuc_eco1_extra_rules.toml``, which
+shares ``signoff/nuc_eco1_common.toml`` with ``signoff/nuc_eco1.toml``) ran
+the rules on the GDS of the clean checkout of 19ae5df, with the command of
+``make eco-extra-rules``, while that checkout's sign-off ran: no shape missing, no cell differing, 862 rules, and every
+one of the nine marker databases empty.
 
 The release run's report, from the clean checkout of the release:
 

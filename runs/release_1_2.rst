@@ -14,8 +14,31 @@ checks and views, then built release 1.2 from release 1.1's final database
 (``make eco-gds``), synthesized the patched RTL, derived the logic difference,
 ran the same checks and views on the changed database with the patched
 sources, compared the views, ran release 1.1's bench on the changed netlist,
-and signed off both configurations. The run from the clean checkout is in progress; the figures below are
-from a trial run of the same change on the development build.
+and signed off both configurations. It took 137 minutes on four threads and
+ended with every project script passing on both databases (both
+``own_checks.status`` files 0) and::
+
+  SIGNOFF PASS nuc: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS nuc_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The recorded run added ``nuc_eco1``'s rows to ``runs/signoff.csv`` and left
+``nuc``'s as they were. A second run of ``nuc_eco1`` with the release bars
+(``--release``) on the same build also passed, in 39 minutes, record
+included::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nuc_eco1: 32 passed; not applicable: rebuilt, levels
+
+The kit's extra DRC rules ran
+once on release 1.2's GDS of the same checkout, with no marker
+(``runs/extra_rules.rst``). CI on a fresh clone of 19ae5df with an empty
+``HOME`` passed 22 steps in 799 s, the patched bench and the logic difference
+among them.
+
+Every figure below is from the clean checkout's build unless it names
+another. Release 1.1's are from its own release run (``runs/release_1_1.rst``),
+which the clean checkout repeated: its DEF is identical and its sign-off
+figures in ``runs/signoff.csv`` did not move.
 
 The change
 ----------
@@ -101,7 +124,8 @@ Routing
 
 The script removes the wires of every net that gained or lost a pin (27, 11 of
 them new) and routes them again with an incremental global route and the
-detailed router, which cures antennas with metal alone. It then fails if any
+detailed router, which cures antennas with metal alone. The global route found
+one antenna violation and mended it with one jumper, a metal bridge. It then fails if any
 cell was added, removed, moved or resized. Router violations: 0. The router
 also moved two neighbouring nets to make way (``spare_ring_tied_low_5`` and
 ``u_ring_node.edge_threshold[14]``), so 29 nets differ from release 1.1.
@@ -129,8 +153,41 @@ Figure               Value    Goal
 Sign-off
 --------
 
-The trial sign-off of the change on the development build passed every check
-but ``record``, which needs a first ``--record`` run.
+The sign-off of ``nuc_eco1`` in the clean checkout's ``make signoff``::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 5 s
+  PASS  structure    7 of 7 items passed, 18 s
+  PASS  placement    3 of 3 items passed, 108 s
+  PASS  antenna      1 of 1 items passed, 127 s
+  PASS  crossings    10 of 10 items passed, 134 s
+  PASS  grid         7 of 7 items passed, 263 s
+  PASS  frozen       11 of 11 items passed, 296 s
+  PASS  bench        16 of 16 items passed, 653 s
+  PASS  coverage     3 of 3 items passed, 739 s
+  PASS  parasitics   3 of 3 items passed, 1131 s
+  PASS  electrical   28 of 28 items passed, 1132 s
+  PASS  slack        57 of 57 items passed, 1135 s
+  PASS  corners      15 of 15 items passed, 1135 s
+  PASS  lvs          12 of 12 items passed, 1142 s
+  PASS  drc          3 of 3 items passed, 1282 s
+  PASS  routing      6 of 6 items passed, 1436 s
+  PASS  equiv        6 of 6 items passed, 1439 s
+  PASS  power        4 of 4 items passed, 1464 s
+  PASS  macros       15 of 15 items passed, 1509 s
+  PASS  rtl          7 of 7 items passed, 1587 s
+  PASS  constrained  26 of 26 items passed, 1697 s
+  PASS  clocks       21 of 21 items passed, 1697 s
+  PASS  exceptions   3 of 3 items passed, 1697 s
+  PASS  sdc          30 of 30 items passed, 1697 s
+  PASS  ir           2 of 2 items passed, 1705 s
+  PASS  gatesim      24 of 24 items passed, 1976 s
+  PASS  mutants      2 of 2 items passed, 2324 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 48 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nuc_eco1: 31 passed; not applicable: rebuilt, levels, record
 
 ``equiv`` compares the changed netlist with the patched RTL's synthesized one
 and ``rtl`` with the patched RTL, register by register. The bench and the
@@ -166,7 +223,9 @@ in 12,270 beats, since the RTL updates at 16/256 where the model uses 8/256.
 Against release 1.1
 -------------------
 
-Slack in ns, from the two sign-off runs' reports:
+Slack in ns, sign-off's worst setup and hold figures of each mode and corner
+(ports included), from the reports of release 1.1's release run and of release
+1.2's run with the release bars:
 
 =====  ======  ===============  ===============  ===============  ===============
 Mode   Corner  Setup, 1.1       Setup, 1.2       Hold, 1.1        Hold, 1.2
@@ -184,7 +243,8 @@ shift  fast    +18.4899         +18.4898         +0.0260          +0.0260
 
 No new net misses hold, so no hold fix was needed. The worst paths through
 the eleven new nets, timed in ``func`` with sign-off's own database, parasitics
-and constraints of the trial sign-off of the same change (an OpenROAD session
+and constraints of a trial sign-off of the same change on the development
+build, whose DEF is identical to the clean checkout's (an OpenROAD session
 with ``find_timing_paths -through`` each net):
 
 ==============================  ===================  =================

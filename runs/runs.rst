@@ -203,3 +203,36 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0 (rule deck)
      - n/a
      - :doc:`extra_rules`
+   * - change 1.2 trial
+     - 35bb853, frozen layers as in c32cbb7
+     - metal-only change on release 1.1, sign-off of ``nuc_eco1`` on the development build
+     - 38,348
+     - +1.258
+     - 0
+     - +0.026 (fast, shift)
+     - incremental, 27 nets
+     - 0
+     - 707,043
+     - :doc:`release_1_2`
+   * - release 1.2
+     - 19ae5df
+     - whole sign-off of both configurations, SIGNOFF PASS for ``nuc`` and ``nuc_eco1``
+     - 38,348
+     - +1.258
+     - 0
+     - +0.026 (fast, shift)
+     - incremental, 27 nets
+     - 0
+     - 707,043
+     - :doc:`release_1_2`
+   * - extra-rules 1.2
+     - 19ae5df
+     - DRC with the extra rules on release 1.2
+     - 38,348
+     - n/a
+     - n/a
+     - n/a
+     - no layout run
+     - 0 (rule deck)
+     - n/a
+     - :doc:`extra_rules`
