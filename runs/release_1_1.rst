@@ -1,8 +1,7 @@
 Release 1.1 sign-off
 ====================
 
-Release 1.1 is commit 66bae5f. We cloned it into a new folder beside the
-shared sign-off limits, with ``build/`` a link to an empty folder, and ran
+Release 1.1 is commit 66bae5f. We cloned it into a new folder, with ``build/`` a link to an empty folder, and ran
 ``make signoff SIGNOFF_ARGS=--record``, which took 63 minutes on four
 threads. The target cleaned the flow, synthesized, ran the layout to GDS with
 the ECO stage, the layout reports, the project's checks and own checks, built

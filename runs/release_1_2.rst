@@ -7,7 +7,7 @@ nothing else. Release 1.1's base layers are taken as gone to the mask shop, so
 the change is made on release 1.1's final database with its spare cells, in
 Metal1 to Metal5 and their vias alone.
 
-We cloned 19ae5df into a new folder beside the shared sign-off limits, with
+We cloned 19ae5df into a new folder, with
 ``build/`` a link to an empty folder, and ran ``make signoff
 SIGNOFF_ARGS=--record``. The target built release 1.1 as before and ran its
 checks and views, then built release 1.2 from release 1.1's final database
@@ -29,9 +29,8 @@ included::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS nuc_eco1: 32 passed; not applicable: rebuilt, levels
 
-The kit's extra DRC rules ran
-once on release 1.2's GDS of the same checkout, with no marker
-(``runs/extra_rules.rst``). CI on a fresh clone of 19ae5df with an empty
+The kit's extra DRC rules ran once on release 1.2's GDS of the same checkout,
+with no marker (``runs/extra_rules.rst``). CI on a fresh clone of 19ae5df with an empty
 ``HOME`` passed 22 steps in 799 s, the patched bench and the logic difference
 among them.
 
