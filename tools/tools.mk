@@ -59,14 +59,6 @@ ECO_STAGE = SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	|| (tail -30 $(ECO_LOGS)/eco.log; exit 1)
 
-# RELEASE 1.2 CHANGE
-# laypnr reconnects the spare cells on release 1.1's final database and routes the touched nets.
-CHANGE_HOOKS = tools/change_route.tcl
-CHANGE_STAGE = START_ODB=$(CHANGE_START) ECO_ODB=$(CHANGE_RESULTS)/6_1_fill.odb CHANGE_ROUTE_TCL=tools/change_route.tcl \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	$(LAYPNR) -threads $(NUM_CORES) -exit flow/eco_change.tcl > $(CHANGE_LOGS)/eco_change.log 2>&1 \
-	|| (tail -30 $(CHANGE_LOGS)/eco_change.log; exit 1)
-
 # LAYOUT REPORTS
 ROUTE_SUMMARY = python3 tools/route_summary.py $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)
 CELL_REPORT = ODB_FILE=$(FINAL_ODB) $(LAYPNR) -exit flow/report_cells.tcl

@@ -20,10 +20,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The last netlist of the flow, scan stitched, and its copy without the chain outputs.
 EQUIVALENCE = $(CHECKS_BUILD)/equivalence
 
-# EQUIVALENCE_ODB names another database, such as release 1.2's final one, whose netlist stands in instead.
-EQUIVALENCE_ODB = $(LAYOUT_RESULTS)/3_place.odb
-
-$(PLACED_NETLIST) $(EQUIVALENCE)/in/net.v &: $(EQUIVALENCE_ODB) tools/write_netlist.tcl
+$(PLACED_NETLIST) $(EQUIVALENCE)/in/net.v &: $(LAYOUT_RESULTS)/3_place.odb tools/write_netlist.tcl
 	mkdir -p $(EQUIVALENCE)/in
 	ODB_FILE=$< NETLIST_FILE=$(PLACED_NETLIST) EQUIVALENCE_NETLIST_FILE=$(EQUIVALENCE)/in/net.v \
 		$(LAYPNR) -exit tools/write_netlist.tcl > $(CHECKS_BUILD)/write_netlist.log 2>&1 \
