@@ -30,7 +30,7 @@ FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 include tools/views.mk
 
 .PHONY: synth floorplan place cts grt route timing-eco finish gds layout-reports route-summary doc-picture image routed-image place-timing placed-def \
-	check-targets check-targets-fault early signoff extra-rules eco-extra-rules clean-flow
+	check-targets check-targets-fault early signoff extra-rules clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -91,14 +91,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_r
 	$(ECO_STAGE)
 	grep -E "^ECO|^(slow|fast|shift_slow|shift_fast) " $(ECO_LOGS)/eco.log
 
-# The check targets can be pointed at release 1.2's database (FINAL_RESULTS), which its own rules below make.
-ifeq ($(FINAL_RESULTS),$(ECO_RESULTS))
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_ODB) &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) FLOW_VARIANT=eco do-gds
-endif
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 
@@ -180,203 +177,85 @@ early: $(PLACED_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS =
 
-# Release 1.2's database is built from release 1.1's by the change script, and the same checks and views run on
-# it with the patched sources (ECO_MODE). Both configurations are signed off, one run after the other.
-# ECO_SIGNOFF_ARGS adds options to the second run only, such as --release.
-ECO_SIGNOFF_ARGS =
-ECO_MODE = FINAL_RESULTS=$(CHANGE_RESULTS) EQUIVALENCE_ODB=$(CHANGE_ODB) RTL_FILES="$(ECO_RTL_FILES)" \
-	MODEL_BENCH="$(addprefix $(ECO_SRC)/,model/nuc_model.sv tb/nuc_scene.sv tb/nuc_model_tb.sv)" \
-	POWER_BENCH="$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' | sed 's|[^ ]*|$(ECO_SRC)/&|g')" \
-	CHECKS_BUILD=$(ECO_BUILD)/checks POWER_BUILD=$(ECO_BUILD)/power/$(POWER_STAGE) VIEWS_BUILD=$(ECO_BUILD)/views \
-	FIGURES_BUILD=$(ECO_BUILD)/figures INTEGRATION_BUILD=$(ECO_BUILD)/integration
-
-.PHONY: eco-checks eco-views-compare eco-views-compare-fault clean-eco
-
-# The abstract and the pin table of release 1.2 must equal release 1.1's, byte for byte.
-ECO_VIEW_FILES = $(DESIGN).lef $(DESIGN)_pins.csv
-ECO_VIEWS = build/eco/views
-
-eco-views-compare:
-	status=0; \
-	for file in $(ECO_VIEW_FILES); do \
-		if cmp -s build/views/$$file $(ECO_VIEWS)/$$file; then \
-			echo "$$file: release 1.2 equals release 1.1 ($$(wc -l < build/views/$$file) lines)"; \
-		else \
-			echo "FAIL $$file: release 1.2 differs from release 1.1"; \
-			diff build/views/$$file $(ECO_VIEWS)/$$file | head -5; \
-			status=1; \
-		fi; \
-	done; \
-	exit $$status
-
-# The same comparison on a copy of release 1.2's views whose first pin rectangle is 5 nm wider must fail.
-eco-views-compare-fault:
-	mkdir -p $(ECO_BUILD)/views_fault
-	cp $(ECO_VIEWS)/$(DESIGN)_pins.csv $(ECO_BUILD)/views_fault/
-	awk '!done && /^ *RECT / { $$4 = sprintf("%.3f", $$4 + 0.005); done = 1 } 1' $(ECO_VIEWS)/$(DESIGN).lef \
-		> $(ECO_BUILD)/views_fault/$(DESIGN).lef
-	! cmp -s $(ECO_VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views_fault/$(DESIGN).lef
-	$(MAKE) --no-print-directory eco-views-compare ECO_VIEWS=$(ECO_BUILD)/views_fault > $(ECO_BUILD)/views_fault/compare.log 2>&1; \
-		status=$$?; \
-		grep "^FAIL" $(ECO_BUILD)/views_fault/compare.log; \
-		test $$status -ne 0 && grep -q "^FAIL $(DESIGN).lef" $(ECO_BUILD)/views_fault/compare.log
-
-eco-checks: $(CHANGE_GDS) $(ECO_DESIGN)
-	$(MAKE) -k $(ECO_MODE) checks model-check own-checks views
-
 signoff:
-	$(MAKE) clean-flow clean-checks clean-power clean-eco
+	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image layout-reports
-	$(MAKE) -k checks model-check own-checks views; echo $$? > $(FLOW_BUILD)/own_checks.status
-	$(MAKE) eco-gds eco-synth eco-diff
-	$(MAKE) -k eco-checks eco-views-compare eco-views-compare-fault eco-old-bench; echo $$? > $(ECO_BUILD)/own_checks.status
+	$(MAKE) -k checks model-check own-checks views release-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff.status
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS); \
-		echo $$? > $(ECO_BUILD)/signoff.status
-	for status in $(FLOW_BUILD)/own_checks.status $(ECO_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status \
-		$(ECO_BUILD)/signoff.status; do echo "$$status: $$(cat $$status)"; done
-	test "$$(cat $(FLOW_BUILD)/own_checks.status $(ECO_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status \
-		$(ECO_BUILD)/signoff.status | tr -d '\n')" = 0000
-
-clean-eco:
-	rm -rf $(ECO_BUILD)
+	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status; do echo "$$status: $$(cat $$status)"; done
+	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status | tr -d '\n')" = 00
 
 # The kit's extra DRC rules on the final layout, in a run of their own.
 extra-rules: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out build/signoff/extra_rules -j $(NUM_CORES)
-
-eco-extra-rules: $(CHANGE_GDS)
-	signoff run signoff/$(DESIGN)_eco1_extra_rules.toml --only drc --out build/signoff/eco1_extra_rules -j $(NUM_CORES)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/synth
 	rm -f $(FLOW_BUILD)/*.stamp $(PLACED_DEF) $(PLACED_IMAGE) $(ROUTED_IMAGE)
 
 # ==============================================================================
-# RELEASE 1.2: A METAL-ONLY CHANGE
+# LOGIC DIFFERENCE FROM RELEASE 1.1
 # ==============================================================================
 
-# The change of release 1.2 is a set of patches in eco/ to the RTL, the model and the bench. make applies them
-# to a copy of rtl/, model/, tb/ and tests/, and names the copy's files in a design description of its own, so
-# that release 1.1's sources and scripts stay as they are and still rebuild its database.
-ECO_BUILD = build/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_DESIGN = $(ECO_SRC)/design.json
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_RTL_FILES))
+# Release 1.2 changed the function on release 1.1's masks, and the sources now carry that change. Release 1.1's
+# RTL, taken from its commit, is synthesized as the current RTL is, and the two netlists are compared register by
+# register. They must differ exactly at the points in checks/release_1_2_difference.txt.
+RELEASE_1_1 = 66bae5f
+BASE_BUILD = build/release_1_1
+BASE_SRC = $(BASE_BUILD)/src
+BASE_SYNTH_NETLIST = $(BASE_BUILD)/flow/synth/$(DESIGN).v
+DIFF_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: eco-sources eco-synth
+.PHONY: release-diff release-diff-fault
 
-eco-sources: $(ECO_DESIGN)
+$(BASE_SRC)/design.json:
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive $(RELEASE_1_1) design.json rtl | tar -x -C $(BASE_SRC)
 
-$(ECO_DESIGN): design.json $(ECO_PATCHES) eco/patched_design.py $(DESIGN_RTL_FILES) $(wildcard model/*.sv tb/*.sv tests/*.sv)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 eco/patched_design.py design.json $(ECO_SRC) $@
-
-# The patched RTL synthesized as release 1.1's was: the netlist that the change is derived from and that the
-# ECO's equivalence check compares with.
-ECO_SYNTH_NETLIST = $(ECO_BUILD)/flow/synth/$(DESIGN).v
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-ifneq ($(FLOW_BUILD),$(ECO_BUILD)/flow)
-$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) tools/synth.tcl $(wildcard constraints/*.sdc)
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow RTL_FILES="$(ECO_RTL_FILES)"
+ifneq ($(FLOW_BUILD),$(BASE_BUILD)/flow)
+$(BASE_SYNTH_NETLIST): $(BASE_SRC)/design.json tools/synth.tcl $(wildcard constraints/*.sdc)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(BASE_BUILD)/flow \
+		RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+		$(BASE_SRC)/design.json $(BASE_SRC))"
 endif
 
-# LAYOUT OF RELEASE 1.2
-# The change is a script on release 1.1's final database that reconnects spare cells and routes the touched nets
-# again. Its result is a variant of its own, whose final report and GDS the stock steps make.
-CHANGE_VARIANT = eco1
-CHANGE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/$(CHANGE_VARIANT)
-CHANGE_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/$(CHANGE_VARIANT)
-CHANGE_ODB = $(CHANGE_RESULTS)/6_final.odb
-CHANGE_DEF = $(CHANGE_RESULTS)/6_final.def
-CHANGE_GDS = $(CHANGE_RESULTS)/6_final.gds
-CHANGE_NETLIST = $(CHANGE_RESULTS)/6_final.v
-CHANGE_SPEF = $(CHANGE_RESULTS)/6_final.spef
+release-diff: $(BASE_BUILD)/logic_diff.txt
 
-.PHONY: eco eco-gds eco-diff eco-diff-fault
-
-CHANGE_START = $(ECO_RESULTS)/6_final.odb
-
-$(CHANGE_RESULTS)/6_1_fill.odb: $(CHANGE_START) flow/eco_change.tcl $(CHANGE_HOOKS)
-	mkdir -p $(CHANGE_RESULTS) $(CHANGE_LOGS)
-	cp $(ECO_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_1_fill.sdc
-	$(CHANGE_STAGE)
-	grep "^ECO" $(CHANGE_LOGS)/eco_change.log
-
-$(CHANGE_DEF) $(CHANGE_NETLIST) $(CHANGE_SPEF) $(CHANGE_ODB) &: $(CHANGE_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(CHANGE_VARIANT) do-6_final.sdc do-6_report
-
-$(CHANGE_GDS): $(CHANGE_DEF)
-	$(ORFS) FLOW_VARIANT=$(CHANGE_VARIANT) do-gds
-
-eco: $(CHANGE_DEF)
-
-eco-gds: $(CHANGE_GDS)
-
-# The logic difference between release 1.1's synthesized netlist and the patched RTL's, which the change script
-# builds from spare cells.
-ECO_DIFF_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-
-eco-diff: $(ECO_BUILD)/logic_diff.txt
-
-$(ECO_BUILD)/logic_diff.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/logic_diff.py eco/difference.txt
-	python3 eco/logic_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIFF_LIB) --work $(ECO_BUILD)/logic_diff \
-		--report $@.part --expect eco/difference.txt
+$(BASE_BUILD)/logic_diff.txt: $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) checks/logic_diff.py checks/release_1_2_difference.txt
+	python3 checks/logic_diff.py $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) $(DIFF_LIB) --work $(BASE_BUILD)/logic_diff \
+		--report $@.part --expect checks/release_1_2_difference.txt
 	mv $@.part $@
 
-# The same comparison with a copy of the patched netlist whose first nand2 is a nor2 must fail.
-eco-diff-fault: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/logic_diff.py eco/difference.txt
-	mkdir -p $(ECO_BUILD)/diff_fault
+# The same comparison with a copy of the current netlist whose first nand2 is a nor2 must fail.
+release-diff-fault: $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) checks/logic_diff.py checks/release_1_2_difference.txt
+	mkdir -p $(BASE_BUILD)/diff_fault
 	awk '!changed && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); changed = 1 } 1' \
-		$(ECO_SYNTH_NETLIST) > $(ECO_BUILD)/diff_fault/nuc.v
-	! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/diff_fault/nuc.v
-	python3 eco/logic_diff.py $(SYNTH_NETLIST) $(ECO_BUILD)/diff_fault/nuc.v $(ECO_DIFF_LIB) \
-		--work $(ECO_BUILD)/diff_fault/work --expect eco/difference.txt > $(ECO_BUILD)/diff_fault/diff.log; \
+		$(SYNTH_NETLIST) > $(BASE_BUILD)/diff_fault/nuc.v
+	! cmp -s $(SYNTH_NETLIST) $(BASE_BUILD)/diff_fault/nuc.v
+	python3 checks/logic_diff.py $(BASE_SYNTH_NETLIST) $(BASE_BUILD)/diff_fault/nuc.v $(DIFF_LIB) \
+		--work $(BASE_BUILD)/diff_fault/work --expect checks/release_1_2_difference.txt > $(BASE_BUILD)/diff_fault/diff.log; \
 		status=$$?; \
-		grep "^FAIL" $(ECO_BUILD)/diff_fault/diff.log | head -3; \
-		test $$status -eq 1 && grep -q "^FAIL not in eco/difference.txt" $(ECO_BUILD)/diff_fault/diff.log
+		grep "^FAIL" $(BASE_BUILD)/diff_fault/diff.log | head -3; \
+		test $$status -eq 1 && grep -q "^FAIL not in checks/release_1_2_difference.txt" $(BASE_BUILD)/diff_fault/diff.log
 
-# RELEASE 1.1'S BENCH ON RELEASE 1.2
-# Release 1.1's bench and model run on release 1.2's final netlist, each run of design.json in the simulator. The
-# change shows only where the bench expects release 1.1's VERSION and UPDATE_RATE: the runs in ECO_OLD_BENCH_FAILS
-# must fail, only with such messages, and every other run must pass.
-ECO_OLD_BENCH = $(ECO_BUILD)/old_bench
-ECO_OLD_BENCH_FAILS = resets ring
-ECO_OLD_BENCH_MESSAGES = ring read of 0[13]|register 0000000[13] after reset reads
+# THE BENCH ON THE FINAL NETLIST
+# Every run of design.json in the simulator, on the final netlist with its standard-cell models. Each run must pass.
+BENCH_BUILD = build/bench
+BENCH_NETLIST = $(FINAL_NETLIST)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1].split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: eco-old-bench
+.PHONY: bench-final
 
-eco-old-bench: $(CHANGE_NETLIST)
-	mkdir -p $(ECO_OLD_BENCH)
+bench-final: $(BENCH_NETLIST)
+	mkdir -p $(BENCH_BUILD)
 	for run in $(BENCH_RUNS); do \
-		$(SIMULATE) $(CHANGE_NETLIST) $(BENCH_FILES) --top nuc_tb +test=$$run +period_ns=9.708 \
-			> $(ECO_OLD_BENCH)/$$run.log 2>&1; \
-		echo "$$run: exit $$?, $$(grep -c -E 'FAIL|rror' $(ECO_OLD_BENCH)/$$run.log) failure lines"; \
-	done | tee $(ECO_OLD_BENCH)/summary.txt
-	status=0; \
-	for run in $(BENCH_RUNS); do \
-		log=$(ECO_OLD_BENCH)/$$run.log; \
-		if echo " $(ECO_OLD_BENCH_FAILS) " | grep -q " $$run "; then \
-			if grep -q "^BENCH PASS" $$log; then echo "FAIL $$run passes on release 1.2"; status=1; fi; \
-			other=$$(grep -E "rror|FAIL" $$log | grep -v -E "$(ECO_OLD_BENCH_MESSAGES)|^BENCH FAIL: [0-9]+ errors in test" | head -3); \
-			if test -n "$$other"; then echo "FAIL $$run fails on more than VERSION and UPDATE_RATE: $$other"; status=1; fi; \
-			grep -E "$(ECO_OLD_BENCH_MESSAGES)" $$log | head -3 | sed "s/^/$$run: /"; \
-		elif ! grep -q "^BENCH PASS" $$log; then \
-			echo "FAIL $$run fails on release 1.2"; status=1; \
-		fi; \
-	done; \
-	exit $$status
+		$(SIMULATE) $(BENCH_NETLIST) $(BENCH_FILES) --top nuc_tb +test=$$run +period_ns=9.708 \
+			> $(BENCH_BUILD)/$$run.log 2>&1; \
+		echo "$$run: exit $$?, $$(grep -c -E 'FAIL|rror' $(BENCH_BUILD)/$$run.log) failure lines, $$(grep -c '^BENCH PASS' $(BENCH_BUILD)/$$run.log) pass lines"; \
+	done | tee $(BENCH_BUILD)/summary.txt
+	! grep -v -E ": exit 0, 0 failure lines, 1 pass lines$$" $(BENCH_BUILD)/summary.txt
 
 # ==============================================================================
 # CHECKS AND CI

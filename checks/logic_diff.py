@@ -518,7 +518,7 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("liberty")
-    parser.add_argument("--work", default="build/eco/logic_diff", help="folder for the combinational check")
+    parser.add_argument("--work", default="build/release_1_1/logic_diff", help="folder for the combinational check")
     parser.add_argument("--report", default=None)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--expect", default=None, help="the difference that the change script builds")
