@@ -62,6 +62,7 @@ ECO_STAGE = SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 # LAYOUT REPORTS
 ROUTE_SUMMARY = python3 tools/route_summary.py $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)
 CELL_REPORT = ODB_FILE=$(FINAL_ODB) $(LAYPNR) -exit flow/report_cells.tcl
+BUFFER_REPORT = LIB_FILE=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LAYPNR) -exit flow/report_buffers.tcl
 MACRO_OUTPUT_REPORT = ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/report_macro_outputs.tcl
