@@ -132,9 +132,10 @@ $(PLACED_IMAGE): $(PLACED_DEF) flow/save_image.tcl
 $(ROUTED_IMAGE): $(FINAL_DEF) flow/save_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE)
 
-# Placed cells by kind and hold buffers by endpoint, each macro's longest output wire and worst output load at
-# the slow corner, on the final layout, and the run's overflow and router violations.
-layout-reports: $(FLOW_BUILD)/cells.rpt $(FLOW_BUILD)/macro_outputs.rpt $(FLOW_BUILD)/route_summary.txt
+# Placed cells by kind and hold buffers by endpoint, buffers by cause against the fanout floors of the trees,
+# each macro's longest output wire and worst output load at the slow corner, on the final layout, and the run's
+# overflow and router violations.
+layout-reports: $(FLOW_BUILD)/cells.rpt $(FLOW_BUILD)/buffers.rpt $(FLOW_BUILD)/macro_outputs.rpt $(FLOW_BUILD)/route_summary.txt
 
 route-summary: $(FLOW_BUILD)/route_summary.txt
 
@@ -144,10 +145,41 @@ $(FLOW_BUILD)/route_summary.txt: $(FINAL_ODB)
 	mv $@.part $@
 	cat $@
 
-$(FLOW_BUILD)/cells.rpt: $(FINAL_ODB) flow/report_cells.tcl
+$(FLOW_BUILD)/cells.rpt: $(FINAL_ODB) flow/report_cells.tcl flow/cell_kinds.tcl
 	$(CELL_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	sed -n '/^Cells by kind/,$$p' $@.log > $@
 	cat $@
+
+# BUFFERS BY CAUSE
+# Hold and repair buffers by cause and the fanout floors of the clock, scan-enable and reset trees. The same run
+# writes the power group of every instance.
+$(FLOW_BUILD)/buffers.rpt: $(FINAL_ODB) flow/report_buffers.tcl flow/cell_kinds.tcl
+	ODB_FILE=$(FINAL_ODB) GROUP_FILE=$(FLOW_BUILD)/power_groups.txt $(BUFFER_REPORT) > $@.log 2>&1 \
+		|| (tail -20 $@.log; exit 1)
+	sed -n '/^Hold buffers by endpoint/,$$p' $@.log > $@.part
+	grep -q "^Instances by power group" $@.part || (tail -20 $@.log; rm -f $@.part; exit 1)
+	mv $@.part $@
+	cat $@
+
+# BUFFER TARGETS
+# Hold buffers and other repair buffers of the final layout against release 1.3's targets.
+HOLD_BUFFER_TARGET = 1400
+REPAIR_BUFFER_TARGET = 3100
+
+.PHONY: buffer-targets buffer-targets-fault
+
+buffer-targets: $(FLOW_BUILD)/cells.rpt checks/buffer_targets.py
+	python3 checks/buffer_targets.py $< --hold $(HOLD_BUFFER_TARGET) --repair $(REPAIR_BUFFER_TARGET)
+
+# The same check on a copy of the report whose hold buffers are one over the target must fail.
+buffer-targets-fault: $(FLOW_BUILD)/cells.rpt checks/buffer_targets.py
+	awk '/^hold buffers / { $$0 = sprintf("%-32s %7d", "hold buffers", $(HOLD_BUFFER_TARGET) + 1) } 1' $< \
+		> $(FLOW_BUILD)/cells_over.rpt
+	python3 checks/buffer_targets.py $(FLOW_BUILD)/cells_over.rpt --hold $(HOLD_BUFFER_TARGET) \
+		--repair $(REPAIR_BUFFER_TARGET) > $(FLOW_BUILD)/buffer_targets_fault.log; \
+		status=$$?; \
+		cat $(FLOW_BUILD)/buffer_targets_fault.log; \
+		test $$status -eq 1 && grep -q "^FAIL hold buffers" $(FLOW_BUILD)/buffer_targets_fault.log
 
 $(FLOW_BUILD)/macro_outputs.rpt: $(FINAL_ODB) $(FINAL_SPEF) flow/report_macro_outputs.tcl
 	$(MACRO_OUTPUT_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
@@ -332,7 +364,7 @@ include tools/power.mk
 .PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clock-slew clean-power
 .PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
 
-own-checks: power ir-drop tm2-spacing clock-slew
+own-checks: power power-groups ir-drop tm2-spacing clock-slew buffer-targets
 
 # POWER
 $(POWER_BUILD)/%.access: $(POWER_BUILD)/%.vcd checks/macro_access.py
@@ -377,6 +409,47 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 		status=$$?; \
 		grep "idle" $(POWER_FAULT)/targets.log; \
 		test $$status -eq 1 && grep -q "^FAIL idle standard cells" $(POWER_FAULT)/targets.log
+
+# POWER BY GROUP
+# Each window's standard-cell power split into the groups that the buffer report gives every instance, from the
+# same layout as the window's power. The groups must add up to the window's own figure.
+POWER_GROUP_WINDOWS = full idle partial
+GROUP_ODB = $(if $(filter place,$(POWER_STAGE)),$(LAYOUT_RESULTS)/3_place.odb,$(FINAL_ODB))
+
+.PHONY: power-groups power-groups-fault
+
+$(POWER_BUILD)/groups.txt: $(GROUP_ODB) flow/report_buffers.tcl flow/cell_kinds.tcl
+	mkdir -p $(POWER_BUILD)
+	ODB_FILE=$(GROUP_ODB) GROUP_FILE=$@.part $(BUFFER_REPORT) > $(POWER_BUILD)/groups.log 2>&1 \
+		|| (tail -20 $(POWER_BUILD)/groups.log; rm -f $@.part; exit 1)
+	mv $@.part $@
+
+$(POWER_BUILD)/%.groups: $(POWER_BUILD)/groups.txt $(POWER_BUILD)/%.power checks/power_groups.py
+	python3 checks/power_groups.py $< $(POWER_BUILD)/$*.instances $(POWER_BUILD)/$*.power > $@.part \
+		|| (cat $@.part; rm -f $@.part; exit 1)
+	mv $@.part $@
+	cat $@
+
+power-groups: $(foreach window,$(POWER_GROUP_WINDOWS),$(POWER_BUILD)/$(window).groups)
+
+# The table from a copy of the groups without the first instance of the full-load window must fail, and so must
+# the table against a copy of the window's figures whose cells_mw is 1 mW higher.
+power-groups-fault: $(POWER_BUILD)/groups.txt $(POWER_BUILD)/full.power checks/power_groups.py
+	mkdir -p $(POWER_FAULT)
+	awk 'NR == FNR { if (FNR == 1) first = $$2; next } $$1 != first' $(POWER_BUILD)/full.instances $< \
+		> $(POWER_FAULT)/groups_short.txt
+	! cmp -s $< $(POWER_FAULT)/groups_short.txt
+	python3 checks/power_groups.py $(POWER_FAULT)/groups_short.txt $(POWER_BUILD)/full.instances \
+		$(POWER_BUILD)/full.power > $(POWER_FAULT)/groups_short.log; \
+		status=$$?; \
+		grep "^FAIL" $(POWER_FAULT)/groups_short.log; \
+		test $$status -eq 1 && grep -q "^FAIL power groups: instances of .* without a group: 1," $(POWER_FAULT)/groups_short.log
+	awk '$$1 == "cells_mw" { $$2 = sprintf("%.4f", $$2 + 1) } 1' $(POWER_BUILD)/full.power > $(POWER_FAULT)/high.power
+	python3 checks/power_groups.py $< $(POWER_BUILD)/full.instances $(POWER_FAULT)/high.power \
+		> $(POWER_FAULT)/groups_high.log; \
+		status=$$?; \
+		grep "^FAIL" $(POWER_FAULT)/groups_high.log; \
+		test $$status -eq 1 && grep -q "^FAIL power groups: the groups add up to" $(POWER_FAULT)/groups_high.log
 
 # STATIC DROP
 # Each rail at 1.25 times the power of full load, of the table fill and of the memory BIST, cell by cell as
