@@ -7,3 +7,12 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -max_skew $::env(CLOCK_SKEW_BOUND) \
   -no_inverters
+
+# The SRAMs' trunk is a tree of its own on the named net, which leaves the standing register tree as it is.
+proc build_trunk {net} {
+  clock_tree_synthesis \
+    -clk_nets [$net getName] \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -no_inverters
+}

@@ -1,13 +1,22 @@
 # ECO HOOKS
-# The router extracts the routed wires straight into its timer, and repairs hold and limits of the routed design on
-# that extraction in every loaded scene, routing the change incrementally.
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# The router extracts the routed wires straight into its timer, and repairs the routed design on that extraction,
+# routing each change incrementally. Hold is repaired on the fast corner's extraction without electrical repair,
+# then limits and setup on the slow corner's without hold repair, so each is judged on its own corner's wires.
+proc eco_extract {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
 }
 
-proc eco_repair {} {
+proc eco_repair_hold {rules} {
   repair_routed_timing \
+    -skip_design \
     -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_end_iter 20]
+}
+
+proc eco_repair_limits {rules} {
+  repair_routed_timing \
+    -skip_hold \
+    -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 20]
 }
