@@ -84,7 +84,24 @@ $(LAYOUT_RESULTS)/5_route.sdc: $(LAYOUT_RESULTS)/5_route.odb
 # routing. The stage runs on every build and says in its log when it has nothing to change.
 ECO_HOLD_MARGIN = 0.04
 
-$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl $(ECO_HOOKS) constraints/shift.sdc
+# Sign-off extracts once with the kit's rules, and times the slow corner with every capacitance 1.12 times the
+# extracted one and the fast corner with 0.88 times. The stage extracts each corner with a copy of the rules whose
+# capacitance tables are scaled so. Resistance tables (RESOVER) stay as they are.
+KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CAP_SCALE_slow = 1.12
+CAP_SCALE_fast = 0.88
+ECO_RULES = $(FLOW_BUILD)/rules
+
+$(ECO_RULES)/%.rules: $(KIT_RCX_RULES)
+	mkdir -p $(ECO_RULES)
+	awk -v scale=$(CAP_SCALE_$*) '/^Metal [0-9]+ / { capacitance = ($$3 != "RESOVER") } \
+		capacitance && NF == 4 && $$1 ~ /^[0-9.e-]+$$/ { $$2 = sprintf("%.6g", $$2 * scale); $$3 = sprintf("%.6g", $$3 * scale) } \
+		{ print }' $< > $@.part
+	test "$$(wc -l < $@.part)" -eq "$$(wc -l < $<)"
+	mv $@.part $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl $(ECO_HOOKS) constraints/shift.sdc \
+		$(ECO_RULES)/slow.rules $(ECO_RULES)/fast.rules
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc

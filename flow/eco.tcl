@@ -7,9 +7,30 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ROUTED_ODB)
-# The extraction into the timer and the repair are the router's own (eco_extract, eco_repair).
+# The extraction into the timer and the repairs are the router's own (eco_extract, eco_repair_hold, eco_repair_limits).
 source $::env(ECO_REPAIR_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CUT RESISTANCE
+# The platform's RC script gives the cuts a tenth of the kit's resistance, and the database keeps that. The
+# extraction here must match sign-off's, so every cut layer takes its resistance from the technology LEF.
+set tech [ord::get_db_tech]
+set lef [open $::env(TECH_LEF)]
+set layer ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $layer ne ""} {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
+      $tech_layer setResistance $ohms
+      puts "Cut $layer: $ohms ohm"
+    }
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
+}
+close $lef
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -17,27 +38,41 @@ set ::clock_tree_built 1
 # MODES
 # The layout's constraints time functional and memory-test paths. Scan shift clocks the ring node from clk
 # through its clock mux, so its paths join as a mode of their own, at both corners.
-read_sdc -mode func $::env(LAYOUT_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
+proc read_modes {} {
+  read_sdc -mode func $::env(LAYOUT_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+}
+read_modes
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set scenes {slow fast shift_slow shift_fast}
-foreach scene $scenes {
-  set_scene $scene
-  set_propagated_clock [all_clocks]
+proc propagate_clocks {} {
+  foreach scene $::scenes {
+    set_scene $scene
+    set_propagated_clock [all_clocks]
+  }
+  set_scene slow
 }
-set_scene slow
+propagate_clocks
 
+# Each corner is timed on its own extraction, the fast scenes first.
 proc report_scenes {title} {
+  set lines {}
+  foreach corner {fast slow} {
+    eco_extract $::env(RCX_RULES_[string toupper $corner])
+    foreach scene [list $corner shift_$corner] {
+      set line [format "%-12s" $scene]
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
+        append line [format " %s %8.3f %-60s" [expr {$delay eq "max" ? "setup" : "hold"}] \
+          [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      }
+      dict set lines $scene $line
+    }
+  }
   puts $title
   foreach scene $::scenes {
-    set line [format "%-12s" $scene]
-    foreach delay {max min} {
-      set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
-      append line [format " %s %8.3f %-60s" [expr {$delay eq "max" ? "setup" : "hold"}] \
-        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-    }
-    puts $line
+    puts [dict get $lines $scene]
   }
 }
 
@@ -54,15 +89,22 @@ proc cell_masters {} {
   return $masters
 }
 set before [cell_masters]
-eco_extract
+
+# PORT BUDGETS
+# The budgets count from the register nearest the mean clock arrival, which is chosen as the constraints are
+# read. They are read again once the wires are extracted at the fast corner, where hold binds, so the choice
+# rests on the routed clock tree.
+eco_extract $::env(RCX_RULES_FAST)
+read_modes
+propagate_clocks
 report_scenes "ECO before"
 
 # REPAIR
 # Hold and limits on the extracted wires in every scene above, then incremental routing of the change.
-eco_repair
+eco_repair_hold $::env(RCX_RULES_FAST)
+eco_repair_limits $::env(RCX_RULES_SLOW)
 
 # AFTER
-eco_extract
 report_scenes "ECO after"
 
 # CHANGES
