@@ -378,7 +378,7 @@ POWER_SDC = $(if $(filter bist,$*),constraints/bist.sdc,constraints/func.sdc)
 
 include tools/power.mk
 
-.PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clock-slew clean-power
+.PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clean-power
 .PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
 
 own-checks: power power-groups ir-drop tm2-spacing clock-slew buffer-targets
@@ -527,14 +527,75 @@ tm2-spacing-fault: $(POWER_LAYOUT)
 		test $$status -eq 1 && grep -q "^FAIL TopMetal2 spacing" $(POWER_FAULT)/moved_strap.log
 
 # CLOCK-PIN SLEW
-# Measured only where a constraint limits the slew on clock paths. None does, so this target says so, and it
-# fails once one does, until the measurement is written.
+# The slew at every pin of the clock network of the final layout, in each mode and at each corner, against the
+# clock-path limit that the constraints set. Each mode's session extracts the layout with the kit's rules, as
+# sign-off does. The rules are nominal, so the slow corner takes 12% more capacitance and the fast corner 12%
+# less, the spread that sign-off applies. The corners take their Liberty files as the integration figures do.
+# No target here depends on the layout files, so CLOCK_SLEW_DEF may name a layout built elsewhere.
+CLOCK_SLEW_BUILD = build/clock_slew
+CLOCK_SLEW_DEF = $(FINAL_DEF)
+CLOCK_SLEW_MODES = func bist shift
+CLOCK_SLEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+CLOCK_SLEW_SETUP = LEF_FILES="$(CLOCK_SLEW_LEFS)" CORNERS="slow typ fast" \
+	LIB_FILES_slow="$(call figures_libs,slow)" LIB_FILES_typ="$(call figures_libs,typ)" \
+	LIB_FILES_fast="$(call figures_libs,fast)" CAP_SCALE_slow=1.12 CAP_SCALE_typ=1.0 CAP_SCALE_fast=0.88 \
+	RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# clock_slew_run DEF MODE ROOT NAME: one mode's check of the layout DEF with the constraints under ROOT, into
+# NAME.txt and NAME.log.
+clock_slew_run = $(CLOCK_SLEW_SETUP) DEF_FILE=$(1) MODE=$(2) SDC_ROOT=$(3) SDC_FILE=constraints/$(2).sdc \
+	WORK_DIR=$(dir $(4)) REPORT_FILE=$(4).txt \
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/clock_slew.tcl > $(4).log 2>&1
+
+.PHONY: clock-slew clock-slew-fault
+
 clock-slew:
-	@if grep -n "set_max_transition.*-clock_path" constraints/*.sdc; then \
-		echo "FAIL clock-pin slew: the constraints above limit clock slew, and no check measures it"; \
-		exit 1; \
-	fi
-	@echo "clock-pin slew: not measured, since no constraint sets set_max_transition -clock_path"
+	mkdir -p $(CLOCK_SLEW_BUILD)
+	rm -f $(CLOCK_SLEW_BUILD)/*.txt
+	status=0; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+		$(call clock_slew_run,$(CLOCK_SLEW_DEF),$$mode,.,$(CLOCK_SLEW_BUILD)/$$mode); \
+		mode_status=$$?; \
+		sed -n '/^Clock network/,/^Run time/p' $(CLOCK_SLEW_BUILD)/$$mode.log; \
+		grep -E "^FAIL|^Error" $(CLOCK_SLEW_BUILD)/$$mode.log; \
+		if test $$mode_status -ne 0 || ! test -s $(CLOCK_SLEW_BUILD)/$$mode.txt; then \
+			grep -q "^FAIL clock slew" $(CLOCK_SLEW_BUILD)/$$mode.log || \
+				echo "FAIL clock slew: the $$mode session stopped with status $$mode_status ($(CLOCK_SLEW_BUILD)/$$mode.log)"; \
+			status=1; \
+		fi; \
+	done; \
+	cat $(foreach mode,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_BUILD)/$(mode).txt) > $(CLOCK_SLEW_BUILD)/clock_slew.txt; \
+	exit $$status
+
+# The same check must fail on a copy of the layout whose clk input net carries a 9 mm detour of its first routed
+# layer, which holds the port above the limit at the slow corner, and on a copy of the constraints without the
+# clock-path limit.
+CLOCK_SLEW_FAULT = $(CLOCK_SLEW_BUILD)/fault
+
+clock-slew-fault:
+	rm -rf $(CLOCK_SLEW_FAULT)
+	mkdir -p $(CLOCK_SLEW_FAULT)/unlimited
+	awk '/^NETS / { nets = 1 } nets && $$1 == "-" { net = $$2 } \
+		net == "clk" && $$2 == "ROUTED" && !done && match($$0, /\( [0-9]+ [0-9]+ \)/) { \
+		split(substr($$0, RSTART + 2, RLENGTH - 4), point, " "); line = $$0; closed = sub(/ *;$$/, "", line); print line; \
+		print "      NEW " $$3 " ( " point[1] " " point[2] " ) ( * " point[2] + 1400000 " ) ( " point[1] - 1790000 " * )" \
+			" ( * " point[2] + 100000 " ) ( " point[1] + 1810000 " * ) ( * " point[2] + 1400000 " )" (closed ? " ;" : ""); \
+		done = 1; next } 1' $(CLOCK_SLEW_DEF) > $(CLOCK_SLEW_FAULT)/long_input.def
+	! cmp -s $(CLOCK_SLEW_DEF) $(CLOCK_SLEW_FAULT)/long_input.def
+	$(call clock_slew_run,$(CLOCK_SLEW_FAULT)/long_input.def,func,.,$(CLOCK_SLEW_FAULT)/long_input); \
+		status=$$?; \
+		grep -E "^FAIL|ns: clk$$" $(CLOCK_SLEW_FAULT)/long_input.log; \
+		test $$status -eq 1 && grep -q "^FAIL clock slew: func slow: " $(CLOCK_SLEW_FAULT)/long_input.log \
+			&& grep -q "^  over [0-9.]* ns against [0-9.]* ns: clk$$" $(CLOCK_SLEW_FAULT)/long_input.log
+	grep -q "set_max_transition.*-clock_path" constraints/*.sdc
+	cp -r constraints $(CLOCK_SLEW_FAULT)/unlimited/
+	sed -i '/set_max_transition.*-clock_path/d' $(CLOCK_SLEW_FAULT)/unlimited/constraints/*.sdc
+	$(call clock_slew_run,$(CLOCK_SLEW_DEF),func,$(CLOCK_SLEW_FAULT)/unlimited,$(CLOCK_SLEW_FAULT)/unlimited); \
+		status=$$?; \
+		grep "^FAIL" $(CLOCK_SLEW_FAULT)/unlimited.log; \
+		test $$status -eq 1 && grep -q "^FAIL clock slew: .* sets no set_max_transition -clock_path for clock clk" \
+			$(CLOCK_SLEW_FAULT)/unlimited.log
 
 clean-power:
 	rm -rf $(POWER_BUILD)

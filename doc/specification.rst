@@ -362,6 +362,36 @@ motion macro on its edges, the update units between them and the output stage
 at the left edge. The clock root and the top-level clock gates stand at the
 inner corner.
 
+Clock slew
+~~~~~~~~~~
+
+The constraints hold the slew at every pin of the clock network to 0.38 ns,
+in every mode and at every corner (``set_max_transition -clock_path``). That is
+the least input slew for which any cell on the clocks is characterized:
+
+=======================================  ========  ========  ========
+Clock pins                               slow      typ       fast
+=======================================  ========  ========  ========
+SRAM ``A_CLK``, ``B_CLK``, BIST clocks   0.595 ns  0.476 ns  0.380 ns
+flops, clock gates, latch, buffers, mux  2.507 ns  2.507 ns  2.507 ns
+=======================================  ========  ========  ========
+
+The SRAM figures are the ``max_transition`` of the macros' clock pins in the
+Liberty views of all three macro types, which is also the last slew index of
+their clock tables. For ``sg13g2_sdfrbpq``, ``sg13g2_slgcp_1``,
+``sg13g2_dllrq_1``, the buffers and ``sg13g2_mux2`` the figure is the last
+slew index of the tables on their clock inputs, equal to their
+``max_transition``. One figure serves every corner, so it is the SRAMs' limit
+at the fast corner, with no further margin. The tree is slowest at the slow
+corner, where the SRAMs allow 0.595 ns, so the figure keeps a third of that in
+hand there.
+
+The timer reads a slew at an SRAM pin in the SRAMs' own measure (30% to 70%
+with a derate of 0.5), which for the same edge is 4/3 of the standard cells'
+20% to 80% slew, and each pin is compared in its own library's measure. The
+tree builder aims at the limit, and ``make clock-slew`` measures every pin of
+the clock network on the final layout, at each corner and in each mode.
+
 Spare cells
 ~~~~~~~~~~~
 
