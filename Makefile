@@ -634,9 +634,10 @@ pin-table-fault: $(PIN_TABLE_DEF) checks/pin_table.py
 POWER_COMMIT = $(shell git rev-parse --short HEAD)
 SIGNOFF_BUILD = build/signoff/$(DESIGN)
 POWER_TABLE_INPUTS = $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) \
-	$(POWER_BUILD)/full.ir $(POWER_BUILD)/fill.ir $(POWER_BUILD)/bist.ir
+	$(POWER_BUILD)/full.ir $(POWER_BUILD)/fill.ir $(POWER_BUILD)/bist.ir $(POWER_BUILD)/full.groups
 POWER_TABLE_SETUP = --commit $(POWER_COMMIT) $(foreach window,$(POWER_WINDOWS),--run "$(window)=$(POWER_RUN_$(window))") \
-	--signoff $(SIGNOFF_BUILD) --config signoff/$(DESIGN).toml --def $(POWER_DEF)
+	--signoff $(SIGNOFF_BUILD) --config signoff/$(DESIGN).toml --def $(POWER_DEF) \
+	--groups $(POWER_BUILD)/full.groups --groups-before "release 1.2=runs/power_groups_1_2.txt"
 
 power-table: $(POWER_TABLE_INPUTS) checks/power_table.py checks/power_targets.py
 	python3 checks/power_table.py $(POWER_BUILD) doc/power.rst $(POWER_TABLE_SETUP)

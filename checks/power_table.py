@@ -111,6 +111,30 @@ def signoff_power(folder, config_path, def_path, macros):
     return run, figures, split, settings
 
 
+def read_groups(path, cells_mw):
+    """The groups of a power_groups.py table, {group: (instances, mW)}, with its total checked."""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    groups = {}
+    total = None
+    for line in open(path):
+        match = re.match(r"(\S.*?)\s+(\d+)\s+([\d.]+)\s+([\d.]+)$", line.rstrip())
+        if not match:
+            continue
+        name, count, value = match.group(1), int(match.group(2)), float(match.group(3))
+        if name == "total":
+            total = value
+        else:
+            groups[name] = (count, value)
+    if not groups or total is None:
+        fail(f"{path} holds no group table")
+    if abs(sum(value for _, value in groups.values()) - total) > 0.002:
+        fail(f"the groups of {path} do not add up to its total")
+    if cells_mw is not None and abs(total - cells_mw) > 0.01:
+        fail(f"the groups of {path} add up to {total:.4f} mW, not the full window's {cells_mw:.4f} mW")
+    return groups
+
+
 def table(header, body):
     widths = [max(len(cell) for cell in column) for column in zip(header, *body)]
     rule = "  ".join("=" * width for width in widths)
@@ -130,6 +154,9 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run with its power check")
     parser.add_argument("--config", required=True, help="the sign-off configuration")
     parser.add_argument("--def", dest="def_file", default="", help="the DEF of the windows' layout")
+    parser.add_argument("--groups", required=True, help="the full-load window split by group (make power-groups)")
+    parser.add_argument("--groups-before", required=True, metavar="NAME=FILE",
+                        help="an earlier release's full-load window split by group, with the release's name")
     arguments = parser.parse_args()
     folder = arguments.power_folder
     plusargs = dict(entry.split("=", 1) for entry in arguments.run)
@@ -182,6 +209,11 @@ def main():
     if not any(window == "full" for window, _ in drops):
         fail(f"{os.path.join(folder, 'full.ir')} is missing")
 
+    # GROUPS
+    before_name, before_path = arguments.groups_before.split("=", 1)
+    groups = read_groups(arguments.groups, power["full"]["cells_mw"])
+    groups_before = read_groups(before_path, None)
+
     # SIGN-OFF
     macros = set(json.load(open("design.json"))["macros"])
     run, signoff, signoff_split, settings = signoff_power(arguments.signoff, arguments.config, arguments.def_file,
@@ -221,6 +253,18 @@ def main():
     body = [[window] + [mw(power[window][f"cells_{part}_mw"]) for part in PARTS] + [mw(power[window]["cells_mw"])]
             for window, _ in WINDOWS]
     lines += table(["Window", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"], body)
+    lines += ["", "Standard cells by group", "-----------------------", "",
+              "The full-load window split by the kind of each cell (``make power-groups``), against "
+              f"{before_name}'s split of the same window.", ""]
+    body = []
+    for name in list(groups_before) + [name for name in groups if name not in groups_before]:
+        count_before, value_before = groups_before.get(name, (0, 0.0))
+        count, value = groups.get(name, (0, 0.0))
+        body.append([name, f"{count_before:,}", mw(value_before), f"{count:,}", mw(value), f"{value - value_before:+.3f}"])
+    total_before = sum(value for _, value in groups_before.values())
+    total = sum(value for _, value in groups.values())
+    body.append(["total", "", mw(total_before), "", mw(total), f"{total - total_before:+.3f}"])
+    lines += table(["Group", f"{before_name} cells", f"{before_name} (mW)", "Cells", "mW", "Change (mW)"], body)
     lines += ["", "Macros", "------", ""]
     body = [[window, mw(power[window]["macro_internal_mw"]), mw(power[window]["access_mw"])]
             + [mw(power[window][f"macro_{part}_mw"]) for part in PARTS[1:]]
