@@ -4,7 +4,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CLUSTERS
 # Each cluster stands at the centre of the cells of the logic that a later change is most likely to touch. The
-# offset banks get one cluster for each pair of neighbours in a row, at their access and capture logic.
+# offset banks get one cluster for each pair of neighbours in a row, at their access and capture logic. The
+# bridge's cluster stands at the core's copy of the configuration, which release 1.2 had to reach from the motion
+# unit's cluster about 300 um away.
 set unit_patterns {
   input {u_input.*}
   lane {g_lane*}
@@ -14,6 +16,7 @@ set unit_patterns {
   output {u_output.*}
   ring {u_ring_node.*}
   memory_test {u_mbist.*}
+  bridge {u_cdc.core_config*}
 }
 for {set bank 0} {$bank < 12} {incr bank} {
   dict set unit_patterns bank$bank [list "g_bank\\\[$bank\\\].*"]
@@ -48,7 +51,7 @@ proc centre {insts} {
 }
 
 set places [dict create]
-foreach unit {input lane update motion sequencer output ring memory_test} {
+foreach unit {input lane update motion sequencer output ring memory_test bridge} {
   if {![dict exists $members $unit]} {
     error "spares: no cell of unit $unit found"
   }
