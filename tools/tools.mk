@@ -55,8 +55,8 @@ ECO_STAGE = SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 	FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	RCX_RULES_SLOW=$(ECO_RULES)/slow.rules RCX_RULES_FAST=$(ECO_RULES)/fast.rules \
-	ROUTED_ODB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_SDC=constraints/nuc.sdc SHIFT_SDC=constraints/shift.sdc \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_TCL=tools/eco_repair.tcl ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	ROUTED_ODB=$(LAYOUT_RESULTS)/5_route.odb FUNC_SDC=constraints/func.sdc BIST_SDC=constraints/bist.sdc SHIFT_SDC=constraints/shift.sdc \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_TCL=tools/eco_repair.tcl ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	|| (tail -30 $(ECO_LOGS)/eco.log; exit 1)
 
