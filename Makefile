@@ -229,7 +229,7 @@ SIGNOFF_ARGS =
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image layout-reports
-	$(MAKE) -k checks model-check own-checks views release-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
+	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff.status
 	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status; do echo "$$status: $$(cat $$status)"; done
 	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status | tr -d '\n')" = 00
@@ -243,50 +243,65 @@ clean-flow:
 	rm -f $(FLOW_BUILD)/*.stamp $(PLACED_DEF) $(PLACED_IMAGE) $(ROUTED_IMAGE)
 
 # ==============================================================================
-# LOGIC DIFFERENCE FROM RELEASE 1.1
+# LOGIC DIFFERENCES BETWEEN RELEASES
 # ==============================================================================
 
-# Release 1.2 changed the function on release 1.1's masks, and the sources now carry that change. Release 1.1's
-# RTL, taken from its commit, is synthesized as the current RTL is, and the two netlists are compared register by
-# register. They must differ exactly at the points in checks/release_1_2_difference.txt.
+# Release 1.2 changed the function on release 1.1's masks, and commit 8c1de00 carried that change into the
+# sources. Release 1.3 then clocks the motion unit's block sums through a gate of their own. Each pair of
+# sources, older ones taken from their commits, is synthesized as the current RTL is and compared register by
+# register, and must differ exactly at its list: release-diff from release 1.1 to the folded sources,
+# revision-diff from those to the current RTL.
 RELEASE_1_1 = 66bae5f
-BASE_BUILD = build/release_1_1
-BASE_SRC = $(BASE_BUILD)/src
-BASE_SYNTH_NETLIST = $(BASE_BUILD)/flow/synth/$(DESIGN).v
+FOLDED_SOURCES = 8c1de00
+REVISIONS_BUILD = build/revisions
 DIFF_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+revision_netlist = $(REVISIONS_BUILD)/$(1)/flow/synth/$(DESIGN).v
 
-.PHONY: release-diff release-diff-fault
+.PHONY: release-diff release-diff-fault revision-diff
 
-$(BASE_SRC)/design.json:
-	rm -rf $(BASE_SRC)
-	mkdir -p $(BASE_SRC)
-	git archive $(RELEASE_1_1) design.json rtl | tar -x -C $(BASE_SRC)
+.PRECIOUS: $(REVISIONS_BUILD)/%/src/design.json $(REVISIONS_BUILD)/%/flow/synth/$(DESIGN).v
 
-ifneq ($(FLOW_BUILD),$(BASE_BUILD)/flow)
-$(BASE_SYNTH_NETLIST): $(BASE_SRC)/design.json tools/synth.tcl $(wildcard constraints/*.sdc)
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(BASE_BUILD)/flow \
+$(REVISIONS_BUILD)/%/src/design.json:
+	rm -rf $(REVISIONS_BUILD)/$*/src
+	mkdir -p $(REVISIONS_BUILD)/$*/src
+	git archive $* design.json rtl | tar -x -C $(REVISIONS_BUILD)/$*/src
+
+ifeq ($(filter $(REVISIONS_BUILD)/%,$(FLOW_BUILD)),)
+$(REVISIONS_BUILD)/%/flow/synth/$(DESIGN).v: $(REVISIONS_BUILD)/%/src/design.json tools/synth.tcl $(wildcard constraints/*.sdc)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(REVISIONS_BUILD)/$*/flow \
 		RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-		$(BASE_SRC)/design.json $(BASE_SRC))"
+		$(REVISIONS_BUILD)/$*/src/design.json $(REVISIONS_BUILD)/$*/src)"
 endif
 
-release-diff: $(BASE_BUILD)/logic_diff.txt
+release-diff: $(REVISIONS_BUILD)/release_1_2.txt
 
-$(BASE_BUILD)/logic_diff.txt: $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) checks/logic_diff.py checks/release_1_2_difference.txt
-	python3 checks/logic_diff.py $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) $(DIFF_LIB) --work $(BASE_BUILD)/logic_diff \
-		--report $@.part --expect checks/release_1_2_difference.txt
+revision-diff: $(REVISIONS_BUILD)/release_1_3.txt
+
+$(REVISIONS_BUILD)/release_1_2.txt: $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netlist,$(FOLDED_SOURCES)) \
+		checks/logic_diff.py checks/release_1_2_difference.txt
+	python3 checks/logic_diff.py $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netlist,$(FOLDED_SOURCES)) \
+		$(DIFF_LIB) --work $(REVISIONS_BUILD)/release_1_2 --report $@.part --expect checks/release_1_2_difference.txt
 	mv $@.part $@
 
-# The same comparison with a copy of the current netlist whose first nand2 is a nor2 must fail.
-release-diff-fault: $(BASE_SYNTH_NETLIST) $(SYNTH_NETLIST) checks/logic_diff.py checks/release_1_2_difference.txt
-	mkdir -p $(BASE_BUILD)/diff_fault
+$(REVISIONS_BUILD)/release_1_3.txt: $(call revision_netlist,$(FOLDED_SOURCES)) $(SYNTH_NETLIST) \
+		checks/logic_diff.py checks/release_1_3_difference.txt
+	python3 checks/logic_diff.py $(call revision_netlist,$(FOLDED_SOURCES)) $(SYNTH_NETLIST) \
+		$(DIFF_LIB) --work $(REVISIONS_BUILD)/release_1_3 --report $@.part --expect checks/release_1_3_difference.txt
+	mv $@.part $@
+
+# The first comparison with a copy of the folded netlist whose first nand2 is a nor2 must fail.
+release-diff-fault: $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netlist,$(FOLDED_SOURCES)) \
+		checks/logic_diff.py checks/release_1_2_difference.txt
+	mkdir -p $(REVISIONS_BUILD)/diff_fault
 	awk '!changed && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); changed = 1 } 1' \
-		$(SYNTH_NETLIST) > $(BASE_BUILD)/diff_fault/nuc.v
-	! cmp -s $(SYNTH_NETLIST) $(BASE_BUILD)/diff_fault/nuc.v
-	python3 checks/logic_diff.py $(BASE_SYNTH_NETLIST) $(BASE_BUILD)/diff_fault/nuc.v $(DIFF_LIB) \
-		--work $(BASE_BUILD)/diff_fault/work --expect checks/release_1_2_difference.txt > $(BASE_BUILD)/diff_fault/diff.log; \
+		$(call revision_netlist,$(FOLDED_SOURCES)) > $(REVISIONS_BUILD)/diff_fault/$(DESIGN).v
+	! cmp -s $(call revision_netlist,$(FOLDED_SOURCES)) $(REVISIONS_BUILD)/diff_fault/$(DESIGN).v
+	python3 checks/logic_diff.py $(call revision_netlist,$(RELEASE_1_1)) $(REVISIONS_BUILD)/diff_fault/$(DESIGN).v \
+		$(DIFF_LIB) --work $(REVISIONS_BUILD)/diff_fault/work --expect checks/release_1_2_difference.txt \
+		> $(REVISIONS_BUILD)/diff_fault/diff.log; \
 		status=$$?; \
-		grep "^FAIL" $(BASE_BUILD)/diff_fault/diff.log | head -3; \
-		test $$status -eq 1 && grep -q "^FAIL not in checks/release_1_2_difference.txt" $(BASE_BUILD)/diff_fault/diff.log
+		grep "^FAIL" $(REVISIONS_BUILD)/diff_fault/diff.log | head -3; \
+		test $$status -eq 1 && grep -q "^FAIL not in checks/release_1_2_difference.txt" $(REVISIONS_BUILD)/diff_fault/diff.log
 
 # THE BENCH ON THE FINAL NETLIST
 # Every run of design.json in the simulator, on the final netlist with its standard-cell models. Each run must pass.

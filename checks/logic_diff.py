@@ -13,7 +13,8 @@ Each compared point is first simulated on random patterns. Points that differ th
 on every pattern whose cones are not of the same structure are then proved equal by ABC's combinational
 equivalence check, so that a change which random patterns miss is still found. A proof that does not close,
 or a register of one netlist that the other lacks, fails the run. With --expect, so does a difference other
-than the one that the file lists (its CHANGED lines).
+than the one that the file lists (its CHANGED lines), and a register or point of one netlist alone counts as
+such a difference.
 """
 
 import argparse
@@ -535,21 +536,24 @@ def main():
         print(text)
         lines_out.append(text)
 
-    only_old = sorted(set(old.registers) - set(new.registers))
-    only_new = sorted(set(new.registers) - set(old.registers))
-    for key in only_old:
-        failures.append(f"register {key} is only in the old netlist")
-    for key in only_new:
-        failures.append(f"register {key} is only in the new netlist")
-
+    # A register or point of one netlist alone is a difference that only an --expect list can allow.
     changed = []
+    for key in sorted(set(old.registers) ^ set(new.registers)):
+        side = "new" if key in new.registers else "old"
+        changed.append((f"register {key}", f"only in the {side} netlist"))
+        if not arguments.expect:
+            failures.append(f"register {key} is only in the {side} netlist")
+
     for key in sorted(set(old.registers) & set(new.registers)):
         if old.registers[key]["reset"] != new.registers[key]["reset"]:
             changed.append((f"register {key} reset", f"{old.registers[key]['reset']} -> {new.registers[key]['reset']}"))
 
     common = sorted(set(old.points) & set(new.points))
     for point in sorted(set(old.points) ^ set(new.points)):
-        failures.append(f"{point} is only in one netlist")
+        side = "new" if point in new.points else "old"
+        changed.append((point, f"only in the {side} netlist"))
+        if not arguments.expect:
+            failures.append(f"{point} is only in the {side} netlist")
 
     mask = (1 << PATTERN_BITS) - 1
     values = {}

@@ -435,6 +435,7 @@ module nuc
     .clk_update(clk_update),
     .clk_motion(clk_motion),
     .rst_n(core_rst_n),
+    .test_scan_en(test_scan_en),
     .active_config(active_config),
     .frame_start(frame_start),
     .corr_valid(lane_valid[0]),

@@ -6,6 +6,7 @@ module nuc_motion
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_scan_en,
   input  config_t                active_config,
   input  logic                   frame_start,
   input  logic                   bist_active,
@@ -45,6 +46,7 @@ module nuc_motion
   logic              flag_request;
   logic [4:0]        flag_request_row;
 
+  logic              clk_block;
   logic [31:0][21:0] block_sum;
   logic [21:0]       block_total;
   logic [15:0]       mean;
@@ -115,16 +117,22 @@ module nuc_motion
   end
 
   // BLOCK SUMS
-  // The 32 sums rotate by one at every block end, so block 0 is at the head when each line starts.
+  // The 32 sums rotate by one at every block end, so block 0 is at the head when each line starts. They and the
+  // block's mean change only at a block end, at most one cycle in four, so they take a clock gated by it.
   assign block_total = ((line_sum_line[2:0] == 3'd0) ? 22'd0 : block_sum[0]) + 22'(line_sum);
 
-  always_ff @(posedge clk) begin
-    if (line_sum_done) begin
-      block_sum <= {block_total, block_sum[31:1]};
-      mean <= block_total[21:6];
-      mean_block <= line_sum_block;
-      mean_row <= line_sum_line[7:3];
-    end
+  nuc_clock_gate u_clock_gate_block (
+    .clk(clk),
+    .enable(line_sum_done),
+    .test_enable(test_scan_en),
+    .gated_clk(clk_block)
+  );
+
+  always_ff @(posedge clk_block) begin
+    block_sum <= {block_total, block_sum[31:1]};
+    mean <= block_total[21:6];
+    mean_block <= line_sum_block;
+    mean_row <= line_sum_line[7:3];
   end
 
   // MAINTAINED FRAMES

@@ -7,6 +7,7 @@ module nuc_update_path
   input  logic                   clk_update,
   input  logic                   clk_motion,
   input  logic                   rst_n,
+  input  logic                   test_scan_en,
   input  config_t                active_config,
   input  logic                   frame_start,
   input  logic                   corr_valid,
@@ -282,6 +283,7 @@ module nuc_update_path
   ) u_motion (
     .clk(clk_motion),
     .rst_n(rst_n),
+    .test_scan_en(test_scan_en),
     .active_config(active_config),
     .frame_start(frame_start),
     .bist_active(bist_active),
