@@ -80,9 +80,13 @@ $(LAYOUT_RESULTS)/5_route.sdc: $(LAYOUT_RESULTS)/5_route.odb
 	$(ORFS) $@
 
 # ECO
-# Hold and electrical repair on the extracted routed design, in every mode at both corners, then incremental
-# routing. The stage runs on every build and says in its log when it has nothing to change.
+# Hold, electrical and setup repair on the extracted routed design, in every mode at both corners, then
+# incremental routing. The stage runs on every build and says in its log when it has nothing to change. Hold is
+# repaired to 0.04 ns, the target of 0.026 ns with the few picoseconds by which the stage's extraction reads hold
+# better than sign-off's and room for what the router changes after it. Setup is repaired to 1.2 ns, which keeps
+# release 1.2's slack at the slow corner less 0.1 ns (1.158 ns) with the same room.
 ECO_HOLD_MARGIN = 0.04
+ECO_SETUP_MARGIN = 1.2
 
 # Sign-off extracts once with the kit's rules, and times the slow corner with every capacitance 1.12 times the
 # extracted one and the fast corner with 0.88 times. The stage extracts each corner with a copy of the rules whose
@@ -100,13 +104,13 @@ $(ECO_RULES)/%.rules: $(KIT_RCX_RULES)
 	test "$$(wc -l < $@.part)" -eq "$$(wc -l < $<)"
 	mv $@.part $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl $(ECO_HOOKS) constraints/shift.sdc \
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/eco.tcl $(ECO_HOOKS) $(wildcard constraints/*.sdc) \
 		$(ECO_RULES)/slow.rules $(ECO_RULES)/fast.rules
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_STAGE)
-	grep -E "^ECO|^(slow|fast|shift_slow|shift_fast) " $(ECO_LOGS)/eco.log
+	grep -E "^ECO|^(slow|fast|bist_slow|bist_fast|shift_slow|shift_fast) " $(ECO_LOGS)/eco.log
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_ODB) &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report

@@ -52,11 +52,6 @@ proc capture_registers {macro} {
   lsort -unique $registers
 }
 
-proc distance {inst x y} {
-  lassign [$inst getLocation] inst_x inst_y
-  expr {abs($inst_x - $x) + abs($inst_y - $y)}
-}
-
 set clock_net [[$block findBTerm clk] getNet]
 
 # ROOT-LEVEL GATES
@@ -109,72 +104,141 @@ foreach inst [$block getInsts] {
 source $::env(CLOCK_TREE_BUILD_TCL)
 
 # SRAM CLOCKS
-# A macro's input pins ask for about 0.3 ns of hold at the fast corner, while its access registers launch
-# 0.2 ns after their clock; its read data leaves over 2.8 ns after the clock at the slow corner and binds setup
-# at the capture registers. Both sides gain when the macro's clock comes earlier than its registers' clocks:
-# the inputs have several nanoseconds of setup in hand, and the read data's hold is over a nanosecond. Each
-# SRAM is therefore clocked from the output of the clock gate above its capture registers, the earliest gated
-# point of its branch, through two buffers of its own, so it takes the edge up to four tree levels ahead of the
-# registers around it. A macro whose branch has no gate is hung one level below the root.
+# A macro's input pins ask for 0.30 to 0.38 ns of hold at the fast corner, while its access registers launch
+# about 0.15 ns after their clock. Its read data leaves 2.7 ns or more after its own clock and binds setup at the
+# capture registers. Both sides gain when the macro's clock comes well ahead of its registers' clocks, since the
+# inputs have several nanoseconds of setup in hand and the read data over a nanosecond of hold. Hung from its
+# gate's output, a macro led its registers by only 0.12 to 0.31 ns at the fast corner, because the tree places
+# each gate as deep as its registers allow, and the macro inputs took 1,800 hold buffers.
+#
+# Each SRAM is therefore clocked through a copy of its gate, with the same enables. The copies hang from a trunk
+# of their own off the clock port, which the tree builder buffers on its own (CLOCK_TREE_BUILD_TCL), so the register
+# tree stays as it was built.
+set clock_port_net [[$block findBTerm clk] getNet]
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_root [odb::dbInst_create $block $master "clkbuf_sram_root"]
+[$trunk_root findITerm A] connect $clock_port_net
+set trunk_net [odb::dbNet_create $block "clknet_sram_root"]
+$trunk_net setSigType CLOCK
+[$trunk_root findITerm X] connect $trunk_net
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$trunk_root setLocation $port_x [expr {$port_y + round(2 * $row_height * $dbu)}]
+$trunk_root setPlacementStatus PLACED
+
 set count 0
 dict for {macro_name pin_names} $macro_pins {
   set macro [$block findInst $macro_name]
-  lassign [[$macro findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
-  set registers [lsort -command [list apply {{x y a b} {expr {[distance $a $x $y] - [distance $b $x $y]}}} $pin_x $pin_y] \
-    [capture_registers $macro]]
+  set registers [capture_registers $macro]
   if {![llength $registers]} {
     error "no capture register for $macro_name"
   }
+
+  # GATE ABOVE THE CAPTURE REGISTERS
   set net [[[lindex $registers 0] findITerm CLK] getNet]
-  set below $net
+  set gate "NULL"
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      set net $below
       break
     }
     set driver_inst [$driver getInst]
     if {[$driver_inst findITerm GCLK] ne "NULL"} {
+      set gate $driver_inst
       break
     }
     if {![regexp {^sg13g2_buf_} [[$driver_inst getMaster] getName]]} {
       error "unexpected cell [$driver_inst getName] in the clock path of $macro_name"
     }
-    set below $net
     set net [[input_of $driver_inst] getNet]
   }
-  if {[llength [$net getITerms]] + 1 > $::env(CTS_CLUSTER_SIZE)} {
-    error "no room on [$net getName] for the clock of $macro_name"
-  }
-  # One buffer beside the source drives the wire across, and one beside the macro drives its clock pins, so
-  # the long wire does not set the slew at the pins.
-  set source [driver_of $net]
-  if {$source ne "NULL"} {
-    lassign [$source getAvgXY] found source_x source_y
-  } else {
-    lassign [list $pin_x $pin_y] source_x source_y
-  }
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set drive [odb::dbInst_create $block $master "clkbuf_sram_${count}_drive"]
-  [$drive findITerm A] connect $net
-  set across [odb::dbNet_create $block "clknet_sram_${count}_drive"]
-  $across setSigType CLOCK
-  [$drive findITerm X] connect $across
-  $drive setLocation [expr {round($source_x)}] [expr {round($source_y)}]
-  $drive setPlacementStatus PLACED
 
-  set copy [odb::dbInst_create $block $master "clkbuf_sram_$count"]
-  [$copy findITerm A] connect $across
-  set sram_net [odb::dbNet_create $block "clknet_sram_$count"]
-  $sram_net setSigType CLOCK
-  [$copy findITerm X] connect $sram_net
-  foreach pin_name $pin_names {
-    [$macro findITerm $pin_name] connect $sram_net
+  # GATE COPY
+  # The copy stands beside the gate and takes every input of the gate but its clock, which comes from the trunk.
+  # A macro whose registers have no gate hangs on the trunk itself.
+  set source_net $trunk_net
+  lassign [list $port_x $port_y] source_x source_y
+  if {$gate ne "NULL"} {
+    set copy [odb::dbInst_create $block [$gate getMaster] "clkgate_sram_$count"]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm CLK] connect $trunk_net
+    set source_net [odb::dbNet_create $block "clknet_sram_${count}_gated"]
+    $source_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $source_net
+    lassign [$gate getLocation] source_x source_y
+    $copy setLocation $source_x [expr {$source_y - round($row_height * $dbu)}]
+    $copy setPlacementStatus PLACED
   }
-  $copy setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $copy setPlacementStatus PLACED
-  puts "Clock tree: $macro_name clocked from [$net getName]"
+
+  # WAY TO THE MACRO
+  # A buffer beside the copy drives the way across, a repeater stands every SRAM_CLOCK_REPEAT um along it, first
+  # across and then up or down, and a buffer beside the macro drives its clock pins, so no wire sets the slew.
+  lassign [[$macro findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+  set span_x [expr {double($pin_x - $source_x) / $dbu}]
+  set span_y [expr {double($pin_y - $source_y) / $dbu}]
+  set steps [expr {int((abs($span_x) + abs($span_y)) / $::env(SRAM_CLOCK_REPEAT)) + 1}]
+  set net $source_net
+  for {set step 0} {$step <= $steps} {incr step} {
+    set name [expr {$step == 0 ? "clkbuf_sram_${count}_drive" : ($step == $steps ? "clkbuf_sram_$count" \
+      : "clkbuf_sram_${count}_repeat_$step")}]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set along [expr {double($step) / $steps * (abs($span_x) + abs($span_y))}]
+    if {$along <= abs($span_x)} {
+      set x [expr {$source_x + round(($span_x < 0 ? -$along : $along) * $dbu)}]
+      set y $source_y
+    } else {
+      set x $pin_x
+      set rest [expr {$along - abs($span_x)}]
+      set y [expr {$source_y + round(($span_y < 0 ? -$rest : $rest) * $dbu)}]
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  foreach pin_name $pin_names {
+    [$macro findITerm $pin_name] connect $net
+  }
+  puts "Clock tree: $macro_name clocked through [expr {$gate eq "NULL" ? "the trunk" : "a copy of [$gate getName]"}]"
   incr count
 }
 detailed_placement
-puts "Clock tree: [dict size $macro_pins] SRAMs clocked from their gates"
+build_trunk $trunk_net
+
+# REGISTER ROOT DELAY
+# The trunk reaches the farthest copies about as late as the register tree reaches its registers. The register
+# tree alone therefore starts behind a chain of buffers at the port (REGISTER_ROOT_BUFFERS). The chain delays every
+# register alike, so paths between registers keep their skew and the port budgets follow the registers, while
+# every SRAM leads its registers by the chain's delay more.
+set chain {}
+for {set index 0} {$index < $::env(REGISTER_ROOT_BUFFERS)} {incr index} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "clkbuf_register_root_$index"]
+  set net [odb::dbNet_create $block "clknet_register_root_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $port_x [expr {$port_y + round((4 + $index) * $row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend chain $buffer
+}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm getInst] ne $trunk_root} {
+    $iterm disconnect
+    $iterm connect [[[lindex $chain end] findITerm X] getNet]
+  }
+}
+set input $clock_port_net
+foreach buffer $chain {
+  [$buffer findITerm A] connect $input
+  set input [[$buffer findITerm X] getNet]
+}
+detailed_placement
+puts "Clock tree: [dict size $macro_pins] SRAMs clocked through gate copies on their trunk, registers behind\
+  $::env(REGISTER_ROOT_BUFFERS) buffers"

@@ -41,13 +41,21 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 1000
 # Registers on port paths must stay near the mean arrival, so the tree's skew is bounded (ns).
 export CLOCK_SKEW_BOUND = 0.15
+# The register tree starts behind this many sg13g2_buf_2 at the port, 0.7 ns at the slow corner, which the SRAMs'
+# own trunk does not pass. At the fast corner a macro input asks for up to 0.38 ns of hold, the clock uncertainty
+# and the ECO stage's margin for 0.09 ns more, against 0.15 ns from an access register's clock. Ten buffers took
+# the registers' latency so far that the port paths into the ring node lost setup (runs/release_1_3.rst).
+export REGISTER_ROOT_BUFFERS = 6
+# Longest way between two buffers from an SRAM clock gate copy to its macro (um).
+export SRAM_CLOCK_REPEAT = 1500
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export LAYOUT_SDC = constraints/nuc.sdc
-# The SRAMs' inputs need about 0.3 ns of hold at the fast corner; the margin covers what routing adds.
-export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+# Hold and limits are repaired once, on the routed design, by the ECO stage, whose extraction reads hold within
+# a few picoseconds of sign-off's. Repair on global-route estimates is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Decoupling cells go into free rows before detailed routing, which keeps rule M1.b clean. Each cell's capacitance

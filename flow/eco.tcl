@@ -36,16 +36,21 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # MODES
-# The layout's constraints time functional and memory-test paths. Scan shift clocks the ring node from clk
-# through its clock mux, so its paths join as a mode of their own, at both corners.
+# The stage times the modes that sign-off times, each with its own constraints, at both corners: functional,
+# memory test and scan shift, in which the ring node takes clk through its clock mux. The layout's own
+# constraints leave the test inputs free and time paths that no mode has, such as the scan enable into the
+# ring node's registers across the clock crossing, which a setup margin would then buffer for nothing.
 proc read_modes {} {
-  read_sdc -mode func $::env(LAYOUT_SDC)
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode bist $::env(BIST_SDC)
   read_sdc -mode shift $::env(SHIFT_SDC)
 }
 read_modes
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-set scenes {slow fast shift_slow shift_fast}
+foreach mode {bist shift} {
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+set scenes {slow fast bist_slow bist_fast shift_slow shift_fast}
 proc propagate_clocks {} {
   foreach scene $::scenes {
     set_scene $scene
@@ -60,7 +65,7 @@ proc report_scenes {title} {
   set lines {}
   foreach corner {fast slow} {
     eco_extract $::env(RCX_RULES_[string toupper $corner])
-    foreach scene [list $corner shift_$corner] {
+    foreach scene [list $corner bist_$corner shift_$corner] {
       set line [format "%-12s" $scene]
       foreach delay {max min} {
         set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
