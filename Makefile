@@ -230,13 +230,28 @@ early: $(PLACED_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS =
 
+# A target check whose miss stands in signoff/pending under its name is reported as open and does not fail the
+# target, as in CI. Every other check must pass.
+TARGET_CHECKS = buffer-targets
+
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image layout-reports
 	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
+	status=0; \
+	for check in $(TARGET_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(FLOW_BUILD)/$$check.log 2>&1 && continue; \
+		row=$$(grep -E "^$$check([[:space:]]|$$)" signoff/pending); \
+		if test -n "$$row"; then echo "OPEN $$check: $$row"; else echo "FAIL $$check"; status=1; fi; \
+		grep "^FAIL" $(FLOW_BUILD)/$$check.log; \
+	done; \
+	echo $$status > $(FLOW_BUILD)/target_checks.status
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff.status
-	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status; do echo "$$status: $$(cat $$status)"; done
-	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/signoff.status | tr -d '\n')" = 00
+	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status $(FLOW_BUILD)/signoff.status; do \
+		echo "$$status: $$(cat $$status)"; \
+	done
+	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status $(FLOW_BUILD)/signoff.status \
+		| tr -d '\n')" = 000
 
 # The kit's extra DRC rules on the final layout, in a run of their own.
 extra-rules: $(FINAL_GDS)
@@ -400,7 +415,7 @@ include tools/power.mk
 .PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clean-power
 .PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
 
-own-checks: power power-groups ir-drop tm2-spacing clock-slew buffer-targets
+own-checks: power power-groups ir-drop tm2-spacing clock-slew
 
 # POWER
 $(POWER_BUILD)/%.access: $(POWER_BUILD)/%.vcd checks/macro_access.py

@@ -170,6 +170,11 @@ from frame *f* - 1 is clear. The count of maintained frames is cleared by
 counts frames up to two. Hence the first two frames after any of these have
 no open gate unless ``MOTION_BYPASS`` is set.
 
+The 32 block sums rotate by one at every block end, so that block 0 is at the
+head when a line starts. They and the block's mean change only at a block
+end, at most one cycle in four, so they take a clock of their own, gated by
+the block end.
+
 Offset table
 ------------
 
@@ -362,6 +367,24 @@ motion macro on its edges, the update units between them and the output stage
 at the left edge. The clock root and the top-level clock gates stand at the
 inner corner.
 
+Clock tree
+~~~~~~~~~~
+
+One tree from ``clk`` clocks every register, within a skew bound of 0.15 ns,
+and the ring node's registers hang behind the ring clock mux. The SRAMs are
+not on it. A macro's inputs ask for 0.30 to 0.38 ns of hold at the fast
+corner, while its access registers launch about 0.15 ns after their clock, and
+its read data leaves 2.7 ns or more after its own clock. Both sides gain when
+the macro's clock leads its registers'. Each SRAM is therefore clocked through
+a copy of the clock gate above its registers, with the same enable and test
+enable, which stands beside that gate and hangs from a trunk of its own off
+the ``clk`` port. The tree builder buffers the trunk, and a buffer at the copy
+and one at the macro carry the clock across, with a repeater in between where
+the way is longer than 1.5 mm. The register tree starts behind a chain of six
+buffers at the port, which delays every register alike. At the fast corner
+every SRAM leads the registers around it by 0.56 ns or more, and no SRAM input
+needs a hold buffer for the macro's hold time.
+
 Clock slew
 ~~~~~~~~~~
 
@@ -395,7 +418,7 @@ the clock network on the final layout, at each corner and in each mode.
 Spare cells
 ~~~~~~~~~~~
 
-Fourteen clusters of spare cells allow a small function change to be made in
+Fifteen clusters of spare cells allow a small function change to be made in
 the metal layers alone. Each cluster holds 21 gates and 7 tie cells:
 
 ====================  =====  ==========================================
@@ -416,7 +439,7 @@ Cell                  Count  Use
 ``sg13g2_tiehi``      1      ties the flops' resets inactive
 ====================  =====  ==========================================
 
-The 392 cells are about 1% of the placed cells, the usual share for a block
+The 420 cells are about 1% of the placed cells, the usual share for a block
 that may need a late fix. A cluster can build a fix of a few gates with one or
 two state bits next to the logic it belongs to, and a larger change needs a new
 netlist anyway. Every input is tied, every output is open, and every name
@@ -426,9 +449,9 @@ Before the clock tree is built, a cluster's two flops are connected to the
 clock net of the register nearest to them, gated or not. The tree builder then
 gives them a leaf of the branch that clocks their neighbours, so a change that
 uses one needs no clock wiring, and the tree grows no branch of its own for
-them, as it did when they hung on the root clock. Eleven clusters clock their flops from a
-unit's gated clock and three (``bank_row0_left``, ``bank_row1_left`` and
-``bank_row2_left``) from the free-running ``clk``. The flops are left free of
+them, as it did when they hung on the root clock. Fourteen clusters clock their
+flops from a unit's gated clock and one (``bank_row2_left``) from the
+free-running ``clk``. The flops are left free of
 dont_touch, because the tree builder refuses a dont_touch register. D, SCD and
 SCE are tied low and RESET_B high, so each flop holds 0 after its first clock
 edge, and they are on no scan chain. A change that uses one would stitch it
@@ -440,19 +463,20 @@ crowded 30 um square within 90 um of the centre of the cells it serves:
 =====================  ==============================================  ===============
 Cluster                Near                                            Centre (um)
 =====================  ==============================================  ===============
-``input``              input stage (``u_input``)                       (1665, 555)
-``lane``               correction lane and its multipliers             (1575, 765)
-``update``             update path (``u_update_path``)                 (1215, 825)
-``motion``             motion unit                                     (435, 555)
-``sequencer``          sequencer                                       (1425, 2085)
-``output``             output stage on the left edge                   (135, 555)
-``ring``               ring node, in the exclusive region              (225, 2385)
-``memory_test``        memory test, in the exclusive region            (405, 2415)
-``bank_row0_left``     banks 0 and 1, bottom channel                   (1185, 1065)
+``input``              input stage (``u_input``)                       (1635, 555)
+``lane``               correction lane and its multipliers             (1605, 795)
+``update``             update path (``u_update_path``)                 (1035, 825)
+``motion``             motion unit                                     (525, 675)
+``sequencer``          sequencer                                       (1545, 1995)
+``output``             output stage on the left edge                   (225, 765)
+``ring``               ring node, in the exclusive region              (165, 2355)
+``memory_test``        memory test, in the exclusive region            (405, 2445)
+``bridge``             the bridge's copy of the core's configuration   (675, 945)
+``bank_row0_left``     banks 0 and 1, bottom channel                   (1245, 1065)
 ``bank_row0_right``    banks 2 and 3, bottom channel                   (2895, 1095)
 ``bank_row1_left``     banks 4 and 5, middle channel                   (1185, 1935)
-``bank_row1_right``    banks 6 and 7, middle channel                   (2865, 1905)
-``bank_row2_left``     banks 8 and 9, middle channel                   (1395, 2055)
+``bank_row1_right``    banks 6 and 7, middle channel                   (2895, 1935)
+``bank_row2_left``     banks 8 and 9, middle channel                   (1185, 2085)
 ``bank_row2_right``    banks 10 and 11, middle channel                 (2895, 2055)
 =====================  ==============================================  ===============
 
@@ -460,8 +484,11 @@ The sequencer's logic is placed along the middle channel, where its select and
 address registers meet the bank tiles, and not at the inner corner, so its
 cluster follows it there.
 
+Changes
+-------
+
 Release 1.2
------------
+~~~~~~~~~~~
 
 Release 1.2 resets ``UPDATE_RATE`` to 0x08 in place of 0x10 and reads
 ``VERSION`` as 0x02 in place of 0x01 (:doc:`interface`, Registers). Every copy
@@ -470,24 +497,21 @@ staged register and the core's reset configuration, which applies until the
 first transfer lands. The held copy inside the clock-domain bridge has no
 reset. The reset rows of the races table hold as before.
 
-The change was made after release 1.1's base layers were final, so it is built
-in the metal layers alone from the spare cells above. ``rtl/`` keeps release
-1.1's RTL, and the change stands as patches to the RTL, the model and the bench
-in ``eco/``, which the build applies to a copy. Four spare inverter pairs, one
-nand2 and two mux2 carry it:
+The change was requested after release 1.1's base layers were final, so
+release 1.2 built it in the metal layers alone from spare cells, with four
+spare inverter pairs, one nand2 and two mux2. Each register whose reset value
+changed kept its cell and its clear and held the complement of its value, so
+scan read those four bits inverted. The nand2 combined two decodes that
+release 1.1 already had, the address 0x01 and the read slot of the third
+packet byte.
 
-================================  ==========================================  ==============================
-Register                          Change                                      Spare cells
-================================  ==========================================  ==============================
-``u_ring_node.update_rate[3]``    resets to 1: inverters at D and Q           ``ring``: inv_1, inv_2
-``u_ring_node.update_rate[4]``    resets to 0: inverters at D and Q           ``ring``: inv_3, inv_strong_1
-``u_cdc.core_config[51]``         resets to 1 (rate bit 3): inverters         ``motion``: inv_1, inv_2
-``u_cdc.core_config[52]``         resets to 0 (rate bit 4): inverters         ``motion``: inv_3, inv_strong_1
-``u_ring_node.ring_out_data[0]``  forced to 0 on a read of address 0x01       ``ring``: nand_1, mux_1
-``u_ring_node.ring_out_data[1]``  forced to 1 on a read of address 0x01       ``ring``: mux_2
-================================  ==========================================  ==============================
+Release 1.3
+~~~~~~~~~~~
 
-Each register whose reset value changes keeps its cell and its clear and now
-holds the complement of its value, so the chains shift through it as before.
-The nand2 combines two decodes that release 1.1 already has, the address 0x01
-and the read slot of the third packet byte.
+Release 1.3 is a new base-layer revision. Its RTL carries release 1.2's
+change: the reset values of ``update_rate`` in the ring node and of the core's
+reset configuration are 0x08, and ``MAP_VERSION`` is 0x02. Each of the four
+registers holds its true value again, so scan reads it as such. The function
+at the ports and registers is release 1.2's. The block sums and the block mean
+of the motion gate take a gated clock in place of a hold multiplexer (Motion
+gate), which changes no value that they hold.
