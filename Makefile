@@ -438,7 +438,7 @@ power: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 # A window that never opens (a fourth frame of the partial run, which has three) must stop the simulation's
 # rule and leave a log that the access count refuses. The power of the full-load window read under a scope
 # that matches no pin must fail, and so must the targets on a copy of the figures whose idle window is the
-# full-load one.
+# full-load one, and on a copy whose full-load standard cells draw 28.2 mW, over 95% of release 1.2's.
 POWER_FAULT = $(POWER_BUILD)/fault
 POWER_RUN_late = +test=partial +window=lines +frame=4 +first_line=8 +lines=16
 
@@ -460,6 +460,12 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 		status=$$?; \
 		grep "idle" $(POWER_FAULT)/targets.log; \
 		test $$status -eq 1 && grep -q "^FAIL idle standard cells" $(POWER_FAULT)/targets.log
+	cp $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) $(POWER_FAULT)
+	awk '$$1 == "cells_mw" { $$2 = "28.2" } 1' $(POWER_BUILD)/full.power > $(POWER_FAULT)/full.power
+	python3 checks/power_targets.py $(POWER_FAULT) > $(POWER_FAULT)/recovered.log; \
+		status=$$?; \
+		grep "release 1.2" $(POWER_FAULT)/recovered.log; \
+		test $$status -eq 1 && grep -q "^FAIL full load standard cells / release 1.2's" $(POWER_FAULT)/recovered.log
 
 # POWER BY GROUP
 # Each window's standard-cell power split into the groups that the buffer report gives every instance, from the

@@ -11,6 +11,9 @@ WINDOWS = [
 
 IDLE_CELLS_PCT = 15.0
 PARTIAL_TOTAL_PCT = 60.0
+# Release 1.3 recovers at least 5% of release 1.2's full-load standard-cell power.
+RELEASE_1_2_FULL_CELLS_MW = 29.569
+RECOVERED_CELLS_PCT = 95.0
 
 
 def read_figures(path):
@@ -65,6 +68,8 @@ def main():
          PARTIAL_TOTAL_PCT, True),
         ("table fill macros / full load macros", power["fill"]["macro_mw"], full["macro_mw"], 100.0, False),
         ("memory BIST macros / full load macros", power["bist"]["macro_mw"], full["macro_mw"], 100.0, False),
+        ("full load standard cells / release 1.2's", full["cells_mw"], RELEASE_1_2_FULL_CELLS_MW,
+         RECOVERED_CELLS_PCT, True),
     ]
     misses = 0
     for name, value, reference, limit_pct, inclusive in checks:
