@@ -98,9 +98,18 @@ set before [cell_masters]
 # PORT BUDGETS
 # The budgets count from the register nearest the mean clock arrival, which is chosen as the constraints are
 # read. They are read again once the wires are extracted at the fast corner, where hold binds, so the choice
-# rests on the routed clock tree.
+# rests on the routed clock tree. Sign-off times each corner in a session of its own and chooses the register
+# at that corner alone, while the helper here would weigh every scene. The fast scenes alone are shown to it
+# while the constraints are read, so the stage times hold against the register that sign-off's fast session
+# takes (on release 1.3's layout the scenes together chose one 14 ps away from it).
 eco_extract $::env(RCX_RULES_FAST)
+rename ::sta::scenes ::sta::every_scene
+proc ::sta::scenes {} {
+  lmap scene [::sta::every_scene] {expr {[string match *fast [$scene name]] ? $scene : [continue]}}
+}
 read_modes
+rename ::sta::scenes ""
+rename ::sta::every_scene ::sta::scenes
 propagate_clocks
 report_scenes "ECO before"
 
