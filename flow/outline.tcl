@@ -14,14 +14,11 @@ foreach inst [$block getInsts] {
 }
 
 # L OUTLINE
-# A 3:2 rectangle W x H less a notch of W/2 x 2H/5 at the lower right has an area of 1.2 H^2.
-# Cells and macros fill 54% of it at the floorplan.
-set outline_area [expr {($cell_area + $macro_area) / 0.54}]
-set height [expr {sqrt($outline_area / 1.2)}]
-
-# H is a multiple of 18.9 um (five rows of 3.78 um), so that the notch edge at 2H/5 falls on a row boundary.
-# W is a multiple of 0.96 um (two sites), so that the notch edge at W/2 falls on a site boundary.
-set height [expr {ceil($height / 18.9) * 18.9}]
+# A 3:2 rectangle W x H less a notch of W/2 x 2H/5 at the lower right has an area of 1.2 H^2. Release 1.1's netlist
+# filled 54% of it at the floorplan with H = 2513.70 um, a multiple of 18.9 um (five rows of 3.78 um), so that the
+# notch edge at 2H/5 falls on a row boundary, and W a multiple of 0.96 um (two sites). Later revisions keep that
+# outline, so the chip's floorplan, pins and pin order stay as they are, and the utilization is reported.
+set height 2513.70
 set width [expr {round(1.5 * $height / 0.96) * 0.96}]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {0.4 * $height}]
