@@ -8,10 +8,12 @@ clock_tree_synthesis \
   -max_skew $::env(CLOCK_SKEW_BOUND) \
   -no_inverters
 
-# The SRAMs' trunk is a tree of its own on the named net, which leaves the standing register tree as it is.
+# The SRAMs' trunk is a tree of its own on the named net, which leaves the standing register tree as it is. The
+# copies' own ways to their macros are not balanced by it, since it would otherwise delay every copy to the latest.
 proc build_trunk {net} {
   clock_tree_synthesis \
     -clk_nets [$net getName] \
+    -no_insertion_delay \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -no_inverters
