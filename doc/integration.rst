@@ -6,41 +6,36 @@ the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
 each mode. These notes say what the chip must provide around it and what it
 can rely on at the block's boundary.
 
-The figures in these notes come from the release 1.1 build of commit 66bae5f,
-the final database after the ECO stage. Release 1.2 changes two reset values
-in the metal layers alone (below), and every figure here holds for it too
-unless this section says otherwise.
+The figures in these notes come from the release 1.3 build of commit
+fa69ac4, the final database after the ECO stage.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1's database with a metal-only change: ``VERSION``
-reads 0x02 and ``UPDATE_RATE`` resets to 0x08 (:doc:`interface`, Registers).
-No cell was added, removed, moved or resized, and only Metal1 to Metal5 and
-their vias changed, on 29 nets. The base layers, TopMetal1 and TopMetal2, the
-grid, the clock tree and the pins are those of release 1.1. A chip that has
-integrated release 1.1 takes release 1.2 by replacing the block's views:
+Release 1.3 is a new base-layer revision with release 1.2's function at the
+ports and registers (``VERSION`` reads 0x02, ``UPDATE_RATE`` resets to 0x08,
+:doc:`interface`). Its outline, pins and pin order are release 1.2's, so a
+chip that has integrated release 1.2 takes release 1.3 by replacing the
+block's views:
 
 =========================================  ===================================================
-View                                       Release 1.2 against release 1.1
+View                                       Release 1.3 against release 1.2
 =========================================  ===================================================
-``nuc.lef``, ``nuc_pins.csv``              unchanged, byte for byte (``make eco-views-compare``)
-``nuc_shift.sdc``                          unchanged
-``nuc.gds``, ``nuc.def``                   the routing of 29 nets on Metal1 to Metal5
-``nuc.v``, ``nuc_physical.v``              eleven spare cells connected, 11 nets added
-``nuc_{slow,typ,fast}.spef``               the changed nets and their neighbours
-``nuc_func_*.lib``, ``nuc_shift_*.lib``    timing models written again from the changed
-                                           database
-``nuc_func.sdc``, ``nuc_bist.sdc``         the port budgets' reference register, the flop
-                                           nearest the mean clock arrival, is
-                                           ``g_bank[11].u_bank.access_data[17]`` in place of
-                                           ``access_data[21]``
+``nuc_pins.csv``                           unchanged, byte for byte
+``nuc.lef``                                outline, pins and obstructions unchanged; the pins'
+                                           antenna figures follow the new routing
+``nuc.gds``, ``nuc.def``                   a new layout inside the same outline
+``nuc.v``, ``nuc_physical.v``              a new netlist: the motion gate's block sums behind a
+                                           clock gate, the SRAMs on gate copies, fewer buffers
+``nuc_{slow,typ,fast}.spef``               new
+``nuc_func_*.lib``, ``nuc_shift_*.lib``    new timing models
+``nuc_{func,bist,shift}.sdc``              the port budgets' reference register, the flop
+                                           nearest the mean clock arrival, is another flop
 =========================================  ===================================================
 
-The pin order in :doc:`pins` therefore stands for both releases. The worst
-slack of every mode and corner is release 1.1's to within 0.3 ps, full-load
-power is 46.298 mW against 46.297 mW, and the static drop is unchanged
-(``runs/release_1_2.rst``), so :doc:`power` and the figures below stand too.
+Scan patterns must be generated again from release 1.3's netlist: the chains
+follow the new placement, and the four rate bits that release 1.2 held
+inverted now hold their true value.
 
 The pin order is generated into :doc:`pins` and the power figures into
 :doc:`power`, each from the build that it names. Both are made again from
@@ -83,23 +78,23 @@ TopMetal1 straps, joined to them by four TopVia2 cuts each.
 ====  ======  ===================  ===================  ======================
 Rail  Edge    Centre (um)          Width x depth (um)   Current at 1.25x (mA)
 ====  ======  ===================  ===================  ======================
-VDD   left    (5.00, 502.56)       8 x 10               19.0
-VDD   left    (5.00, 1752.56)      8 x 10               14.7
-VDD   top     (644.60, 2511.20)    6 x 5                4.7
-VDD   top     (1894.60, 2511.20)   6 x 5                4.9
-VDD   top     (3144.60, 2511.20)   6 x 5                4.9
-VSS   left    (5.00, 527.56)       8 x 10               20.7
-VSS   left    (5.00, 1777.56)      8 x 10               15.8
-VSS   top     (619.60, 2511.20)    6 x 5                3.7
-VSS   top     (1869.60, 2511.20)   6 x 5                4.0
-VSS   top     (3119.60, 2511.20)   6 x 5                4.0
+VDD   left    (5.00, 502.56)       8 x 10               17.0
+VDD   left    (5.00, 1752.56)      8 x 10               13.4
+VDD   top     (644.60, 2511.20)    6 x 5                4.3
+VDD   top     (1894.60, 2511.20)   6 x 5                4.6
+VDD   top     (3144.60, 2511.20)   6 x 5                4.5
+VSS   left    (5.00, 527.56)       8 x 10               18.5
+VSS   left    (5.00, 1777.56)      8 x 10               14.5
+VSS   top     (619.60, 2511.20)    6 x 5                3.4
+VSS   top     (1869.60, 2511.20)   6 x 5                3.7
+VSS   top     (3119.60, 2511.20)   6 x 5                3.7
 ====  ======  ===================  ===================  ======================
 
 The currents are those of the static-drop analysis at 1.25 times full-load
-power (57.872 mW, 48.2 mA a rail), summed where the grid leaves each pin.
+power (52.506 mW, 43.8 mA a rail), summed where the grid leaves each pin.
 We measured them with openroad's grid analysis (``make tap-current``) on the
 routed layout with the build's own cell powers and the same pins as the
-project's drop check. The left pins carry 70% (VDD) and 76% (VSS) of the
+project's drop check. The left pins carry 69% (VDD) and 75% (VSS) of the
 current. They are the ends of whole TopMetal2 straps, where each top pin
 reaches the grid through four via cuts.
 
@@ -132,9 +127,9 @@ command's own drop check found 0.40% at its own workload power of 32.65 mW
 Decoupling
 ~~~~~~~~~~
 
-The free rows hold 101,939 decoupling cells (97,680 ``sg13g2_decap_8`` and
-4,259 ``sg13g2_decap_4``), 3.54 nF between the rails, placed before detailed
-routing. At full load the standard cells of release 1.0 draw 29.106 mW, which
+The free rows hold 101,712 decoupling cells, 3.54 nF between the rails,
+placed before detailed routing (101,931 cells, of which the ECO stage took out
+219 where it placed buffers). At full load the standard cells of release 1.0 draw 29.106 mW, which
 is 235.5 pC in one cycle of 9.708 ns at 1.2 V. We size the decoupling so that
 this charge, taken from the block's own capacitance while the chip's grid has
 not yet answered, moves the rail by no more than 5% (60 mV). That asks for
@@ -142,15 +137,15 @@ not yet answered, moves the rail by no more than 5% (60 mV). That asks for
 rails, so the decap cells add 3.54 nF. A cell holds 35.45 fF (decap_8) or
 17.91 fF (decap_4), from an AC simulation of the kit's transistor netlist at
 the typical corner and 1.2 V. The SRAMs' charge is left out, since their
-internal capacitance is not given. Release 1.1's own standard cells draw
-29.568 mW at full load, 239.2 pC a cycle, which the same capacitance holds
-to 61 mV (5.1%).
+internal capacitance is not given. Release 1.3's standard cells draw
+25.275 mW at full load, 204.5 pC a cycle, which the same capacitance holds
+to 52 mV (4.3%).
 
 The cells go where the static drop is largest with only the clock network
-switching, which is the charge drawn at the clock edge. On the release
+switching, which is the charge drawn at the clock edge. On release 1.1's
 database 98.8% of the clock tree buffers, all 32 SRAM clock buffers, 48 of
-the 53 clock gates and every cell of the lane have decap cells within about
-25 um. They take 1.27 mm2, 46% of the free row area, and add 0.079 mW of
+the 53 clock gates and every cell of the lane had decap cells within about
+25 um; release 1.3's placement of them was not measured. They take 1.27 mm2, 46% of the free row area, and add 0.079 mW of
 leakage at the typical corner (0.020 mW slow, 0.293 mW fast), which is 0.17%
 of full-load power.
 
@@ -167,12 +162,12 @@ Clock          Frequency   Notes
 ``clk`` enters on Metal2 at the notch's top edge, 4.8 um right of the inner
 corner, where the root of the block's tree and the frame sequencer sit.
 ``ring_clk`` enters at the left end of the top edge, above the ring node. The
-tree is built of buffers alone. The root-level clock gates stand at the inner
-corner. Each SRAM is clocked from the output of the clock gate above its
-capture registers through two buffers of its own, so it takes the edge ahead
-of the registers around it, which gives its inputs hold margin and its read
-data setup margin. The SRAM clock pins are therefore left out of the
-insertion delays below.
+tree is built of buffers alone. The register tree starts behind a chain of six
+buffers at the ``clk`` pin, and each SRAM is clocked through a copy of the
+clock gate above its registers, on a trunk of its own off the pin, so it takes
+the edge ahead of the registers around it, which gives its inputs hold margin
+and its read data setup margin. The SRAM clock pins are therefore left out of
+the insertion delays below.
 
 The insertion delay from each clock pin to the registers was measured in
 openroad (``make integration-figures``) on the routed layout with the flow's
@@ -187,27 +182,30 @@ fast one.
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    2.537 / 3.262           1.129 / 1.381           2.850 / 1.256
-typ     1.650 / 2.143           0.715 / 0.874           1.864 / 0.795
-fast    1.136 / 1.500           0.468 / 0.576           1.295 / 0.526
+slow    2.996 / 3.725           1.089 / 1.309           3.310 / 1.214
+typ     1.927 / 2.406           0.684 / 0.829           2.131 / 0.767
+fast    1.318 / 1.644           0.456 / 0.553           1.457 / 0.509
 ======  ======================  ======================  =================
 
-The figures cover the 5,957 flop clock pins on ``clk`` (24 of them spare
-flops) and the 365 register clock pins on ``ring_clk`` (360 flops, the
-lockup latch and four spare flops). The 19 SRAM clock pins are left out, as
-in the port budgets. In scan shift the ring registers take ``clk`` and
-arrive with the core's. The sign-off run gave means of 3.122, 2.035 and
-1.406 ns for ``clk`` and 1.299, 0.803 and 0.520 ns for ``ring_clk`` at the
-slow, typical and fast corners, which is 0.272, 0.171 and 0.111 ns later
-for ``clk`` than the flow's extraction gave.
+The figures cover the 5,959 flop clock pins on ``clk`` and the 365 register
+clock pins on ``ring_clk`` (360 flops, the lockup latch and four spare
+flops). The 19 SRAM clock pins are left out, as in the port budgets; they are
+clocked at 1.38 to 1.99 ns at the slow corner and 0.61 to 0.88 ns at the
+fast. In scan shift the ring registers take ``clk`` and arrive with the
+core's. The sign-off run gave means of 3.549, 2.261 and 1.532 ns for ``clk``
+and 1.252, 0.776 and 0.507 ns for ``ring_clk`` at the slow, typical and fast
+corners, which is 0.239, 0.130 and 0.075 ns later for ``clk`` than the flow's
+extraction gave.
 
 The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
 should see its clock edge when the block's registers see theirs. By the
-flow's extraction that is 2.85 ns at the slow corner, 1.86 ns at the typical
-and 1.30 ns at the fast after the edge at the ``clk`` pin. The chip should
-also allow for the later sign-off means of 3.12, 2.04 and 1.41 ns. An early
+flow's extraction that is 3.31 ns at the slow corner, 2.13 ns at the typical
+and 1.46 ns at the fast after the edge at the ``clk`` pin, about 0.46 ns later
+than in release 1.2, since the register tree now starts behind six buffers.
+The chip should also allow for the later sign-off means of 3.55, 2.26 and
+1.53 ns. An early
 launch at the notch or a late capture on the left edge eats hold margin, and
 a late launch or an early capture eats the 3.9 and 4.9 ns budgets.
 
@@ -301,7 +299,7 @@ At the notch the chip must meet these:
 - the pixel stream arrives at the pins at most 3.9 ns after the block's mean
   ``clk`` arrival, at the slow corner;
 - it changes no earlier than that mean arrival, at the fast corner, where
-  the block keeps only 0.083 ns of hold margin;
+  the block keeps only 0.103 ns of hold margin;
 - ``s_axis_tready`` reaches the readout block's register within 3.9 ns,
   including its setup and any clock difference, into at most 10 fF;
 - every input has a slew no slower than a ``sg13g2_buf_4`` gives at the
@@ -314,7 +312,7 @@ On the left edge the chip must meet these:
 - the AGC stage's hold is met with data that may change at the block's mean
   ``clk`` arrival, so its clock must not arrive later than that;
 - ``m_axis_tready`` arrives within 4.9 ns and changes no earlier than the
-  mean arrival, where the block keeps 0.158 ns of hold margin.
+  mean arrival, where the block keeps 0.125 ns of hold margin.
 
 The block's own margins on these paths, measured in the same openroad
 sessions as the insertion delay:
@@ -322,14 +320,14 @@ sessions as the insertion delay:
 ===============================  ===================  ==================
 Paths                            Setup, slow (ns)     Hold, fast (ns)
 ===============================  ===================  ==================
-pixel stream in                  1.536                0.083
-``s_axis_tready`` out            3.547                0.626
-corrected stream out             2.563                0.489
-``m_axis_tready`` in             1.597                0.158
-ring in                          17.375               0.120
-ring out                         19.688               0.361
-scan in                          2.207                0.055
-test out                         1.712                0.401
+pixel stream in                  1.313                0.103
+``s_axis_tready`` out            2.979                0.810
+corrected stream out             3.181                0.164
+``m_axis_tready`` in             1.462                0.125
+ring in                          17.967               0.183
+ring out                         19.678               0.340
+scan in                          1.604                0.084
+test out                         2.285                0.298
 ===============================  ===================  ==================
 
 The sign-off run met every port path in every mode at every corner.
@@ -391,7 +389,7 @@ Port                Use
 Scan shift runs on ``clk`` at up to 25 MHz with ``test_mode`` high and both
 resets held high. In test mode the ring domain takes ``clk`` through its
 clock mux and every reset synchronizer passes its pin straight through, so
-the chains never reset themselves. Every flop of the block but the 28 spare
+the chains never reset themselves. Every flop of the block but the 30 spare
 flops is a scan flop on one of eight chains. We counted the chains by
 tracing the routed netlist from each ``test_scan_in[i]`` to
 ``test_scan_out[i]``, through buffers and the lockup latch
@@ -431,7 +429,7 @@ the offset table at zero, so the table must be loaded again afterwards.
 Spare cells
 -----------
 
-The block holds 392 spare cells in fourteen clusters, so that a later function
+The block holds 420 spare cells in fifteen clusters, so that a later function
 change can be made in the metal layers alone. Their mix and places are in the
 specification's floorplan section. Every spare's name starts with ``spare_``.
 Their inputs are tied by the cluster's own tie cells and their outputs are
@@ -440,10 +438,8 @@ in the routed and the logical netlist alike, and the chip's flow must keep
 them. The two scan flops of a cluster are clocked from the branch of the
 registers nearest to them and are on no scan chain.
 
-Release 1.2 uses eleven of them: four inverters of the ``ring`` cluster, a
-nand2 and both mux2 of the same cluster, and four inverters of the ``motion``
-cluster (the specification's section on release 1.2). The chip's flow must keep
-the others unconnected, as before.
+In release 1.3 every spare is unused, since its RTL carries release 1.2's
+change. The chip's flow must keep them unconnected.
 
 Layers and keep-outs
 --------------------
@@ -497,8 +493,8 @@ bench run and window of each figure, the ratios against the targets and the
 static-drop figures.
 
 The chip should plan its supply with the full-load window, which is the
-block's highest steady draw. Full load is 46.297 mW, 38.6 mA a rail at
+block's highest steady draw. Full load is 42.005 mW, 35.0 mA a rail at
 1.2 V, and the static-drop figures above are taken at 1.25 times that. The
-sign-off command's ``power_mw`` of 32.65 mW is an average over its whole
+sign-off command's ``power_mw`` of 28.74 mW is an average over its whole
 workload run with macros taken from the timer's own estimate, so it is not
 a figure to budget with. :doc:`power` sets the two side by side.

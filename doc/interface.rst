@@ -119,7 +119,7 @@ Address  Name                    Type  Reset   Content
 0x13     ``FRAME_COUNT``         RO    0x00    frames completed since ``rst_n``, modulo 256
 =======  ======================  ====  ======  ===================================================
 
-The reset values are those of release 1.2. After ``rst_n`` alone, ``ring_rst_n``
+The reset values are those of releases 1.2 and 1.3. After ``rst_n`` alone, ``ring_rst_n``
 alone or both, ``UPDATE_RATE`` reads 0x08 and the core updates at 8/256 until
 another rate is written and transferred, since the core's own reset
 configuration and the ring node's staged register both hold 0x08.
@@ -139,6 +139,12 @@ Register         Release 1.1   Release 1.2   Effect
                                              without writing the rate learns at
                                              8/256 a frame
 ===============  ============  ============  ====================================
+
+Release 1.3 changes nothing at the ports or in the register map, and reads
+``VERSION`` as 0x02 like release 1.2, whose function it keeps. Release 1.2
+held the two changed rate bits of the ring node's register and of the core's
+configuration inverted in their flops, so scan read them inverted. Release 1.3
+holds them true, so test patterns for release 1.2 do not serve release 1.3.
 
 ``STATUS``: bit 0 core in reset, bit 1 table operation pending, bit 2 prefetch
 ready, bit 3 configuration transfer pending, bit 4 frame in progress, bit 5

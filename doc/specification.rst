@@ -449,9 +449,8 @@ Before the clock tree is built, a cluster's two flops are connected to the
 clock net of the register nearest to them, gated or not. The tree builder then
 gives them a leaf of the branch that clocks their neighbours, so a change that
 uses one needs no clock wiring, and the tree grows no branch of its own for
-them, as it did when they hung on the root clock. Fourteen clusters clock their
-flops from a unit's gated clock and one (``bank_row2_left``) from the
-free-running ``clk``. The flops are left free of
+them, as it did when they hung on the root clock. Every cluster clocks its
+flops from a unit's gated clock. The flops are left free of
 dont_touch, because the tree builder refuses a dont_touch register. D, SCD and
 SCE are tied low and RESET_B high, so each flop holds 0 after its first clock
 edge, and they are on no scan chain. A change that uses one would stitch it
@@ -463,20 +462,20 @@ crowded 30 um square within 90 um of the centre of the cells it serves:
 =====================  ==============================================  ===============
 Cluster                Near                                            Centre (um)
 =====================  ==============================================  ===============
-``input``              input stage (``u_input``)                       (1635, 555)
-``lane``               correction lane and its multipliers             (1605, 795)
+``input``              input stage (``u_input``)                       (1575, 645)
+``lane``               correction lane and its multipliers             (1605, 645)
 ``update``             update path (``u_update_path``)                 (1035, 825)
-``motion``             motion unit                                     (525, 675)
-``sequencer``          sequencer                                       (1545, 1995)
-``output``             output stage on the left edge                   (225, 765)
-``ring``               ring node, in the exclusive region              (165, 2355)
-``memory_test``        memory test, in the exclusive region            (405, 2445)
-``bridge``             the bridge's copy of the core's configuration   (675, 945)
-``bank_row0_left``     banks 0 and 1, bottom channel                   (1245, 1065)
-``bank_row0_right``    banks 2 and 3, bottom channel                   (2895, 1095)
-``bank_row1_left``     banks 4 and 5, middle channel                   (1185, 1935)
-``bank_row1_right``    banks 6 and 7, middle channel                   (2895, 1935)
-``bank_row2_left``     banks 8 and 9, middle channel                   (1185, 2085)
+``motion``             motion unit                                     (495, 555)
+``sequencer``          sequencer                                       (1395, 2085)
+``output``             output stage on the left edge                   (165, 645)
+``ring``               ring node, in the exclusive region              (135, 2385)
+``memory_test``        memory test, in the exclusive region            (315, 2475)
+``bridge``             the bridge's copy of the core's configuration   (495, 885)
+``bank_row0_left``     banks 0 and 1, bottom channel                   (1275, 1095)
+``bank_row0_right``    banks 2 and 3, bottom channel                   (2925, 1095)
+``bank_row1_left``     banks 4 and 5, middle channel                   (1185, 1965)
+``bank_row1_right``    banks 6 and 7, middle channel                   (2865, 1905)
+``bank_row2_left``     banks 8 and 9, middle channel                   (1215, 2025)
 ``bank_row2_right``    banks 10 and 11, middle channel                 (2895, 2055)
 =====================  ==============================================  ===============
 

@@ -224,3 +224,11 @@ Not done
   same offset, but did not measure it. Sign-off's next worst hold in shift is ``s_axis_tdata[63]`` at
   +0.053 ns.
 * The slow corner and the functional mode were not traced path by path.
+
+Closed in release 1.3
+---------------------
+
+Release 1.3's ECO stage extracts before it reads the constraints, uses the kit's cut resistances and the kit's
+rules scaled per corner as sign-off scales them, and chooses the reference register at the fast corner. On
+release 1.3's build its worst hold path in every mode reads within 10 ps of sign-off's
+(``runs/release_1_3.rst``, ECO stage against sign-off).

@@ -236,3 +236,124 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0 (rule deck)
      - n/a
      - :doc:`extra_rules`
+   * - r0 (1.3)
+     - 8c1de00
+     - routed, ECO, sign-off slack
+     - 38,057
+     - +0.933 (sign-off)
+     - 0
+     - +0.077 (fast)
+     - 7,993
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r3 (1.3)
+     - uncommitted, see record
+     - routed, ECO
+     - 36,866
+     - n/a
+     - n/a
+     - n/a
+     - 8,891
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r4 (1.3)
+     - uncommitted, see record
+     - routed, ECO, sign-off slack
+     - 36,493
+     - +0.620 (sign-off)
+     - 0
+     - +0.047 (fast, shift)
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r6 (1.3)
+     - uncommitted, see record
+     - routed, ECO
+     - 38,022
+     - n/a
+     - n/a
+     - n/a
+     - 7,379
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r12 (1.3)
+     - uncommitted, see record
+     - routed, ECO, sign-off slack
+     - 36,672
+     - +1.250 (sign-off)
+     - 0
+     - +0.106 (fast)
+     - 8,604
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r21 (1.3)
+     - uncommitted, see record
+     - routed, ECO, sign-off slack
+     - 35,586
+     - +1.111 (sign-off)
+     - 0
+     - +0.100 (fast)
+     - 12,178
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r22 (1.3)
+     - uncommitted, see record
+     - routed, ECO, sign-off slack
+     - 34,403
+     - +0.871 (sign-off)
+     - 0
+     - +0.072 (fast, shift)
+     - 12,681
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r26 (1.3)
+     - ead768f, in an outline derived from its netlist
+     - routed, ECO, sign-off slack
+     - 34,067
+     - +1.354 (sign-off)
+     - 0
+     - +0.103 (fast)
+     - 12,484
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r27 (1.3)
+     - uncommitted, see record
+     - routed, ECO, sign-off slack
+     - 35,575
+     - +1.216 (sign-off)
+     - 0
+     - +0.100 (fast)
+     - 12,178
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - r29 (1.3)
+     - fa69ac4
+     - routed, ECO, sign-off slack
+     - 34,308
+     - +1.264 (sign-off)
+     - 0
+     - +0.061 (fast, shift)
+     - 11,310
+     - 0
+     - n/a
+     - :doc:`release_1_3`
+   * - release 1.3
+     - fa69ac4
+     - whole sign-off, SIGNOFF PASS, buffer-targets open
+     - 34,296
+     - +1.264
+     - 0
+     - +0.061 (fast, shift)
+     - 11,310
+     - 0
+     - 657,285
+     - :doc:`release_1_3`
