@@ -20,6 +20,7 @@ a863a43, routed                862          0            1,771 s  pass
 142e80d, release, after ECO    862          0            1,835 s  pass
 66bae5f, release 1.1           862          0            1,787 s  pass
 19ae5df, release 1.2           862          0            1,896 s  pass
+fa69ac4, release 1.3           862          0            2,057 s  pass
 =============================  ===========  ===========  =======  ==========
 
 Release 1.1 adds the decap and spare cells and puts the notch pins on the
@@ -33,6 +34,11 @@ shares ``signoff/nuc_eco1_common.toml`` with ``signoff/nuc_eco1.toml``) ran
 the rules on the GDS of the clean checkout of 19ae5df, with the command of
 ``make eco-extra-rules``, while that checkout's sign-off ran: no shape missing, no cell differing, 862 rules, and every
 one of the nine marker databases empty.
+
+Release 1.3 is a new layout in the same outline. Its run of ``make
+extra-rules`` on the GDS of the clean checkout of fa69ac4, while that
+checkout's release bars ran, found no shape missing, no cell differing, 862
+rules, and every one of the nine marker databases empty.
 
 The release run's report, from the clean checkout of the release:
 
