@@ -87,3 +87,9 @@ TARGET_CHECK = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/le
 
 PICTURE = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/save_image.tcl
+
+# PATHS BY GROUP
+# laypnr times one mode at the slow corner and lists the endpoints under SLACK_MAX.
+PATH_RANKING = PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	$(LAYPNR) -threads $(NUM_CORES) -exit flow/rank_paths.tcl
