@@ -1,4 +1,5 @@
-set clk_period 9.708
+source constraints/grade.sdc
+set clk_period $core_period
 set ring_port_clock ring_clk
 source constraints/clocks.sdc
 
@@ -11,10 +12,10 @@ set_case_analysis 0 [get_ports test_scan_en]
 set_case_analysis 1 [get_ports test_bist_en]
 
 # STREAM BUDGETS
-set pixel_input_budget 3.9
-set pixel_ready_budget 3.9
-set pixel_output_budget 4.9
-set output_ready_budget 4.9
+set pixel_input_budget $pixel_budget
+set pixel_ready_budget $pixel_budget
+set pixel_output_budget $output_budget
+set output_ready_budget $output_budget
 
 source constraints/interfaces.sdc
 source constraints/crossings.sdc

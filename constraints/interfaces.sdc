@@ -40,6 +40,6 @@ set_output_delay {*}[at_mean_arrival clk] -min 0.0 $test_outputs
 # of a port budget, counted from its own clock's edge at the registers.
 set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival $ring_port_clock] 0.0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 9.708 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers also make the release time at the pin irrelevant for hold.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

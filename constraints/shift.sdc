@@ -1,3 +1,4 @@
+source constraints/grade.sdc
 set clk_period 40.0
 set ring_port_clock clk
 source constraints/clocks.sdc

@@ -1,20 +1,10 @@
-# The sign-off configuration of the block, without the rule decks' options (nuc.toml and nuc_extra_rules.toml
-# each add their own).
-include = "signoff/nuc.limits.toml"
+# The part of the block's sign-off configurations that both speed grades share: the design, the macros, the
+# allowed latch, the inserted scan ports, the crossings, the files of the one layout, the goal and the fault.
+# It includes no limits, since included files add up: nuc.toml (103 MHz) and nuc_120.toml (120 MHz) each include
+# their own locked limits and give their own modes, with the grade that the constraints read, and their own power
+# workload at their own clock.
 design = "design.json"
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -35,10 +25,6 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the chain outputs are tied low in the RTL"
-
-[power]
-mode = "func"
-workload = "test=workload"
 
 [[crossing]]
 scheme = "reset"
