@@ -4,6 +4,21 @@ DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RTL_FILES = $(DESIGN_RTL_FILES)
 MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 
+# SPEED GRADES
+# One layout, built to the faster grade, is signed off at both (specification, Speed grades). The constraints read
+# the grade from NUC_GRADE and have no default: synthesis, the layout flow and the ECO stage take the layout's
+# grade, and each check that reads the constraints names its grade.
+LAYOUT_GRADE = 120
+GRADES = 103 120
+GRADE_PERIOD_103 = 9.708
+GRADE_PERIOD_120 = 8.333
+export NUC_GRADE = $(LAYOUT_GRADE)
+
+# The grade of a check that reads the constraints or clocks the bench. own-checks runs each such check at every
+# grade, each into a folder of its grade.
+CHECK_GRADE = $(LAYOUT_GRADE)
+CHECK_PERIOD = $(GRADE_PERIOD_$(CHECK_GRADE))
+
 # ==============================================================================
 # LAYOUT FLOW
 # ==============================================================================
@@ -81,12 +96,12 @@ $(LAYOUT_RESULTS)/5_route.sdc: $(LAYOUT_RESULTS)/5_route.odb
 
 # ECO
 # Hold, electrical and setup repair on the extracted routed design, in every mode at both corners, then
-# incremental routing. The stage runs on every build and says in its log when it has nothing to change. Hold is
-# repaired to 0.04 ns, the target of 0.026 ns with the few picoseconds by which the stage's extraction reads hold
-# better than sign-off's and room for what the router changes after it. Setup is repaired to 1.2 ns, which keeps
-# release 1.2's slack at the slow corner less 0.1 ns (1.158 ns) with the same room.
+# incremental routing. The stage runs on every build and says in its log when it has nothing to change. It times
+# the layout's grade. Hold is repaired to 0.04 ns, the target of 0.026 ns with the few picoseconds by which the
+# stage's extraction reads hold better than sign-off's and room for what the router changes after it. Setup is
+# repaired to 0.1 ns at 120 MHz, room for the same differences at the slow corner.
 ECO_HOLD_MARGIN = 0.04
-ECO_SETUP_MARGIN = 1.2
+ECO_SETUP_MARGIN = 0.1
 
 # Sign-off extracts once with the kit's rules, and times the slow corner with every capacitance 1.12 times the
 # extracted one and the fast corner with 0.88 times. The stage extracts each corner with a copy of the rules whose
@@ -137,6 +152,39 @@ finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # VIEWS AND CHECKS
+# PATHS BY GROUP
+# Setup endpoints under RANK_SLACK at the slow corner in func and bist, ranked by group with the count under
+# RANK_LIMIT: on the placed design with ideal clocks and wires from placement, and on the final layout with its
+# tree and parasitics, at each grade.
+RANK_BUILD = build/rank
+RANK_SLACK = 3.0
+RANK_LIMIT = 1.0
+RANK_PLACED_ODB = $(LAYOUT_RESULTS)/3_place.odb
+RANK_FINAL_ODB = $(FINAL_ODB)
+RANK_FINAL_SPEF = $(FINAL_SPEF)
+
+.PHONY: rank-paths
+
+rank-paths:
+	mkdir -p $(RANK_BUILD)
+	for grade in $(GRADES); do \
+		for mode in func bist; do \
+			NUC_GRADE=$$grade MODE=$$mode ODB_FILE=$(RANK_PLACED_ODB) SPEF_FILE= PROPAGATED=0 SLACK_MAX=$(RANK_SLACK) \
+				PATH_COUNT=100000 REPORT_FILE=$(RANK_BUILD)/placed_$${grade}_$$mode.txt $(PATH_RANKING) \
+				> $(RANK_BUILD)/placed_$${grade}_$$mode.log 2>&1 || { tail -5 $(RANK_BUILD)/placed_$${grade}_$$mode.log; exit 1; }; \
+			NUC_GRADE=$$grade MODE=$$mode ODB_FILE=$(RANK_FINAL_ODB) SPEF_FILE=$(RANK_FINAL_SPEF) PROPAGATED=1 \
+				SLACK_MAX=$(RANK_SLACK) PATH_COUNT=100000 REPORT_FILE=$(RANK_BUILD)/final_$${grade}_$$mode.txt $(PATH_RANKING) \
+				> $(RANK_BUILD)/final_$${grade}_$$mode.log 2>&1 || { tail -5 $(RANK_BUILD)/final_$${grade}_$$mode.log; exit 1; }; \
+		done; \
+		echo "Placed, ideal clocks, $$grade MHz:"; \
+		python3 flow/rank_paths.py $(RANK_LIMIT) $(RANK_BUILD)/placed_$${grade}_func.txt $(RANK_BUILD)/placed_$${grade}_bist.txt || exit 1; \
+		echo "Final layout, $$grade MHz:"; \
+		python3 flow/rank_paths.py $(RANK_LIMIT) $(RANK_BUILD)/final_$${grade}_func.txt $(RANK_BUILD)/final_$${grade}_bist.txt || exit 1; \
+	done > $(RANK_BUILD)/ranking.txt.part; \
+		status=$$?; \
+		cat $(RANK_BUILD)/ranking.txt.part; \
+		test $$status -eq 0 && mv $(RANK_BUILD)/ranking.txt.part $(RANK_BUILD)/ranking.txt
+
 place-timing: $(LAYOUT_RESULTS)/3_place.odb
 	$(TIMING_REPORT) > $(FLOW_BUILD)/place_timing.rpt
 	grep -A12 "^tns" $(FLOW_BUILD)/place_timing.rpt
@@ -221,7 +269,9 @@ check-targets-fault: $(PLACED_DEF)
 	! DEF_FILE=$(FLOW_BUILD)/$(DESIGN)_turned.def $(TARGET_CHECK)
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $<
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml --early $< --out build/signoff/early_$$config || exit 1; \
+	done
 
 # SIGN-OFF
 # From a clean build: synthesis, the layout to GDS, then every check of the sign-off configuration.
@@ -231,8 +281,10 @@ early: $(PLACED_DEF)
 SIGNOFF_ARGS =
 
 # A target check whose miss stands in signoff/pending under its name is reported as open and does not fail the
-# target, as in CI. Every other check must pass.
+# target, as in CI. Every other check must pass. The one layout is signed off at each grade, one configuration
+# after the other.
 TARGET_CHECKS = buffer-targets
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_120
 
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
@@ -246,12 +298,15 @@ signoff:
 		grep "^FAIL" $(FLOW_BUILD)/$$check.log; \
 	done; \
 	echo $$status > $(FLOW_BUILD)/target_checks.status
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff.status
-	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status $(FLOW_BUILD)/signoff.status; do \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff_$$config.status; \
+	done
+	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
+		$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status); do \
 		echo "$$status: $$(cat $$status)"; \
 	done
-	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status $(FLOW_BUILD)/signoff.status \
-		| tr -d '\n')" = 000
+	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
+		$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status) | tr -d '\n')" = 0000
 
 # The kit's extra DRC rules on the final layout, in a run of their own.
 extra-rules: $(FINAL_GDS)
@@ -324,7 +379,7 @@ release-diff-fault: $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netl
 
 # THE BENCH ON THE FINAL NETLIST
 # Every run of design.json in the simulator, on the final netlist with its standard-cell models. Each run must pass.
-BENCH_BUILD = build/bench
+BENCH_BUILD = build/bench/$(CHECK_GRADE)
 BENCH_NETLIST = $(FINAL_NETLIST)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1].split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -334,7 +389,7 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1].spl
 bench-final: $(BENCH_NETLIST)
 	mkdir -p $(BENCH_BUILD)
 	for run in $(BENCH_RUNS); do \
-		$(SIMULATE) $(BENCH_NETLIST) $(BENCH_FILES) --top nuc_tb +test=$$run +period_ns=9.708 \
+		$(SIMULATE) $(BENCH_NETLIST) $(BENCH_FILES) --top nuc_tb +test=$$run +period_ns=$(CHECK_PERIOD) \
 			> $(BENCH_BUILD)/$$run.log 2>&1; \
 		echo "$$run: exit $$?, $$(grep -c -E 'FAIL|rror' $(BENCH_BUILD)/$$run.log) failure lines, $$(grep -c '^BENCH PASS' $(BENCH_BUILD)/$$run.log) pass lines"; \
 	done | tee $(BENCH_BUILD)/summary.txt
@@ -375,7 +430,7 @@ clean-checks:
 # Power from testbench activity, static drop and TopMetal2 spacing, on the routed design. POWER_STAGE=place
 # takes the placed design instead, with parasitics estimated from placement.
 POWER_STAGE = route
-POWER_BUILD = build/power/$(POWER_STAGE)
+POWER_BUILD = build/power/$(POWER_STAGE)/$(CHECK_GRADE)
 
 POWER_ROUTED_NETLIST = $(FINAL_NETLIST)
 POWER_ROUTED_SPEF = $(FINAL_SPEF)
@@ -403,11 +458,11 @@ POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(POWER_MACRO_
 # left. The fill window starts once a table fill has held the input off for 512 cycles, and the BIST window
 # 256 cycles into the memory test, in its first pair of offset banks. Each is 4,096 cycles.
 POWER_WINDOWS = full idle partial fill bist
-POWER_RUN_full = +test=workload +window=lines +frame=2 +first_line=8 +lines=16
-POWER_RUN_idle = +test=idle +window=gap +frame=1 +delay=2000 +cycles=4096
-POWER_RUN_partial = +test=partial +window=lines +frame=1 +first_line=8 +lines=16
-POWER_RUN_fill = +test=workload +window=fill +delay=512 +cycles=4096
-POWER_RUN_bist = +test=bist +window=bist +delay=256 +cycles=4096
+POWER_RUN_full = +test=workload +window=lines +frame=2 +first_line=8 +lines=16 +period_ns=$(CHECK_PERIOD)
+POWER_RUN_idle = +test=idle +window=gap +frame=1 +delay=2000 +cycles=4096 +period_ns=$(CHECK_PERIOD)
+POWER_RUN_partial = +test=partial +window=lines +frame=1 +first_line=8 +lines=16 +period_ns=$(CHECK_PERIOD)
+POWER_RUN_fill = +test=workload +window=fill +delay=512 +cycles=4096 +period_ns=$(CHECK_PERIOD)
+POWER_RUN_bist = +test=bist +window=bist +delay=256 +cycles=4096 +period_ns=$(CHECK_PERIOD)
 POWER_SDC = $(if $(filter bist,$*),constraints/bist.sdc,constraints/func.sdc)
 
 include tools/power.mk
@@ -415,14 +470,26 @@ include tools/power.mk
 .PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clean-power
 .PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
 
-own-checks: power power-groups ir-drop tm2-spacing clock-slew
+# Every check that reads the constraints or clocks the bench runs at each grade, one grade after the other.
+GRADE_CHECKS = power power-groups ir-drop clock-slew sram-lead
+
+.PHONY: grade-checks
+
+own-checks: tm2-spacing
+	status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory -k grade-checks CHECK_GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+grade-checks: $(GRADE_CHECKS)
 
 # POWER
 $(POWER_BUILD)/%.access: $(POWER_BUILD)/%.vcd checks/macro_access.py
 	python3 checks/macro_access.py $(POWER_BUILD)/$*.log $@ $(POWER_MACRO_LIBS) || (rm -f $@; exit 1)
 
 LAYOUT_SETUP = LEF_FILES="$(POWER_LEFS)" DEF_FILE=$(POWER_DEF)
-POWER_SETUP = $(LAYOUT_SETUP) LIB_FILES="$(POWER_LIBS)" SPEF_FILE=$(POWER_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+POWER_SETUP = NUC_GRADE=$(CHECK_GRADE) $(LAYOUT_SETUP) LIB_FILES="$(POWER_LIBS)" SPEF_FILE=$(POWER_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	ACTIVITY_SCOPE=power_window_tb/bench/dut MIN_ANNOTATED_PCT=95
 
 $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_DEF) $(POWER_SPEF) checks/power_report.tcl
@@ -433,14 +500,14 @@ $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_DEF) $(POWER_SPEF) check
 	grep -E "^Annotated pins|^Standard cells" $(POWER_BUILD)/$*.power.log
 
 power: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
-	python3 checks/power_targets.py $(POWER_BUILD)
+	python3 checks/power_targets.py $(POWER_BUILD) --grade $(CHECK_GRADE)
 
 # A window that never opens (a fourth frame of the partial run, which has three) must stop the simulation's
 # rule and leave a log that the access count refuses. The power of the full-load window read under a scope
 # that matches no pin must fail, and so must the targets on a copy of the figures whose idle window is the
 # full-load one, and on a copy whose full-load standard cells draw 28.2 mW, over 95% of release 1.2's.
 POWER_FAULT = $(POWER_BUILD)/fault
-POWER_RUN_late = +test=partial +window=lines +frame=4 +first_line=8 +lines=16
+POWER_RUN_late = +test=partial +window=lines +frame=4 +first_line=8 +lines=16 +period_ns=$(CHECK_PERIOD)
 
 power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 	mkdir -p $(POWER_FAULT)
@@ -456,13 +523,13 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 		test $$status -ne 0 && grep -q "^FAIL activity" $(POWER_FAULT)/scope.log
 	cp $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) $(POWER_FAULT)
 	cp $(POWER_BUILD)/full.power $(POWER_FAULT)/idle.power
-	python3 checks/power_targets.py $(POWER_FAULT) > $(POWER_FAULT)/targets.log; \
+	python3 checks/power_targets.py $(POWER_FAULT) --grade $(CHECK_GRADE) > $(POWER_FAULT)/targets.log; \
 		status=$$?; \
 		grep "idle" $(POWER_FAULT)/targets.log; \
 		test $$status -eq 1 && grep -q "^FAIL idle standard cells" $(POWER_FAULT)/targets.log
 	cp $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) $(POWER_FAULT)
 	awk '$$1 == "cells_mw" { $$2 = "28.2" } 1' $(POWER_BUILD)/full.power > $(POWER_FAULT)/full.power
-	python3 checks/power_targets.py $(POWER_FAULT) > $(POWER_FAULT)/recovered.log; \
+	python3 checks/power_targets.py $(POWER_FAULT) --grade 103 > $(POWER_FAULT)/recovered.log; \
 		status=$$?; \
 		grep "release 1.2" $(POWER_FAULT)/recovered.log; \
 		test $$status -eq 1 && grep -q "^FAIL full load standard cells / release 1.2's" $(POWER_FAULT)/recovered.log
@@ -572,7 +639,7 @@ tm2-spacing-fault: $(POWER_LAYOUT)
 # sign-off does. The rules are nominal, so the slow corner takes 12% more capacitance and the fast corner 12%
 # less, the spread that sign-off applies. The corners take their Liberty files as the integration figures do.
 # No target here depends on the layout files, so CLOCK_SLEW_DEF may name a layout built elsewhere.
-CLOCK_SLEW_BUILD = build/clock_slew
+CLOCK_SLEW_BUILD = build/clock_slew/$(CHECK_GRADE)
 CLOCK_SLEW_DEF = $(FINAL_DEF)
 CLOCK_SLEW_MODES = func bist shift
 CLOCK_SLEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -584,7 +651,7 @@ CLOCK_SLEW_SETUP = LEF_FILES="$(CLOCK_SLEW_LEFS)" CORNERS="slow typ fast" \
 
 # clock_slew_run DEF MODE ROOT NAME: one mode's check of the layout DEF with the constraints under ROOT, into
 # NAME.txt and NAME.log.
-clock_slew_run = $(CLOCK_SLEW_SETUP) DEF_FILE=$(1) MODE=$(2) SDC_ROOT=$(3) SDC_FILE=constraints/$(2).sdc \
+clock_slew_run = NUC_GRADE=$(CHECK_GRADE) $(CLOCK_SLEW_SETUP) DEF_FILE=$(1) MODE=$(2) SDC_ROOT=$(3) SDC_FILE=constraints/$(2).sdc \
 	WORK_DIR=$(dir $(4)) REPORT_FILE=$(4).txt \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/clock_slew.tcl > $(4).log 2>&1
 
@@ -636,6 +703,72 @@ clock-slew-fault:
 		grep "^FAIL" $(CLOCK_SLEW_FAULT)/unlimited.log; \
 		test $$status -eq 1 && grep -q "^FAIL clock slew: .* sets no set_max_transition -clock_path for clock clk" \
 			$(CLOCK_SLEW_FAULT)/unlimited.log
+
+# SRAM CLOCK LEAD
+# Each SRAM's clock must lead the registers on its read and write paths by the window that the specification
+# derives for its macro type, corner and grade (SRAM clock lead), kept in checks/sram_lead_window.txt. Each mode is
+# checked on the final layout, extracted as for the clock-slew check, at the check's grade. One session takes all
+# three corners, which give the same arrivals as a session of each corner alone.
+SRAM_LEAD_BUILD = build/sram_lead/$(CHECK_GRADE)
+SRAM_LEAD_DEF = $(FINAL_DEF)
+SRAM_LEAD_MODES = func bist shift
+SRAM_LEAD_WINDOW = checks/sram_lead_window.txt
+
+# sram_lead_run DEF MODE GRADE WINDOW NAME: one mode's check of the layout DEF at one grade, into NAME.txt and
+# NAME.log.
+sram_lead_run = $(CLOCK_SLEW_SETUP) DEF_FILE=$(1) MODE=$(2) NUC_GRADE=$(3) WINDOW_FILE=$(4) \
+	SDC_FILE=constraints/$(2).sdc WORK_DIR=$(dir $(5)) REPORT_FILE=$(5).txt \
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/sram_lead.tcl > $(5).log 2>&1
+
+.PHONY: sram-lead sram-lead-fault
+
+sram-lead:
+	mkdir -p $(SRAM_LEAD_BUILD)
+	rm -f $(SRAM_LEAD_BUILD)/*.txt
+	status=0; \
+	for mode in $(SRAM_LEAD_MODES); do \
+		$(call sram_lead_run,$(SRAM_LEAD_DEF),$$mode,$(CHECK_GRADE),$(SRAM_LEAD_WINDOW),$(SRAM_LEAD_BUILD)/$$mode); \
+		run_status=$$?; \
+		sed -n '/^SRAM clock lead/,/^Run time/p' $(SRAM_LEAD_BUILD)/$$mode.log; \
+		grep -E "^FAIL|^Error" $(SRAM_LEAD_BUILD)/$$mode.log; \
+		if test $$run_status -ne 0 || ! test -s $(SRAM_LEAD_BUILD)/$$mode.txt; then \
+			grep -q "^FAIL sram lead" $(SRAM_LEAD_BUILD)/$$mode.log || \
+				echo "FAIL sram lead: the $$mode session at grade $(CHECK_GRADE) stopped with status $$run_status ($(SRAM_LEAD_BUILD)/$$mode.log)"; \
+			status=1; \
+		fi; \
+	done; \
+	cat $(foreach mode,$(SRAM_LEAD_MODES),$(SRAM_LEAD_BUILD)/$(mode).txt) > $(SRAM_LEAD_BUILD)/sram_lead.txt; \
+	exit $$status
+
+# The same check must fail on a copy of the layout in which the clock pins of bank 0's macro hang on the leaf net
+# of its own read-data registers, so that it leads them by nothing, and on a copy of the window without the rows of
+# the base grade.
+SRAM_LEAD_FAULT = build/sram_lead/fault
+
+sram-lead-fault:
+	rm -rf $(SRAM_LEAD_FAULT)
+	mkdir -p $(SRAM_LEAD_FAULT)
+	net=$$(awk '/^NETS / { nets = 1 } nets && $$1 == "-" { net = $$2 } \
+		nets && index($$0, "( g_bank\\[0\\].u_bank.u_sram.read_data\\[0\\]$$_DFF_P_ CLK )") { print net; exit }' \
+		$(SRAM_LEAD_DEF)); \
+	test -n "$$net" && awk -v late="$$net" 'BEGIN { macro = "g_bank\\[0\\].u_bank.u_sram.u_macro" } \
+		/^NETS / { nets = 1 } \
+		nets { for (pin = 1; pin <= 2; pin++) { text = "( " macro (pin == 1 ? " A_CLK" : " A_BIST_CLK") " ) "; \
+			at = index($$0, text); if (at) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(text)); moved++ } } } \
+		nets && $$1 == "-" && $$2 == late { at = index($$0, " " late " "); \
+			$$0 = substr($$0, 1, at + length(late)) " ( " macro " A_CLK ) ( " macro " A_BIST_CLK )" \
+				substr($$0, at + length(late) + 1) } \
+		{ print } END { if (moved != 2) exit 1 }' $(SRAM_LEAD_DEF) > $(SRAM_LEAD_FAULT)/late_clock.def
+	$(call sram_lead_run,$(SRAM_LEAD_FAULT)/late_clock.def,func,$(LAYOUT_GRADE),$(SRAM_LEAD_WINDOW),$(SRAM_LEAD_FAULT)/late_clock); \
+		status=$$?; \
+		grep -E "^FAIL|g_bank\[0\]" $(SRAM_LEAD_FAULT)/late_clock.log; \
+		test $$status -eq 1 && grep -q "^FAIL sram lead: func fast: g_bank\[0\]\.u_bank\.u_sram\.u_macro leads its registers by" \
+			$(SRAM_LEAD_FAULT)/late_clock.log
+	grep -v "^lead 103 " $(SRAM_LEAD_WINDOW) > $(SRAM_LEAD_FAULT)/one_grade.txt
+	$(call sram_lead_run,$(SRAM_LEAD_DEF),func,103,$(SRAM_LEAD_FAULT)/one_grade.txt,$(SRAM_LEAD_FAULT)/one_grade); \
+		status=$$?; \
+		grep "^FAIL" $(SRAM_LEAD_FAULT)/one_grade.log; \
+		test $$status -eq 1 && grep -q "^FAIL sram lead: .* has no window for grade 103" $(SRAM_LEAD_FAULT)/one_grade.log
 
 clean-power:
 	rm -rf $(POWER_BUILD)

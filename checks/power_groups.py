@@ -3,6 +3,8 @@ import sys
 
 GROUPS = [
     ("clock_tree", "clock tree and clock gates"),
+    ("clock_root", "register tree root buffers"),
+    ("sram_clock", "SRAM clock trunk and gate copies"),
     ("flops", "flops and the lockup latch"),
     ("logic", "synthesized logic and buffers"),
     ("hold_buffers", "hold buffers"),

@@ -11,9 +11,11 @@ WINDOWS = [
 
 IDLE_CELLS_PCT = 15.0
 PARTIAL_TOTAL_PCT = 60.0
-# Release 1.3 recovers at least 5% of release 1.2's full-load standard-cell power.
+# Release 1.3 recovers at least 5% of release 1.2's full-load standard-cell power, at release 1.2's grade.
 RELEASE_1_2_FULL_CELLS_MW = 29.569
 RECOVERED_CELLS_PCT = 95.0
+RECOVERED_GRADE = "103"
+GRADES = ("103", "120")
 
 
 def read_figures(path):
@@ -34,10 +36,11 @@ def read_figures(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: power_targets.py POWER_FOLDER")
+    if len(sys.argv) != 4 or sys.argv[2] != "--grade" or sys.argv[3] not in GRADES:
+        print("FAIL power targets: usage: power_targets.py POWER_FOLDER --grade " + "|".join(GRADES))
         sys.exit(1)
     folder = sys.argv[1]
+    grade = sys.argv[3]
 
     power = {}
     for window, _ in WINDOWS:
@@ -48,7 +51,7 @@ def main():
         power[window] = read_figures(path)
 
     # TABLE
-    print("Power at typical (1.2 V, 25 C) from testbench activity, in mW")
+    print(f"Power at typical (1.2 V, 25 C) from testbench activity at the {grade} MHz grade, in mW")
     print(f"{'window':<9} {'ns':>9} {'cells':>8} {'macros':>8} {'total':>8}  basis")
     for window, description in WINDOWS:
         figures = power[window]
@@ -68,9 +71,10 @@ def main():
          PARTIAL_TOTAL_PCT, True),
         ("table fill macros / full load macros", power["fill"]["macro_mw"], full["macro_mw"], 100.0, False),
         ("memory BIST macros / full load macros", power["bist"]["macro_mw"], full["macro_mw"], 100.0, False),
-        ("full load standard cells / release 1.2's", full["cells_mw"], RELEASE_1_2_FULL_CELLS_MW,
-         RECOVERED_CELLS_PCT, True),
     ]
+    if grade == RECOVERED_GRADE:
+        checks.append(("full load standard cells / release 1.2's", full["cells_mw"], RELEASE_1_2_FULL_CELLS_MW,
+                       RECOVERED_CELLS_PCT, True))
     misses = 0
     for name, value, reference, limit_pct, inclusive in checks:
         ratio_pct = 100.0 * value / reference if reference > 0 else float("inf")

@@ -98,16 +98,20 @@ set before [cell_masters]
 # PORT BUDGETS
 # The budgets count from the register nearest the mean clock arrival, which is chosen as the constraints are
 # read. They are read again once the wires are extracted at the fast corner, where hold binds, so the choice
-# rests on the routed clock tree. Sign-off times each corner in a session of its own and chooses the register
-# at that corner alone, while the helper here would weigh every scene. The fast scenes alone are shown to it
-# while the constraints are read, so the stage times hold against the register that sign-off's fast session
-# takes (on release 1.3's layout the scenes together chose one 14 ps away from it).
+# rests on the routed clock tree. Sign-off times each mode and corner in a session of its own and chooses the
+# register there alone, while the helper here would weigh every scene. Each mode's constraints are read with
+# only that mode's fast scene shown to it, so the stage times hold against the register that sign-off's fast
+# session takes. With the scenes together, release 1.3's layout got one 14 ps away, and a layout of the faster
+# grade got a ring-node register that clk reaches only in scan shift, so func lost its clock latency at the ports.
 eco_extract $::env(RCX_RULES_FAST)
 rename ::sta::scenes ::sta::every_scene
-proc ::sta::scenes {} {
-  lmap scene [::sta::every_scene] {expr {[string match *fast [$scene name]] ? $scene : [continue]}}
+foreach {mode scene} {func fast bist bist_fast shift shift_fast} {
+  set ::shown_scene $scene
+  proc ::sta::scenes {} {
+    lmap scene [::sta::every_scene] {expr {[$scene name] eq $::shown_scene ? $scene : [continue]}}
+  }
+  read_sdc -mode $mode $::env([string toupper $mode]_SDC)
 }
-read_modes
 rename ::sta::scenes ""
 rename ::sta::every_scene ::sta::scenes
 propagate_clocks

@@ -619,6 +619,12 @@ foreach inst [$block getInsts] {
       || [dict exists $other_on_clock $inst])} {
     set group clock_tree
   }
+  # The buffers ahead of the register tree and the SRAMs' own trunk run in every cycle of the frame gap too.
+  if {$group eq "clock_tree" && [string match clkbuf_register_root_* [$inst getName]]} {
+    set group clock_root
+  } elseif {$group eq "clock_tree" && [string match *sram* [$inst getName]]} {
+    set group sram_clock
+  }
   puts $group_file "[$inst getName] $group"
   dict incr group_count $group
 }
