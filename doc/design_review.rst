@@ -142,3 +142,64 @@ Second round
      - The maintained-frame count is cleared by a frame with the update off
        and by BIST, so the gates stay closed for two frames.
      - Bench motion run with a freeze and a re-enable.
+
+120 MHz speed grade
+-------------------
+
+The plan of the faster grade (:doc:`speed_grade`) was reviewed for budget
+faults by a reader who had the requirements, the plan and limits, release
+1.3's documents and constraints, the sign-off command's description and the
+SRAM Liberty views (G1 to G4). The plan as written here was then reviewed by
+a reader who had only the requirements and the plan (P rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read-side budget took the bank read from the first row of the
+       ``A_DOUT`` table (8 ps of clock slew). At the allowed 0.38 ns it is
+       7.41 to 7.52 ns, 7.78 ns with the 5% derate, and with the capture
+       register's setup and 5% on the unshared clock paths a lead set at the
+       plan's bound fails by about 0.4 ns.
+     - serious
+     - The lower bound comes from the tables at the allowed slew and the real
+       load, with setup and the unshared-path derate. The lead script compares
+       derated arrivals.
+     - ``make sram-lead`` on the final layout at each corner and mode;
+       sign-off's setup at the slow corner on the capture registers.
+   * - G2
+     - Hold at the SRAM inputs bounds the lead from below, not from above. The
+       fast views ask 0.3 to 0.5 ns of hold on ``A_DIN``, ``A_BM`` and
+       ``A_ADDR``, so a lead of 0.3 ns at the fast corner needs hold buffers
+       on every macro input.
+     - serious
+     - Input hold at the fast corner is a lower bound, and the read data's own
+       hold is the hold-side upper bound.
+     - Sign-off's hold at the fast corner on the macro inputs, the hold-buffer
+       count (``make buffer-targets``, at most 1,400), ``make sram-lead``.
+   * - G3
+     - The two configurations cannot differ only in limits and the period
+       variable: a shared part that includes the base limits adds them to
+       ``nuc_120``, its power workload runs at design.json's 9.708 ns against
+       an 8.333 ns SDC, and the drop is judged at 103 MHz power.
+     - serious
+     - A common part with no limits, and each configuration with its own
+       locked limits and its own power workload at its own clock.
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS of ``nuc_120``
+       with its power and drop checks at 120 MHz.
+   * - G4
+     - The bank read is not the grade's limit. ``A_DOUT`` goes straight into
+       the capture register and the bank select is the next stage, while the
+       plan named the read as the limit.
+     - minor
+     - The plan ranks the placed worst paths by group at the grade's
+       constraints before naming a limit, and describes the read as macro to
+       capture register.
+     - ``make rank-paths``; the ranked tables before and after in the release
+       record.

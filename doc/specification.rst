@@ -352,6 +352,44 @@ scan shift has one clock and the chains never reset themselves. Clock gates
 take ``test_scan_en`` on their test enable. Eight scan chains run from
 ``test_scan_in[i]`` to ``test_scan_out[i]``.
 
+Speed grades
+------------
+
+The block is offered in two grades of the core clock, laid out once to the
+faster one. Both are signed off on the same routed layout:
+
+==========================  ===============  ===============
+Item                        103 MHz grade    120 MHz grade
+==========================  ===============  ===============
+``clk`` period, slow        9.708 ns         8.333 ns
+Pixel stream budget         3.9 ns           3.35 ns
+Corrected stream budget     4.9 ns           4.21 ns
+Ring port budget            18 ns            18 ns
+Clock crossing bound        9.708 ns         8.333 ns
+==========================  ===============  ===============
+
+Both grades time ``func`` and ``bist`` at the slow corner (1.08 V, 125 C) and
+hold at the fast corner. The setup uncertainty is 0.3 ns on ``clk`` and 1 ns
+on ``ring_clk``, and the hold uncertainty 50 ps. Scan shift and the ring clock
+run at 25 MHz at either grade, and the ring clock stays asynchronous to
+``clk``.
+
+The faster grade keeps the base grade's share of the period at each stream
+port: 3.9 / 9.708 of 8.333 ns is 3.348 ns and 4.9 / 9.708 of it is 4.206 ns,
+rounded up to 3.35 ns and 4.21 ns. A path to or from a stream port therefore
+loses less than a register-to-register path at the faster grade (0.825 ns and
+0.685 ns against 1.375 ns). A synchronizer or handshake path between the two
+clock domains is bounded by one core period, and so are the resets from their
+ports.
+
+Every other requirement holds at both grades: latency at most 13 cycles, frame
+time at most 49,500 cycles, at least 90% of the flops behind clock gates, idle
+standard-cell power at most 15% of full load, partial-load total power at most
+60% of full load, static drop within 1.6% per rail at 1.25 times full-load
+power, and clock-path slew at most 0.38 ns. Power is taken from the same bench
+windows, clocked at the grade's period. The constraints read the grade from
+``NUC_GRADE`` (103 or 120).
+
 Floorplan
 ---------
 
@@ -414,6 +452,208 @@ with a derate of 0.5), which for the same edge is 4/3 of the standard cells'
 20% to 80% slew, and each pin is compared in its own library's measure. The
 tree builder aims at the limit, and ``make clock-slew`` measures every pin of
 the clock network on the final layout, at each corner and in each mode.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM is clocked from the SRAM trunk (``clkbuf_sram_root`` on the
+``clk`` port, net ``clknet_sram_root``), through a copy of its registers'
+clock gate (``clkgate_sram_N``, an ``sg13g2_slgcp_1``) and two or more
+``sg13g2_buf_8``. The registers are clocked from the register tree, which
+starts behind ``REGISTER_ROOT_BUFFERS`` (six) ``sg13g2_buf_2`` at the same
+port (``flow/config.mk``, ``flow/clock_tree.tcl``). The chain delays every
+register alike, by 0.73 to 0.81 ns at the slow corner, 0.45 to 0.50 ns at
+typical and 0.30 to 0.33 ns at fast (early to late, at the output of
+``clkbuf_register_root_5``). The trunk is built on its own without balancing
+it against the register tree (``tools/clock_tree_build.tcl``). On the release
+1.3 layout it reaches the macro clock pins at 1.47 to 2.17 ns at the slow
+corner, while the registers around the macros see their clock at a mean of
+3.28 to 3.89 ns. Every macro's clock therefore arrives ahead of the clocks of
+its registers, and we call that margin the lead of the macro.
+
+The lead of a macro at a corner is the mean clock arrival of its registers
+less the clock arrival at its clock pins. Its registers are every register
+whose output reaches one of its inputs (address, data, bit mask, enables,
+BIST inputs) through combinational cells alone, and every register that
+takes its read data (``A_DOUT``, ``B_DOUT``) the same way. A walk stops at
+registers, ports, other macros and any cell on the clock network, so a
+clock gate is never a register. We take both arrivals from the ``clk`` port
+with the constraints' derates on the whole clock path. The register tree and
+the SRAM trunk part at the port, so reconvergence pessimism removes nothing,
+and sign-off times each path with these arrivals. Two figures follow:
+
+- the low lead, the registers' mean early arrival (x0.95) less the macro's
+  late arrival (x1.05), which the lower bounds hold,
+- the high lead, the registers' mean late arrival less the macro's early
+  arrival, which the upper bounds hold.
+
+A path starts or ends at one register, not at the mean. Each bound therefore
+also carries the spread, the farthest that any register of the set lies from
+the set's mean (early below, or late above). We allow 0.25, 0.20 and 0.15 ns
+at the slow, typical and fast corners. The worst spreads measured on the
+release 1.3 layout are 0.229, 0.159 and 0.126 ns (``g_bank[3]``). The SRAM
+hold tables are taken for clock slews up to 0.10 ns at the macro pins, where
+the layout has 0.059, 0.038 and 0.026 ns at most. ``make sram-lead`` holds
+both figures as limits besides the window.
+
+Window
+^^^^^^
+
+The window is the tightest of four bounds at each corner, rounded inwards to
+10 ps. Only the read setup and the input setup depend on the period, so the
+base grade differs only where they bind.
+
+=========  ======  ===========  ===========  ============  ============
+Macro      Corner  Lower (ns)   Upper 120    Upper 103     Binding upper
+=========  ======  ===========  ===========  ============  ============
+1024x64    slow    1.03         3.02         4.40          input setup
+1024x64    typ     0.69         3.89         3.89          read hold
+1024x64    fast    0.49         2.34         2.34          read hold
+1024x16    slow    0.88         5.89         6.48          input setup, read hold at 103
+1024x16    typ     0.64         3.80         3.80          read hold
+1024x16    fast    0.48         2.29         2.29          read hold
+2P 256x32  slow    1.04         4.71         4.71          read hold
+2P 256x32  typ     0.65         2.65         2.65          read hold
+2P 256x32  fast    0.48         1.61         1.61          read hold
+=========  ======  ===========  ===========  ============  ============
+
+The lower bound is the input hold bound everywhere. The four bounds before
+rounding (ns; the second figure of a pair is the 103 MHz grade):
+
+=========  ======  ==============  ==========  =============  =============  ==========
+Macro      Corner  Read setup      Input hold  Input setup    Gate enable    Read hold
+=========  ======  ==============  ==========  =============  =============  ==========
+1024x64    slow    0.483, -0.892   1.026       3.028, 4.403   5.465, 6.840   6.637
+1024x16    slow    0.316, -1.059   0.878       5.891, 7.266   6.688, 8.063   6.486
+2P 256x32  slow    -1.628, -3.003  1.030       4.781, 6.156   6.172, 7.547   4.719
+1024x64    typ     -2.829, -4.204  0.690       4.749, 6.124   6.497, 7.872   3.895
+1024x16    typ     -2.922, -4.297  0.634       6.492, 7.867   7.177, 8.552   3.810
+2P 256x32  typ     -4.200, -5.575  0.648       5.807, 7.182   6.846, 8.221   2.659
+1024x64    fast    -4.781, -6.156  0.485       5.785, 7.160   7.081, 8.456   2.345
+1024x16    fast    -4.839, -6.214  0.472       6.871, 8.246   7.462, 8.837   2.293
+2P 256x32  fast    -5.581, -6.956  0.480       6.441, 7.816   7.257, 8.632   1.619
+=========  ======  ==============  ==========  =============  =============  ==========
+
+Liberty figures are read from the macro views ``<macro>_slow_1p08V_125C``,
+``_typ_1p20V_25C`` and ``_fast_1p32V_m55C`` and from the standard-cell
+libraries ``sg13g2_stdcell_slow_1p08V_125C``, ``_typ_1p20V_25C`` and
+``_fast_1p32V_m40C``, interpolated linearly. Layout figures are measured on
+the release 1.3 layout, extracted with the kit's rules and scaled as
+sign-off scales them, in functional mode, and carry the derates.
+
+Read setup (lower bound)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read data must reach the capture register (``read_data``, an
+``sg13g2_sdfrbpq_1``) within the period:
+
+  L_low >= access x 1.05 + wire + setup + 0.3 + spread - T
+
+The access is the larger of ``cell_rise`` and ``cell_fall`` from the clock
+to the read data at the clock-slew limit of 0.38 ns and 0.020 pF. The
+median read-data load on the layout is 0.0052 to 0.0070 pF per macro at the
+slow corner and the largest is 0.0171 pF, so 0.020 pF covers every bit. In
+``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C`` the ``A_DOUT``
+``cell_rise`` rows at 0.3496 and 0.5952 ns read 7.3855, 7.3995, 7.4521 and
+7.4559, 7.4699, 7.5224 ns at 0.0051, 0.0100 and 0.0339 pF, which gives
+7.430 ns. The other macros give 7.271 ns (1024x16) and 5.420 ns (256x32,
+``B_DOUT``) at the slow corner, 4.472, 4.383 and 3.166 ns at typical, and
+2.760, 2.706 and 1.998 ns at fast. The capture register sits beside its
+macro, so the wire adds 0.001 ns at most. The setup is the largest
+``setup_rising`` of ``D`` in ``sg13g2_sdfrbpq_1`` and ``_2`` for clock and
+data slews up to 0.38 ns: 0.463, 0.308 and 0.203 ns. At 120 MHz the
+1024x64 bank needs 7.430 x 1.05 + 0.001 + 0.463 + 0.3 + 0.25 - 8.333 =
+0.483 ns of lead at the slow corner, and at 103 MHz it has 0.892 ns to
+spare. This bound never binds, because the input hold asks for more.
+
+Input hold (lower bound)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A new address or data launched by the access register must not reach the
+macro before its hold time after the macro's own clock:
+
+  L_low >= hold + 0.05 - (clock-to-Q + shortest input path) + spread
+
+The hold is the largest ``hold_rising`` of any input for clock slews up to
+0.10 ns and any data slew, which the smallest data slew sets. In the fast
+view of the 1024x64 macro the ``A_BM`` ``rise_constraint`` column at a data
+slew of 0.008 ns reads 0.4105, 0.4144, 0.4182, 0.4214 ns at clock slews of
+0.008, 0.0288, 0.0616, 0.1072 ns, which gives 0.427 ns. ``A_ADDR`` sets the
+other two macros with 0.3410 to 0.3918 ns in the same column, 0.416 ns.
+The slow view asks for 1.079, 0.936 and 1.064 ns, and the typical view
+0.658, 0.604 and 0.604 ns. The clock-to-Q and the shortest input path are
+measured together as the early arrival at the macro pin less the early clock
+arrival of its launch register, least over each group: 0.142, 0.144 and
+0.136 ns at fast (``test_address`` and ``access_data`` registers beside the
+macro), of which the ``sg13g2_sdfrbpq_1`` ``CLK`` to ``Q`` rise is 0.118 ns
+at 0.0186 ns and 0.001 pF, 0.112 ns derated. They are 0.353, 0.358 and
+0.334 ns at slow and 0.218, 0.220 and 0.206 ns at typical. The 1024x64 bank
+at fast needs 0.427 + 0.05 - 0.142 + 0.15 = 0.485 ns.
+
+Input setup (upper bound)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An input launched by the latest register must meet the macro's setup at the
+next macro edge:
+
+  L_high <= T - 0.3 - setup - (clock-to-Q + longest input path) - spread
+
+The setup is the largest ``setup_rising`` of any input for clock slews up to
+0.38 ns and data slews up to the pins' ``max_transition`` of 0.5952 ns. The
+``A_MEN`` ``fall_constraint`` row at a clock slew of 0.008 ns ends in
+0.6145, 0.7395, 0.9738 ns in the slow view, so 0.974 ns. The typical view
+gives 0.784 ns (``A_WEN``) and the fast view 0.662 ns (``A_MEN``). The
+longest input path is measured as the late arrival at the pin less the late
+clock arrival of its launch register: 3.781, 0.918 and 2.028 ns at slow. It
+is the BIST data register (``test_data``) that fans out to all the
+``A_BIST_DIN`` bits through a buffer tree. The 1024x64 bank at 120 MHz
+allows 8.333 - 0.3 - 0.974 - 3.781 - 0.25 = 3.028 ns.
+
+Clock-gate enable (upper bound)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate copy takes its enable from a register of the frame sequencer
+(``bank_enable``, ``update_enable``, ``motion_enable``) on the register
+tree, and its clock from the trunk, ahead of its macro by the trunk delay
+between the two. The enable must meet the copy's setup:
+
+  L_high <= T - 0.3 - setup - enable path - trunk delay - offset
+
+The setup is the largest ``sg13g2_slgcp_1`` ``GATE`` ``setup_rising`` for
+slews up to 0.38 ns: 0.324, 0.226 and 0.155 ns. The enable path is the
+clock-to-Q and the wire to ``GATE``, the trunk delay runs from the copy's
+``CLK`` to the macro's clock pins, and the offset is the enable register's
+late arrival less the mean of the macro's registers. Their sum is at most
+2.245, 1.021 and 1.538 ns at slow (``clkgate_sram_4`` of ``g_bank[2]``, with
+a 1.865 ns enable path and 0.380 ns of trunk), so this bound stays over
+2 ns above the input setup.
+
+Read hold (upper bound)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The read data of the next access must not reach the capture register before
+its hold time after the register's clock:
+
+  L_high <= access x 0.95 - hold - 0.05 - spread
+
+The access is the smaller of ``cell_rise`` and ``cell_fall`` at a clock
+slew of 0.008 ns and 0.0035 pF, below the least load on the layout
+(0.0038 pF). In the fast view of the 1024x64 macro the ``A_DOUT``
+``cell_fall`` row at 0.008 ns reads 2.6379, 2.6387, 2.6428 ns at 0.0008,
+0.0014 and 0.0051 pF, which gives 2.643 ns. The other macros give 2.589 and
+1.879 ns at fast, 4.290, 4.200 and 2.989 ns at typical and 7.172, 7.014 and
+5.153 ns at slow. The hold is the largest ``hold_rising`` of ``D`` in
+``sg13g2_sdfrbpq_1`` and ``_2``: -0.124, -0.070 and -0.034 ns. The
+1024x64 bank at fast allows 2.643 x 0.95 + 0.034 - 0.05 - 0.15 = 2.345 ns,
+and the line buffers, whose read is fastest, allow 1.619 ns.
+
+Check
+^^^^^
+
+``make sram-lead`` finds the register set of every macro on the final
+layout, measures both leads, the spread and the clock-pin slew in every mode
+at each corner and grade, and fails where one is outside the window of
+``checks/sram_lead_window.txt``.
 
 Spare cells
 ~~~~~~~~~~~
