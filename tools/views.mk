@@ -38,6 +38,21 @@ view_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEW_PVT_$(1)).lib \
 VIEW_MODES = func bist shift
 MODEL_MODES = func shift
 
+# SPEED GRADES
+# Every mode has its constraints at each grade. The base grade's views keep the plain names, and those of another
+# grade carry it (nuc_120_func.sdc, nuc_120_func_slow.lib). Scan shift times alike at every grade, so its models are
+# written once, at the base grade, and serve every grade.
+VIEW_BASE_GRADE = $(firstword $(GRADES))
+SHARED_MODEL_MODES = shift
+VIEW_SHIFT_PERIOD = 40
+view_base = $(filter $(VIEW_BASE_GRADE),$(1))
+view_name = $(DESIGN)$(if $(call view_base,$(1)),,_$(1))
+view_readback = $(VIEWS_READBACK)$(if $(call view_base,$(1)),,/$(1))
+view_sdc = $(VIEWS_BUILD)/$(call view_name,$(1))_$(2).sdc
+view_model_modes = $(if $(call view_base,$(1)),$(MODEL_MODES),$(filter-out $(SHARED_MODEL_MODES),$(MODEL_MODES)))
+view_model = $(VIEWS_BUILD)/$(call view_name,$(if $(filter $(SHARED_MODEL_MODES),$(2)),$(VIEW_BASE_GRADE),$(1)))_$(2)_$(3).lib
+view_clock_period = $(if $(filter shift,$(2)),$(VIEW_SHIFT_PERIOD),$(GRADE_PERIOD_$(1)))
+
 VIEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 VIEW_MACRO_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
@@ -49,8 +64,9 @@ VIEW_DEF = $(VIEWS_BUILD)/$(DESIGN).def
 VIEW_NETLIST = $(VIEWS_BUILD)/$(DESIGN).v
 VIEW_PHYSICAL_NETLIST = $(VIEWS_BUILD)/$(DESIGN)_physical.v
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(corner).spef)
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/$(DESIGN)_$(mode).sdc)
-VIEW_MODELS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDCS = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(grade),$(mode))))
+VIEW_MODELS = $(foreach grade,$(GRADES),$(foreach mode,$(call view_model_modes,$(grade)),$(foreach corner,$(VIEW_CORNERS),\
+	$(call view_model,$(grade),$(mode),$(corner)))))
 
 VIEW_LAYPNR = $(LAYPNR) -threads $(NUM_CORES) -exit
 VIEW_STA = $(STA) -no_init -threads $(NUM_CORES) -exit
@@ -104,43 +120,73 @@ $(VIEWS_BUILD)/$(DESIGN)_%.spef: $(VIEWS_WORK)/$(DESIGN)_nominal.spef
 	grep -q "^\*C_UNIT $(VIEW_RC_SCALE_$*) PF$$" $@ || (rm -f $@; exit 1)
 
 # CONSTRAINTS
-# Each mode as the chip reads it, one file of plain commands with the port budgets counted from the register whose
-# clock arrives nearest the mean. The models are written from a copy without the input drivers, whose delay would
-# otherwise count into every arc.
-$(VIEWS_BUILD)/$(DESIGN)_%.sdc: $(call view_source,$(VIEW_ODB)) $(VIEW_SPEFS) flow/views/constraints.tcl \
-		$(wildcard constraints/*.sdc)
-	mkdir -p $(VIEWS_WORK)
-	MODE=$* ODB_FILE=$(VIEW_ODB) SDC_FILE=$@ \
-		$(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(call view_libs,$(corner))" \
-		SPEF_FILE_$(corner)=$(VIEWS_BUILD)/$(DESIGN)_$(corner).spef) \
-		$(VIEW_LAYPNR) flow/views/constraints.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
-		|| (tail -20 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1)
-	grep -c "^set_input_delay\|^set_output_delay" $@ | sed 's/^/$(notdir $@): port delays /'
+# Each mode at each grade as the chip reads it, one file of plain commands with the port budgets counted from the
+# register whose clock arrives nearest the mean. The rule names the grade, since the flow's own grade is exported to
+# every recipe, and the written file must give the core clock that grade's period. The models are written from a
+# copy without the input drivers, whose delay would otherwise count into every arc.
+# view_period SDC PERIOD: the core clock of the constraint view SDC must have the period PERIOD.
+view_period = awk -v period=$(2) '$$1 == "create_clock" && $$3 == "clk" { found = $$5 } \
+	END { printf "%s: clk period %s ns, %s ns wanted\n", "$(notdir $(1))", found, period; exit (found == "" || found + 0 != period + 0) }' $(1)
+
+define constraint_rule
+$(call view_sdc,$(1),$(2)): $(call view_source,$(VIEW_ODB)) $(VIEW_SPEFS) flow/views/constraints.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $$(VIEWS_WORK)
+	NUC_GRADE=$(1) MODE=$(2) ODB_FILE=$$(VIEW_ODB) SDC_FILE=$$@ \
+		$$(foreach corner,$$(VIEW_CORNERS),LIB_FILES_$$(corner)="$$(call view_libs,$$(corner))" \
+		SPEF_FILE_$$(corner)=$$(VIEWS_BUILD)/$$(DESIGN)_$$(corner).spef) \
+		$$(VIEW_LAYPNR) flow/views/constraints.tcl > $$(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 \
+		|| (tail -20 $$(VIEWS_WORK)/sdc_$(1)_$(2).log; rm -f $$@; exit 1)
+	$$(call view_period,$$@,$(call view_clock_period,$(1),$(2))) || (rm -f $$@; exit 1)
+	grep -c "^set_input_delay\|^set_output_delay" $$@ | sed 's/^/$$(notdir $$@): port delays /'
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(eval $(call constraint_rule,$(grade),$(mode)))))
 
 $(VIEWS_WORK)/$(DESIGN)_%_model.sdc: $(VIEWS_BUILD)/$(DESIGN)_%.sdc
 	grep -v "^set_driving_cell" $< > $@
 
+# SHARED MODELS
+# The shift constraints of the grades differ in the reset bound alone, one core period, which never applies while
+# shift holds both resets by case analysis. The shared models wait for this comparison, which fails on any other
+# difference.
+# view_grade_difference BASE OTHER: the differing lines, and a failure unless each is the reset bound's value.
+view_grade_difference = test -s $(1) && test -s $(2) && diff $(1) $(2) | grep "^[<>]" \
+	| awk '{ print } !/get_ports \{rst_n\}\]\] [0-9.]+$$/ { other++ } END { exit (other > 0) }'
+
+$(VIEWS_WORK)/$(DESIGN)_%_grades.txt: $(foreach grade,$(GRADES),$(call view_sdc,$(grade),%))
+	rm -f $@ $@.part
+	for other in $(wordlist 2,$(words $^),$^); do \
+		echo "$< against $$other" >> $@.part; \
+		$(call view_grade_difference,$<,$$other) >> $@.part \
+			|| { cat $@.part; echo "FAIL $*: $$other differs from $< in more than the reset bound"; exit 1; }; \
+	done
+	mv $@.part $@
+	cat $@
+
 # TIMING MODELS
-# One session a mode and corner.
+# One session a grade, mode and corner.
 define model_rule
-$(VIEWS_BUILD)/$(DESIGN)_$(1)_$(2).lib: $(call view_source,$(VIEW_ODB)) $(VIEWS_BUILD)/$(DESIGN)_$(2).spef \
-		$(VIEWS_WORK)/$(DESIGN)_$(1)_model.sdc flow/views/timing_model.tcl
-	ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEWS_BUILD)/$(DESIGN)_$(2).spef SDC_FILE=$(VIEWS_WORK)/$(DESIGN)_$(1)_model.sdc \
-		LIB_FILES="$(call view_libs,$(2))" LIBRARY_NAME=$(DESIGN)_$(1)_$(VIEW_PVT_$(2)) LIBERTY_FILE=$$@ \
-		$(VIEW_LAYPNR) flow/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 \
-		|| (tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; rm -f $$@; exit 1)
-	grep -E "WARNING|ERROR" $(VIEWS_WORK)/model_$(1)_$(2).log || true
+$(call view_model,$(1),$(2),$(3)): $(call view_source,$(VIEW_ODB)) $(VIEWS_BUILD)/$(DESIGN)_$(3).spef \
+		$(VIEWS_WORK)/$(call view_name,$(1))_$(2)_model.sdc flow/views/timing_model.tcl \
+		$(if $(filter $(SHARED_MODEL_MODES),$(2)),$(VIEWS_WORK)/$(DESIGN)_$(2)_grades.txt)
+	ODB_FILE=$$(VIEW_ODB) SPEF_FILE=$$(VIEWS_BUILD)/$$(DESIGN)_$(3).spef SDC_FILE=$$(VIEWS_WORK)/$(call view_name,$(1))_$(2)_model.sdc \
+		LIB_FILES="$$(call view_libs,$(3))" LIBRARY_NAME=$(call view_name,$(1))_$(2)_$$(VIEW_PVT_$(3)) LIBERTY_FILE=$$@ \
+		$$(VIEW_LAYPNR) flow/views/timing_model.tcl > $$(VIEWS_WORK)/model_$(1)_$(2)_$(3).log 2>&1 \
+		|| (tail -20 $$(VIEWS_WORK)/model_$(1)_$(2)_$(3).log; rm -f $$@; exit 1)
+	grep -E "WARNING|ERROR" $$(VIEWS_WORK)/model_$(1)_$(2)_$(3).log || true
 endef
-$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(call view_model_modes,$(grade)),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call model_rule,$(grade),$(mode),$(corner))))))
 
 # READ-BACK
-# Every view is read once. laypnr reads the abstract and the DEF and routes the abstract in a test top, and KLayout
-# holds the pin channels against the GDS. sta reads both netlists, the parasitics and every mode's constraints at each
-# corner, then each model as one instance, timed against the same budgets as the block's own netlist. A missing or
-# unreadable view fails.
-VIEW_COMPARE_SDCS = $(foreach mode,$(MODEL_MODES),$(VIEWS_WORK)/$(DESIGN)_$(mode)_compare.sdc)
-VIEW_READBACK_LOGS = $(VIEWS_READBACK)/layout.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS_READBACK)/timing_$(corner).log) \
-	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_READBACK)/model_$(mode)_$(corner).log))
+# laypnr reads the abstract and the DEF and routes the abstract in a test top, and KLayout holds the pin channels
+# against the GDS. At each grade, sta reads both netlists, the parasitics and every mode's constraints at each
+# corner, then each model that the grade uses as one instance, timed against the same budgets as the block's own
+# netlist. The shared shift models are timed against the shift constraints of every grade. A missing or unreadable
+# view fails. The base grade's logs stand in the read-back folder and those of another grade in a folder of its own.
+view_compare_sdcs = $(foreach mode,$(MODEL_MODES),$(VIEWS_WORK)/$(call view_name,$(1))_$(mode)_compare.sdc)
+VIEW_READBACK_LOGS = $(VIEWS_READBACK)/layout.log \
+	$(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),$(call view_readback,$(grade))/timing_$(corner).log) \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_readback,$(grade))/model_$(mode)_$(corner).log)))
 
 # The budgets without input drivers and without reference pins, for the block and the model alike. The model's copy
 # also leaves out the design's name, since there the model is one instance under a top of its own.
@@ -169,44 +215,51 @@ $(VIEWS_READBACK)/layout.log: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) f
 	grep -E "^abstract|^pin|^DEF|READ-BACK|^routing trial|WARNING" $@
 
 define timing_readback_rule
-$(VIEWS_READBACK)/timing_$(1).log: $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEWS_BUILD)/$(DESIGN)_$(1).spef $(VIEW_SDCS) \
-		$(VIEW_COMPARE_SDCS) flow/views/read_timing.tcl
-	mkdir -p $(VIEWS_READBACK)/tables
-	CORNER=$(1) DESIGN=$(DESIGN) LIB_FILES="$(call view_libs,$(1))" NETLIST_FILE=$(VIEW_NETLIST) \
-		PHYSICAL_NETLIST_FILE=$(VIEW_PHYSICAL_NETLIST) SPEF_FILE=$(VIEWS_BUILD)/$(DESIGN)_$(1).spef \
-		SDC_FILES="$(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS_BUILD)/$(DESIGN)_$(mode).sdc)" \
-		COMPARE_SDC_FILES="$(foreach mode,$(MODEL_MODES),compare_$(mode) $(VIEWS_WORK)/$(DESIGN)_$(mode)_compare.sdc)" \
-		TABLE_DIR=$(VIEWS_READBACK)/tables $(VIEW_STA) flow/views/read_timing.tcl > $$@.part 2>&1 \
+$(call view_readback,$(1))/timing_$(2).log: $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEWS_BUILD)/$(DESIGN)_$(2).spef \
+		$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(1),$(mode))) $(call view_compare_sdcs,$(1)) flow/views/read_timing.tcl
+	mkdir -p $(call view_readback,$(1))/tables
+	CORNER=$(2) DESIGN=$$(DESIGN) LIB_FILES="$$(call view_libs,$(2))" NETLIST_FILE=$$(VIEW_NETLIST) \
+		PHYSICAL_NETLIST_FILE=$$(VIEW_PHYSICAL_NETLIST) SPEF_FILE=$$(VIEWS_BUILD)/$$(DESIGN)_$(2).spef \
+		SDC_FILES="$(foreach mode,$(VIEW_MODES),$(mode) $(call view_sdc,$(1),$(mode)))" \
+		COMPARE_SDC_FILES="$(foreach mode,$(MODEL_MODES),compare_$(mode) $(VIEWS_WORK)/$(call view_name,$(1))_$(mode)_compare.sdc)" \
+		TABLE_DIR=$(call view_readback,$(1))/tables $$(VIEW_STA) flow/views/read_timing.tcl > $$@.part 2>&1 \
 		|| (grep -E "FAIL|Error" $$@.part; exit 1)
 	mv $$@.part $$@
-	grep -E "netlist:|^parasitics|^constraints|READ-BACK" $$@
-	grep -c "^Warning" $$@ | sed 's/^/warnings: /'
+	grep -E "netlist:|^parasitics|^constraints|READ-BACK" $$@ | sed 's/^/grade $(1): /'
+	grep -c "^Warning" $$@ | sed 's/^/grade $(1): warnings: /'
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_readback_rule,$(corner))))
+$(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_readback_rule,$(grade),$(corner)))))
 
 define model_readback_rule
-$(VIEWS_READBACK)/model_$(1)_$(2).log: $(VIEWS_BUILD)/$(DESIGN)_$(1)_$(2).lib $(VIEW_NETLIST) \
-		$(VIEWS_WORK)/$(DESIGN)_$(1)_compare_model.sdc $(VIEWS_READBACK)/timing_$(2).log flow/views/compare_model.tcl
-	DESIGN=$(DESIGN) MODEL_FILE=$(VIEWS_BUILD)/$(DESIGN)_$(1)_$(2).lib NETLIST_FILE=$(VIEW_NETLIST) \
-		SDC_FILE=$(VIEWS_WORK)/$(DESIGN)_$(1)_compare_model.sdc BLOCK_TABLE=$(VIEWS_READBACK)/tables/compare_$(1)_$(2).txt \
-		WORK_DIR=$(VIEWS_READBACK) $(VIEW_STA) flow/views/compare_model.tcl > $$@.part 2>&1 \
+$(call view_readback,$(1))/model_$(2)_$(3).log: $(call view_model,$(1),$(2),$(3)) $(VIEW_NETLIST) \
+		$(VIEWS_WORK)/$(call view_name,$(1))_$(2)_compare_model.sdc $(call view_readback,$(1))/timing_$(3).log \
+		flow/views/compare_model.tcl
+	DESIGN=$$(DESIGN) MODEL_FILE=$(call view_model,$(1),$(2),$(3)) NETLIST_FILE=$$(VIEW_NETLIST) \
+		SDC_FILE=$(VIEWS_WORK)/$(call view_name,$(1))_$(2)_compare_model.sdc \
+		BLOCK_TABLE=$(call view_readback,$(1))/tables/compare_$(2)_$(3).txt \
+		WORK_DIR=$(call view_readback,$(1)) $$(VIEW_STA) flow/views/compare_model.tcl > $$@.part 2>&1 \
 		|| (grep -E "FAIL|Error" $$@.part; exit 1)
 	mv $$@.part $$@
-	grep -E "^model|largest|READ-BACK" $$@
-	grep -c "^Warning" $$@ | sed 's/^/warnings: /'
+	grep -E "^model|largest|READ-BACK" $$@ | sed 's/^/grade $(1): /'
+	grep -c "^Warning" $$@ | sed 's/^/grade $(1): warnings: /'
 endef
-$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_readback_rule,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call model_readback_rule,$(grade),$(mode),$(corner))))))
 
 views-readback: $(VIEW_READBACK_LOGS)
 
 # FAULT
 # The layout read-back on a copy of the abstract cut off halfway must fail, and so must the pin channel check on
 # channels widened by 3 um, which then take in the neighbouring pixel inputs' metal, the routing trial on the stock
-# abstract, whose obstructions fill the notch, and the model read-back when the model is missing.
+# abstract, whose obstructions fill the notch, and the model read-back when the model is missing. Of the grades, the
+# period check must refuse the faster grade's func constraints against the base grade's period, and the shift
+# comparison must refuse a copy of the faster grade's shift constraints whose clk has the core period.
 VIEWS_FAULT = $(VIEWS_BUILD)/fault
+VIEW_FAULT_GRADE = $(lastword $(GRADES))
 
 views-fault: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) $(VIEWS_WORK)/$(DESIGN)_func_compare_model.sdc \
-		$(VIEWS_READBACK)/timing_slow.log
+		$(VIEWS_READBACK)/timing_slow.log $(call view_sdc,$(VIEW_FAULT_GRADE),func) \
+		$(foreach grade,$(GRADES),$(call view_sdc,$(grade),shift))
 	mkdir -p $(VIEWS_FAULT)
 	head -c $$(($$(stat -c %s $(VIEW_LEF)) / 2)) $(VIEW_LEF) > $(VIEWS_FAULT)/$(DESIGN)_truncated.lef
 	LEF_FILE=$(VIEWS_FAULT)/$(DESIGN)_truncated.lef PIN_FILE=$(VIEW_PINS) DEF_FILE=$(VIEW_DEF) $(VIEW_LAYOUT_READ) \
@@ -231,6 +284,19 @@ views-fault: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) $(
 		status=$$?; \
 		grep "^FAIL" $(VIEWS_FAULT)/model.log; \
 		test $$status -ne 0 && grep -q "^FAIL missing view" $(VIEWS_FAULT)/model.log
+	$(call view_period,$(call view_sdc,$(VIEW_FAULT_GRADE),func),$(GRADE_PERIOD_$(VIEW_BASE_GRADE))); \
+		status=$$?; \
+		echo "period check of $(notdir $(call view_sdc,$(VIEW_FAULT_GRADE),func)) at grade $(VIEW_BASE_GRADE): exit $$status, 1 wanted"; \
+		test $$status -eq 1
+	sed 's/^\(create_clock -name clk -period\) [0-9.]*/\1 $(GRADE_PERIOD_$(VIEW_FAULT_GRADE))/' \
+		$(call view_sdc,$(VIEW_FAULT_GRADE),shift) > $(VIEWS_FAULT)/$(DESIGN)_core_period_shift.sdc
+	! cmp -s $(call view_sdc,$(VIEW_FAULT_GRADE),shift) $(VIEWS_FAULT)/$(DESIGN)_core_period_shift.sdc
+	$(call view_grade_difference,$(call view_sdc,$(VIEW_BASE_GRADE),shift),$(VIEWS_FAULT)/$(DESIGN)_core_period_shift.sdc) \
+		> $(VIEWS_FAULT)/shift_grades.log; \
+		status=$$?; \
+		cat $(VIEWS_FAULT)/shift_grades.log; \
+		echo "shift comparison against a shift clock of the core period: exit $$status, 1 wanted"; \
+		test $$status -eq 1 && grep -q "^> create_clock -name clk" $(VIEWS_FAULT)/shift_grades.log
 
 clean-views:
 	rm -rf $(VIEWS_BUILD)
