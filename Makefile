@@ -274,9 +274,9 @@ early: $(PLACED_DEF)
 	done
 
 # SIGN-OFF
-# From a clean build: synthesis, the layout to GDS, then every check of the sign-off configuration.
-# The project's own checks and the hand-off views are built first and all of them run; the target fails
-# if any of them or the sign-off run fails.
+# From a clean build: synthesis and the layout to GDS, then the sign-off of each configuration, one after the
+# other, while the project's own checks and the hand-off views run beside them. All of them run; the target fails
+# if any of them or a sign-off run fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS =
 
@@ -289,7 +289,10 @@ SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_120
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image layout-reports
-	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff_$$config.status; \
+	done > $(FLOW_BUILD)/signoff_runs.log 2>&1 & \
+	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status; \
 	status=0; \
 	for check in $(TARGET_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(FLOW_BUILD)/$$check.log 2>&1 && continue; \
@@ -297,10 +300,9 @@ signoff:
 		if test -n "$$row"; then echo "OPEN $$check: $$row"; else echo "FAIL $$check"; status=1; fi; \
 		grep "^FAIL" $(FLOW_BUILD)/$$check.log; \
 	done; \
-	echo $$status > $(FLOW_BUILD)/target_checks.status
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff_$$config.status; \
-	done
+	echo $$status > $(FLOW_BUILD)/target_checks.status; \
+	wait; \
+	cat $(FLOW_BUILD)/signoff_runs.log
 	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
 		$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status); do \
 		echo "$$status: $$(cat $$status)"; \
@@ -805,15 +807,27 @@ pin-table-fault: $(PIN_TABLE_DEF) checks/pin_table.py
 # The power windows, the targets, the static drop and the sign-off power check of the same layout, committed
 # as doc/power.rst. POWER_COMMIT names the commit that the layout was built from.
 POWER_COMMIT = $(shell git rev-parse --short HEAD)
-SIGNOFF_BUILD = build/signoff/$(DESIGN)
+GRADE_CONFIG_103 = $(DESIGN)
+GRADE_CONFIG_120 = $(DESIGN)_120
+POWER_DOC_103 = doc/power.rst
+POWER_DOC_120 = doc/power_120.rst
+SIGNOFF_BUILD = build/signoff/$(GRADE_CONFIG_$(CHECK_GRADE))
 POWER_TABLE_INPUTS = $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) \
 	$(POWER_BUILD)/full.ir $(POWER_BUILD)/fill.ir $(POWER_BUILD)/bist.ir $(POWER_BUILD)/full.groups
 POWER_TABLE_SETUP = --commit $(POWER_COMMIT) $(foreach window,$(POWER_WINDOWS),--run "$(window)=$(POWER_RUN_$(window))") \
-	--signoff $(SIGNOFF_BUILD) --config signoff/$(DESIGN).toml --def $(POWER_DEF) \
-	--groups $(POWER_BUILD)/full.groups --groups-before "release 1.2=runs/power_groups_1_2.txt"
+	--signoff $(SIGNOFF_BUILD) --config signoff/$(GRADE_CONFIG_$(CHECK_GRADE)).toml --def $(POWER_DEF) \
+	--grade $(CHECK_GRADE) --groups $(POWER_BUILD)/full.groups --groups-before "release 1.3=runs/power_groups_1_3.txt"
 
-power-table: $(POWER_TABLE_INPUTS) checks/power_table.py checks/power_targets.py
-	python3 checks/power_table.py $(POWER_BUILD) doc/power.rst $(POWER_TABLE_SETUP)
+# One table for each grade.
+power-table:
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory power-table-grade CHECK_GRADE=$$grade || exit 1; \
+	done
+
+.PHONY: power-table-grade
+
+power-table-grade: $(POWER_TABLE_INPUTS) checks/power_table.py checks/power_targets.py
+	python3 checks/power_table.py $(POWER_BUILD) $(POWER_DOC_$(CHECK_GRADE)) $(POWER_TABLE_SETUP)
 
 # The same table from a copy of the figures whose full-load log is the idle run's must fail.
 power-table-fault: $(POWER_TABLE_INPUTS) checks/power_table.py

@@ -3,10 +3,10 @@
 # ==============================================================================
 
 # The figures of the integration notes, measured on the final layout: clock insertion delay and port margins
-# at each corner, the current at each supply tap and the scan chains. No target here depends on the layout
-# files, so that figures of a layout copied elsewhere (FINAL_DEF=... on the command line) never start the
-# flow. Each script fails when a file is missing. FIGURES_COMMIT names the commit that the layout was built
-# from.
+# at each corner, the current at each supply tap and the scan chains. The clock and tap figures are measured at
+# each grade into a folder of the grade (build/figures/120), and the chains once. No target here depends on the
+# layout files, so that figures of a layout copied elsewhere (FINAL_DEF=... on the command line) never start the
+# flow. Each script fails when a file is missing. FIGURES_COMMIT names the commit that the layout was built from.
 FIGURES_BUILD = build/figures
 FIGURES_COMMIT = $(shell git rev-parse --short HEAD)
 FIGURES_THREADS = $(NUM_CORES)
@@ -14,8 +14,8 @@ FIGURES_CORNERS = slow typ fast
 FIGURES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-CLOCK_FIGURES = $(foreach corner,$(FIGURES_CORNERS),$(FIGURES_BUILD)/clock_$(corner).txt)
-TAP_FIGURES = $(FIGURES_BUILD)/taps.txt
+CLOCK_FIGURES = $(foreach grade,$(GRADES),$(foreach corner,$(FIGURES_CORNERS),$(FIGURES_BUILD)/$(grade)/clock_$(corner).txt))
+TAP_FIGURES = $(foreach grade,$(GRADES),$(FIGURES_BUILD)/$(grade)/taps.txt)
 CHAIN_FIGURES = $(FIGURES_BUILD)/chains.txt
 FIGURES_FAULT = $(FIGURES_BUILD)/fault
 
@@ -31,8 +31,9 @@ integration-figures: $(CLOCK_FIGURES) $(TAP_FIGURES) $(CHAIN_FIGURES)
 		echo "def $(FINAL_DEF)"; \
 		echo "spef $(FINAL_SPEF)"; \
 		echo "netlist $(FINAL_NETLIST)"; \
-		echo "instance power $(TAP_POWER)"; \
-		cat $^; } > $(FIGURES_BUILD)/figures.txt
+		$(foreach grade,$(GRADES),echo "grade $(grade) period $(GRADE_PERIOD_$(grade)) instance power $(call TAP_POWER,$(grade))"; \
+		cat $(filter $(FIGURES_BUILD)/$(grade)/%,$(CLOCK_FIGURES) $(TAP_FIGURES));) \
+		cat $(CHAIN_FIGURES); } > $(FIGURES_BUILD)/figures.txt
 	cat $(FIGURES_BUILD)/figures.txt
 
 # CORNERS
@@ -47,47 +48,57 @@ figures_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FIGURES_CELL_CORNER_$(1)).li
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(FIGURES_MACRO_CORNER_$(1)).lib)
 
 # CLOCK LATENCY AND PORT MARGINS
-# Functional mode with the flow's parasitics and the constraints' derates.
+# Functional mode with the flow's parasitics and the constraints' derates, at each grade, since the port budgets
+# and the crossing bounds follow the core period.
 CLOCK_SETUP = LEF_FILES="$(FIGURES_LEFS)" DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/func.sdc CLOCKS="clk ring_clk" \
 	MIN_ANNOTATED_PCT=95
 
 clock-latency: $(CLOCK_FIGURES)
 
-$(CLOCK_FIGURES): $(FIGURES_BUILD)/clock_%.txt:
-	mkdir -p $(FIGURES_BUILD)
-	rm -f $@
-	$(CLOCK_SETUP) LIB_FILES="$(call figures_libs,$*)" SPEF_FILE=$(FINAL_SPEF) CORNER=$* REPORT_FILE=$@ \
-		$(OPENROAD) -no_init -threads $(FIGURES_THREADS) -exit checks/clock_latency.tcl > $(FIGURES_BUILD)/clock_$*.log 2>&1; \
-		status=$$?; \
-		grep -E "^FAIL|^Error" $(FIGURES_BUILD)/clock_$*.log; \
-		if test $$status -ne 0 || ! test -s $@; then \
-			grep -q "^FAIL" $(FIGURES_BUILD)/clock_$*.log || echo "FAIL clock latency: the $* session stopped with status $$status ($(FIGURES_BUILD)/clock_$*.log)"; \
-			rm -f $@; exit 1; \
+define clock_figures_rule
+$(filter $(FIGURES_BUILD)/$(1)/%,$(CLOCK_FIGURES)): $(FIGURES_BUILD)/$(1)/clock_%.txt:
+	mkdir -p $(FIGURES_BUILD)/$(1)
+	rm -f $$@
+	NUC_GRADE=$(1) $$(CLOCK_SETUP) LIB_FILES="$$(call figures_libs,$$*)" SPEF_FILE=$$(FINAL_SPEF) CORNER=$$* REPORT_FILE=$$@ \
+		$$(OPENROAD) -no_init -threads $$(FIGURES_THREADS) -exit checks/clock_latency.tcl > $(FIGURES_BUILD)/$(1)/clock_$$*.log 2>&1; \
+		status=$$$$?; \
+		grep -E "^FAIL|^Error" $(FIGURES_BUILD)/$(1)/clock_$$*.log; \
+		if test $$$$status -ne 0 || ! test -s $$@; then \
+			grep -q "^FAIL" $(FIGURES_BUILD)/$(1)/clock_$$*.log \
+				|| echo "FAIL clock latency: the $$* session at grade $(1) stopped with status $$$$status ($(FIGURES_BUILD)/$(1)/clock_$$*.log)"; \
+			rm -f $$@; exit 1; \
 		fi
-	cat $@
+	cat $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call clock_figures_rule,$(grade))))
 
 # TAP CURRENT
-# The full-load window's power of each cell at the drop check's scale. TAP_POWER may name the power of
-# another build, and TAP_UNMATCHED_PCT then allows that share of the power on cells that the layout lacks,
+# Each grade's full-load power of each cell, from the power run at that grade, at the drop check's scale.
+# TAP_POWER is a function of the grade. A file named on the command line serves every grade, and may hold the
+# power of another build: TAP_UNMATCHED_PCT then allows that share of the power on cells that the layout lacks,
 # and of the layout's cells without power.
-TAP_POWER = $(POWER_BUILD)/full.instances
+TAP_POWER = build/power/$(POWER_STAGE)/$(1)/full.instances
 TAP_UNMATCHED_PCT = 0
 TAP_SETUP = LEF_FILES="$(FIGURES_LEFS)" $(IR_SETUP) MAX_UNMATCHED_PCT=$(TAP_UNMATCHED_PCT)
 
 tap-current: $(TAP_FIGURES)
 
-$(TAP_FIGURES):
-	mkdir -p $(FIGURES_BUILD)/taps
-	rm -f $@
-	$(TAP_SETUP) DEF_FILE=$(FINAL_DEF) INSTANCE_FILE=$(TAP_POWER) OUTPUT_DIR=$(FIGURES_BUILD)/taps REPORT_FILE=$@ \
-		$(OPENROAD) -no_init -threads $(FIGURES_THREADS) -exit checks/tap_current.tcl > $(FIGURES_BUILD)/taps.log 2>&1; \
-		status=$$?; \
-		grep -E "^FAIL|^Error" $(FIGURES_BUILD)/taps.log; \
-		if test $$status -ne 0 || ! test -s $@; then \
-			grep -q "^FAIL" $(FIGURES_BUILD)/taps.log || echo "FAIL tap current: the session stopped with status $$status ($(FIGURES_BUILD)/taps.log)"; \
-			rm -f $@; exit 1; \
+define tap_figures_rule
+$(FIGURES_BUILD)/$(1)/taps.txt:
+	mkdir -p $(FIGURES_BUILD)/$(1)/taps
+	rm -f $$@
+	$$(TAP_SETUP) DEF_FILE=$$(FINAL_DEF) INSTANCE_FILE=$$(call TAP_POWER,$(1)) OUTPUT_DIR=$(FIGURES_BUILD)/$(1)/taps REPORT_FILE=$$@ \
+		$$(OPENROAD) -no_init -threads $$(FIGURES_THREADS) -exit checks/tap_current.tcl > $(FIGURES_BUILD)/$(1)/taps.log 2>&1; \
+		status=$$$$?; \
+		grep -E "^FAIL|^Error" $(FIGURES_BUILD)/$(1)/taps.log; \
+		if test $$$$status -ne 0 || ! test -s $$@; then \
+			grep -q "^FAIL" $(FIGURES_BUILD)/$(1)/taps.log \
+				|| echo "FAIL tap current: the session at grade $(1) stopped with status $$$$status ($(FIGURES_BUILD)/$(1)/taps.log)"; \
+			rm -f $$@; exit 1; \
 		fi
-	cat $@
+	cat $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call tap_figures_rule,$(grade))))
 
 # SCAN CHAINS
 scan-chains: $(CHAIN_FIGURES)
@@ -98,31 +109,33 @@ $(CHAIN_FIGURES):
 	python3 checks/scan_chains.py $(FINAL_NETLIST) $@ --top $(DESIGN) --chains 8
 
 # FAULTS
-# The clock figures from a copy of the parasitics cut after its first net must fail, and so must the tap
-# currents of a copy of the layout whose VDD has lost one of its top-edge taps, and the chains of copies of
-# the netlist in which one flop's scan input is cut off, a spare flop's SCE is tied high, a spare flop's Q
-# drives a spare inverter, or a chain flop is taken off its chain. The flop taken off is the first from the
-# thousandth scan flop on whose Q goes straight to the next SCD. It then reads its own Q, and the next flop
+# At the check grade, the clock figures from a copy of the parasitics cut after its first net must fail, and so
+# must the tap currents of a copy of the layout whose VDD has lost one of its top-edge taps. So must the chains
+# of copies of the netlist in which one flop's scan input is cut off, a spare flop's SCE is tied high, a spare
+# flop's Q drives a spare inverter, or a chain flop is taken off its chain. The flop taken off is the first from
+# the thousandth scan flop on whose Q goes straight to the next SCD. It then reads its own Q, and the next flop
 # reads what it read.
+# The annotated share of the cut parasitics is counted from drivers and can read below zero, so the clock fault
+# accepts any share in its message.
 integration-figures-fault: clock-latency-fault tap-current-fault scan-chains-fault
 
 clock-latency-fault:
 	mkdir -p $(FIGURES_FAULT)
 	test -s $(FINAL_SPEF)
 	awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FINAL_SPEF) > $(FIGURES_FAULT)/one_net.spef
-	$(CLOCK_SETUP) LIB_FILES="$(call figures_libs,slow)" SPEF_FILE=$(FIGURES_FAULT)/one_net.spef CORNER=slow \
+	NUC_GRADE=$(CHECK_GRADE) $(CLOCK_SETUP) LIB_FILES="$(call figures_libs,slow)" SPEF_FILE=$(FIGURES_FAULT)/one_net.spef CORNER=slow \
 		REPORT_FILE=$(FIGURES_FAULT)/one_net.txt \
 		$(OPENROAD) -no_init -threads $(FIGURES_THREADS) -exit checks/clock_latency.tcl > $(FIGURES_FAULT)/one_net.log 2>&1; \
 		status=$$?; \
 		grep "^FAIL" $(FIGURES_FAULT)/one_net.log; \
-		test $$status -ne 0 && grep -q "^FAIL clock latency: only 0.0% of the nets" $(FIGURES_FAULT)/one_net.log
+		test $$status -ne 0 && grep -q "^FAIL clock latency: only -\?[0-9.]*% of the nets" $(FIGURES_FAULT)/one_net.log
 
 tap-current-fault:
 	mkdir -p $(FIGURES_FAULT)/taps
 	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /^ *- / { vdd = ($$2 == "VDD"); port = 0 } \
 		pins && vdd && /^ *\+ PORT/ { port++ } !(pins && vdd && port == 3)' $(FINAL_DEF) > $(FIGURES_FAULT)/one_tap_less.def
 	! cmp -s $(FINAL_DEF) $(FIGURES_FAULT)/one_tap_less.def
-	$(TAP_SETUP) DEF_FILE=$(FIGURES_FAULT)/one_tap_less.def INSTANCE_FILE=$(TAP_POWER) OUTPUT_DIR=$(FIGURES_FAULT)/taps \
+	$(TAP_SETUP) DEF_FILE=$(FIGURES_FAULT)/one_tap_less.def INSTANCE_FILE=$(call TAP_POWER,$(CHECK_GRADE)) OUTPUT_DIR=$(FIGURES_FAULT)/taps \
 		REPORT_FILE=$(FIGURES_FAULT)/one_tap_less.txt \
 		$(OPENROAD) -no_init -threads $(FIGURES_THREADS) -exit checks/tap_current.tcl > $(FIGURES_FAULT)/one_tap_less.log 2>&1; \
 		status=$$?; \

@@ -203,3 +203,114 @@ a reader who had only the requirements and the plan (P rows).
        capture register.
      - ``make rank-paths``; the ranked tables before and after in the release
        record.
+   * - P1
+     - The plan said the ECO stage reads each mode with only its fast scene
+       in view, which reads as if setup at the slow corner were never
+       repaired (the lanes at -0.033 ns would stay) and hold at the slow
+       corner never seen.
+     - serious
+     - A fault of the plan's wording: the stage already timed every mode at
+       both corners, repaired hold in every scene and setup on the slow
+       extraction, and only the reference register of the port budgets was
+       chosen with one fast scene in view. The plan now says so.
+     - The stage's before and after table in its log; sign-off's setup at
+       slow and hold at slow and fast in every mode at both grades.
+   * - P2
+     - The window rests on path figures measured on release 1.3 (shortest
+       and longest input paths, gate enables, read loads). A layout whose
+       BIST data fan-out grows to 4.08 ns, or whose access register abuts
+       its macro (0.112 ns), passes the window while the true bound moved.
+     - moderate
+     - The lead check measures those figures on the final layout and fails
+       where one is outside the derivation's figure.
+     - ``make sram-lead`` and its fault on a window whose longest-path
+       allowance is below the layout's figure; sign-off's setup and hold at
+       the macro pins.
+   * - P3
+     - The lead check cannot run in CI, which has no clock tree.
+     - none
+     - No change: CI routes the layout and runs the ECO stage (its
+       ``finish`` step) before the checks of the final layout, so the lead
+       is measured there.
+     - CI's ``sram-lead`` steps at both grades.
+   * - P4
+     - Static drop at 120 MHz has no budget. The current rises 1.165 times,
+       so a drop of 1.45% at 103 MHz would read 1.69% at 120 MHz.
+     - moderate
+     - The plan states release 1.3's drop (0.626% VDD, 0.531% VSS), about
+       0.73% at 120 MHz, so the grid stays.
+     - ``make ir-drop`` at both grades and sign-off's ir check of
+       ``nuc_120``.
+   * - P5
+     - The macros' minimum period and pulse widths at 8.333 ns are not
+       checked.
+     - moderate
+     - The views give no minimum period and a pulse width of 0.4 ns high and
+       low on every clock pin, against 4.17 ns. The specification says so.
+     - Sign-off's pulse-width check at both grades.
+   * - P6
+     - The flow's parasitics rank the port group at +0.650 ns where release
+       1.3's sign-off slack implies about +0.44 ns, so an ECO margin taken
+       from the flow's figures could leave a port path failing.
+     - moderate
+     - The ECO stage extracts with sign-off's rules and scale and times
+       against sign-off's reference register; the release record ranks the
+       final layout and compares it with sign-off's slack.
+     - Sign-off's setup at the slow corner at both grades; the record's
+       table of the stage against sign-off.
+   * - P7
+     - No lead target works at all three corners, and release 1.3 is not
+       shown to meet its own window.
+     - moderate
+     - Release 1.3's leads are measured against the window (inside, 0.09 ns
+       to spare at the least). The root chain is the designed part of the
+       lead; its length is chosen by the check on the layout.
+     - ``make sram-lead`` on release 1.3's layout and on the release layout.
+   * - P8
+     - The power limits carry no current figures, and the idle share implies
+       a floor on full-load power.
+     - minor
+     - The plan gives release 1.3's figures and the floor of 23.2 mW.
+     - ``make power`` at both grades.
+   * - P9
+     - Judging at placement needs a stated margin: the lanes lost 0.24 ns
+       from placement to routing.
+     - minor
+     - The plan asks for about 0.4 ns in hand at placement on the lanes and
+       the update path.
+     - The record's table of attempts.
+   * - P10
+     - Not every path loses 1.375 ns: the scan-enable multicycle loses
+       5.5 ns.
+     - minor
+     - No sign-off mode times the scan enable against the core clock, and
+       the multicycle gives 33.3 ns within one shift period. The plan lists
+       the exceptions.
+     - Sign-off's timing of shift at both grades.
+   * - P11
+     - The register spreads (0.229 of 0.25 ns at slow) are nearly used up,
+       with nothing to hold them.
+     - minor
+     - The spread of each macro's register set is a limit of the lead check.
+     - ``make sram-lead``.
+   * - P12
+     - The specification's lead section contradicted its own tables (gaps
+       to the gate-enable bound, which bounds depend on the period, four
+       bounds against five, which bound binds the line buffers at slow).
+     - minor
+     - The text is corrected.
+     - Reading of the section against its tables.
+   * - P13
+     - Two hold figures were taken above the table's 0.10 ns point, and the
+       read-hold access was 2 ps high.
+     - minor
+     - The figures are stated as taken (the table's last point, on the safe
+       side) and the read-hold access is recomputed.
+     - The window file and ``make sram-lead``.
+   * - P14
+     - The hand-off has no bist model at either grade and does not say how
+       the hold side of the port budgets scales.
+     - minor
+     - bist needs no model (its own port is static, the rest times as in
+       func). The hold side of every budget is 0 ns at both grades.
+     - ``make views`` and its read-back at both grades.

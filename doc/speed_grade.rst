@@ -133,8 +133,18 @@ clock-pin slew is held to 0.10 ns, the range of the hold tables used.
 
 A script of our own (``make sram-lead``, ``checks/sram_lead.tcl``) measures
 the lead of every macro on the final layout at each corner and mode, with
-sign-off's derates and extraction, and fails outside the window. It runs in
-``make signoff`` and CI.
+sign-off's derates and extraction, and fails outside the window. It also
+holds the path figures that the bounds rest on (the shortest and longest
+input paths, the gate enables, the read-data loads and the capture wire) to
+the figures of the derivation, so a layout that moves them fails the check
+even where its lead is inside the window. It runs in ``make signoff`` and in
+CI, which routes the layout. Release 1.3's layout leads by 1.35 to 2.31 ns at
+the slow corner and 0.58 to 1.00 ns at the fast one, inside the window with
+0.09 ns to spare at the least.
+
+The macros' only other clock limit is a minimum pulse width of 0.4 ns high
+and low on every clock pin, against 4.17 ns at 120 MHz, which sign-off's
+pulse-width check covers.
 
 Constraints and sign-off
 ------------------------
@@ -162,11 +172,23 @@ Layout
 
 - Synthesis and every repair run at 8.333 ns. The floorplan, outline, pins,
   macro places, grid, tree structure and spare clusters stay release 1.3's.
-- The ECO stage repairs setup to 0.1 ns at 120 MHz, and hold to 0.04 ns at the
-  fast corner as before.
-- The ECO stage reads each mode's constraints with only that mode's fast scene
-  in view, so the reference register of the port budgets is the one that
-  sign-off's own session of that mode chooses.
+- The ECO stage times func, bist and shift at both corners. It repairs hold
+  to 0.04 ns in every scene, slow ones included, on the fast corner's
+  extraction, and setup to 0.1 ns at 120 MHz on the slow corner's.
+- Only the choice of the port budgets' reference register is made with one
+  scene in view: each mode's constraints are read with that mode's fast scene
+  alone, so the register is the one that sign-off's own fast session of that
+  mode chooses.
+- The register tree's root chain sets the lead. Release 1.3's six buffers
+  left the first layout of this grade 0.1 ns under the window's lower bound
+  at the fast corner (bank 3 and the even line buffer), so the chain has ten
+  (about 1.2 ns at the slow corner). Port budgets count from the registers'
+  mean arrival, so the longer chain costs the ports nothing, but the scan
+  input into the bridge's held configuration, bounded by a latency-free
+  maximum delay, loses what the chain adds.
+- An idea judged at placement needs about 0.4 ns in hand on the lanes and
+  the update path, which lost 0.24 and 0.29 ns from placement to routing in
+  release 1.3.
 - Ideas are judged at placement or global route. The release goes on from the
   best routed database, and ``nuc`` at 103 MHz is signed off on it in every
   case.
@@ -179,9 +201,14 @@ release 1.2. The group split of release 1.3's idle window puts 0.445 mW on the
 SRAM clock trunk and the gate copies and 0.026 mW on the register tree's root
 buffers. The trunk above the copies has no gate, so it toggles in every cycle
 of the frame gap, while release 1.2's SRAMs shared the top of the register
-tree. At 120 MHz every window scales with the clock, so the idle and partial
-shares stay where they are at 103 MHz; full-load standard-cell power at
-103 MHz must stay at most 28.09 mW on the new layout.
+tree. At 120 MHz the switching and internal power of every window scale with
+the clock and leakage does not, so the idle and partial shares fall slightly.
+Release 1.3 drew 25.275 mW of full-load standard-cell power at 103 MHz,
+against the ceiling of 28.09 mW. Its idle power puts a floor of 23.2 mW under
+full load for the idle share to hold, so both are watched at placement.
+Release 1.3's static drop at 1.25 times full load was 0.626% on VDD and
+0.531% on VSS. At 120 MHz the current rises by 1.165 times, to about 0.73%
+on VDD against 1.6%, so the grid stays release 1.3's.
 
 Hand-off
 --------
@@ -189,4 +216,13 @@ Hand-off
 The views hold both grades: the SDC of every mode at each grade, the timing
 models of func at each grade (shift is the same at both), power of every
 window at both grades, and integration notes on what changes for the chip at
-120 MHz (clock latency, port margins, tap currents, power).
+120 MHz (clock latency, port margins, tap currents, power). bist gets no
+model at either grade, since its only own port (``test_bist_en``) is static
+and its other ports time as in func or shorter. The hold side of every port
+budget is 0 ns at both grades, so only setup budgets scale.
+
+Exceptions at the faster grade: the scan-enable multicycle of the layout's
+constraints gives four core periods (33.3 ns), within one shift period, and
+no sign-off mode times the scan enable against the core clock, since func and
+bist hold it at 0 and shift times it at 40 ns. The only half-cycle path is the
+lockup latch on the last chain, in shift alone.
