@@ -744,7 +744,8 @@ sram-lead:
 
 # The same check must fail on a copy of the layout in which the clock pins of bank 0's macro hang on the leaf net
 # of its own read-data registers, so that it leads them by nothing, and on a copy of the window without the rows of
-# the base grade.
+# the base grade, and on a copy of the window whose longest input path for the 1024x64 banks at the slow corner
+# lies 1 ns below the layout's longest.
 SRAM_LEAD_FAULT = build/sram_lead/fault
 
 sram-lead-fault:
@@ -771,6 +772,20 @@ sram-lead-fault:
 		status=$$?; \
 		grep "^FAIL" $(SRAM_LEAD_FAULT)/one_grade.log; \
 		test $$status -eq 1 && grep -q "^FAIL sram lead: .* has no window for grade 103" $(SRAM_LEAD_FAULT)/one_grade.log
+	$(call sram_lead_run,$(SRAM_LEAD_DEF),func,$(LAYOUT_GRADE),$(SRAM_LEAD_WINDOW),$(SRAM_LEAD_FAULT)/layout); \
+		status=$$?; \
+		test $$status -le 1 && test -s $(SRAM_LEAD_FAULT)/layout.txt || { grep "^FAIL" $(SRAM_LEAD_FAULT)/layout.log; exit 1; }
+	limit=$$(awk '$$2 == "slow" && $$4 == "RM_IHPSG13_1P_1024x64_c2_bm_bist" { for (field = 5; field < NF; field++) \
+		if ($$field == "longest" && $$(field + 1) > longest) longest = $$(field + 1) } \
+		END { if (longest > 1) printf "%.3f", longest - 1 }' $(SRAM_LEAD_FAULT)/layout.txt); \
+	test -n "$$limit" && awk -v limit="$$limit" \
+		'$$1 == "paths" && $$2 == "RM_IHPSG13_1P_1024x64_c2_bm_bist" && $$3 == "slow" { $$5 = limit; changed++ } \
+		{ print } END { if (changed != 1) exit 1 }' $(SRAM_LEAD_WINDOW) > $(SRAM_LEAD_FAULT)/tight_longest.txt
+	$(call sram_lead_run,$(SRAM_LEAD_DEF),func,$(LAYOUT_GRADE),$(SRAM_LEAD_FAULT)/tight_longest.txt,$(SRAM_LEAD_FAULT)/tight_longest); \
+		status=$$?; \
+		grep "^FAIL" $(SRAM_LEAD_FAULT)/tight_longest.log; \
+		test $$status -eq 1 && grep -q "^FAIL sram lead: func slow: g_bank\[[0-9]*\]\.u_bank\.u_sram\.u_macro has a longest input path of [0-9.]* ns, over its allowance of" \
+			$(SRAM_LEAD_FAULT)/tight_longest.log
 
 clean-power:
 	rm -rf $(POWER_BUILD)

@@ -262,7 +262,7 @@ a reader who had only the requirements and the plan (P rows).
      - No lead target works at all three corners, and release 1.3 is not
        shown to meet its own window.
      - moderate
-     - Release 1.3's leads are measured against the window (inside, 0.09 ns
+     - Release 1.3's leads are measured against the window (inside, 0.07 ns
        to spare at the least). The root chain is the designed part of the
        lead; its length is chosen by the check on the layout.
      - ``make sram-lead`` on release 1.3's layout and on the release layout.

@@ -496,50 +496,94 @@ hold tables are taken for clock slews up to 0.10 ns at the macro pins, where
 the layout has 0.059, 0.038 and 0.026 ns at most. ``make sram-lead`` holds
 both figures as limits besides the window.
 
+Besides the bounds below, the macros limit their clock only by a minimum
+pulse width of 0.4 ns high and low on every clock pin at the slow corner
+(Liberty ``min_pulse_width``, 0.21 and 0.12 ns at typical and fast), against
+4.17 ns at 120 MHz, which the sign-off pulse-width check covers.
+
 Window
 ^^^^^^
 
-The window is the tightest of four bounds at each corner, rounded inwards to
-10 ps. Only the read setup and the input setup depend on the period, so the
-base grade differs only where they bind.
+The window is the tightest of five bounds at each corner, rounded inwards to
+10 ps, so a lower bound is rounded up and an upper bound down. The read
+setup, the input setup and the clock-gate enable depend on the period, so
+the base grade differs only where one of them binds.
 
 =========  ======  ===========  ===========  ============  ============
 Macro      Corner  Lower (ns)   Upper 120    Upper 103     Binding upper
 =========  ======  ===========  ===========  ============  ============
-1024x64    slow    1.03         3.02         4.40          input setup
-1024x64    typ     0.69         3.89         3.89          read hold
-1024x64    fast    0.49         2.34         2.34          read hold
-1024x16    slow    0.88         5.89         6.48          input setup, read hold at 103
-1024x16    typ     0.64         3.80         3.80          read hold
-1024x16    fast    0.48         2.29         2.29          read hold
-2P 256x32  slow    1.04         4.71         4.71          read hold
-2P 256x32  typ     0.65         2.65         2.65          read hold
-2P 256x32  fast    0.48         1.61         1.61          read hold
+1024x64    slow    1.06         3.02         4.40          input setup
+1024x64    typ     0.72         3.89         3.89          read hold
+1024x64    fast    0.51         2.34         2.34          read hold
+1024x16    slow    0.90         5.60         6.48          input setup, read hold at 103
+1024x16    typ     0.65         3.80         3.80          read hold
+1024x16    fast    0.49         2.29         2.29          read hold
+2P 256x32  slow    1.03         4.71         4.71          read hold
+2P 256x32  typ     0.66         2.65         2.65          read hold
+2P 256x32  fast    0.49         1.61         1.61          read hold
 =========  ======  ===========  ===========  ============  ============
 
-The lower bound is the input hold bound everywhere. The four bounds before
-rounding (ns; the second figure of a pair is the 103 MHz grade):
+The input hold sets the lower bound at every corner, the slow one included.
+The five bounds before rounding (ns; the second figure of a pair is the
+103 MHz grade):
 
 =========  ======  ==============  ==========  =============  =============  ==========
 Macro      Corner  Read setup      Input hold  Input setup    Gate enable    Read hold
 =========  ======  ==============  ==========  =============  =============  ==========
-1024x64    slow    0.483, -0.892   1.026       3.028, 4.403   5.465, 6.840   6.637
-1024x16    slow    0.316, -1.059   0.878       5.891, 7.266   6.688, 8.063   6.486
-2P 256x32  slow    -1.628, -3.003  1.030       4.781, 6.156   6.172, 7.547   4.719
-1024x64    typ     -2.829, -4.204  0.690       4.749, 6.124   6.497, 7.872   3.895
-1024x16    typ     -2.922, -4.297  0.634       6.492, 7.867   7.177, 8.552   3.810
-2P 256x32  typ     -4.200, -5.575  0.648       5.807, 7.182   6.846, 8.221   2.659
-1024x64    fast    -4.781, -6.156  0.485       5.785, 7.160   7.081, 8.456   2.345
-1024x16    fast    -4.839, -6.214  0.472       6.871, 8.246   7.462, 8.837   2.293
-2P 256x32  fast    -5.581, -6.956  0.480       6.441, 7.816   7.257, 8.632   1.619
+1024x64    slow    0.483, -0.893   1.060       3.028, 4.403   5.464, 6.839   6.637
+1024x16    slow    0.316, -1.060   0.896       5.609, 6.984   6.688, 8.063   6.486
+2P 256x32  slow    -1.628, -3.003  1.030       4.781, 6.156   6.171, 7.546   4.719
+1024x64    typ     -2.828, -4.204  0.716       4.746, 6.121   6.407, 7.782   3.893
+1024x16    typ     -2.922, -4.297  0.647       6.316, 7.691   7.177, 8.552   3.808
+2P 256x32  typ     -4.200, -5.575  0.651       5.804, 7.179   6.846, 8.221   2.657
+1024x64    fast    -4.781, -6.156  0.501       5.781, 7.156   7.028, 8.403   2.342
+1024x16    fast    -4.838, -6.213  0.486       6.757, 8.132   7.462, 8.837   2.290
+2P 256x32  fast    -5.581, -6.956  0.485       6.437, 7.812   7.257, 8.632   1.617
 =========  ======  ==============  ==========  =============  =============  ==========
 
 Liberty figures are read from the macro views ``<macro>_slow_1p08V_125C``,
 ``_typ_1p20V_25C`` and ``_fast_1p32V_m55C`` and from the standard-cell
 libraries ``sg13g2_stdcell_slow_1p08V_125C``, ``_typ_1p20V_25C`` and
-``_fast_1p32V_m40C``, interpolated linearly. Layout figures are measured on
-the release 1.3 layout, extracted with the kit's rules and scaled as
-sign-off scales them, in functional mode, and carry the derates.
+``_fast_1p32V_m40C``, interpolated linearly. Layout figures carry the
+derates and are extracted with the kit's rules and scaled as sign-off scales
+them. They were first measured on the release 1.3 layout in functional
+mode. Where the 120 MHz layout came out beyond one of them, the bounds take a
+figure just past the new one, as listed below.
+
+Path figures
+^^^^^^^^^^^^
+
+The bounds are computed with these path figures (ns), and the check holds
+every layout to them as limits. The read data must also load each macro
+output with 0.0035 to 0.020 pF, and the capture wire must stay within
+0.001 ns.
+
+=========  ======  ==================  =================  =================
+Macro      Corner  Shortest input      Longest input      Gate enable sum
+                   (at least)          (at most)          (at most)
+=========  ======  ==================  =================  =================
+1024x64    slow    0.320               3.781              2.245
+1024x16    slow    0.340               1.200              1.021
+2P 256x32  slow    0.334               2.028              1.538
+1024x64    typ     0.195               2.300              1.400
+1024x16    typ     0.210               0.730              0.630
+2P 256x32  typ     0.206               1.242              0.961
+1024x64    fast    0.130               1.436              0.850
+1024x16    fast    0.135               0.460              0.416
+2P 256x32  fast    0.136               0.780              0.621
+=========  ======  ==================  =================  =================
+
+The 120 MHz layout measured these figures beyond the release 1.3 ones
+(ns at slow, typical and fast):
+
+===================  =================  =====================  =====================
+Figure               Macro              Release 1.3            120 MHz layout
+===================  =================  =====================  =====================
+Shortest input path  ``g_bank[1]``      0.353, 0.218, 0.142    0.328, 0.203, 0.135
+Shortest input path  motion (1024x16)   0.358, 0.220, 0.144    0.349, 0.216, 0.141
+Longest input path   motion (1024x16)   0.918, 0.557, 0.350    1.101, 0.669, 0.422
+Gate enable sum      ``g_bank[0]``      2.245, 1.310, 0.797    2.194, 1.319, 0.804
+===================  =================  =====================  =====================
 
 Read setup (lower bound)
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -563,7 +607,7 @@ macro, so the wire adds 0.001 ns at most. The setup is the largest
 ``setup_rising`` of ``D`` in ``sg13g2_sdfrbpq_1`` and ``_2`` for clock and
 data slews up to 0.38 ns: 0.463, 0.308 and 0.203 ns. At 120 MHz the
 1024x64 bank needs 7.430 x 1.05 + 0.001 + 0.463 + 0.3 + 0.25 - 8.333 =
-0.483 ns of lead at the slow corner, and at 103 MHz it has 0.892 ns to
+0.483 ns of lead at the slow corner, and at 103 MHz it has 0.893 ns to
 spare. This bound never binds, because the input hold asks for more.
 
 Input hold (lower bound)
@@ -576,19 +620,20 @@ macro before its hold time after the macro's own clock:
 
 The hold is the largest ``hold_rising`` of any input for clock slews up to
 0.10 ns and any data slew, which the smallest data slew sets. In the fast
-view of the 1024x64 macro the ``A_BM`` ``rise_constraint`` column at a data
-slew of 0.008 ns reads 0.4105, 0.4144, 0.4182, 0.4214 ns at clock slews of
-0.008, 0.0288, 0.0616, 0.1072 ns, which gives 0.427 ns. ``A_ADDR`` sets the
-other two macros with 0.3410 to 0.3918 ns in the same column, 0.416 ns.
-The slow view asks for 1.079, 0.936 and 1.064 ns, and the typical view
-0.658, 0.604 and 0.604 ns. The clock-to-Q and the shortest input path are
-measured together as the early arrival at the macro pin less the early clock
-arrival of its launch register, least over each group: 0.142, 0.144 and
-0.136 ns at fast (``test_address`` and ``access_data`` registers beside the
-macro), of which the ``sg13g2_sdfrbpq_1`` ``CLK`` to ``Q`` rise is 0.118 ns
-at 0.0186 ns and 0.001 pF, 0.112 ns derated. They are 0.353, 0.358 and
-0.334 ns at slow and 0.218, 0.220 and 0.206 ns at typical. The 1024x64 bank
-at fast needs 0.427 + 0.05 - 0.142 + 0.15 = 0.485 ns.
+view of the 1024x64 macro the ``A_BM`` ``rise_constraint`` column at the
+smallest data slew (0.004 ns) reads 0.4214 and 0.4339 ns at clock slews of
+0.0656 and 0.1120 ns, which gives 0.431 ns at 0.10 ns. ``A_ADDR`` sets the
+other two macros with 0.3918 and 0.4309 ns at the same points, 0.421 ns. The
+slow view asks for 1.080, 0.936 and 1.064 ns, and the typical view 0.661,
+0.607 and 0.607 ns. Each hold is rounded up to 1 ps. The clock-to-Q and
+the shortest input path are measured together as the early arrival at the
+macro pin less the early clock arrival of its launch register, least over
+each group. On the release 1.3 layout they were 0.142, 0.144 and 0.136 ns at
+fast (``test_address`` and ``access_data`` registers beside the macro), of
+which the ``sg13g2_sdfrbpq_1`` ``CLK`` to ``Q`` rise is 0.118 ns at
+0.0186 ns and 0.001 pF, 0.112 ns derated. The bounds take the figures of the
+table above. The 1024x64 bank at fast needs 0.431 + 0.05 - 0.130 + 0.15 =
+0.501 ns.
 
 Input setup (upper bound)
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -600,14 +645,14 @@ next macro edge:
 
 The setup is the largest ``setup_rising`` of any input for clock slews up to
 0.38 ns and data slews up to the pins' ``max_transition`` of 0.5952 ns. The
-``A_MEN`` ``fall_constraint`` row at a clock slew of 0.008 ns ends in
+``A_MEN`` ``fall_constraint`` row at the smallest clock slew ends in
 0.6145, 0.7395, 0.9738 ns in the slow view, so 0.974 ns. The typical view
-gives 0.784 ns (``A_WEN``) and the fast view 0.662 ns (``A_MEN``). The
+gives 0.787 ns (``A_WEN``) and the fast view 0.666 ns (``A_MEN``). The
 longest input path is measured as the late arrival at the pin less the late
-clock arrival of its launch register: 3.781, 0.918 and 2.028 ns at slow. It
-is the BIST data register (``test_data``) that fans out to all the
-``A_BIST_DIN`` bits through a buffer tree. The 1024x64 bank at 120 MHz
-allows 8.333 - 0.3 - 0.974 - 3.781 - 0.25 = 3.028 ns.
+clock arrival of its launch register. At the slow corner it is 3.781 ns in
+the 1024x64 banks, where the BIST data register (``test_data``) fans out to
+all the ``A_BIST_DIN`` bits through a buffer tree. The 1024x64 bank at
+120 MHz allows 8.333 - 0.3 - 0.974 - 3.781 - 0.25 = 3.028 ns.
 
 Clock-gate enable (upper bound)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -623,10 +668,11 @@ The setup is the largest ``sg13g2_slgcp_1`` ``GATE`` ``setup_rising`` for
 slews up to 0.38 ns: 0.324, 0.226 and 0.155 ns. The enable path is the
 clock-to-Q and the wire to ``GATE``, the trunk delay runs from the copy's
 ``CLK`` to the macro's clock pins, and the offset is the enable register's
-late arrival less the mean of the macro's registers. Their sum is at most
-2.245, 1.021 and 1.538 ns at slow (``clkgate_sram_4`` of ``g_bank[2]``, with
-a 1.865 ns enable path and 0.380 ns of trunk), so this bound stays over
-2 ns above the input setup.
+late arrival less the mean of the macro's registers. Their sum was at most
+2.245, 1.021 and 1.538 ns at slow on the release 1.3 layout
+(``clkgate_sram_4`` of ``g_bank[2]``, with a 1.865 ns enable path and
+0.380 ns of trunk). This bound lies at least 0.705 ns above the input setup
+(1024x16 at fast), and at least 1.079 ns above it at slow.
 
 Read hold (upper bound)
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -636,24 +682,31 @@ its hold time after the register's clock:
 
   L_high <= access x 0.95 - hold - 0.05 - spread
 
-The access is the smaller of ``cell_rise`` and ``cell_fall`` at a clock
-slew of 0.008 ns and 0.0035 pF, below the least load on the layout
+The access is the smaller of ``cell_rise`` and ``cell_fall`` at the table's
+smallest clock slew and 0.0035 pF, below the least load on the layout
 (0.0038 pF). In the fast view of the 1024x64 macro the ``A_DOUT``
-``cell_fall`` row at 0.008 ns reads 2.6379, 2.6387, 2.6428 ns at 0.0008,
-0.0014 and 0.0051 pF, which gives 2.643 ns. The other macros give 2.589 and
-1.879 ns at fast, 4.290, 4.200 and 2.989 ns at typical and 7.172, 7.014 and
-5.153 ns at slow. The hold is the largest ``hold_rising`` of ``D`` in
-``sg13g2_sdfrbpq_1`` and ``_2``: -0.124, -0.070 and -0.034 ns. The
-1024x64 bank at fast allows 2.643 x 0.95 + 0.034 - 0.05 - 0.15 = 2.345 ns,
-and the line buffers, whose read is fastest, allow 1.619 ns.
+``cell_fall`` row at 0.004 ns reads 2.6379, 2.6387, 2.6428 ns at 0.0008,
+0.0014 and 0.0051 pF, which gives 2.641 ns. The other macros give 2.586 and
+1.877 ns at fast, 4.288, 4.198 and 2.987 ns at typical and 7.172, 7.013 and
+5.153 ns at slow, each rounded down to 1 ps. The hold is the largest
+``hold_rising`` of ``D`` in ``sg13g2_sdfrbpq_1`` and ``_2``: -0.124, -0.070
+and -0.034 ns. The 1024x64 bank at fast allows 2.641 x 0.95 + 0.034 - 0.05 -
+0.15 = 2.342 ns, and the line buffers, whose read is fastest, allow
+1.617 ns.
 
 Check
 ^^^^^
 
 ``make sram-lead`` finds the register set of every macro on the final
-layout, measures both leads, the spread and the clock-pin slew in every mode
-at each corner and grade, and fails where one is outside the window of
-``checks/sram_lead_window.txt``.
+layout and measures in every mode at each corner and grade:
+
+- both leads, the spread and the clock-pin slew, against the window,
+- the shortest and longest input paths, the clock-gate enable sum, the
+  largest and smallest read-data load and the capture wire, against the
+  path figures.
+
+Both sets of limits are kept in ``checks/sram_lead_window.txt``, and the
+check fails where a layout is outside any of them.
 
 Spare cells
 ~~~~~~~~~~~

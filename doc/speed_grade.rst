@@ -118,16 +118,17 @@ parentheses where it differs):
 =========  ===================  ============  ============
 Macro      Slow                 Typical       Fast
 =========  ===================  ============  ============
-1024x64    1.03 to 3.02 (4.40)  0.69 to 3.89  0.49 to 2.34
-1024x16    0.88 to 5.89 (6.48)  0.64 to 3.80  0.48 to 2.29
-2P 256x32  1.04 to 4.71         0.65 to 2.65  0.48 to 1.61
+1024x64    1.06 to 3.02 (4.40)  0.72 to 3.89  0.51 to 2.34
+1024x16    0.90 to 5.60 (6.48)  0.65 to 3.80  0.49 to 2.29
+2P 256x32  1.03 to 4.71         0.66 to 2.65  0.49 to 1.61
 =========  ===================  ============  ============
 
 Input hold sets every lower bound. The read into the capture register asks
-for 0.48 ns at the slow corner at 120 MHz for the offset banks and never binds.
-Input setup sets the upper bound at the slow corner (the memory test's data
-register fans out to every ``A_BIST_DIN`` bit) and the read data's hold
-elsewhere. Each bound also carries the spread of the register set about its
+for about 0.5 ns at the slow corner at 120 MHz for the offset banks and never binds.
+Input setup sets the upper bound of the single-port macros at the slow corner
+at 120 MHz (the memory test's data register fans out to every ``A_BIST_DIN``
+bit) and the read data's hold elsewhere. The path figures that the bounds rest
+on were measured on the release layout. Each bound also carries the spread of the register set about its
 mean (0.25, 0.20 and 0.15 ns at slow, typical and fast), and the macro
 clock-pin slew is held to 0.10 ns, the range of the hold tables used.
 
@@ -140,7 +141,7 @@ the figures of the derivation, so a layout that moves them fails the check
 even where its lead is inside the window. It runs in ``make signoff`` and in
 CI, which routes the layout. Release 1.3's layout leads by 1.35 to 2.31 ns at
 the slow corner and 0.58 to 1.00 ns at the fast one, inside the window with
-0.09 ns to spare at the least.
+0.07 ns to spare at the least.
 
 The macros' only other clock limit is a minimum pulse width of 0.4 ns high
 and low on every clock pin, against 4.17 ns at 120 MHz, which sign-off's
