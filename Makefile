@@ -274,9 +274,10 @@ early: $(PLACED_DEF)
 	done
 
 # SIGN-OFF
-# From a clean build: synthesis and the layout to GDS, then the sign-off of each configuration, one after the
-# other, while the project's own checks and the hand-off views run beside them. All of them run; the target fails
-# if any of them or a sign-off run fails.
+# From a clean build: synthesis and the layout to GDS, the project's own checks and the hand-off views, then the
+# sign-off of each configuration, one after the other and with nothing else running. All of them run; the target
+# fails if any of them or a sign-off run fails. Run beside the checks, sign-off's proof of the final netlist
+# against the RTL ran out of its time and left the SRAM clock pins unmatched (runs/release_1_4.rst).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS =
 
@@ -289,10 +290,7 @@ SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_120
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
 	$(MAKE) gds routed-image layout-reports
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff_$$config.status; \
-	done > $(FLOW_BUILD)/signoff_runs.log 2>&1 & \
-	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status; \
+	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
 	status=0; \
 	for check in $(TARGET_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(FLOW_BUILD)/$$check.log 2>&1 && continue; \
@@ -300,9 +298,10 @@ signoff:
 		if test -n "$$row"; then echo "OPEN $$check: $$row"; else echo "FAIL $$check"; status=1; fi; \
 		grep "^FAIL" $(FLOW_BUILD)/$$check.log; \
 	done; \
-	echo $$status > $(FLOW_BUILD)/target_checks.status; \
-	wait; \
-	cat $(FLOW_BUILD)/signoff_runs.log
+	echo $$status > $(FLOW_BUILD)/target_checks.status
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff_$$config.status; \
+	done
 	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
 		$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status); do \
 		echo "$$status: $$(cat $$status)"; \
