@@ -276,8 +276,8 @@ early: $(PLACED_DEF)
 # SIGN-OFF
 # From a clean build: synthesis and the layout to GDS, the project's own checks and the hand-off views, then the
 # sign-off of each configuration, one after the other and with nothing else running. All of them run; the target
-# fails if any of them or a sign-off run fails. Run beside the checks, sign-off's proof of the final netlist
-# against the RTL ran out of its time and left the SRAM clock pins unmatched (runs/release_1_4.rst).
+# fails if any of them or a sign-off run fails. Run beside the checks and a CI run, sign-off's proof of the final
+# netlist against the RTL ran at a lower effort and left the SRAM clock pins unmatched (runs/release_1_4.rst).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS =
 
