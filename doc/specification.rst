@@ -418,10 +418,11 @@ a copy of the clock gate above its registers, with the same enable and test
 enable, which stands beside that gate and hangs from a trunk of its own off
 the ``clk`` port. The tree builder buffers the trunk, and a buffer at the copy
 and one at the macro carry the clock across, with a repeater in between where
-the way is longer than 1.5 mm. The register tree starts behind a chain of six
-buffers at the port, which delays every register alike. At the fast corner
-every SRAM leads the registers around it by 0.56 ns or more, and no SRAM input
-needs a hold buffer for the macro's hold time.
+the way is longer than 1.5 mm. The register tree starts behind a chain of ten
+buffers at the port, which delays every register alike. The lead of every
+SRAM lies inside the window that SRAM clock lead derives (at the fast corner
+0.548 ns or more, with the registers' early arrival against the macro's late
+one), and no SRAM input needs a hold buffer for the macro's hold time.
 
 Clock slew
 ~~~~~~~~~~
@@ -460,16 +461,16 @@ Each SRAM is clocked from the SRAM trunk (``clkbuf_sram_root`` on the
 ``clk`` port, net ``clknet_sram_root``), through a copy of its registers'
 clock gate (``clkgate_sram_N``, an ``sg13g2_slgcp_1``) and two or more
 ``sg13g2_buf_8``. The registers are clocked from the register tree, which
-starts behind ``REGISTER_ROOT_BUFFERS`` (six) ``sg13g2_buf_2`` at the same
+starts behind ``REGISTER_ROOT_BUFFERS`` (ten) ``sg13g2_buf_2`` at the same
 port (``flow/config.mk``, ``flow/clock_tree.tcl``). The chain delays every
-register alike, by 0.73 to 0.81 ns at the slow corner, 0.45 to 0.50 ns at
-typical and 0.30 to 0.33 ns at fast (early to late, at the output of
-``clkbuf_register_root_5``). The trunk is built on its own without balancing
-it against the register tree (``tools/clock_tree_build.tcl``). On the release
-1.3 layout it reaches the macro clock pins at 1.47 to 2.17 ns at the slow
-corner, while the registers around the macros see their clock at a mean of
-3.28 to 3.89 ns. Every macro's clock therefore arrives ahead of the clocks of
-its registers, and we call that margin the lead of the macro.
+register alike, by 1.11 to 1.23 ns at the slow corner and 0.47 to 0.52 ns at
+fast (early to late, at the output of ``clkbuf_register_root_9``, on the
+release 1.4 layout with the flow's parasitics). The trunk is built on its own
+without balancing it against the register tree
+(``tools/clock_tree_build.tcl``). On the release 1.4 layout it reaches the
+macro clock pins at 1.36 to 1.90 ns at the slow corner, while the registers'
+mean clock arrival is 3.33 ns. Every macro's clock therefore arrives ahead of
+the clocks of its registers, and we call that margin the lead of the macro.
 
 The lead of a macro at a corner is the mean clock arrival of its registers
 less the clock arrival at its clock pins. Its registers are every register
@@ -807,3 +808,11 @@ registers holds its true value again, so scan reads it as such. The function
 at the ports and registers is release 1.2's. The block sums and the block mean
 of the motion gate take a gated clock in place of a hold multiplexer (Motion
 gate), which changes no value that they hold.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the 120 MHz grade (Speed grades) on one layout and changes no
+RTL: no path of the grade asked for a change of the logic or its latency. The
+register tree starts behind ten buffers at the port in place of six, so each
+SRAM's clock lead lies inside its window (SRAM clock lead).
