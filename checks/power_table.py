@@ -74,7 +74,7 @@ def signoff_power(folder, config_path, def_path, macros):
             fail(f"{report_path} has no figure {key}")
     run = None
     for item in report.get("checks", {}).get("power", {}).get("items", []):
-        match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", item.get("text", ""))
+        match = re.search(r"on the run (.+?), mode (\S+), corner (\S+)", item.get("text", ""))
         if match:
             run = match.groups()
     if run is None:
