@@ -3,43 +3,77 @@ Integration notes
 
 ``nuc`` is delivered as one hard block with its GDS, LEF, Liberty views at
 the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
-each mode. These notes say what the chip must provide around it and what it
-can rely on at the block's boundary.
+each mode. The block runs its core clock at 103 MHz or, as the faster speed
+grade, at 120 MHz, and the SDC and functional Liberty views come at each
+grade. These notes say what the chip must provide around it and what it can
+rely on at the block's boundary.
 
-The figures in these notes come from the release 1.3 build of commit
-fa69ac4, the final database after the ECO stage.
+The figures in these notes come from the release 1.4 build of commit
+3e6a420, the final database after the ECO stage. The clock, port and tap
+figures were measured on the development build of the same layout, whose DEF
+is byte for byte the release build's. The one layout is signed
+off at both grades (:doc:`specification`, Speed grades), and a figure that
+the grade changes is given at both.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a new base-layer revision with release 1.2's function at the
-ports and registers (``VERSION`` reads 0x02, ``UPDATE_RATE`` resets to 0x08,
-:doc:`interface`). Its outline, pins and pin order are release 1.2's, so a
-chip that has integrated release 1.2 takes release 1.3 by replacing the
-block's views:
+Release 1.4 is a new layout of release 1.3's RTL, built to the 120 MHz grade
+with synthesis and every repair at 8.333 ns. Its function at the ports and
+registers, outline, pins, pin order, modes and corners are release 1.3's. A
+chip that has integrated release 1.3 takes release 1.4 at 103 MHz by replacing
+the block's views, and runs it at 120 MHz with the views that carry the grade
+in their names:
 
-=========================================  ===================================================
-View                                       Release 1.3 against release 1.2
-=========================================  ===================================================
-``nuc_pins.csv``                           unchanged, byte for byte
-``nuc.lef``                                outline, pins and obstructions unchanged; the pins'
-                                           antenna figures follow the new routing
-``nuc.gds``, ``nuc.def``                   a new layout inside the same outline
-``nuc.v``, ``nuc_physical.v``              a new netlist: the motion gate's block sums behind a
-                                           clock gate, the SRAMs on gate copies, fewer buffers
-``nuc_{slow,typ,fast}.spef``               new
-``nuc_func_*.lib``, ``nuc_shift_*.lib``    new timing models
-``nuc_{func,bist,shift}.sdc``              the port budgets' reference register, the flop
-                                           nearest the mean clock arrival, is another flop
-=========================================  ===================================================
+==============================================  ===================================================
+View                                            Release 1.4 against release 1.3
+==============================================  ===================================================
+``nuc_pins.csv``                                unchanged, byte for byte
+``nuc.lef``                                     outline, pins and obstructions unchanged; the pins'
+                                                antenna figures follow the new routing
+``nuc.gds``, ``nuc.def``                        a new layout inside the same outline
+``nuc.v``, ``nuc_physical.v``                   a new netlist: synthesized and repaired at
+                                                8.333 ns, ten buffers at the register tree's root
+                                                in place of six
+``nuc_{slow,typ,fast}.spef``                    new
+``nuc_func_*.lib``                              new timing models, 103 MHz
+``nuc_shift_*.lib``                             new timing models, which serve both grades
+``nuc_{func,bist,shift}.sdc``                   103 MHz as before; the port budgets' reference
+                                                register, the flop nearest the mean clock
+                                                arrival, is another flop
+``nuc_120_{func,bist,shift}.sdc``               added: each mode at 120 MHz
+``nuc_120_func_{slow,typ,fast}.lib``            added: the functional models at 120 MHz
+==============================================  ===================================================
 
-Scan patterns must be generated again from release 1.3's netlist: the chains
-follow the new placement, and the four rate bits that release 1.2 held
-inverted now hold their true value.
+Scan patterns must be generated again from release 1.4's netlist, because the
+chains follow the new placement. Their lengths are release 1.3's (Test).
 
-The pin order is generated into :doc:`pins` and the power figures into
-:doc:`power`, each from the build that it names. Both are made again from
-the final database.
+At 120 MHz only the core clock's period and the setup side of the port
+budgets change (Port budgets). The clock tree, the hold side of every budget,
+the ring and the scan shift are those of the 103 MHz grade. For the chip this
+means:
+
+==============================================  ========================  ===================
+Item                                            103 MHz                   120 MHz
+==============================================  ========================  ===================
+``clk`` period at the slow corner               9.708 ns                  8.333 ns
+mean ``clk`` arrival, slow / typ / fast         3.329 / 2.116 / 1.422 ns  the same
+pixel stream setup margin, slow                 2.160 ns                  1.335 ns
+corrected stream setup margin, slow             3.504 ns                  2.819 ns
+ring port margins, every hold margin            as in Port budgets        the same
+supply current a rail at 1.25x full load        44.0 mA                   51.2 mA
+full-load power                                 42.236 mW                 49.159 mW
+==============================================  ========================  ===================
+
+The clock latency is the same at both grades, since both time the one layout
+with the same derates. Each setup margin at a stream or test port is 0.685 to
+0.825 ns smaller at 120 MHz, as the period loses 1.375 ns and the budget gives
+back its own share. The current at every supply pin, and so the chip grid's
+own drop, grows by about 1.16 times.
+
+The pin order is generated into :doc:`pins`, and the power figures into
+:doc:`power` (103 MHz) and :doc:`power_120` (120 MHz), each from the build
+that it names. All three are made again from the final database.
 
 Outline and pins
 ----------------
@@ -75,35 +109,37 @@ Each rail has five TopMetal2 pins, where the chip grid feeds it. The left
 pins are the ends of the block's TopMetal2 straps. The top pins are stubs on
 TopMetal1 straps, joined to them by four TopVia2 cuts each.
 
-====  ======  ===================  ===================  ======================
-Rail  Edge    Centre (um)          Width x depth (um)   Current at 1.25x (mA)
-====  ======  ===================  ===================  ======================
-VDD   left    (5.00, 502.56)       8 x 10               17.0
-VDD   left    (5.00, 1752.56)      8 x 10               13.4
-VDD   top     (644.60, 2511.20)    6 x 5                4.3
-VDD   top     (1894.60, 2511.20)   6 x 5                4.6
-VDD   top     (3144.60, 2511.20)   6 x 5                4.5
-VSS   left    (5.00, 527.56)       8 x 10               18.5
-VSS   left    (5.00, 1777.56)      8 x 10               14.5
-VSS   top     (619.60, 2511.20)    6 x 5                3.4
-VSS   top     (1869.60, 2511.20)   6 x 5                3.7
-VSS   top     (3119.60, 2511.20)   6 x 5                3.7
-====  ======  ===================  ===================  ======================
+====  ======  ===================  ===================  ===================  ===================
+Rail  Edge    Centre (um)          Width x depth (um)   1.25x, 103 MHz (mA)  1.25x, 120 MHz (mA)
+====  ======  ===================  ===================  ===================  ===================
+VDD   left    (5.00, 502.56)       8 x 10               17.2                 20.0
+VDD   left    (5.00, 1752.56)      8 x 10               13.4                 15.6
+VDD   top     (644.60, 2511.20)    6 x 5                4.3                  5.0
+VDD   top     (1894.60, 2511.20)   6 x 5                4.6                  5.3
+VDD   top     (3144.60, 2511.20)   6 x 5                4.5                  5.3
+VSS   left    (5.00, 527.56)       8 x 10               18.8                 21.8
+VSS   left    (5.00, 1777.56)      8 x 10               14.5                 16.9
+VSS   top     (619.60, 2511.20)    6 x 5                3.4                  3.9
+VSS   top     (1869.60, 2511.20)   6 x 5                3.7                  4.3
+VSS   top     (3119.60, 2511.20)   6 x 5                3.7                  4.3
+====  ======  ===================  ===================  ===================  ===================
 
 The currents are those of the static-drop analysis at 1.25 times full-load
-power (52.506 mW, 43.8 mA a rail), summed where the grid leaves each pin.
-We measured them with openroad's grid analysis (``make tap-current``) on the
+power at each grade (52.795 mW and 44.0 mA a rail at 103 MHz, 61.448 mW and
+51.2 mA a rail at 120 MHz), summed where the grid leaves each pin. We
+measured them with openroad's grid analysis (``make tap-current``) on the
 routed layout with the build's own cell powers and the same pins as the
-project's drop check. The left pins carry 69% (VDD) and 75% (VSS) of the
-current. They are the ends of whole TopMetal2 straps, where each top pin
-reaches the grid through four via cuts.
+project's drop check. At both grades the left pins carry 70% (VDD) and 76%
+(VSS) of the current. They are the ends of whole TopMetal2 straps, where each
+top pin reaches the grid through four via cuts.
 
 The chip grid must provide:
 
 - a TopMetal2 connection onto each of the ten pins that covers the pin's
   width, and nothing else on TopMetal1 or TopMetal2 that touches the block;
-- each pin's current above, with the five pins of a rail at one potential,
-  because the block's analysis holds all five at the supply;
+- each pin's current above at the grade that the chip runs, with the five
+  pins of a rail at one potential, because the block's analysis holds all
+  five at the supply;
 - at most 0.4% of the supply (4.8 mV) from the chip's supply to any pin of a
   rail at those currents, differences between the pins included.
 
@@ -112,24 +148,22 @@ rail at 1.25 times full-load power. We take 1.6% of it for the block, the
 limit that its sign-off configuration holds it to, and leave 0.4% for the
 chip's grid up to the pins.
 
-==================================  =====  ================  ================
-Level                               Share  VDD measured      VSS measured
-==================================  =====  ================  ================
-block, from its pins to the cells   1.6%   0.658% (7.90 mV)  0.559% (6.71 mV)
-chip grid, up to the block's pins   0.4%   the chip's own    the chip's own
-==================================  =====  ================  ================
+==================================  =====  ================  ================  ================  ================
+Level                               Share  VDD, 103 MHz      VSS, 103 MHz      VDD, 120 MHz      VSS, 120 MHz
+==================================  =====  ================  ================  ================  ================
+block, from its pins to the cells   1.6%   0.589% (7.07 mV)  0.543% (6.52 mV)  0.686% (8.23 mV)  0.633% (7.59 mV)
+chip grid, up to the block's pins   0.4%   the chip's own    the chip's own    the chip's own    the chip's own
+==================================  =====  ================  ================  ================  ================
 
 The block's figures come from the project's drop check (``make ir-drop``) at
-1.25 times the full-load window's power, cell by cell. The sign-off
-command's own drop check found 0.40% at its own workload power of 32.65 mW
-(see :doc:`power` for what that figure covers).
+1.25 times the full-load window's power at each grade, cell by cell.
 
 Decoupling
 ~~~~~~~~~~
 
-The free rows hold 101,712 decoupling cells, 3.54 nF between the rails,
-placed before detailed routing (101,931 cells, of which the ECO stage took out
-219 where it placed buffers). At full load the standard cells of release 1.0 draw 29.106 mW, which
+The free rows hold 101,650 decoupling cells (97,245 ``sg13g2_decap_8`` and
+4,405 ``sg13g2_decap_4``), 3.53 nF between the rails, placed before detailed
+routing. At full load the standard cells of release 1.0 draw 29.106 mW, which
 is 235.5 pC in one cycle of 9.708 ns at 1.2 V. We size the decoupling so that
 this charge, taken from the block's own capacitance while the chip's grid has
 not yet answered, moves the rail by no more than 5% (60 mV). That asks for
@@ -137,77 +171,75 @@ not yet answered, moves the rail by no more than 5% (60 mV). That asks for
 rails, so the decap cells add 3.54 nF. A cell holds 35.45 fF (decap_8) or
 17.91 fF (decap_4), from an AC simulation of the kit's transistor netlist at
 the typical corner and 1.2 V. The SRAMs' charge is left out, since their
-internal capacitance is not given. Release 1.3's standard cells draw
-25.275 mW at full load, 204.5 pC a cycle, which the same capacitance holds
-to 52 mV (4.3%).
+internal capacitance is not given. Release 1.4's standard cells draw
+25.506 mW at full load at 103 MHz, 206.3 pC a cycle, and 29.673 mW at
+120 MHz, 206.1 pC in a cycle of 8.333 ns. The same capacitance holds the rail
+to about 52.5 mV (4.4%) at either grade, since the charge that a cycle draws
+hardly depends on the clock.
 
 The cells go where the static drop is largest with only the clock network
 switching, which is the charge drawn at the clock edge. On release 1.1's
 database 98.8% of the clock tree buffers, all 32 SRAM clock buffers, 48 of
 the 53 clock gates and every cell of the lane had decap cells within about
-25 um; release 1.3's placement of them was not measured. They take 1.27 mm2, 46% of the free row area, and add 0.079 mW of
-leakage at the typical corner (0.020 mW slow, 0.293 mW fast), which is 0.17%
-of full-load power.
+25 um. Release 1.4's placement of them was not measured. They take 1.27 mm2,
+46% of the free row area, and add 0.079 mW of leakage at the typical corner
+(0.020 mW slow, 0.293 mW fast), which is 0.19% of full-load power at 103 MHz
+and 0.16% at 120 MHz.
 
 Clocks
 ------
 
-=============  ==========  ================================================
-Clock          Frequency   Notes
-=============  ==========  ================================================
-``clk``        103 MHz     core clock; 25 MHz during scan shift
-``ring_clk``   25 MHz      register ring; asynchronous to ``clk``
-=============  ==========  ================================================
+=============  ==================  ================================================
+Clock          Frequency           Notes
+=============  ==================  ================================================
+``clk``        103 MHz or 120 MHz  core clock, by grade; 25 MHz during scan shift
+``ring_clk``   25 MHz              register ring; asynchronous to ``clk``
+=============  ==================  ================================================
 
 ``clk`` enters on Metal2 at the notch's top edge, 4.8 um right of the inner
 corner, where the root of the block's tree and the frame sequencer sit.
 ``ring_clk`` enters at the left end of the top edge, above the ring node. The
-tree is built of buffers alone. The register tree starts behind a chain of six
-buffers at the ``clk`` pin, and each SRAM is clocked through a copy of the
-clock gate above its registers, on a trunk of its own off the pin, so it takes
-the edge ahead of the registers around it, which gives its inputs hold margin
-and its read data setup margin. The SRAM clock pins are therefore left out of
-the insertion delays below.
+tree is built of buffers alone. The register tree starts behind a chain of ten
+``sg13g2_buf_2`` at the ``clk`` pin, and each SRAM is clocked through a copy
+of the clock gate above its registers, on a trunk of its own off the pin, so
+it takes the edge ahead of the registers around it, which gives its inputs
+hold margin and its read data setup margin. The root chain sets that lead,
+which the specification bounds for each macro (SRAM clock lead). The SRAM
+clock pins are therefore left out of the insertion delays below.
 
 The insertion delay from each clock pin to the registers was measured in
 openroad (``make integration-figures``) on the routed layout with the flow's
 parasitics, in functional mode, with the constraints' 5% early and late
-derates. The minimum is the earliest early arrival, the maximum the latest
-late arrival, and the mean is taken midway between early and late over all
-registers, as the port budgets count it. The sign-off run's mean uses its
-own extraction, with maximum RC at the slow corner and minimum RC at the
-fast one.
+derates, at each grade. The two grades gave the same figures, since they time
+one layout with the same derates. The minimum is the earliest early arrival,
+the maximum the latest late arrival, and the mean is taken midway between
+early and late over all registers, as the port budgets count it.
 
 ======  ======================  ======================  =================
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    2.996 / 3.725           1.089 / 1.309           3.310 / 1.214
-typ     1.927 / 2.406           0.684 / 0.829           2.131 / 0.767
-fast    1.318 / 1.644           0.456 / 0.553           1.457 / 0.509
+slow    2.978 / 3.710           1.095 / 1.296           3.329 / 1.185
+typ     1.888 / 2.358           0.692 / 0.824           2.116 / 0.752
+fast    1.261 / 1.574           0.456 / 0.545           1.422 / 0.495
 ======  ======================  ======================  =================
 
 The figures cover the 5,959 flop clock pins on ``clk`` and the 365 register
 clock pins on ``ring_clk`` (360 flops, the lockup latch and four spare
-flops). The 19 SRAM clock pins are left out, as in the port budgets; they are
-clocked at 1.38 to 1.99 ns at the slow corner and 0.61 to 0.88 ns at the
-fast. In scan shift the ring registers take ``clk`` and arrive with the
-core's. The sign-off run gave means of 3.549, 2.261 and 1.532 ns for ``clk``
-and 1.252, 0.776 and 0.507 ns for ``ring_clk`` at the slow, typical and fast
-corners, which is 0.239, 0.130 and 0.075 ns later for ``clk`` than the flow's
-extraction gave.
+flops). The 19 SRAM clock pins are left out, as in the port budgets. They are
+clocked at 1.36 to 1.90 ns at the slow corner, 0.88 to 1.21 ns at the typical
+and 0.59 to 0.81 ns at the fast. In scan shift the ring registers take
+``clk`` and arrive with the core's.
 
 The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
 should see its clock edge when the block's registers see theirs. By the
-flow's extraction that is 3.31 ns at the slow corner, 2.13 ns at the typical
-and 1.46 ns at the fast after the edge at the ``clk`` pin, about 0.46 ns later
-than in release 1.2, since the register tree now starts behind six buffers.
-The chip should also allow for the later sign-off means of 3.55, 2.26 and
-1.53 ns. An early
-launch at the notch or a late capture on the left edge eats hold margin, and
-a late launch or an early capture eats the 3.9 and 4.9 ns budgets.
+flow's extraction that is 3.33 ns at the slow corner, 2.12 ns at the typical
+and 1.42 ns at the fast after the edge at the ``clk`` pin, at either grade and
+within 0.04 ns of release 1.3's. An early launch at the notch or a late
+capture on the left edge eats hold margin, and a late launch or an early
+capture eats the stream budgets.
 
 ``ring_clk`` must run for the engine to start, because after ``rst_n`` the
 input stays closed until the first configuration transfer from the ring
@@ -217,15 +249,16 @@ block's own clock mux, so a scan tester drives ``clk`` alone.
 Port budgets
 ------------
 
-The port budgets are set in the constraints by interface. Every delay counts
-from the mean arrival of its clock at the block's registers. An input delay
-is the latest time after that edge at which the chip may bring the data to
-the pin. An output delay is the time that the chip may spend from the pin
-to its own capturing register, setup included, counted back from the next
-such edge. Every input is driven by a ``sg13g2_buf_4`` and every output
-carries 10 fF. The resets have no budget of their own. Each is bounded to
-9.708 ns from its pin to the synchronizers, without clock latency, and has
-no hold check.
+The port budgets are set in the constraints by interface and grade. Every
+delay counts from the mean arrival of its clock at the block's registers. An
+input delay is the latest time after that edge at which the chip may bring
+the data to the pin. An output delay is the time that the chip may spend
+from the pin to its own capturing register, setup included, counted back
+from the next such edge. Every input is driven by a ``sg13g2_buf_4`` and
+every output carries 10 fF. Only the maximum delays change with the grade.
+The resets have no budget of their own. Each is bounded to one core period
+from its pin to the synchronizers (9.708 ns at 103 MHz, 8.333 ns at
+120 MHz), without clock latency, and has no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -234,36 +267,42 @@ no hold check.
      - Edge
      - Clock
      - Delay
-     - Max (ns)
+     - Max, 103 MHz (ns)
+     - Max, 120 MHz (ns)
      - Min (ns)
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
      - notch
      - ``clk``
      - input
      - 3.9
+     - 3.35
      - 0.0
    * - ``s_axis_tready``
      - notch top
      - ``clk``
      - output
      - 3.9
+     - 3.35
      - 0.0
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
      - left
      - ``clk``
      - output
      - 4.9
+     - 4.21
      - 0.0
    * - ``m_axis_tready``
      - left
      - ``clk``
      - input
      - 4.9
+     - 4.21
      - 0.0
    * - ``ring_in_data``, ``ring_in_valid``
      - top
      - ``ring_clk``
      - input
+     - 18.0
      - 18.0
      - 0.0
    * - ``ring_out_data``, ``ring_out_valid``
@@ -271,66 +310,72 @@ no hold check.
      - ``ring_clk``
      - output
      - 18.0
+     - 18.0
      - 0.0
    * - ``test_mode``, ``test_scan_en``, ``test_scan_in``, ``test_bist_en``
      - top
      - ``clk``
      - input
-     - 40% of the period
+     - 40% of the period (3.883)
+     - 40% of the period (3.333)
      - 0.0
    * - ``test_scan_out``, ``test_bist_done``, ``test_bist_fail``
      - top
      - ``clk``
      - output
-     - 50% of the period
+     - 50% of the period (4.854)
+     - 50% of the period (4.167)
      - 0.0
    * - ``rst_n``, ``ring_rst_n``
      - notch upright, top
      - none
      - to the synchronizers
      - 9.708
+     - 8.333
      - no hold check
 
 In scan shift the ring ports count from ``clk``, and the stream ports take
-40% in and 50% out of its 40 ns period, like the test ports.
+40% in and 50% out of its 40 ns period, like the test ports, at either grade.
 
 At the notch the chip must meet these:
 
-- the pixel stream arrives at the pins at most 3.9 ns after the block's mean
-  ``clk`` arrival, at the slow corner;
+- the pixel stream arrives at the pins at most 3.9 ns (3.35 ns at 120 MHz)
+  after the block's mean ``clk`` arrival, at the slow corner;
 - it changes no earlier than that mean arrival, at the fast corner, where
-  the block keeps only 0.103 ns of hold margin;
-- ``s_axis_tready`` reaches the readout block's register within 3.9 ns,
-  including its setup and any clock difference, into at most 10 fF;
+  the block keeps only 0.140 ns of hold margin;
+- ``s_axis_tready`` reaches the readout block's register within 3.9 ns
+  (3.35 ns at 120 MHz), including its setup and any clock difference, into
+  at most 10 fF;
 - every input has a slew no slower than a ``sg13g2_buf_4`` gives at the
   pin.
 
 On the left edge the chip must meet these:
 
-- the corrected stream reaches the AGC stage's register within 4.9 ns,
-  including its setup and any clock difference, into at most 10 fF;
+- the corrected stream reaches the AGC stage's register within 4.9 ns
+  (4.21 ns at 120 MHz), including its setup and any clock difference, into
+  at most 10 fF;
 - the AGC stage's hold is met with data that may change at the block's mean
   ``clk`` arrival, so its clock must not arrive later than that;
-- ``m_axis_tready`` arrives within 4.9 ns and changes no earlier than the
-  mean arrival, where the block keeps 0.125 ns of hold margin.
+- ``m_axis_tready`` arrives within 4.9 ns (4.21 ns at 120 MHz) and changes no
+  earlier than the mean arrival, where the block keeps 0.118 ns of hold
+  margin.
 
 The block's own margins on these paths, measured in the same openroad
-sessions as the insertion delay:
+sessions as the insertion delay, are below. Hold is the same at both grades.
 
-===============================  ===================  ==================
-Paths                            Setup, slow (ns)     Hold, fast (ns)
-===============================  ===================  ==================
-pixel stream in                  1.313                0.103
-``s_axis_tready`` out            2.979                0.810
-corrected stream out             3.181                0.164
-``m_axis_tready`` in             1.462                0.125
-ring in                          17.967               0.183
-ring out                         19.678               0.340
-scan in                          1.604                0.084
-test out                         2.285                0.298
-===============================  ===================  ==================
-
-The sign-off run met every port path in every mode at every corner.
+===============================  ==================  ==================  ===============
+Paths                            Setup, slow,        Setup, slow,        Hold, fast (ns)
+                                 103 MHz (ns)        120 MHz (ns)
+===============================  ==================  ==================  ===============
+pixel stream in                  2.160               1.335               0.140
+``s_axis_tready`` out            3.690               2.865               0.679
+corrected stream out             3.504               2.819               0.237
+``m_axis_tready`` in             1.808               1.123               0.118
+ring in                          17.911              17.911              0.150
+ring out                         20.144              20.144              0.223
+scan in                          1.719               0.894               0.164
+test out                         2.535               1.847               0.193
+===============================  ==================  ==================  ===============
 
 Resets
 ------
@@ -421,7 +466,7 @@ the ring is quiet. The BIST then runs March C- through the macros' BIST
 ports in seven groups (banks 0 and 1 to banks 10 and 11, then the three line
 buffers with the motion macro). ``test_bist_done`` rises at the 143,472nd
 rising edge of ``clk`` after the first edge at which ``test_bist_en`` is high
-and the engine is idle (1.39 ms at 103 MHz). ``test_bist_fail`` is the OR of
+and the engine is idle (1.39 ms at 103 MHz, 1.20 ms at 120 MHz). ``test_bist_fail`` is the OR of
 the macros' fail bits. Both stay until ``test_bist_en`` falls. The fail bit of each macro can be read on the ring in
 ``BIST_FAIL_L`` and ``BIST_FAIL_H`` until the next BIST. A passing BIST leaves
 the offset table at zero, so the table must be loaded again afterwards.
@@ -438,8 +483,8 @@ in the routed and the logical netlist alike, and the chip's flow must keep
 them. The two scan flops of a cluster are clocked from the branch of the
 registers nearest to them and are on no scan chain.
 
-In release 1.3 every spare is unused, since its RTL carries release 1.2's
-change. The chip's flow must keep them unconnected.
+In release 1.4 every spare is unused, since its RTL is release 1.3's, which
+carries release 1.2's change. The chip's flow must keep them unconnected.
 
 Layers and keep-outs
 --------------------
@@ -485,16 +530,16 @@ main and extra DRC rules pass on the block without fill.
 Power
 -----
 
-:doc:`power` gives power at the typical corner from testbench activity on
-the routed netlist with extracted parasitics, for full load, idle, partial
-load, the table fill and the memory BIST. Standard cells and macros are
-apart, each split into internal, switching and leakage power, with the
-bench run and window of each figure, the ratios against the targets and the
-static-drop figures.
+:doc:`power` (103 MHz) and :doc:`power_120` (120 MHz) give power at the
+typical corner from testbench activity on the routed netlist with extracted
+parasitics, for full load, idle, partial load, the table fill and the memory
+BIST, with the same bench windows clocked at each grade's period. Standard
+cells and macros are apart, each split into internal, switching and leakage
+power, with the bench run and window of each figure, the ratios against the
+targets and the static-drop figures.
 
 The chip should plan its supply with the full-load window, which is the
-block's highest steady draw. Full load is 42.005 mW, 35.0 mA a rail at
-1.2 V, and the static-drop figures above are taken at 1.25 times that. The
-sign-off command's ``power_mw`` of 28.74 mW is an average over its whole
-workload run with macros taken from the timer's own estimate, so it is not
-a figure to budget with. :doc:`power` sets the two side by side.
+block's highest steady draw. Full load is 42.236 mW at 103 MHz and 49.159 mW
+at 120 MHz, 35.2 mA and 41.0 mA a rail at 1.2 V, and the static-drop figures
+above are taken at 1.25 times that. Of it, the standard cells draw 25.506 mW
+and 29.673 mW and the SRAMs 16.730 mW and 19.486 mW.

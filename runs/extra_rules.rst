@@ -4,8 +4,8 @@ Extra DRC rules
 A whole sign-off run of a block over 10,000 cells leaves the kit's extra
 DRC rules out, as a release run does. We ran them once on the closed
 database with their own configuration, ``signoff/nuc_extra_rules.toml``,
-which shares everything with ``signoff/nuc.toml`` through
-``signoff/nuc_common.toml`` but sets ``[decks] extra_rules = true``, and with
+which includes ``signoff/nuc.toml`` (since release 1.4; before, both shared
+``signoff/nuc_common.toml``) and sets ``[decks] extra_rules = true``, and with
 an output folder of its own (``make extra-rules``, that is
 ``signoff run signoff/nuc_extra_rules.toml --only drc --out
 build/signoff/extra_rules``).
@@ -21,6 +21,7 @@ a863a43, routed                862          0            1,771 s  pass
 66bae5f, release 1.1           862          0            1,787 s  pass
 19ae5df, release 1.2           862          0            1,896 s  pass
 fa69ac4, release 1.3           862          0            2,057 s  pass
+3e6a420, release 1.4           862          0            1,822 s  pass
 =============================  ===========  ===========  =======  ==========
 
 Release 1.1 adds the decap and spare cells and puts the notch pins on the
@@ -39,6 +40,13 @@ Release 1.3 is a new layout in the same outline. Its run of ``make
 extra-rules`` on the GDS of the clean checkout of fa69ac4, while that
 checkout's release bars ran, found no shape missing, no cell differing, 862
 rules, and every one of the nine marker databases empty.
+
+Release 1.4 is a new layout in the same outline, built to 120 MHz. Its run
+of ``make extra-rules`` on the GDS of the clean checkout of 3e6a420, while
+that checkout's own checks and a CI run used the machine, found no shape
+missing, no cell differing, 862 rules, and every one of the nine marker
+databases empty. The decks do not depend on the clock, so one run serves
+both grades.
 
 The release run's report, from the clean checkout of the release:
 

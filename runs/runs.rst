@@ -357,3 +357,47 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - 657,285
      - :doc:`release_1_3`
+   * - r0a (1.4)
+     - 1c06dbb without its ECO stage fix
+     - routed, ECO stage's first timing at 120 MHz
+     - n/a
+     - -1.539 (ECO stage, port budgets without latency)
+     - n/a
+     - -2.818 (slow, ECO stage)
+     - 10,670
+     - n/a
+     - n/a
+     - :doc:`release_1_4`
+   * - r0 (1.4)
+     - 1c06dbb
+     - routed, ECO, sign-off of ``nuc_120``
+     - 35,024
+     - +1.013 (sign-off, 120 MHz)
+     - 0
+     - +0.103 (fast)
+     - 10,670
+     - 0
+     - 662,236
+     - :doc:`release_1_4`
+   * - r1 (1.4)
+     - 2639b16
+     - routed, ECO, lead check
+     - 34,941 (cells.rpt)
+     - +0.285 (ECO stage, 120 MHz)
+     - 0
+     - +0.100 (fast, ECO stage)
+     - 10,423
+     - 0
+     - n/a
+     - :doc:`release_1_4`
+   * - release 1.4
+     - 3e6a420
+     - whole sign-off of ``nuc`` and ``nuc_120``, SIGNOFF PASS both, buffer-targets open
+     - 34,935
+     - +0.337 (120 MHz), +1.559 (103 MHz)
+     - 0
+     - +0.044 (fast, shift)
+     - 10,423
+     - 0
+     - 662,100
+     - :doc:`release_1_4`

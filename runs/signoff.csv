@@ -1,16 +1,31 @@
 name,figure,value
 nuc,bench_frame_cycles,49436
 nuc,bench_latency_cycles,13
-nuc,cell_area_um2,657285
+nuc,cell_area_um2,662100
 nuc,core_area_um2,9.37387e+06
 nuc,die_area_um2,9.47886e+06
 nuc,excepted_endpoints,628
 nuc,exceptions,16
-nuc,hold_slack_ns,0.061019
+nuc,hold_slack_ns,0.043937
 nuc,max_delays_ns,9.708
 nuc,period_ns,9.708
-nuc,power_mw,28.7411
-nuc,setup_slack_ns,1.26448
-nuc,synth_cells,25770
+nuc,power_mw,28.825
+nuc,setup_slack_ns,1.55855
+nuc,synth_cells,25649
 nuc,timed_endpoints,60990
-nuc,wire_length_um,3.90047e+06
+nuc,wire_length_um,3.98951e+06
+nuc_120,bench_frame_cycles,49436
+nuc_120,bench_latency_cycles,13
+nuc_120,cell_area_um2,662100
+nuc_120,core_area_um2,9.37387e+06
+nuc_120,die_area_um2,9.47886e+06
+nuc_120,excepted_endpoints,628
+nuc_120,exceptions,16
+nuc_120,hold_slack_ns,0.043937
+nuc_120,max_delays_ns,8.333
+nuc_120,period_ns,8.333
+nuc_120,power_mw,33.4639
+nuc_120,setup_slack_ns,0.33711
+nuc_120,synth_cells,25649
+nuc_120,timed_endpoints,60990
+nuc_120,wire_length_um,3.98951e+06

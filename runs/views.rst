@@ -11,7 +11,8 @@ with exit 0. A run on the same design in the work tree gave the same
 figures, and an earlier run on the routed database of a863a43, before the
 ECO stage, found the same warnings. The views of release 1.1, whose notch
 pins touch the outline and need no channel, are summed up in
-``runs/release_1_1.rst``.
+``runs/release_1_1.rst``. Release 1.4's views, at both speed grades, are in
+the last section.
 
 Views
 -----
@@ -269,3 +270,132 @@ Open points
 - The pixel input pins keep their 0.25 um gap to the notch edge in the real
   metal, so the chip's wires must reach into the channel, as the routing
   trial's did.
+
+Release 1.4
+-----------
+
+Release 1.4's ``make signoff`` on a clean checkout built the views from the
+final database and read each one back, at 103 MHz and at 120 MHz, under
+``views/`` of the release build. The layout is byte for byte the one that
+the integration notes describe (the same ``6_final.def``). Every read-back
+passed: the layout read-back, the pin channel check and the routing trial
+once, and at each grade the timing read-back at three corners and six model
+read-backs.
+
+Views at both grades
+~~~~~~~~~~~~~~~~~~~~
+
+The grades share the layout, the netlists and the parasitics, so only the
+constraints and the ``func`` models come twice. The base grade keeps the
+plain names and the faster grade's files carry ``120``:
+
+======================================  ===========================================
+File                                    Grade
+======================================  ===========================================
+``nuc.gds``, ``nuc.lef``, ``nuc.def``   both
+``nuc.v``, ``nuc_physical.v``           both
+``nuc_{slow,typ,fast}.spef``            both
+``nuc_shift_{slow,typ,fast}.lib``       both
+``nuc_{func,bist,shift}.sdc``           103 MHz
+``nuc_func_{slow,typ,fast}.lib``        103 MHz
+``nuc_120_{func,bist,shift}.sdc``       120 MHz
+``nuc_120_func_{slow,typ,fast}.lib``    120 MHz
+======================================  ===========================================
+
+What the build logs and the views themselves show:
+
+- GDS. The flow's GDS already held the SRAM layouts and was copied, with 421
+  cells under ``nuc`` and every placed cell drawn.
+- Abstract. 309 ports and the same 583 obstruction rectangles and pin
+  channels as in the table above. Against release 1.3's ``nuc.lef`` only the
+  pins' antenna figures differ, and ``nuc_pins.csv`` is release 1.3's byte for
+  byte.
+- Netlists. ``nuc.v`` holds 34,941 instances and ``nuc_physical.v`` 259,495,
+  with 10 antenna diodes, 122,894 fill cells and 101,650 decap cells (97,245
+  ``sg13g2_decap_8`` and 4,405 ``sg13g2_decap_4``).
+- Parasitics. One extraction of 35,702 nets, with the LEF's via
+  resistances as before.
+- Constraints. ``nuc_120_func.sdc`` and ``nuc_120_bist.sdc`` give ``clk``
+  8.333 ns and the budgets 3.35 ns (pixel stream and ``s_axis_tready``),
+  4.21 ns (corrected stream and ``m_axis_tready``), 3.3332 ns and 4.1665 ns
+  (test ports) and 18 ns (ring). The base grade's give 9.708, 3.9, 4.9,
+  3.8832, 4.854 and 18 ns. The reference registers are the same at both
+  grades: ``u_input.beat_data[158]`` for ``clk`` and
+  ``u_ring_node.read_status[1]`` for ``ring_clk`` in ``func`` and ``bist``,
+  and ``u_input.beat_data[74]`` in ``shift``.
+- Shift models. The two grades' ``shift`` constraints differ in one line,
+  the bound of ``rst_n`` (9.708 against 8.333 ns), which never applies while
+  shift holds both resets by case analysis. The build's comparison passed,
+  so ``nuc_shift_*.lib`` were written once and serve both grades.
+
+Read-back
+~~~~~~~~~
+
+==========================================  ==========================================================
+Read                                        Result
+==========================================  ==========================================================
+tech LEF and ``nuc.lef``                    block of 309 pins, 317 pin shapes checked against the
+                                            obstructions of their layers, LAYOUT READ-BACK PASS
+cell and SRAM LEF and ``nuc.def``           259,495 instances, 309 ports, a die of 6 corners and
+                                            7,583,088.8 um2, equal to the abstract's outline
+``nuc.gds`` against ``nuc_pins.csv``        each of the 317 channels holds only its pin's own metal
+``nuc.lef`` in a test top                   307 nets to the signal pins, 0 unrouted, 0 violations
+``nuc.v``, ``nuc_physical.v``               both link, 307 ports, at each corner and grade
+SPEF at each corner                         419 drivers unannotated, all on nets without a load
+the three SDC of each grade at each corner  TIMING READ-BACK PASS, six times
+each model of each grade                    MODEL READ-BACK PASS, twelve times
+==========================================  ==========================================================
+
+Worst setup and hold slack as the timer read the views (ns):
+
+=====  =======  ================  ================  ================
+Grade  Mode     Slow              Typical           Fast
+=====  =======  ================  ================  ================
+103    func     +1.528 / +0.291   +2.766 / +0.189   +3.392 / +0.100
+103    bist     +1.528 / +0.291   +2.766 / +0.189   +3.392 / +0.100
+103    shift    +15.535 / +0.210  +18.376 / +0.101  +18.820 / +0.038
+120    func     +0.286 / +0.291   +2.081 / +0.189   +2.707 / +0.100
+120    bist     +0.286 / +0.291   +2.081 / +0.189   +2.707 / +0.100
+120    shift    +15.535 / +0.210  +18.376 / +0.101  +18.820 / +0.038
+=====  =======  ================  ================  ================
+
+Hold and ``shift`` are the same at both grades, as the grades differ only in
+the core period and the setup side of the budgets.
+
+Model against the block, in ps, worst port of each kind (model's slack less
+the block's). The ``func`` models of the two grades gave the same figures, and
+the one set of ``shift`` models gave the same against either grade's
+constraints:
+
+=======  =======  ===========  ==========  ===========  ===============  ==============
+Model    Corner   Input setup  Input hold  Bounds       Output setup     Output hold
+=======  =======  ===========  ==========  ===========  ===============  ==============
+func     slow     -2.7         -9.1        +1366.6      -60.7            +42.4
+func     typical  -4.8         -5.4        +837.6       -35.8            +27.6
+func     fast     -2.2         -2.2        +544.3       -23.0            +18.1
+shift    slow     -2.7         -9.1        none         -60.7            +42.3
+shift    typical  -4.8         -5.4        none         -35.8            +27.6
+shift    fast     -2.2         -2.2        none         -23.0            +18.1
+=======  =======  ===========  ==========  ===========  ===============  ==============
+
+The worst bound is again ``ring_rst_n``, now 1.37 ns too optimistic at the
+slow corner, so the three latency-free bounds must still be judged against
+the block's own figures at the chip. Output hold is up to 42 ps optimistic.
+
+Warnings, failures and what was not run:
+
+- Once for each of the six ``func`` models, the model writer warned that it
+  leaves out exceptions given with ``-to`` or ``-through``. The ``shift``
+  models and the constraint writer gave none, and the routing trial gave its
+  one warning that no timing was loaded.
+- Each timing read-back printed 630 warnings, pairs of "object 'NULL' not
+  found" and "net 'NULL' not found". The count is twice the 315 spare gates
+  and flops (420 spares less 105 tie cells), whose outputs have no net in the
+  netlist, so we take them to come from the script's query of those outputs'
+  nets in the parasitics check. Release 1.3's read-back printed the same 630.
+  The model read-backs printed none.
+- ``check_setup -multiple_clock`` counts 365 ring-node register pins with
+  both clocks in every mode at both grades, against 361 above.
+- ``make views-fault`` is not part of ``make signoff`` and was not run on
+  the release build. The views were not compared with sign-off's timing,
+  whose reports were not yet written.
