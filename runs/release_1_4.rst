@@ -209,31 +209,30 @@ cell area (um2)                                                 657,285         
 wire (mm)                                                       3,900.5                3,989.5                                           same layout
 overflow after repairs, tracks / edges                          10,908 / 0             10,423 / 0                                        same layout
 router violations, base / ECO                                   0 / 0                  0 / 0                                             same layout
-setup / hold, func, slow (ns)                                   +1.264 / +0.286        +1.559 / +0.306                                   next run
-setup / hold, func, typ (ns)                                    +2.574 / +0.147        +2.775 / +0.198                                   next run
-setup / hold, func, fast (ns)                                   +3.248 / +0.065        +3.394 / +0.102                                   next run
-setup / hold, bist, slow (ns)                                   +1.264 / +0.286        +1.559 / +0.306                                   next run
-setup / hold, bist, typ (ns)                                    +2.574 / +0.147        +2.775 / +0.198                                   next run
-setup / hold, bist, fast (ns)                                   +3.248 / +0.065        +3.394 / +0.102                                   next run
-setup / hold, shift, slow (ns)                                  +15.577 / +0.277       +15.563 / +0.213                                  next run
-setup / hold, shift, typ (ns)                                   +18.029 / +0.141       +18.349 / +0.107                                  next run
-setup / hold, shift, fast (ns)                                  +18.691 / +0.061       +18.812 / +0.044                                  next run
+setup / hold, func, slow (ns)                                   +1.264 / +0.286        +1.559 / +0.306                                   +0.337 / +0.306
+setup / hold, func, typ (ns)                                    +2.574 / +0.147        +2.775 / +0.198                                   +2.090 / +0.198
+setup / hold, func, fast (ns)                                   +3.248 / +0.065        +3.394 / +0.102                                   +2.709 / +0.102
+setup / hold, bist, slow (ns)                                   +1.264 / +0.286        +1.559 / +0.306                                   +0.337 / +0.306
+setup / hold, bist, typ (ns)                                    +2.574 / +0.147        +2.775 / +0.198                                   +2.090 / +0.198
+setup / hold, bist, fast (ns)                                   +3.248 / +0.065        +3.394 / +0.102                                   +2.709 / +0.102
+setup / hold, shift, slow (ns)                                  +15.577 / +0.277       +15.563 / +0.213                                  +15.563 / +0.213
+setup / hold, shift, typ (ns)                                   +18.029 / +0.141       +18.349 / +0.107                                  +18.349 / +0.107
+setup / hold, shift, fast (ns)                                  +18.691 / +0.061       +18.812 / +0.044                                  +18.812 / +0.044
 power full: cells / total (mW)                                  25.275 / 42.005        25.506 / 42.236                                   29.673 / 49.159
 power idle: cells / total (mW)                                  3.480 / 3.490          3.456 / 3.466                                     3.987 / 3.997
 power partial: cells / total (mW)                               11.485 / 13.866        11.598 / 13.979                                   13.471 / 16.243
 power fill: cells / total (mW)                                  7.847 / 19.285         7.835 / 19.274                                    9.085 / 22.409
 power bist: cells / total (mW)                                  5.437 / 16.954         5.658 / 17.175                                    6.552 / 19.967
 static drop at 1.25x full load, VDD / VSS                       0.626% / 0.531%        0.589% / 0.543%                                   0.686% / 0.633%
-sign-off power_mw / ir_drop_pct                                 28.74 / 0.37%          28.83 / 0.35%                                     33.46 / next run
+sign-off power_mw / ir_drop_pct                                 28.74 / 0.37%          28.83 / 0.35%                                     33.46 / 0.41%
 clock-path slew slow / typ / fast (ns)                          0.357 / 0.290 / 0.241  0.319 / 0.236 / 0.198                             0.319 / 0.236 / 0.198
 SRAM low lead, least, and least margin, slow / typ / fast (ns)  1.350 / 0.857 / 0.578  1.378 (+0.348) / 0.842 (+0.136) / 0.548 (+0.038)  1.378 (+0.348) / 0.842 (+0.136) / 0.548 (+0.038)
 ==============================================================  =====================  ================================================  ================================================
 
-"next run" marks the figures of ``nuc_120`` that the release run's report held
-per mode and corner; that report was emptied when the second run of the same
-configuration started, and they are taken from that run (Release runs). Its
-worst figures, from the first run's summary, are setup +0.337 ns and hold
-+0.044 ns.
+The per-mode figures of ``nuc_120`` are from its run with the release bars on
+the same build, since the second run emptied the first run's report; the
+first run's summary gave the same worst figures (setup +0.337 ns, hold
++0.044 ns).
 
 Release runs
 ------------
@@ -268,9 +267,20 @@ that run. The kit's extra DRC rules ran on its GDS beside the own checks
 ``HOME`` passed, 29 steps, 0 failed, in 1,997 s, with buffer-targets open on
 the pending list.
 
-The second runs with the release bars, one configuration at a time on the
-same build, started after it: ``nuc_120`` first, then ``nuc``. Their verdicts
-are added here when they end.
+``make bench-final`` ran the locked testbench's 12 runs in the simulator on
+the final netlist of the development build of 3e6a420 (the release's layout)
+at each grade (``CHECK_GRADE=120`` with ``+period_ns=8.333`` and
+``CHECK_GRADE=103`` with 9.708 ns): all 24 runs passed.
+
+The second runs with the release bars followed, one configuration at a time
+on the same build, with nothing else running::
+
+  signoff run signoff/nuc_120.toml --release -j 4      (2,205 s)
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nuc_120: 31 passed; not applicable: frozen, rebuilt, levels
+
+``nuc``'s run with the release bars started after it; its verdict is added
+here when it ends.
 
 ECO stage against sign-off
 --------------------------
