@@ -279,8 +279,9 @@ on the same build, with nothing else running::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS nuc_120: 31 passed; not applicable: frozen, rebuilt, levels
 
-``nuc``'s run with the release bars started after it; its verdict is added
-here when it ends.
+  signoff run signoff/nuc.toml --release -j 4          (2,292 s)
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nuc: 31 passed; not applicable: frozen, rebuilt, levels
 
 ECO stage against sign-off
 --------------------------
