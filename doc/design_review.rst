@@ -314,3 +314,70 @@ a reader who had only the requirements and the plan (P rows).
      - bist needs no model (its own port is static, the rest times as in
        func). The hold side of every budget is 0 ns at both grades.
      - ``make views`` and its read-back at both grades.
+
+Derivative nuc_compact
+----------------------
+
+The derivative's plan (:doc:`specification`, Derivative nuc_compact) was
+reviewed for faults in ordinary operation, at limits and mode changes, and
+against its budgets, by a reviewer who read the requirements, the plan,
+release 1.4's specification, interface, records and floorplan scripts, and
+the two offset macros' views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Six tiles fewer take about 0.068 mm2 off the synthesized cells, so
+       the outline from 54% can round to W = 3,600.00 um, where the short
+       leg's core ends at 1,790.40 um and ``nuc``'s bottom row at 1,790.51
+       um: ``lb_odd`` stands 0.11 um outside the core.
+     - moderate
+     - The cell estimate is corrected to 0.415 to 0.427 mm2. The floorplan
+       fails where a short-leg macro with its halo leaves the core, and the
+       short leg is then rearranged or the outline takes the next rounding
+       step, with the utilization inside 53% to 55% and the reason written.
+     - The floorplan stage's fit check and the floorplan and scan target
+       check on the placed derivative; sign-off's macro check.
+   * - D2
+     - At 0.38 ns of clock slew and 0.020 pF the 2048x64 reads in 9.156 ns
+       at slow, so the read needs 0.92 ns of lead with the register spread,
+       not about 0.6 ns, and keeps about 0.46 ns at release 1.4's least lead
+       against about 2.2 ns with the 1024x64.
+     - minor
+     - The window is derived again for the 2048x64 (read setup 0.920 ns,
+       input hold 1.060 ns at slow).
+     - The lead check on the derivative's layout; sign-off's setup at slow
+       on the capture registers.
+   * - D3
+     - The plan quoted non-binding pins: ``A_MEN``'s setup at slow is
+       0.974 ns (fall table) and the binding hold at fast is 0.431 ns on
+       ``A_BM``, ``A_DIN`` and ``A_ADDR``. A window built on ``A_MEN``'s
+       0.177 ns would pass a 0.40 ns lead that misses ``A_DIN`` hold by
+       about 0.10 ns.
+     - minor
+     - The specification quotes the binding pins and the read-hold access
+       (``cell_fall``, 5.336 and 3.295 ns at typical and fast).
+     - The lead check with its window file and path figures; sign-off's
+       hold at fast on the macro inputs.
+   * - D4
+     - After ``rst_n`` without BIST both parts read ``ID`` 0x4E, ``VERSION``
+       0x02 and fail registers 0x00, so no read tells them apart.
+     - minor
+     - A read-only ``PART`` register at 0x14, unmapped in ``nuc``, which
+       answers it as release 1.4 does.
+     - Bench reads of 0x14 on both parts; the equivalence proof of ``nuc``'s
+       sources against release 1.4's RTL.
+   * - D5
+     - The logic column's width of 1,273 um holds only without margins; with
+       ``nuc``'s margins and strip gap it is about 1,237 um, and about
+       1,122 um with its column gaps.
+     - minor
+     - The plan states 1.12 to 1.24 mm.
+     - The derivative's trial record.

@@ -3,7 +3,9 @@ Interface
 
 This is what is seen at the ports and registers of ``nuc``, in enough detail
 to verify the block from its pins. The arithmetic and the frame schedule are in
-:doc:`specification`.
+:doc:`specification`. The derivative ``nuc_compact`` has the same ports and
+register map, and differs only where its six offset banks show and in the
+``PART`` register (`The two parts`_).
 
 Ports
 -----
@@ -112,17 +114,42 @@ Address  Name                    Type  Reset   Content
 0x0E     ``TABLE_CMD``           RW    0x00    write bit 0: fill the table with the staged
                                                ``TABLE_DATA``; read: bit 0 pending, bit 1 ready
 0x0F     ``STATUS``              RO    --      see below
-0x10     ``BIST_FAIL_L``         RO    0x00    fail bits of banks 0 to 7
-0x11     ``BIST_FAIL_H``         RO    0x00    banks 8 to 11, ``lb_even``, ``lb_odd``,
+0x10     ``BIST_FAIL_L``         RO    0x00    fail bits of banks 0 to 7 (``nuc_compact``:
+                                               banks 0 to 5, bits 7:6 read 0)
+0x11     ``BIST_FAIL_H``         RO    0x00    bits 3:0 banks 8 to 11 (``nuc_compact``: read
+                                               0), bits 7:4 ``lb_even``, ``lb_odd``,
                                                ``lb_offset``, motion macro
 0x12     ``BIST_STATUS``         RO    0x00    bit 0 done, bit 1 fail
 0x13     ``FRAME_COUNT``         RO    0x00    frames completed since ``rst_n``, modulo 256
+0x14     ``PART``                RO    0x01    ``nuc_compact`` only; unmapped in ``nuc``
 =======  ======================  ====  ======  ===================================================
 
 The reset values are those of releases 1.2 and 1.3. After ``rst_n`` alone, ``ring_rst_n``
 alone or both, ``UPDATE_RATE`` reads 0x08 and the core updates at 8/256 until
 another rate is written and transferred, since the core's own reset
 configuration and the ring node's staged register both hold 0x08.
+
+The two parts
+~~~~~~~~~~~~~
+
+A read of 0x14 tells the parts apart. Every other register reads the same in
+both after reset, and the table address is {line, column} in both, whatever
+bank holds the line.
+
+================================  ===============================  ===============================
+Access                            ``nuc``                          ``nuc_compact``
+================================  ===============================  ===============================
+read 0x14                         BAD_ADDRESS, data 0x00           OK, data 0x01
+write 0x14                        BAD_ADDRESS, nothing changed     BAD_ADDRESS, nothing changed
+``BIST_FAIL_L`` bit *b*           bank *b* (0 to 7)                bank *b* (0 to 5); bits 7:6 read 0
+``BIST_FAIL_H`` bits 3:0          banks 8 to 11                    read 0
+``BIST_FAIL_H`` bits 7:4          ``lb_even``, ``lb_odd``,         the same
+                                  ``lb_offset``, motion macro
+``test_bist_done`` rises after    143,472 ``clk`` edges            143,424 ``clk`` edges
+================================  ===============================  ===============================
+
+A failing macro sets its own bit only. In ``nuc_compact`` a fault in bank *b*
+sets bit *b* of ``BIST_FAIL_L``, and bank 5 is the last bank.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -777,6 +777,157 @@ The sequencer's logic is placed along the middle channel, where its select and
 address registers meet the bank tiles, and not at the inner corner, so its
 cluster follows it there.
 
+Derivative nuc_compact
+----------------------
+
+``nuc_compact`` is a lower-cost part of the same engine. Its offset table sits
+in six ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macros in place of twelve 1024 x 64,
+which saves 0.218 mm2 of macro area and six bank tiles. Both parts are built
+from the same sources. The top ``nuc`` takes the parameters ``OFFSET_BANKS``,
+``BANK_LINES`` and ``PART_REGISTER``, whose defaults give ``nuc``, and the top
+``nuc_compact`` holds one instance of it (``u_nuc``) with 6, 32 and 1. At its
+default parameters the RTL is proven equal to release 1.4's.
+
+Everything at the ports is ``nuc``'s at 103 MHz: port names, frame format,
+arithmetic, update, motion gate, resets and their lengths, ring protocol,
+latency, frame time, modes, clocks, uncertainties and port budgets, scan
+chains, power targets, pin sides and order, supply taps and layers. The part
+is built at 103 MHz only.
+
+================================  ==========================  ==========================
+Item                              ``nuc``                     ``nuc_compact``
+================================  ==========================  ==========================
+Offset banks                      12 x 1024 x 64              6 x 2048 x 64
+Lines a bank (``BANK_LINES``)     16                          32
+Word address in the bank          (line mod 16) x 64 + beat   (line mod 32) x 64 + beat
+Macros, macro area                16, 3.536 mm2               10, 3.318 mm2
+Bank tiles                        12                          6
+BIST groups                       7                           4
+``test_bist_done`` after          143,472 edges               143,424 edges
+``PART`` (0x14)                   BAD_ADDRESS, as 1.4         0x01
+Core clock grades                 103 and 120 MHz             103 MHz
+================================  ==========================  ==========================
+
+Offset table in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank *b* holds lines 32b to 32b + 31, and the word address within the bank is
+``(line mod 32) * 64 + beat``, 11 bits wide. Line 191 is in bank 5 at words
+1,984 to 2,047. The read and write-back slots are those of `Offset table
+schedule`_, and so is the lag of the write-back, so after each of the five
+bank boundaries (lines 32, 64, 96, 128 and 160) two tiles are enabled while
+the first line of the new bank streams and until the last write-back of the
+line before it lands. The flush after line 191 writes bank 5 only and crosses
+no boundary. A table read or write goes to bank ``line / 32`` at the same word
+address.
+
+The fill writes one bank at a time, a word a cycle, 6 x 2,048 = 12,288 cycles
+as in ``nuc``.
+
+Memory BIST in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST tests four groups in turn: banks 0 and 1, 2 and 3, 4 and 5, then the
+three line-buffer macros with the motion macro. The March C- sequence, the
+operation every other cycle and the 8 cycles at each end of a group are as in
+`Memory BIST`_. A bank group runs over 2,048 words and takes 8 + 40,960 + 8 =
+40,976 cycles. The small group is unchanged and takes 20,496 cycles.
+``test_bist_done`` therefore rises at the 3 x 40,976 + 20,496 = 143,424th
+rising edge of ``clk`` after the first edge at which ``test_bist_en`` is high
+and the engine is idle.
+
+Fail bits keep their places in ``BIST_FAIL_H`` for the small macros (bits 4 to
+7 in both parts). ``BIST_FAIL_L`` bits 0 to 5 are banks 0 to 5, and bits 6 and
+7 of ``BIST_FAIL_L`` and 0 to 3 of ``BIST_FAIL_H`` read 0 (:doc:`interface`,
+Registers).
+
+Macro power
+~~~~~~~~~~~
+
+No operation draws more macro power than a full-load frame. From the typical
+view of the 2048 x 64 macro a write costs 155.4 pJ and a read 122.4 pJ
+(``A_CLK`` ``internal_power``, with ``A_MEN`` and ``A_WEN`` or ``A_REN`` high),
+about a quarter more than the 1024 x 64's. At 103 MHz:
+
+=============================  ==============================================  ============
+Operation                      Accesses                                        Macro power
+=============================  ==============================================  ============
+Full-load frame                one read and one write-back a beat, line        about 18.7 mW
+                               buffers and motion macro as in ``nuc``
+Fill                           one bank, a write every cycle                   16.0 mW
+BIST, one bank pair            each bank one operation every other cycle       14.3 mW
+BIST pair at full rate         not used                                        28.6 mW
+=============================  ==============================================  ============
+
+The pace of one operation every other cycle therefore stays.
+
+Part register
+~~~~~~~~~~~~~
+
+The read-only ``PART`` register at 0x14 tells firmware which part it runs on.
+``nuc_compact`` answers a read with OK and 0x01. ``nuc`` leaves 0x14 unmapped
+and answers it as release 1.4 does, with BAD_ADDRESS and 0x00, so a read of
+0x14 tells the parts apart. Every other register reads the same in both parts
+after ``rst_n``.
+
+Read timing in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank read keeps its single cycle (macro edge 2, capture edge 3), since a
+second cycle would cost a latency cycle. The 2048 x 64's input constraints
+equal the 1024 x 64's within 0.4 ps, and its read is slower. At 0.38 ns of clock
+slew and 0.020 pF the ``A_DOUT`` ``cell_rise`` gives 9.156 ns at the slow
+corner (rows 0.3496 and 0.5952 ns read 9.1269, 9.1794 and 9.1837, 9.2363 ns at
+0.0100 and 0.0339 pF), 5.519 ns at typical and 3.416 ns at fast. The smallest
+``cell_fall`` at the smallest clock slew and 0.0035 pF is 8.892, 5.336 and
+3.295 ns. The five bounds of `SRAM clock lead`_, with the same path figures,
+the same derates, setups, holds and spreads, give at 103 MHz (ns):
+
+======  ==========  ==========  ===========  ===========  ==========  ==========
+Corner  Read setup  Input hold  Input setup  Gate enable  Read hold   Window
+======  ==========  ==========  ===========  ===========  ==========  ==========
+slow    0.920       1.060       4.403        6.839        8.271       1.06-4.40
+typ     -3.104      0.716       6.121        7.782        4.889       0.72-4.88
+fast    -5.467      0.501       7.156        8.403        2.964       0.51-2.96
+======  ==========  ==========  ===========  ===========  ==========  ==========
+
+At slow the read setup is 9.156 x 1.05 + 0.001 + 0.463 + 0.3 + 0.25 - 9.708 =
+0.920 ns, so the read needs 0.92 ns of lead with the register spread, against
+the input hold's 1.06 ns, which still binds. The binding pins are those of the
+1024 x 64: ``A_MEN``'s setup at slow (0.974 ns, fall table) and the hold of
+``A_BM``, ``A_DIN`` and ``A_ADDR`` at fast (0.431 ns at 0.10 ns of clock slew).
+The read hold binds the upper bound at typical and fast. Release 1.4's leads
+lie inside this window, and its least lead at slow (1.378 ns) leaves the bank
+read 0.46 ns, against about 2.2 ns with the 1024 x 64. The clock structure of
+`Clock tree`_ therefore stays, and the lead check holds the derivative's layout
+to these rows and to the path figures that they rest on.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows ``nuc``'s rule: a 3:2 rectangle less its lower-right
+fifth, with 54% utilization of the L at the floorplan, from the derivative's
+own synthesis. Six tiles fewer take about 0.068 mm2 off ``nuc``'s 0.483 mm2
+of synthesized cells, so we expect 0.415 to 0.427 mm2 of cells, which with
+3.318 mm2 of macros gives an L of about 6.9 to 7.0 mm2, a width of about
+3,600 to 3,629 um and a height of about 2,400 to 2,419 um.
+
+The six banks stand in two rows of three, right-aligned in the top bar, with
+their pins facing each other across one middle channel where the six bank
+tiles sit. The two rows take 1,253 um of the bar's height, which leaves about
+190 um, of which about 145 um of channel remains after ``nuc``'s margins and
+halos. The access and capture registers need about 56 um of it. A logic column
+of 1.12 to 1.24 mm at the left end of the top bar carries the bank bus into
+the channel and holds the ring node and the memory test under the top-edge
+pins. The short leg is laid out as in ``nuc``.
+
+The short leg is the tight side. ``nuc``'s bottom row (output strip, motion
+macro, two line buffers and their gaps) ends 1,790.51 um from the left edge,
+and the short leg's core ends at W / 2 - 9.6 um, so the row fits at
+W = 3,628.8 um with 14 um to spare and misses by 0.11 um at W = 3,600.0 um,
+one rounding step lower. The floorplan therefore checks that every macro of
+the short leg lies inside the core with its halo, and fails otherwise.
+
 Changes
 -------
 
