@@ -381,3 +381,85 @@ the two offset macros' views.
      - minor
      - The plan states 1.12 to 1.24 mm.
      - The derivative's trial record.
+
+Before the RTL was changed, the derivative's specification draft was
+reviewed again by a reviewer who had only the requirements, the
+specification with the draft, the interface and the kit's views. It worked
+the bank boundaries, the flush, the fill, the BIST groups, the part register,
+the lead window for the 2048x64 and the floorplan through the draft. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The requirements ask for twelve 1024x64 offset macros, 16 macros as
+       placed and one design in the repository; ``nuc_compact`` places ten
+       macros and is a second top with its own floorplan and sign-off.
+     - serious
+     - None in the design. ``nuc`` keeps meeting the requirements as
+       written and stays the released part; the derivative is a second part
+       from the same sources, and the specification and README state where
+       it departs from the requirements (macro count and offset macro type).
+     - ``nuc``'s sign-off and the equivalence proof of its sources against
+       release 1.4's RTL.
+   * - C2
+     - The draft's rule (54% of the L) did not say how the height and width
+       are rounded or which area counts. Read as 54% of the core inside the
+       margins, it gives an outline 23 to 27 um taller and other fit figures
+       for the short leg.
+     - moderate
+     - The specification states the rule as the floorplan applies it (L
+       area 1.2 H\ :sup:`2`, H rounded up to five rows, W = 1.5 H rounded to
+       two sites) and takes the figures from the derivative's synthesis.
+     - The floorplan stage's outline report and fit check; the trial record.
+   * - C3
+     - The spare-cell clusters are listed for ``nuc``'s twelve banks in
+       three rows and a bottom channel; the derivative has neither banks 6
+       to 11 nor a bottom channel.
+     - moderate
+     - The spare-cell script places the bank clusters by query from the
+       banks that the netlist holds, in the middle channel.
+     - The derivative's placement log (cluster list).
+   * - C4
+     - The 2048x64 access energies are 40% (write) and 33% (read) above the
+       1024x64's, not a quarter, and March C-'s first element writes both
+       banks of a pair (16.0 mW for 4,096 cycles), which the table left out.
+     - minor
+     - Text corrected; full load derived from release 1.4's measured macro
+       power and the bank accesses (about 18.7 mW); the write element added.
+     - The derivative's power windows (fill, BIST, full load) on its routed
+       netlist, in its full pass.
+   * - C5
+     - Some statements of the read timing disagreed with the views: setup
+       tables of ``A_BM`` differ by up to 13 ps, the typical hold is
+       0.662 ns, ``A_ADDR`` holds 0.421 ns at fast, and the 1024x64 keeps
+       2.27 ns of read at release 1.4's least lead. No window row moves.
+     - minor
+     - Text corrected.
+     - The lead check's window file for the 2048x64.
+   * - C6
+     - ``VERSION`` is the register map version, but the derivative's map
+       differs (``PART``, fail bits) while both read 0x02.
+     - minor
+     - ``VERSION`` numbers ``nuc``'s map; a part's map is the pair of
+       ``VERSION`` and ``PART``.
+     - Bench reads of ``VERSION`` and ``PART`` on both parts.
+
+The reviewer recomputed and found right: the write-back lag across the
+five bank boundaries (the write-back of line 32b - 1 lands up to cycle 275
+of line 32b, so both banks are enabled for that line), line 191 at words
+1,984 to 2,047, the flush inside bank 5, the frame of about 49,438 cycles,
+the fill of 12,288 cycles, the BIST groups and their lengths (40,976 and
+20,496 cycles, ``test_bist_done`` after 143,424 edges against 143,472), the
+macro areas, the two rows of 1,253.4 um, the fifteen bounds of the lead
+window, the ``PART`` register in every state, and the fail-bit map. It
+could not check the tile area, the middle channel's width, the routing
+demand there or the derivative's layout figures, which the trial layout
+measures (``runs/compact_trial.rst``).

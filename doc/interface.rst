@@ -95,7 +95,8 @@ Writes to read-only registers return BAD_ADDRESS.
 Address  Name                    Type  Reset   Content
 =======  ======================  ====  ======  ===================================================
 0x00     ``ID``                  RO    0x4E    block identifier
-0x01     ``VERSION``             RO    0x02    register map version (0x01 in release 1.1)
+0x01     ``VERSION``             RO    0x02    register map version (0x01 in release 1.1);
+                                               ``PART`` qualifies it
 0x02     ``CONTROL``             RW    0x00    bit 0 ``UPDATE_EN``, bit 1 ``MOTION_BYPASS``;
                                                commits
 0x03     ``UPDATE_RATE``         RW    0x08    bits 5:0, rate = value / 256; bits 7:6 read 0;
@@ -132,8 +133,10 @@ configuration and the ring node's staged register both hold 0x08.
 The two parts
 ~~~~~~~~~~~~~
 
-A read of 0x14 tells the parts apart. Every other register reads the same in
-both after reset, and the table address is {line, column} in both, whatever
+A read of 0x14 tells the parts apart, in every state of the block, since
+``PART`` is a constant of the ring node. ``VERSION`` numbers the register
+map of ``nuc``, and the map of a part is the pair of ``VERSION`` and
+``PART``. Every other register reads the same in both after reset, and the table address is {line, column} in both, whatever
 bank holds the line.
 
 ================================  ===============================  ===============================

@@ -847,7 +847,12 @@ Macro power
 No operation draws more macro power than a full-load frame. From the typical
 view of the 2048 x 64 macro a write costs 155.4 pJ and a read 122.4 pJ
 (``A_CLK`` ``internal_power``, with ``A_MEN`` and ``A_WEN`` or ``A_REN`` high),
-about a quarter more than the 1024 x 64's. At 103 MHz:
+40% and 33% more than the 1024 x 64's 110.9 and 91.8 pJ. With one lane a bank
+is read and written once every four cycles, so the banks draw
+(155.4 + 122.4) / 4 x 103 MHz = 7.15 mW at full load against 5.22 mW in
+``nuc``. Release 1.4's full-load window measured 16.73 mW of macro power
+(:doc:`power`), so the derivative's full load draws about
+16.73 - 5.22 + 7.15 = 18.7 mW. At 103 MHz:
 
 =============================  ==============================================  ============
 Operation                      Accesses                                        Macro power
@@ -856,6 +861,8 @@ Full-load frame                one read and one write-back a beat, line        a
                                buffers and motion macro as in ``nuc``
 Fill                           one bank, a write every cycle                   16.0 mW
 BIST, one bank pair            each bank one operation every other cycle       14.3 mW
+BIST pair, first element       both banks write, each every other cycle        16.0 mW
+                               (4,096 cycles a group)
 BIST pair at full rate         not used                                        28.6 mW
 =============================  ==============================================  ============
 
@@ -874,8 +881,9 @@ Read timing in the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank read keeps its single cycle (macro edge 2, capture edge 3), since a
-second cycle would cost a latency cycle. The 2048 x 64's input constraints
-equal the 1024 x 64's within 0.4 ps, and its read is slower. At 0.38 ns of clock
+second cycle would cost a latency cycle. The 2048 x 64's binding input
+constraints equal the 1024 x 64's (other setup tables, such as ``A_BM``'s,
+differ by up to 13 ps and do not bind), and its read is slower. At 0.38 ns of clock
 slew and 0.020 pF the ``A_DOUT`` ``cell_rise`` gives 9.156 ns at the slow
 corner (rows 0.3496 and 0.5952 ns read 9.1269, 9.1794 and 9.1837, 9.2363 ns at
 0.0100 and 0.0339 pF), 5.519 ns at typical and 3.416 ns at fast. The smallest
@@ -887,7 +895,7 @@ the same derates, setups, holds and spreads, give at 103 MHz (ns):
 Corner  Read setup  Input hold  Input setup  Gate enable  Read hold   Window
 ======  ==========  ==========  ===========  ===========  ==========  ==========
 slow    0.920       1.060       4.403        6.839        8.271       1.06-4.40
-typ     -3.104      0.716       6.121        7.782        4.889       0.72-4.88
+typ     -3.104      0.717       6.121        7.782        4.889       0.72-4.88
 fast    -5.467      0.501       7.156        8.403        2.964       0.51-2.96
 ======  ==========  ==========  ===========  ===========  ==========  ==========
 
@@ -895,19 +903,23 @@ At slow the read setup is 9.156 x 1.05 + 0.001 + 0.463 + 0.3 + 0.25 - 9.708 =
 0.920 ns, so the read needs 0.92 ns of lead with the register spread, against
 the input hold's 1.06 ns, which still binds. The binding pins are those of the
 1024 x 64: ``A_MEN``'s setup at slow (0.974 ns, fall table) and the hold of
-``A_BM``, ``A_DIN`` and ``A_ADDR`` at fast (0.431 ns at 0.10 ns of clock slew).
+``A_BM`` and ``A_DIN`` and their BIST inputs at fast (0.431 ns at 0.10 ns of
+clock slew). The typical hold of the 2048 x 64 is 0.662 ns, 1 ps above the
+1024 x 64's.
 The read hold binds the upper bound at typical and fast. Release 1.4's leads
 lie inside this window, and its least lead at slow (1.378 ns) leaves the bank
-read 0.46 ns, against about 2.2 ns with the 1024 x 64. The clock structure of
+read 0.46 ns, against 2.27 ns with the 1024 x 64. The clock structure of
 `Clock tree`_ therefore stays, and the lead check holds the derivative's layout
 to these rows and to the path figures that they rest on.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline follows ``nuc``'s rule: a 3:2 rectangle less its lower-right
-fifth, with 54% utilization of the L at the floorplan, from the derivative's
-own synthesis. Six tiles fewer take about 0.068 mm2 off ``nuc``'s 0.483 mm2
+The outline follows ``nuc``'s rule: a 3:2 rectangle W x H less its
+lower-right fifth, whose area is 1.2 H\ :sup:`2`. The height is the one at
+which the synthesized cells and the macros fill 54% of that area, rounded up
+to five rows (18.9 um), and the width is 1.5 H rounded to two sites
+(0.96 um). The cell area is the derivative's own synthesized netlist. Six tiles fewer take about 0.068 mm2 off ``nuc``'s 0.483 mm2
 of synthesized cells, so we expect 0.415 to 0.427 mm2 of cells, which with
 3.318 mm2 of macros gives an L of about 6.9 to 7.0 mm2, a width of about
 3,600 to 3,629 um and a height of about 2,400 to 2,419 um.
