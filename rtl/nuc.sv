@@ -3,7 +3,10 @@ module nuc
   import nuc_pkg::*;
 #(
   parameter int         LANES = 1,
-  parameter logic [6:0] NODE_ID = 7'h21
+  parameter logic [6:0] NODE_ID = 7'h21,
+  parameter int         OFFSET_BANKS = 12,
+  parameter int         BANK_LINES = 16,
+  parameter bit         PART_REGISTER = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,6 +43,17 @@ module nuc
   output logic         test_bist_fail
 );
 
+  localparam int BANK_WORDS = BANK_LINES * BEATS;
+  localparam int ADDRESS_BITS = $clog2(BANK_WORDS);
+  localparam int BANK_BITS = 8 - $clog2(BANK_LINES);
+
+  // TABLE SHAPE
+  // The BIST pairs the banks, and a tile exists for 1024 and 2048 words only.
+  if (OFFSET_BANKS * BANK_LINES != LINES || OFFSET_BANKS % 2 != 0 || (BANK_WORDS != 1024 && BANK_WORDS != 2048))
+  begin : g_shape
+    $error("nuc: %0d banks of %0d lines do not form the offset table", OFFSET_BANKS, BANK_LINES);
+  end
+
   // CLOCKS AND RESETS
   logic core_rst_n;
   logic ring_clock;
@@ -70,73 +84,73 @@ module nuc
   status_t        core_status;
 
   // BIST
-  logic              bist_active;
-  logic [2:0]        bist_group;
-  logic              bist_write;
-  logic              bist_read;
-  logic [9:0]        bist_address;
-  logic              bist_data;
-  logic              bist_clear;
-  logic [MACROS-1:0] bist_fail_bits;
-  logic [BANKS-1:0]  bank_bist_fail;
-  logic [3:0]        update_bist_fail;
-  logic              engine_idle;
+  logic                    bist_active;
+  logic [2:0]              bist_group;
+  logic                    bist_write;
+  logic                    bist_read;
+  logic [ADDRESS_BITS-1:0] bist_address;
+  logic                    bist_data;
+  logic                    bist_clear;
+  logic [MACROS-1:0]       bist_fail_bits;
+  logic [OFFSET_BANKS-1:0] bank_bist_fail;
+  logic [3:0]              update_bist_fail;
+  logic                    engine_idle;
 
   // INPUT AND SEQUENCER
-  config_t            active_config;
-  logic               frame_start;
-  logic signed [16:0] drift;
-  logic               accept_window;
-  logic               accept_header;
-  logic               accept_pixel;
-  logic               frame_active;
-  logic               last_beat;
-  logic               output_taken;
-  logic [191:0]       beat_data;
-  logic               pixel_valid;
-  logic [1:0]         pixel_sub;
-  logic               err_header;
-  logic               err_line;
-  logic               err_stray;
-  logic [BANKS-1:0]   bank_enable;
-  logic               lanes_enable;
-  logic               update_enable;
-  logic               motion_enable;
+  config_t                 active_config;
+  logic                    frame_start;
+  logic signed [16:0]      drift;
+  logic                    accept_window;
+  logic                    accept_header;
+  logic                    accept_pixel;
+  logic                    frame_active;
+  logic                    last_beat;
+  logic                    output_taken;
+  logic [191:0]            beat_data;
+  logic                    pixel_valid;
+  logic [1:0]              pixel_sub;
+  logic                    err_header;
+  logic                    err_line;
+  logic                    err_stray;
+  logic [OFFSET_BANKS-1:0] bank_enable;
+  logic                    lanes_enable;
+  logic                    update_enable;
+  logic                    motion_enable;
 
   // OFFSET TABLE
-  logic                     request_read;
-  logic                     request_write;
-  logic                     request_table;
-  logic [BANKS-1:0]         request_select;
-  logic [3:0]               request_bank;
-  logic [9:0]               request_address;
-  logic [63:0]              request_data;
-  logic [3:0]               request_mask;
-  logic [BANKS-1:0]         tile_select;
-  logic                     tile_read;
-  logic                     tile_write;
-  logic [9:0]               tile_address;
-  logic [63:0]              tile_data;
-  logic [3:0]               tile_mask;
-  logic [BANKS-1:0][63:0]   tile_read_data;
-  logic                     return_frame_valid;
-  logic                     return_table_valid;
-  logic [63:0]              return_word;
-  logic [7:0]               return_line;
-  logic [5:0]               return_beat;
+  logic                          request_read;
+  logic                          request_write;
+  logic                          request_table;
+  logic [OFFSET_BANKS-1:0]       request_select;
+  logic [BANK_BITS-1:0]          request_bank;
+  logic [ADDRESS_BITS-1:0]       request_address;
+  logic [63:0]                   request_data;
+  logic [3:0]                    request_mask;
+  logic [OFFSET_BANKS-1:0]       tile_select;
+  logic                          tile_read;
+  logic                          tile_write;
+  logic [ADDRESS_BITS-1:0]       tile_address;
+  logic [63:0]                   tile_data;
+  logic [3:0]                    tile_mask;
+  logic [OFFSET_BANKS-1:0][63:0] tile_read_data;
+  logic                          return_frame_valid;
+  logic                          return_table_valid;
+  logic [63:0]                   return_word;
+  logic [7:0]                    return_line;
+  logic [5:0]                    return_beat;
 
   // CORRECTED PIXELS AND WRITE-BACK
-  logic [LANES-1:0]         lane_valid;
-  logic [LANES-1:0][15:0]   corrected_pixel;
-  logic [7:0]               corrected_line;
-  logic [7:0]               corrected_column;
-  logic                     flush_start;
-  logic                     flush_done;
-  logic                     wb_valid;
-  logic                     wb_write;
-  logic [7:0]               wb_line;
-  logic [5:0]               wb_beat;
-  logic [63:0]              wb_word;
+  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0][15:0]        corrected_pixel;
+  logic [7:0]                    corrected_line;
+  logic [7:0]                    corrected_column;
+  logic                          flush_start;
+  logic                          flush_done;
+  logic                          wb_valid;
+  logic                          wb_write;
+  logic [7:0]                    wb_line;
+  logic [5:0]                    wb_beat;
+  logic [63:0]                   wb_word;
 
   // CLOCKS AND RESETS
   nuc_reset_sync u_reset_sync_core (
@@ -183,7 +197,8 @@ module nuc
 
   // REGISTER RING
   nuc_ring_node #(
-    .NODE_ID(NODE_ID)
+    .NODE_ID(NODE_ID),
+    .PART_REGISTER(PART_REGISTER)
   ) u_ring_node (
     .ring_clk(ring_clock),
     .ring_rst_n(ring_core_rst_n),
@@ -233,9 +248,13 @@ module nuc
   );
 
   // MEMORY BIST
-  assign bist_fail_bits = {update_bist_fail, bank_bist_fail};
+  // The small macros keep bits 12 to 15 whatever the bank count, and the bits of missing banks read 0.
+  assign bist_fail_bits = {update_bist_fail, (MACROS - 4)'(bank_bist_fail)};
 
-  nuc_mbist u_mbist (
+  nuc_mbist #(
+    .OFFSET_BANKS(OFFSET_BANKS),
+    .BANK_LINES(BANK_LINES)
+  ) u_mbist (
     .clk(clk),
     .rst_n(core_rst_n),
     .bist_request(test_bist_en),
@@ -284,7 +303,9 @@ module nuc
 
   // FRAME SEQUENCER
   nuc_sequencer #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .OFFSET_BANKS(OFFSET_BANKS),
+    .BANK_LINES(BANK_LINES)
   ) u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -339,7 +360,10 @@ module nuc
   );
 
   // OFFSET TABLE
-  nuc_offset_net u_offset_net (
+  nuc_offset_net #(
+    .OFFSET_BANKS(OFFSET_BANKS),
+    .BANK_LINES(BANK_LINES)
+  ) u_offset_net (
     .clk(clk_lanes),
     .rst_n(core_rst_n),
     .request_read(request_read),
@@ -364,7 +388,9 @@ module nuc
     .return_beat(return_beat)
   );
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+  // A tile takes its SRAM wrapper as a plain instance, so the depth picks the tile. The 2048-word tiles stand one
+  // scope down, so that nuc's tiles keep their names and both parts end their bank paths alike.
+  for (genvar bank = 0; bank < ((BANK_WORDS == 1024) ? OFFSET_BANKS : 0); bank++) begin : g_bank
     nuc_offset_bank #(
       .INDEX(bank)
     ) u_bank (
@@ -388,6 +414,34 @@ module nuc
       .bist_clear(bist_clear),
       .bist_fail(bank_bist_fail[bank])
     );
+  end
+
+  if (BANK_WORDS == 2048) begin : g_bank_2048
+    for (genvar bank = 0; bank < OFFSET_BANKS; bank++) begin : g_bank
+      nuc_offset_bank_2048 #(
+        .INDEX(bank)
+      ) u_bank (
+        .clk(clk),
+        .rst_n(core_rst_n),
+        .test_scan_en(test_scan_en),
+        .gate_enable(bank_enable[bank]),
+        .request_select(tile_select[bank]),
+        .request_read(tile_read),
+        .request_write(tile_write),
+        .request_address(tile_address),
+        .request_data(tile_data),
+        .request_mask(tile_mask),
+        .read_data(tile_read_data[bank]),
+        .bist_active(bist_active),
+        .bist_group(bist_group),
+        .bist_write(bist_write),
+        .bist_read(bist_read),
+        .bist_address(bist_address),
+        .bist_data(bist_data),
+        .bist_clear(bist_clear),
+        .bist_fail(bank_bist_fail[bank])
+      );
+    end
   end
 
   // CORRECTION LANES
@@ -430,7 +484,8 @@ module nuc
 
   // UPDATE PATH
   nuc_update_path #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .OFFSET_BANKS(OFFSET_BANKS)
   ) u_update_path (
     .clk_update(clk_update),
     .clk_motion(clk_motion),
@@ -457,7 +512,7 @@ module nuc
     .bist_group(bist_group),
     .bist_write(bist_write),
     .bist_read(bist_read),
-    .bist_address(bist_address),
+    .bist_address(bist_address[9:0]),
     .bist_data(bist_data),
     .bist_clear(bist_clear),
     .bist_fail(update_bist_fail)

@@ -1,23 +1,30 @@
-// March C- sequencer that tests the sixteen macros in seven groups through their BIST ports.
-module nuc_mbist (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        bist_request,
-  input  logic        engine_idle,
-  output logic        bist_active,
-  output logic [2:0]  bist_group,
-  output logic        bist_write,
-  output logic        bist_read,
-  output logic [9:0]  bist_address,
-  output logic        bist_data,
-  output logic        bist_clear,
-  input  logic [15:0] bist_fail_bits,
-  output logic        bist_done,
-  output logic        bist_fail
+// March C- sequencer that tests the macros through their BIST ports, a bank pair at a time, then the small macros.
+module nuc_mbist
+  import nuc_pkg::*;
+#(
+  parameter int OFFSET_BANKS = 12,
+  parameter int BANK_LINES = 16,
+  localparam int ADDRESS_BITS = $clog2(BANK_LINES * BEATS)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    bist_request,
+  input  logic                    engine_idle,
+  output logic                    bist_active,
+  output logic [2:0]              bist_group,
+  output logic                    bist_write,
+  output logic                    bist_read,
+  output logic [ADDRESS_BITS-1:0] bist_address,
+  output logic                    bist_data,
+  output logic                    bist_clear,
+  input  logic [15:0]             bist_fail_bits,
+  output logic                    bist_done,
+  output logic                    bist_fail
 );
 
-  localparam logic [2:0] LAST_GROUP = 3'd6;
-  localparam logic [9:0] LAST_ADDRESS = 10'd1023;
+  localparam logic [2:0] LAST_GROUP = 3'(OFFSET_BANKS / 2);
+  localparam logic [ADDRESS_BITS-1:0] BANK_LAST_ADDRESS = ADDRESS_BITS'(BANK_LINES * BEATS - 1);
+  localparam logic [ADDRESS_BITS-1:0] SMALL_LAST_ADDRESS = ADDRESS_BITS'(1023);
   localparam logic [3:0] SETTLE_LAST = 4'd7;
   localparam logic [3:0] CLEAR_CYCLE = 4'd6;
   localparam logic [3:0] DRAIN_LAST = 4'd7;
@@ -48,10 +55,14 @@ module nuc_mbist (
   logic       element_end;
   logic       address_end;
 
+  logic [ADDRESS_BITS-1:0] last_address;
+
   // OPERATION DECODE
+  // The last group, the small macros, marches over 1024 addresses whatever the bank depth.
+  assign last_address = (bist_group == LAST_GROUP) ? SMALL_LAST_ADDRESS : BANK_LAST_ADDRESS;
   assign two_ops = (element != WRITE_ZERO) & (element != READ_ZERO);
   assign descending = (element == DOWN_ZERO_ONE) | (element == DOWN_ONE_ZERO);
-  assign address_end = descending ? (bist_address == '0) : (bist_address == LAST_ADDRESS);
+  assign address_end = descending ? (bist_address == '0) : (bist_address == last_address);
   assign element_end = address_end & (second_op | ~two_ops);
 
   assign bist_active = (state != IDLE);
@@ -128,15 +139,15 @@ module nuc_mbist (
             end else if (element_end) begin
               element <= element + 3'd1;
               if ((element == UP_ONE_ZERO) | (element == DOWN_ZERO_ONE)) begin
-                bist_address <= LAST_ADDRESS;
+                bist_address <= last_address;
               end else begin
                 bist_address <= '0;
               end
             end else if (second_op | ~two_ops) begin
               if (descending) begin
-                bist_address <= bist_address - 10'd1;
+                bist_address <= bist_address - ADDRESS_BITS'(1);
               end else begin
-                bist_address <= bist_address + 10'd1;
+                bist_address <= bist_address + ADDRESS_BITS'(1);
               end
             end
           end

@@ -1,56 +1,61 @@
 // Offset network: broadcast of bank accesses and AND-OR return of the selected tile's read data.
 module nuc_offset_net
   import nuc_pkg::*;
-(
-  input  logic                        clk,
-  input  logic                        rst_n,
+#(
+  parameter int OFFSET_BANKS = 12,
+  parameter int BANK_LINES = 16,
+  localparam int ADDRESS_BITS = $clog2(BANK_LINES * BEATS),
+  localparam int BANK_BITS = 8 - $clog2(BANK_LINES)
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
 
   // REQUEST (edge 0, from the sequencer)
-  input  logic                        request_read,
-  input  logic                        request_write,
-  input  logic                        request_table,
-  input  logic [BANKS-1:0]            request_select,
-  input  logic [3:0]                  request_bank,
-  input  logic [9:0]                  request_address,
-  input  logic [63:0]                 request_data,
-  input  logic [3:0]                  request_mask,
+  input  logic                          request_read,
+  input  logic                          request_write,
+  input  logic                          request_table,
+  input  logic [OFFSET_BANKS-1:0]       request_select,
+  input  logic [BANK_BITS-1:0]          request_bank,
+  input  logic [ADDRESS_BITS-1:0]       request_address,
+  input  logic [63:0]                   request_data,
+  input  logic [3:0]                    request_mask,
 
   // TILES
-  output logic [BANKS-1:0]            tile_select,
-  output logic                        tile_read,
-  output logic                        tile_write,
-  output logic [9:0]                  tile_address,
-  output logic [63:0]                 tile_data,
-  output logic [3:0]                  tile_mask,
-  input  logic [BANKS-1:0][63:0]      tile_read_data,
+  output logic [OFFSET_BANKS-1:0]       tile_select,
+  output logic                          tile_read,
+  output logic                          tile_write,
+  output logic [ADDRESS_BITS-1:0]       tile_address,
+  output logic [63:0]                   tile_data,
+  output logic [3:0]                    tile_mask,
+  input  logic [OFFSET_BANKS-1:0][63:0] tile_read_data,
 
   // RETURN (edge 4)
-  output logic                        return_frame_valid,
-  output logic                        return_table_valid,
-  output logic [63:0]                 return_word,
-  output logic [7:0]                  return_line,
-  output logic [5:0]                  return_beat
+  output logic                          return_frame_valid,
+  output logic                          return_table_valid,
+  output logic [63:0]                   return_word,
+  output logic [7:0]                    return_line,
+  output logic [5:0]                    return_beat
 );
 
-  logic             read_tile;
-  logic             table_tile;
-  logic [3:0]       bank_tile;
-  logic [9:0]       address_tile;
-  logic [BANKS-1:0] select_tile;
+  logic                    read_tile;
+  logic                    table_tile;
+  logic [BANK_BITS-1:0]    bank_tile;
+  logic [ADDRESS_BITS-1:0] address_tile;
+  logic [OFFSET_BANKS-1:0] select_tile;
 
-  logic             read_macro;
-  logic             table_macro;
-  logic [3:0]       bank_macro;
-  logic [9:0]       address_macro;
-  logic [BANKS-1:0] select_macro;
+  logic                    read_macro;
+  logic                    table_macro;
+  logic [BANK_BITS-1:0]    bank_macro;
+  logic [ADDRESS_BITS-1:0] address_macro;
+  logic [OFFSET_BANKS-1:0] select_macro;
 
-  logic             read_capture;
-  logic             table_capture;
-  logic [3:0]       bank_capture;
-  logic [9:0]       address_capture;
-  logic [BANKS-1:0] select_capture;
+  logic                    read_capture;
+  logic                    table_capture;
+  logic [BANK_BITS-1:0]    bank_capture;
+  logic [ADDRESS_BITS-1:0] address_capture;
+  logic [OFFSET_BANKS-1:0] select_capture;
 
-  logic [63:0]      gathered;
+  logic [63:0]             gathered;
 
   // BROADCAST
   // Address, data and mask are registered at each tile, not here.
@@ -119,7 +124,7 @@ module nuc_offset_net
   // AND-OR RETURN (edge 4)
   always_comb begin
     gathered = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int bank = 0; bank < OFFSET_BANKS; bank++) begin
       gathered = gathered | (tile_read_data[bank] & {64{select_capture[bank]}});
     end
   end
@@ -141,7 +146,7 @@ module nuc_offset_net
       return_beat <= '0;
     end else if (read_capture) begin
       return_word <= gathered;
-      return_line <= {bank_capture, address_capture[9:6]};
+      return_line <= {bank_capture, address_capture[ADDRESS_BITS-1:6]};
       return_beat <= address_capture[5:0];
     end
   end

@@ -4,7 +4,6 @@ package nuc_pkg;
   // FRAME GEOMETRY
   localparam int LINES = 192;
   localparam int BEATS = 64;
-  localparam int BANKS = 12;
   localparam int MACROS = 16;
 
   // ACTIVE CONFIGURATION

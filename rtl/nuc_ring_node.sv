@@ -2,7 +2,8 @@
 module nuc_ring_node
   import nuc_pkg::*;
 #(
-  parameter logic [6:0] NODE_ID = 7'h21
+  parameter logic [6:0] NODE_ID = 7'h21,
+  parameter bit         PART_REGISTER = 1'b0
 ) (
   input  logic           ring_clk,
   input  logic           ring_rst_n,
@@ -44,9 +45,11 @@ module nuc_ring_node
   localparam logic [7:0] ADDRESS_BIST_FAIL_H = 8'h11;
   localparam logic [7:0] ADDRESS_BIST_STATUS = 8'h12;
   localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h13;
+  localparam logic [7:0] ADDRESS_PART = 8'h14;
 
   localparam logic [7:0] BLOCK_ID = 8'h4E;
   localparam logic [7:0] MAP_VERSION = 8'h02;
+  localparam logic [7:0] PART_NUMBER = 8'h01;
   localparam logic [7:0] LAST_LINE = 8'd191;
 
   // REGISTERS WRITTEN BY ADDRESS
@@ -164,6 +167,12 @@ module nuc_ring_node
       ADDRESS_FRAME_COUNT: read_value = core_status.frame_count;
       default: read_mapped = 1'b0;
     endcase
+    // Without the register the address stays unmapped, as in release 1.4. The test stands apart from the case, so
+    // that synthesis builds nuc's decode exactly as before.
+    if (PART_REGISTER && packet_address == ADDRESS_PART) begin
+      read_value = PART_NUMBER;
+      read_mapped = 1'b1;
+    end
   end
 
   // WRITE DECODE

@@ -2,76 +2,81 @@
 module nuc_sequencer
   import nuc_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int OFFSET_BANKS = 12,
+  parameter int BANK_LINES = 16,
+  localparam int ADDRESS_BITS = $clog2(BANK_LINES * BEATS),
+  localparam int BANK_BITS = 8 - $clog2(BANK_LINES)
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  test_scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_scan_en,
 
   // INPUT
-  input  logic                  core_config_valid,
-  input  logic                  frame_update_en,   // UPDATE_EN of the active configuration
-  input  logic                  s_axis_tready,
-  input  logic                  accept_header,
-  input  logic                  accept_pixel,
-  output logic                  accept_window,
-  output logic                  frame_active,
-  output logic                  last_beat,
+  input  logic                    core_config_valid,
+  input  logic                    frame_update_en,   // UPDATE_EN of the active configuration
+  input  logic                    s_axis_tready,
+  input  logic                    accept_header,
+  input  logic                    accept_pixel,
+  output logic                    accept_window,
+  output logic                    frame_active,
+  output logic                    last_beat,
 
   // BANK REQUEST (edge 0)
-  output logic                  request_read,
-  output logic                  request_write,
-  output logic                  request_table,
-  output logic [BANKS-1:0]      request_select,
-  output logic [3:0]            request_bank,
-  output logic [9:0]            request_address,
-  output logic [63:0]           request_data,
-  output logic [3:0]            request_mask,
-  input  logic                  return_table_valid,
-  input  logic [63:0]           return_word,
+  output logic                    request_read,
+  output logic                    request_write,
+  output logic                    request_table,
+  output logic [OFFSET_BANKS-1:0] request_select,
+  output logic [BANK_BITS-1:0]    request_bank,
+  output logic [ADDRESS_BITS-1:0] request_address,
+  output logic [63:0]             request_data,
+  output logic [3:0]              request_mask,
+  input  logic                    return_table_valid,
+  input  logic [63:0]             return_word,
 
   // CLOCK ENABLES
-  output logic [BANKS-1:0]      bank_enable,
-  output logic                  lanes_enable,
-  output logic                  update_enable,
-  output logic                  motion_enable,
+  output logic [OFFSET_BANKS-1:0] bank_enable,
+  output logic                    lanes_enable,
+  output logic                    update_enable,
+  output logic                    motion_enable,
 
   // UPDATE PATH
-  input  logic                  corrected_valid,
-  input  logic [7:0]            corrected_line,
-  input  logic [7:0]            corrected_column,
-  output logic                  flush_start,
-  input  logic                  flush_done,
-  input  logic                  wb_valid,
-  input  logic                  wb_write,
-  input  logic [7:0]            wb_line,
-  input  logic [5:0]            wb_beat,
-  input  logic [63:0]           wb_word,
+  input  logic                    corrected_valid,
+  input  logic [7:0]              corrected_line,
+  input  logic [7:0]              corrected_column,
+  output logic                    flush_start,
+  input  logic                    flush_done,
+  input  logic                    wb_valid,
+  input  logic                    wb_write,
+  input  logic [7:0]              wb_line,
+  input  logic [5:0]              wb_beat,
+  input  logic [63:0]             wb_word,
 
   // TABLE OPERATIONS
-  input  logic                  core_table_request,
-  input  table_request_t        core_table,
-  output logic                  core_table_done,
-  output logic [15:0]           core_table_rdata,
+  input  logic                    core_table_request,
+  input  table_request_t          core_table,
+  output logic                    core_table_done,
+  output logic [15:0]             core_table_rdata,
 
   // BIST
-  input  logic                  bist_request,
-  input  logic                  bist_active,
-  input  logic [2:0]            bist_group,
-  input  logic                  bist_done,
-  input  logic                  bist_fail,
-  input  logic [MACROS-1:0]     bist_fail_bits,
-  output logic                  engine_idle,
+  input  logic                    bist_request,
+  input  logic                    bist_active,
+  input  logic [2:0]              bist_group,
+  input  logic                    bist_done,
+  input  logic                    bist_fail,
+  input  logic [MACROS-1:0]       bist_fail_bits,
+  output logic                    engine_idle,
 
   // STATUS
-  input  logic                  err_header,
-  input  logic                  err_line,
-  input  logic                  err_stray,
-  output status_t               core_status
+  input  logic                    err_header,
+  input  logic                    err_line,
+  input  logic                    err_stray,
+  output status_t                 core_status
 );
 
   localparam int SLOT = 4 / LANES;
-  localparam int FILL_WRITES = BANKS * 1024;
+  localparam int LINE_BITS = $clog2(BANK_LINES);
+  localparam int FILL_WRITES = OFFSET_BANKS * BANK_LINES * BEATS;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -121,24 +126,24 @@ module nuc_sequencer
   logic             table_clock;
   logic             table_result_clock;
 
-  logic             send_write;
-  logic             send_table;
-  logic             send_fill;
-  logic             send_any;
-  logic             request_slot;
-  logic             request_clock;
-  logic             next_read;
-  logic             next_write;
-  logic             next_table;
-  logic [3:0]       next_bank;
-  logic [BANKS-1:0] next_select;
-  logic [9:0]       next_address;
-  logic [63:0]      next_data;
-  logic [3:0]       next_mask;
-  logic [BANKS-1:0] previous_select;
-  logic             previous_write;
-  logic [BANKS-1:0] bank_wanted;
-  logic             update_wanted;
+  logic                    send_write;
+  logic                    send_table;
+  logic                    send_fill;
+  logic                    send_any;
+  logic                    request_slot;
+  logic                    request_clock;
+  logic                    next_read;
+  logic                    next_write;
+  logic                    next_table;
+  logic [BANK_BITS-1:0]    next_bank;
+  logic [OFFSET_BANKS-1:0] next_select;
+  logic [ADDRESS_BITS-1:0] next_address;
+  logic [63:0]             next_data;
+  logic [3:0]              next_mask;
+  logic [OFFSET_BANKS-1:0] previous_select;
+  logic                    previous_write;
+  logic [OFFSET_BANKS-1:0] bank_wanted;
+  logic                    update_wanted;
 
   // GATES IN RESET
   // Every register gate below is also open through reset, so that its registers see clock edges while cleared.
@@ -435,25 +440,25 @@ module nuc_sequencer
     next_mask = '0;
     if (accept_pixel) begin
       next_read = 1'b1;
-      next_bank = read_line[7:4];
-      next_address = {read_line[3:0], read_beat};
+      next_bank = read_line[7:LINE_BITS];
+      next_address = {read_line[LINE_BITS-1:0], read_beat};
     end else if (send_write) begin
       next_write = 1'b1;
-      next_bank = queue_line[queue_head][7:4];
-      next_address = {queue_line[queue_head][3:0], queue_beat[queue_head]};
+      next_bank = queue_line[queue_head][7:LINE_BITS];
+      next_address = {queue_line[queue_head][LINE_BITS-1:0], queue_beat[queue_head]};
       next_data = queue_word[queue_head];
       next_mask = 4'hF;
     end else if (send_table) begin
       next_read = table_op == TABLE_READ;
       next_write = table_op == TABLE_WRITE;
       next_table = 1'b1;
-      next_bank = table_line[7:4];
-      next_address = {table_line[3:0], table_column[7:2]};
+      next_bank = table_line[7:LINE_BITS];
+      next_address = {table_line[LINE_BITS-1:0], table_column[7:2]};
       next_data = {4{table_data}};
       next_mask = 4'b0001 << table_column[1:0];
     end else if (send_fill) begin
       next_write = 1'b1;
-      next_address = table_count[9:0];
+      next_address = table_count[ADDRESS_BITS-1:0];
       next_data = {4{table_data}};
       next_mask = 4'hF;
     end
@@ -461,9 +466,9 @@ module nuc_sequencer
 
   always_comb begin
     if (send_fill) begin
-      next_select = BANKS'(1) << table_count[13:10];
+      next_select = OFFSET_BANKS'(1) << table_count[13:ADDRESS_BITS];
     end else if (next_read || next_write) begin
-      next_select = BANKS'(1) << next_bank;
+      next_select = OFFSET_BANKS'(1) << next_bank;
     end else begin
       next_select = '0;
     end
@@ -517,23 +522,23 @@ module nuc_sequencer
   // A bank is enabled one cycle ahead of its access and stays on for the two edges after it (tile
   // register, macro, read capture), so the write-back tail of a line never meets a stopped bank.
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int bank = 0; bank < OFFSET_BANKS; bank++) begin
       bank_wanted[bank] = 1'b0;
-      if (state == STATE_ACTIVE && read_line[7:4] == 4'(bank)) begin
+      if (state == STATE_ACTIVE && read_line[7:LINE_BITS] == BANK_BITS'(bank)) begin
         bank_wanted[bank] = 1'b1;
       end
       for (int entry = 0; entry < 2; entry++) begin
-        if (queue_count > 2'(entry) && queue_line[queue_head ^ 1'(entry)][7:4] == 4'(bank)) begin
+        if (queue_count > 2'(entry) && queue_line[queue_head ^ 1'(entry)][7:LINE_BITS] == BANK_BITS'(bank)) begin
           bank_wanted[bank] = 1'b1;
         end
       end
-      if (queue_push && wb_line[7:4] == 4'(bank)) begin
+      if (queue_push && wb_line[7:LINE_BITS] == BANK_BITS'(bank)) begin
         bank_wanted[bank] = 1'b1;
       end
-      if (table_single && table_line[7:4] == 4'(bank)) begin
+      if (table_single && table_line[7:LINE_BITS] == BANK_BITS'(bank)) begin
         bank_wanted[bank] = 1'b1;
       end
-      if (send_fill && table_count[13:10] == 4'(bank)) begin
+      if (send_fill && table_count[13:ADDRESS_BITS] == (14 - ADDRESS_BITS)'(bank)) begin
         bank_wanted[bank] = 1'b1;
       end
       if (bist_active && bist_group == 3'(bank / 2)) begin
@@ -559,7 +564,7 @@ module nuc_sequencer
                        | flush_start_next
                        | flush_start
                        | (flush_started & !flush_done_seen)
-                       | (bist_active & (bist_group == 3'd6));
+                       | (bist_active & (bist_group == 3'(OFFSET_BANKS / 2)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,7 +2,8 @@
 module nuc_update_path
   import nuc_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int OFFSET_BANKS = 12
 ) (
   input  logic                   clk_update,
   input  logic                   clk_motion,
@@ -41,7 +42,7 @@ module nuc_update_path
   localparam logic [7:0] FLUSH_LINE = 8'(LINES);
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
   localparam logic [15:0] LFSR_MASK = 16'hB400;
-  localparam logic [2:0] BIST_GROUP_UPDATE = 3'd6;
+  localparam logic [2:0] BIST_GROUP_UPDATE = 3'(OFFSET_BANKS / 2);
 
   typedef struct packed {
     logic [7:0] line;
