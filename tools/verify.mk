@@ -42,7 +42,7 @@ $(EQUIVALENCE)/in/ref.v: $(RTL_FILES)
 
 $(EQUIVALENCE)/job.yaml: tools/equivalence.yaml
 	mkdir -p $(dir $@)
-	sed -e "s|@LIBERTY_FILES@|$(EQUIVALENCE_LIBS)|" -e "s|@THREADS@|$(NUM_CORES)|" $< > $@
+	sed -e "s|@LIBERTY_FILES@|$(EQUIVALENCE_LIBS)|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@TOP@|$(DESIGN)|" $< > $@
 
 EQUIVALENCE_INPUTS = $(EQUIVALENCE)/in/ref.v $(EQUIVALENCE)/in/net.v $(EQUIVALENCE)/job.yaml
 
@@ -70,6 +70,90 @@ equivalence-fault: $(EQUIVALENCE_INPUTS)
 		grep -h "Verdict" $(EQUIVALENCE_FAULT)/eqcheck.out || tail -5 $(EQUIVALENCE_FAULT)/eqcheck.out; \
 		echo "equivalence on a changed gate: exit $$status, 1 wanted"; \
 		test $$status -eq 1
+
+# RELEASE 1.4
+# At its default parameters nuc must stay equal to release 1.4's RTL. Both sides are synthesized with every
+# register kept by name and polarity and with the values that the language leaves open fixed as read, so that
+# the two texts agree there. eqcheck takes no word-level candidate, so release 1.4 as read (its words, with
+# the flip-flops of its netlist) is proved against the netlist of the current sources register by register,
+# and that netlist against the current RTL as the netlist check does, in every mode, since it has no scan to hold
+# off. Only exit 0 of both passes.
+RELEASE_1_4 = 3e6a420
+RELEASE_EQUIVALENCE = build/rtl_equivalence
+RELEASE_SOURCES = $(RELEASE_EQUIVALENCE)/release
+RELEASE_PROOF = $(RELEASE_EQUIVALENCE)/proof
+RELEASE_NETLIST_PROOF = $(RELEASE_EQUIVALENCE)/netlist
+RELEASE_FAULT = $(RELEASE_EQUIVALENCE)/fault
+
+NUC_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+RELEASE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(RELEASE_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+RELEASE_JOB_LIBS = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(RELEASE_LIBS)))]
+
+# The sources of release 1.4 as its design.json lists them, read when the recipe runs.
+RELEASE_FILES = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	$(RELEASE_SOURCES)/src/design.json $(RELEASE_SOURCES)/src)
+
+# $(1) is the prefix of the netlist, words, stages and log, $(2) the sources.
+release_synthesis = $(GATESYN) -e "set_thread_count $(NUM_CORES)" "read_liberty $(RELEASE_LIBS)" \
+	"set_design_rules -same_polarity" "set_register_policy keep" "set_keep_registers" \
+	"read_rtl -top nuc -undefined fixed $(2)" \
+	"synthesize -provable -stages $(1)_stages -words $(1)_words.v" \
+	"write_netlist $(1)_net.v" > $(1)_synthesis.log 2>&1 || (tail -20 $(1)_synthesis.log; exit 1)
+
+# $(1) is the folder of the job.
+release_job = sed -e "s|@LIBERTY_FILES@|$(RELEASE_JOB_LIBS)|" -e "s|@THREADS@|$(NUM_CORES)|" \
+	tools/release_equivalence.yaml > $(1)/job.yaml
+
+.PHONY: release-equivalence release-equivalence-fault release-reference
+
+release-reference:
+	@git cat-file -e $(RELEASE_1_4)^{commit} 2> /dev/null || { \
+		echo "release 1.4 (commit $(RELEASE_1_4)) is not in this checkout's history: fetch it or clone in full"; exit 1; }
+	rm -rf $(RELEASE_SOURCES)
+	mkdir -p $(RELEASE_SOURCES)/src
+	git archive $(RELEASE_1_4) design.json rtl | tar -x -C $(RELEASE_SOURCES)/src
+	$(call release_synthesis,$(RELEASE_SOURCES)/release,$(RELEASE_FILES))
+
+release-equivalence: release-reference
+	rm -rf $(RELEASE_PROOF) $(RELEASE_NETLIST_PROOF)
+	mkdir -p $(RELEASE_PROOF)/in $(RELEASE_NETLIST_PROOF)/in
+	cp $(RELEASE_SOURCES)/release_words.v $(RELEASE_PROOF)/in
+	$(call release_synthesis,$(RELEASE_PROOF)/in/candidate,$(NUC_FILES))
+	$(call release_job,$(RELEASE_PROOF))
+	(cd "$$(realpath $(RELEASE_PROOF))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; \
+		grep -h "Verdict" $(RELEASE_PROOF)/eqcheck.out || tail -5 $(RELEASE_PROOF)/eqcheck.out; \
+		echo "release 1.4 against the current sources: exit $$status"; \
+		test $$status -eq 0
+	$(GATESYN) ref --threads $(NUM_CORES) --top nuc $(addprefix --lib ,$(RELEASE_LIBS)) \
+		--findings $(RELEASE_NETLIST_PROOF)/reference.findings -o $(RELEASE_NETLIST_PROOF)/in/ref.v $(NUC_FILES) \
+		> $(RELEASE_NETLIST_PROOF)/reference.log 2>&1 || (tail -20 $(RELEASE_NETLIST_PROOF)/reference.log; exit 1)
+	cp $(RELEASE_PROOF)/in/candidate_net.v $(RELEASE_NETLIST_PROOF)/in/net.v
+	sed -e "s|@LIBERTY_FILES@|$(RELEASE_JOB_LIBS)|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@TOP@|nuc|" -e "/^constants:/d" \
+		tools/equivalence.yaml > $(RELEASE_NETLIST_PROOF)/job.yaml
+	(cd "$$(realpath $(RELEASE_NETLIST_PROOF))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; \
+		grep -h "Verdict" $(RELEASE_NETLIST_PROOF)/eqcheck.out || tail -5 $(RELEASE_NETLIST_PROOF)/eqcheck.out; \
+		echo "current sources against their netlist: exit $$status"; \
+		test $$status -eq 0
+
+# The same proof on a copy of the sources whose ring node answers another block identifier must end with exit 1.
+release-equivalence-fault: release-reference
+	rm -rf $(RELEASE_FAULT)
+	mkdir -p $(RELEASE_FAULT)/src $(RELEASE_FAULT)/in
+	cp --parents $(NUC_FILES) $(RELEASE_FAULT)/src
+	sed "s/BLOCK_ID = 8'h4E;/BLOCK_ID = 8'h4F;/" rtl/nuc_ring_node.sv > $(RELEASE_FAULT)/src/rtl/nuc_ring_node.sv
+	! cmp -s rtl/nuc_ring_node.sv $(RELEASE_FAULT)/src/rtl/nuc_ring_node.sv || (echo "fault not planted"; exit 1)
+	cp $(RELEASE_SOURCES)/release_words.v $(RELEASE_FAULT)/in
+	$(call release_synthesis,$(RELEASE_FAULT)/in/candidate,$(addprefix $(RELEASE_FAULT)/src/,$(NUC_FILES)))
+	$(call release_job,$(RELEASE_FAULT))
+	(cd "$$(realpath $(RELEASE_FAULT))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; \
+		grep -h "Verdict" $(RELEASE_FAULT)/eqcheck.out || tail -5 $(RELEASE_FAULT)/eqcheck.out; \
+		echo "release 1.4 against sources with another block identifier: exit $$status, 1 wanted"; \
+		test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT" $(RELEASE_FAULT)/eqcheck.out
 
 # FOUR-STATE RESET
 # The RTL and the final netlist after the ECO stage, each from an unknown start.
