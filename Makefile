@@ -1,8 +1,19 @@
+# PARTS
+# PART=compact builds the derivative nuc_compact, from design_compact.json, into build/compact (DERIVATIVE below).
+PART = nuc
+ifeq ($(PART),nuc)
 DESIGN = nuc
+DESIGN_FILE = design.json
+else ifeq ($(PART),compact)
+DESIGN = nuc_compact
+DESIGN_FILE = design_compact.json
+else
+$(error PART is $(PART), not nuc or compact)
+endif
 NUM_CORES = 4
-DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 RTL_FILES = $(DESIGN_RTL_FILES)
-MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
 
 # SPEED GRADES
 # One layout, built to the faster grade, is signed off at both (specification, Speed grades). The constraints read
@@ -19,11 +30,29 @@ export NUC_GRADE = $(LAYOUT_GRADE)
 CHECK_GRADE = $(LAYOUT_GRADE)
 CHECK_PERIOD = $(GRADE_PERIOD_$(CHECK_GRADE))
 
+# DERIVATIVE
+# nuc_compact is built at 103 MHz only, with the flow settings of flow/compact.mk. Its instance names start with
+# u_nuc., the instance of nuc in its top, and the flow's scripts take that prefix from INSTANCE_PREFIX.
+ifeq ($(PART),compact)
+LAYOUT_GRADE = 103
+GRADES = 103
+PART_BUILD = build/compact
+FLOW_CONFIG = flow/compact.mk
+BANK_MACRO = RM_IHPSG13_1P_2048x64_c2_bm_bist
+EARLY_BUILD = build/compact
+export INSTANCE_PREFIX = u_nuc.
+else
+PART_BUILD = build
+FLOW_CONFIG = flow/config.mk
+BANK_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+EARLY_BUILD = build/signoff
+endif
+
 # ==============================================================================
 # LAYOUT FLOW
 # ==============================================================================
 
-FLOW_BUILD = build/flow
+FLOW_BUILD = $(PART_BUILD)/flow
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
 PLACED_DEF = $(FLOW_BUILD)/$(DESIGN)_placed.def
 PLACED_IMAGE = $(FLOW_BUILD)/$(DESIGN)_placed.png
@@ -52,14 +81,14 @@ synth: $(SYNTH_NETLIST)
 # STAGES
 # A change to a stage's scripts removes the results of that stage and of every later one, so the next call
 # starts from there. The netlist, the settings and the constraints start the layout afresh.
-FLOORPLAN_HOOKS = flow/outline.tcl flow/geometry.tcl flow/clock_sinks.tcl flow/post_floorplan.tcl flow/notch.tcl flow/pins.tcl flow/scan.tcl \
+FLOORPLAN_HOOKS = flow/outline.tcl flow/figures.tcl flow/geometry.tcl flow/clock_sinks.tcl flow/post_floorplan.tcl flow/notch.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/region.tcl flow/macros.tcl flow/macro_regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_taps.tcl \
-	flow/tracks.tcl
+	flow/tracks.tcl flow/floorplan_report.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/post_global_place.tcl flow/spares.tcl flow/check_placed.tcl
 CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl $(TREE_HOOKS)
 ROUTE_HOOKS = flow/fastroute.tcl flow/decap.tcl
 
-$(FLOW_BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk $(wildcard constraints/*.sdc)
+$(FLOW_BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk $(FLOW_CONFIG) $(wildcard constraints/*.sdc)
 	$(ORFS_SYNTH) clean_all
 	$(ORFS_SYNTH) synth
 	touch $@
@@ -156,12 +185,13 @@ gds: $(FINAL_GDS)
 # Setup endpoints under RANK_SLACK at the slow corner in func and bist, ranked by group with the count under
 # RANK_LIMIT: on the placed design with ideal clocks and wires from placement, and on the final layout with its
 # tree and parasitics, at each grade.
-RANK_BUILD = build/rank
+RANK_BUILD = $(PART_BUILD)/rank
 RANK_SLACK = 3.0
 RANK_LIMIT = 1.0
 RANK_PLACED_ODB = $(LAYOUT_RESULTS)/3_place.odb
 RANK_FINAL_ODB = $(FINAL_ODB)
 RANK_FINAL_SPEF = $(FINAL_SPEF)
+RANK_FINAL_LABEL = Final layout
 
 .PHONY: rank-paths
 
@@ -178,7 +208,7 @@ rank-paths:
 		done; \
 		echo "Placed, ideal clocks, $$grade MHz:"; \
 		python3 flow/rank_paths.py $(RANK_LIMIT) $(RANK_BUILD)/placed_$${grade}_func.txt $(RANK_BUILD)/placed_$${grade}_bist.txt || exit 1; \
-		echo "Final layout, $$grade MHz:"; \
+		echo "$(RANK_FINAL_LABEL), $$grade MHz:"; \
 		python3 flow/rank_paths.py $(RANK_LIMIT) $(RANK_BUILD)/final_$${grade}_func.txt $(RANK_BUILD)/final_$${grade}_bist.txt || exit 1; \
 	done > $(RANK_BUILD)/ranking.txt.part; \
 		status=$$?; \
@@ -188,6 +218,55 @@ rank-paths:
 place-timing: $(LAYOUT_RESULTS)/3_place.odb
 	$(TIMING_REPORT) > $(FLOW_BUILD)/place_timing.rpt
 	grep -A12 "^tns" $(FLOW_BUILD)/place_timing.rpt
+
+# PLACED TIMING BY MODE
+# Setup at the slow corner in func and bist on the placed design, first with ideal clocks, under which every SRAM
+# is clocked with its registers, then with the SRAMs' clock pins PLANNED_SRAM_LEAD ahead, as the trunk and the
+# register root chain will clock them after the tree (release 1.4's least lead at the slow corner).
+PLANNED_SRAM_LEAD = 1.378
+
+.PHONY: place-timing-modes floorplan-def floorplan-image cts-def cts-image route-def
+
+place-timing-modes: $(LAYOUT_RESULTS)/3_place.odb
+	for mode in func bist; do \
+		for lead in 0 $(PLANNED_SRAM_LEAD); do \
+			$(call timing_report,$$mode,$$lead) > $(FLOW_BUILD)/place_timing_$${mode}_$$lead.rpt || exit 1; \
+			echo "$$mode, SRAM clocks $$lead ns ahead:"; \
+			grep -A3 "^tns" $(FLOW_BUILD)/place_timing_$${mode}_$$lead.rpt; \
+			sed -n '/^SRAM read/,/slack/p' $(FLOW_BUILD)/place_timing_$${mode}_$$lead.rpt | tail -1; \
+		done; \
+	done
+
+# STAGES AS DEF AND PICTURES
+FLOORPLAN_DEF = $(FLOW_BUILD)/$(DESIGN)_floorplan.def
+CTS_DEF = $(FLOW_BUILD)/$(DESIGN)_cts.def
+ROUTE_DEF = $(FLOW_BUILD)/$(DESIGN)_route.def
+
+$(FLOORPLAN_DEF): $(LAYOUT_RESULTS)/2_floorplan.odb flow/write_def.tcl
+	$(STAGE_DEF)
+
+$(CTS_DEF): $(LAYOUT_RESULTS)/4_cts.odb flow/write_def.tcl
+	$(STAGE_DEF)
+
+$(ROUTE_DEF): $(LAYOUT_RESULTS)/5_route.odb flow/write_def.tcl
+	$(STAGE_DEF)
+
+$(FLOW_BUILD)/$(DESIGN)_%.png: $(FLOW_BUILD)/$(DESIGN)_%.def flow/save_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE)
+
+floorplan-def: $(FLOORPLAN_DEF)
+
+floorplan-image: $(FLOW_BUILD)/$(DESIGN)_floorplan.png
+
+cts-def: $(CTS_DEF)
+
+cts-image: $(FLOW_BUILD)/$(DESIGN)_cts.png
+
+route-def: $(ROUTE_DEF)
+
+# The derivative's targets by name, such as compact-place for make PART=compact place.
+compact-%:
+	$(MAKE) --no-print-directory PART=compact $*
 
 placed-def: $(PLACED_DEF)
 
@@ -264,13 +343,13 @@ check-targets: $(PLACED_DEF)
 
 # The same check on a copy of the placed design with one offset bank turned upside down must fail.
 check-targets-fault: $(PLACED_DEF)
-	sed -E '0,/RM_IHPSG13_1P_1024x64_c2_bm_bist \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) N/s//RM_IHPSG13_1P_1024x64_c2_bm_bist + \1 ( \2 \3 ) S/' \
+	sed -E '0,/$(BANK_MACRO) \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) N/s//$(BANK_MACRO) + \1 ( \2 \3 ) S/' \
 		$< > $(FLOW_BUILD)/$(DESIGN)_turned.def
 	! DEF_FILE=$(FLOW_BUILD)/$(DESIGN)_turned.def $(TARGET_CHECK)
 
 early: $(PLACED_DEF)
 	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml --early $< --out build/signoff/early_$$config || exit 1; \
+		signoff run signoff/$$config.toml --early $< --out $(EARLY_BUILD)/early_$$config || exit 1; \
 	done
 
 # SIGN-OFF
@@ -285,7 +364,7 @@ SIGNOFF_ARGS =
 # target, as in CI. Every other check must pass. The one layout is signed off at each grade, one configuration
 # after the other.
 TARGET_CHECKS = buffer-targets
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_120
+SIGNOFF_CONFIGS = $(DESIGN) $(if $(filter 120,$(GRADES)),$(DESIGN)_120)
 
 signoff:
 	$(MAKE) clean-flow clean-checks clean-power
@@ -400,7 +479,7 @@ bench-final: $(BENCH_NETLIST)
 # CHECKS AND CI
 # ==============================================================================
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD = $(PART_BUILD)/checks
 PLACED_NETLIST = $(CHECKS_BUILD)/$(DESIGN)_placed.v
 
 include tools/verify.mk

@@ -1,6 +1,8 @@
 # CELL KINDS
 # Kinds are read from names and masters: the flow names its clock, hold and repair cells by the step that added
 # them. Buffers and inverters are followed up to the cell or port that drives them.
+set ::instance_prefix [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}]
+
 proc buffer_root {inst {through {^sg13g2_(buf|inv|dlygate)}}} {
   set seen 0
   while {[regexp $through [[$inst getMaster] getName]] && $seen < 50} {
@@ -49,7 +51,7 @@ proc cell_kind {inst} {
     return "SRAM clock gate copies"
   } elseif {[string match hold* $name]} {
     return "hold buffers"
-  } elseif {[string match scan_lockup_* $name]} {
+  } elseif {[string match ${::instance_prefix}scan_lockup_* $name]} {
     return "scan lockup latch"
   } elseif {[is_flop $inst]} {
     return "scan flops"
@@ -57,8 +59,8 @@ proc cell_kind {inst} {
     set root [buffer_root $inst]
     if {$root eq "port test_scan_en"} {
       return "scan-enable tree"
-    } elseif {$root in {"port rst_n" "port ring_rst_n"} || [string match "cell u_reset_sync*" $root] \
-        || [string match "cell u_cdc.u_*reset_sync*" $root]} {
+    } elseif {$root in {"port rst_n" "port ring_rst_n"} || [string match "cell ${::instance_prefix}u_reset_sync*" $root] \
+        || [string match "cell ${::instance_prefix}u_cdc.u_*reset_sync*" $root]} {
       return "reset trees"
     } elseif {[regexp {^(input|output)} $name]} {
       return "port buffers"

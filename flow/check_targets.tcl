@@ -19,6 +19,27 @@ proc pass {text} {
   puts "ok    $text"
 }
 
+# SETTINGS
+# The flow's settings file CONFIG, with the files that it includes, a later line overriding an earlier one.
+set ::settings {}
+proc read_settings {config} {
+  set file [open $config]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^\s*include\s+(\S+)} $line -> included]} {
+      read_settings $included
+    } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
+  }
+}
+read_settings $::env(CONFIG)
+proc setting {name} {
+  expr {[dict exists $::settings $name] ? [dict get $::settings $name] : ""}
+}
+set prefix [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}]
+
 source flow/polygon.tcl
 
 proc inside {x y box} {
@@ -81,19 +102,23 @@ if {$utilization < 53.0 || $utilization > 55.0} {
 }
 
 # MACROS
-# Twelve offset strips in four columns and three rows in the top bar, right-aligned: rows 1 and 3 upright (pins
-# down), row 2 flipped (pins up). Line buffers and motion macro in the short leg: on the bottom edge flipped,
-# the offset buffer upright under the top bar.
+# The offset strips in the settings' columns, right-aligned in the top bar. Three rows: rows 1 and 3 upright (pins
+# down), row 2 flipped (pins up). Two rows: the lower one flipped, the upper one upright, facing each other. Line
+# buffers and motion macro in the short leg: on the bottom edge flipped, the offset buffer upright under the top
+# bar.
 set banks {}
 set short_leg {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+  if {[string match RM_IHPSG13_* $master] && [string match "${prefix}g_bank*" [$inst getName]]} {
     lappend banks $inst
   } elseif {[string match RM_IHPSG13_* $master]} {
     lappend short_leg $inst
   }
 }
+set bank_count [setting OFFSET_BANKS]
+set bank_columns [setting BANK_COLUMNS]
+set bank_rows [expr {$bank_count / $bank_columns}]
 set rows {}
 set columns {}
 foreach bank $banks {
@@ -102,7 +127,7 @@ foreach bank $banks {
   dict set columns [$box xMin] 1
 }
 set row_keys [lsort -integer [dict keys $rows]]
-set expected {R0 MX R0}
+set expected [expr {$bank_rows == 2 ? {MX R0} : {R0 MX R0}}]
 set orientation_faults 0
 for {set row 0} {$row < [llength $row_keys]} {incr row} {
   foreach orient [dict get $rows [lindex $row_keys $row]] {
@@ -115,14 +140,14 @@ set rightmost 0
 foreach bank $banks {
   set rightmost [expr {max($rightmost, [[$bank getBBox] xMax])}]
 }
-if {[llength $banks] != 12 || [llength $row_keys] != 3 || [dict size $columns] != 4} {
-  fault "offset strips: [llength $banks] in [llength $row_keys] rows and [dict size $columns] columns, not 12 in 3 x 4"
+if {[llength $banks] != $bank_count || [llength $row_keys] != $bank_rows || [dict size $columns] != $bank_columns} {
+  fault "offset strips: [llength $banks] in [llength $row_keys] rows and [dict size $columns] columns, not $bank_count in $bank_rows x $bank_columns"
 } elseif {$orientation_faults} {
-  fault "offset strips: $orientation_faults turned against rows R0, MX, R0 from the bottom"
+  fault "offset strips: $orientation_faults turned against rows [join $expected {, }] from the bottom"
 } elseif {[lindex $row_keys 0] < $notch_y * $um || ($width * $um - $rightmost) > 20 * $um} {
   fault "offset strips are not in the top bar, right-aligned"
 } else {
-  pass "offset strips: 3 rows x 4 columns, right-aligned, R0 / MX / R0 from the bottom"
+  pass "offset strips: $bank_rows rows x $bank_columns columns, right-aligned, [join $expected { / }] from the bottom"
 }
 foreach inst $short_leg {
   set box [$inst getBBox]
@@ -284,7 +309,7 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 1
   }
 }
-set synchronizers [synchronizer_paths $::env(NETLIST) nuc]
+set synchronizers [synchronizer_paths $::env(NETLIST) [$block getName]]
 set first_stages {}
 foreach unit [scan_units [lmap name [dict keys $scan_flops] {$block findInst $name}] $synchronizers] {
   if {[llength $unit] > 1} {
@@ -467,11 +492,12 @@ if {[llength $unreached]} {
 
 # ROUTING LAYERS
 # Signals on Metal2 to Metal5 by the flow's settings, above the cells' own Metal1, and supply up to TopMetal2.
-set config [open $::env(CONFIG)]
-set settings [read $config]
-close $config
-regexp {MIN_ROUTING_LAYER\s*=\s*(\S+)} $settings -> min_layer
-regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> max_layer
+if {[setting MIN_ROUTING_LAYER] ne ""} {
+  set min_layer [setting MIN_ROUTING_LAYER]
+}
+if {[setting MAX_ROUTING_LAYER] ne ""} {
+  set max_layer [setting MAX_ROUTING_LAYER]
+}
 set supply_layers {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {

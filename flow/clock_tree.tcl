@@ -63,7 +63,7 @@ set gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {[string match u_clock_gate_*.u_cell $name] || [string match g_bank*.u_bank.u_clock_gate.u_cell $name]} {
+  if {[string match ${prefix}u_clock_gate_*.u_cell $name] || [string match ${prefix}g_bank*.u_bank.u_clock_gate.u_cell $name]} {
     lappend gates $inst
   }
 }
@@ -124,7 +124,22 @@ $trunk_net setSigType CLOCK
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-$trunk_root setLocation $port_x [expr {$port_y + round(2 * $row_height * $dbu)}]
+
+# ROOT COLUMN
+# The trunk's root and the register root chain stand in a column above the clock pin. Where a macro covers that
+# column, as the lower bank row of two does, the column runs down from the pin into the short leg's corner.
+set root_x $port_x
+set root_direction 1
+set column_top [expr {$port_y + round((5 + $::env(REGISTER_ROOT_BUFFERS)) * $row_height * $dbu)}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && $port_x > [$box xMin] - $macro_halo_x * $dbu && $port_x < [$box xMax] + $macro_halo_x * $dbu
+      && [$box yMin] - $macro_halo_y * $dbu < $column_top && [$box yMax] > $port_y} {
+    set root_x [expr {round(($notch_x - $margin_x - 20.0) * $dbu)}]
+    set root_direction -1
+  }
+}
+$trunk_root setLocation $root_x [expr {$port_y + $root_direction * round(2 * $row_height * $dbu)}]
 $trunk_root setPlacementStatus PLACED
 
 set count 0
@@ -224,7 +239,7 @@ for {set index 0} {$index < $::env(REGISTER_ROOT_BUFFERS)} {incr index} {
   set net [odb::dbNet_create $block "clknet_register_root_$index"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
-  $buffer setLocation $port_x [expr {$port_y + round((4 + $index) * $row_height * $dbu)}]
+  $buffer setLocation $root_x [expr {$port_y + $root_direction * round((4 + $index) * $row_height * $dbu)}]
   $buffer setPlacementStatus PLACED
   lappend chain $buffer
 }

@@ -14,8 +14,14 @@ export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline is derived from the netlist's cell area in the floorplan hook.
+# Release 1.1's netlist filled 54% of the L at the floorplan with H = 2513.70 um. Later revisions keep that
+# outline, so the chip's floorplan, pins and pin order stay as they are, and the floorplan hook reports the
+# utilization.
+export OUTLINE_HEIGHT = 2513.70
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
+# The twelve offset banks stand in four columns of the top bar.
+export OFFSET_BANKS = 12
+export BANK_COLUMNS = 4
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export TAPCELL_TCL = flow/tapcell.tcl

@@ -89,3 +89,5 @@ foreach net_name {VDD VSS} {
   }
   puts "Supply taps: $net_name has [llength [$bterm getBPins]] TopMetal2 pins"
 }
+
+source flow/floorplan_report.tcl

@@ -52,7 +52,7 @@ spread_pins [concat [bus m_axis_tdata 64] {m_axis_tvalid m_axis_tuser m_axis_tla
 # On the top edge over the logic column, which holds the ring node, the memory test and the scan ends.
 set ring_pins [concat {ring_clk ring_rst_n} [bus ring_in_data 8] ring_in_valid [bus ring_out_data 8] ring_out_valid]
 set test_pins [concat {test_mode test_scan_en} [bus test_scan_in 8] [bus test_scan_out 8] {test_bist_en test_bist_done test_bist_fail}]
-set split_x [expr {$margin_x + 0.5 * $logic_column}]
+set split_x [expr {$margin_x + 0.5 * $ring_span}]
 set edge_y [expr {$height - 0.5}]
 spread_pins $ring_pins Metal2 [expr {$margin_x + 20}] $edge_y [expr {$split_x - 10}] $edge_y
-spread_pins $test_pins Metal2 [expr {$split_x + 10}] $edge_y [expr {$margin_x + $logic_column - 20}] $edge_y
+spread_pins $test_pins Metal2 [expr {$split_x + 10}] $edge_y [expr {$margin_x + $ring_span - 20}] $edge_y

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -28,6 +29,8 @@ def main():
         print("FAIL rank paths: usage: rank_paths.py LIMIT_NS REPORT...")
         sys.exit(1)
     limit = float(sys.argv[1])
+    # Names of the derivative carry the prefix of its instance of nuc.
+    prefix = os.environ.get("INSTANCE_PREFIX", "")
     rows = {}
     for path in sys.argv[2:]:
         lines = open(path).read().splitlines()
@@ -41,6 +44,9 @@ def main():
                 print(f"FAIL rank paths: {path}: unparsed line: {line}")
                 sys.exit(1)
             slack, end, start = float(fields[0]), fields[1], fields[2]
+            if prefix:
+                end = end[len(prefix):] if end.startswith(prefix) else end
+                start = start[len(prefix):] if start.startswith(prefix) else start
             macros = fields[3] if len(fields) == 4 else ""
             for name, _, match in GROUPS:
                 if match(end, start, macros):

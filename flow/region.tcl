@@ -5,7 +5,7 @@ source flow/clock_sinks.tcl
 # RING AND TEST GROUP
 # The ring node's domain (every register behind the ring clock mux) and the memory test sequencer.
 foreach inst [$block getInsts] {
-  if {[string match u_clock_mux_ring* [$inst getName]]} {
+  if {[string match ${prefix}u_clock_mux_ring* [$inst getName]]} {
     set ring_clock [[$inst findITerm X] getNet]
   }
 }
@@ -14,7 +14,7 @@ foreach inst [clock_sinks $ring_clock] {
   dict set members [$inst getName] 1
 }
 foreach inst [$block getInsts] {
-  if {[is_register $inst] && [string match u_mbist.* [$inst getName]]} {
+  if {[is_register $inst] && [string match ${prefix}u_mbist.* [$inst getName]]} {
     dict set members [$inst getName] 1
   }
 }
@@ -56,14 +56,14 @@ while {$grown} {
 }
 
 # REGION
-# A fence across the logic column under the ring and test pins, from the top row down, deep enough for the
-# group to fill half of it.
+# A fence at the left end of the top bar under the ring and test pins, as wide as their span, from the top row
+# down, deep enough for the group to fill half of it.
 set member_area 0.0
 foreach name [dict keys $members] {
   set master [[$block findInst $name] getMaster]
   set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set region_width [snap $logic_column $site_width]
+set region_width [snap $ring_span $site_width]
 set region_height [expr {ceil($member_area / (0.5 * $region_width) / $row_height) * $row_height}]
 set x0 $margin_x
 set y1 [expr {$height - $margin_y}]

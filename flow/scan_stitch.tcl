@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
+set prefix [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}]
 
 # SCAN ELEMENTS
 # An element is one flop, or the stages of one synchronizer in their order, so that a first stage only ever
@@ -26,7 +27,7 @@ set units [scan_units $flops $synchronizers]
 # latch between them and the core's flops.
 source flow/clock_sinks.tcl
 foreach inst [$block getInsts] {
-  if {[string match u_clock_mux_ring* [$inst getName]]} {
+  if {[string match ${prefix}u_clock_mux_ring* [$inst getName]]} {
     set ring_clock [[$inst findITerm X] getNet]
   }
 }
@@ -108,7 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set names [lindex $chains $chain]
   for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
     set name [lindex $names $index]
-    if {![dict exists $ring_flops $name] && ![dict exists $grouped $name] && ![string match u_cdc.* $name]
+    if {![dict exists $ring_flops $name] && ![dict exists $grouped $name] && ![string match ${prefix}u_cdc.* $name]
         && [has_reset [$block findInst $name]]} {
       break
     }
@@ -150,7 +151,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       # The lockup latch holds the ring domain's bit for half a cycle, so a later clock of the core's flops
       # in shift cannot take the next bit.
       set launcher [$block findInst $previous]
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      set latch [odb::dbInst_create $block $lockup_master "${prefix}scan_lockup_$chain"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$launcher findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect [[$launcher findITerm RESET_B] getNet]

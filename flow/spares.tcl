@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set prefix [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}]
+set bank_count $::env(OFFSET_BANKS)
+set bank_columns $::env(BANK_COLUMNS)
 
 # CLUSTERS
 # Each cluster stands at the centre of the cells of the logic that a later change is most likely to touch. The
@@ -18,8 +21,17 @@ set unit_patterns {
   memory_test {u_mbist.*}
   bridge {u_cdc.core_config*}
 }
-for {set bank 0} {$bank < 12} {incr bank} {
-  dict set unit_patterns bank$bank [list "g_bank\\\[$bank\\\].*"]
+
+# Bank tiles stand under g_bank[b], in the derivative one scope further down.
+set bank_scope ""
+foreach inst [$block getInsts] {
+  set name [string range [string map {\\ ""} [$inst getName]] [string length $prefix] end]
+  if {[[$inst getMaster] isBlock] && [regexp {^(.*)g_bank\[[0-9]+\]\.u_bank\.} $name -> bank_scope]} {
+    break
+  }
+}
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+  dict set unit_patterns bank$bank [list "${bank_scope}g_bank\\\[$bank\\\].*"]
 }
 
 set members [dict create]
@@ -31,7 +43,7 @@ foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   dict for {unit patterns} $unit_patterns {
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {[string match $prefix$pattern $name]} {
         dict lappend members $unit $inst
         break
       }
@@ -58,21 +70,36 @@ foreach unit {input lane update motion sequencer output ring memory_test bridge}
   dict set places $unit [centre [dict get $members $unit]]
 }
 
-# Banks are paired by row (three rows of four) and, within a row, from left to right.
+# Banks are paired by row (three rows of four) and, within a row, from left to right. Rows of three (two rows
+# facing each other across the middle channel) pair the two banks of each column instead.
 set banks {}
-for {set bank 0} {$bank < 12} {incr bank} {
+for {set bank 0} {$bank < $bank_count} {incr bank} {
   if {![dict exists $members bank$bank]} {
     error "spares: no cell of offset bank $bank found"
   }
   lappend banks [list $bank {*}[centre [dict get $members bank$bank]]]
 }
 set banks [lsort -real -index 2 $banks]
-for {set row 0} {$row < 3} {incr row} {
-  set in_row [lsort -real -index 1 [lrange $banks [expr {4 * $row}] [expr {4 * $row + 3}]]]
-  foreach {first second} $in_row side {left right} {
-    set insts [concat [dict get $members bank[lindex $first 0]] [dict get $members bank[lindex $second 0]]]
-    dict set places bank_row${row}_$side [centre $insts]
+set rows {}
+for {set row 0} {$row < $bank_count / $bank_columns} {incr row} {
+  lappend rows [lsort -real -index 1 [lrange $banks [expr {$bank_columns * $row}] [expr {$bank_columns * $row + $bank_columns - 1}]]]
+}
+if {$bank_columns % 2 == 0} {
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    foreach {first second} [lindex $rows $row] side {left right} {
+      set insts [concat [dict get $members bank[lindex $first 0]] [dict get $members bank[lindex $second 0]]]
+      dict set places bank_row${row}_$side [centre $insts]
+    }
   }
+} elseif {[llength $rows] == 2} {
+  for {set column 0} {$column < $bank_columns} {incr column} {
+    set first [lindex $rows 0 $column]
+    set second [lindex $rows 1 $column]
+    set insts [concat [dict get $members bank[lindex $first 0]] [dict get $members bank[lindex $second 0]]]
+    dict set places bank_column$column [centre $insts]
+  }
+} else {
+  error "spares: no pairing for $bank_count banks in $bank_columns columns"
 }
 
 # SPOTS
