@@ -5,7 +5,7 @@ from pathlib import Path
 
 OVERFLOW_EDGES = re.compile(
     r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks\.$")
-CONGESTION_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)$")
+CONGESTION_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)$")
 VIOLATIONS = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)\.$")
 ROUTABILITY_OVERFLOW = re.compile(r"rout\w*\s*overflow\w*\D*?([\d.]+)", re.IGNORECASE)
 

@@ -34,7 +34,7 @@ LAYOUT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
@@ -72,17 +72,23 @@ MACRO_OUTPUT_REPORT = ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) \
 $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1 || (tail -20 $(FLOW_BUILD)/write_def.log; exit 1)
 
+# Any stage's database as DEF.
+STAGE_DEF = ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
 CONSTRAINT_CHECK = for mode in func bist shift; do \
 	MODE=$$mode ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	$(LAYPNR) -exit flow/check_constraints.tcl | grep -A100 "^Constraint check" || exit 1; done
 
-TIMING_REPORT = MODE=func ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+TIMING_SETUP = ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	$(LAYPNR) -exit flow/report_timing.tcl
+TIMING_REPORT = MODE=func $(TIMING_SETUP)
+# timing_report MODE LEAD: the same report in one mode, with every SRAM clock LEAD ns ahead of the ideal clock.
+timing_report = MODE=$(1) SRAM_CLOCK_LEAD=$(2) $(TIMING_SETUP)
 
 TARGET_CHECK = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
-	CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) \
+	CONFIG=$(FLOW_CONFIG) NETLIST=$(SYNTH_NETLIST) \
 	$(OPENROAD) -no_init -exit flow/check_targets.tcl
 
 PICTURE = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
