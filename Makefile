@@ -792,7 +792,7 @@ clock-slew-fault:
 SRAM_LEAD_BUILD = build/sram_lead/$(CHECK_GRADE)
 SRAM_LEAD_DEF = $(FINAL_DEF)
 SRAM_LEAD_MODES = func bist shift
-SRAM_LEAD_WINDOW = checks/sram_lead_window.txt
+SRAM_LEAD_WINDOW = $(if $(filter compact,$(PART)),checks/sram_lead_window_compact.txt,checks/sram_lead_window.txt)
 
 # sram_lead_run DEF MODE GRADE WINDOW NAME: one mode's check of the layout DEF at one grade, into NAME.txt and
 # NAME.log.

@@ -919,19 +919,42 @@ The outline follows ``nuc``'s rule: a 3:2 rectangle W x H less its
 lower-right fifth, whose area is 1.2 H\ :sup:`2`. The height is the one at
 which the synthesized cells and the macros fill 54% of that area, rounded up
 to five rows (18.9 um), and the width is 1.5 H rounded to two sites
-(0.96 um). The cell area is the derivative's own synthesized netlist. Six tiles fewer take about 0.068 mm2 off ``nuc``'s 0.483 mm2
-of synthesized cells, so we expect 0.415 to 0.427 mm2 of cells, which with
-3.318 mm2 of macros gives an L of about 6.9 to 7.0 mm2, a width of about
-3,600 to 3,629 um and a height of about 2,400 to 2,419 um.
+(0.96 um). The cell area is the derivative's own synthesized netlist:
+0.414 mm2 at 103 MHz, against ``nuc``'s 0.487 mm2. With 3.318 mm2 of macros
+the rule gives H = 2,400.30 um and W = 3,600.00 um, the failing case of the
+review's D1: the short leg's bottom row would end 0.11 um beyond its core
+(1,790.51 against 1,790.40 um). The outline therefore takes the next step,
+H = 2,419.20 um and W = 3,628.80 um, with a notch of 1,814.40 x 967.68 um.
+The bottom row then ends 14.29 um inside the core, the L covers 7.023 mm2
+at 53.15% utilization, inside the 53% to 55% that the rule allows, and the
+die's bounding box is 8.779 mm2 (``nuc``: 9.479 mm2).
 
-The six banks stand in two rows of three, right-aligned in the top bar, with
-their pins facing each other across one middle channel where the six bank
-tiles sit. The two rows take 1,253 um of the bar's height, which leaves about
-190 um, of which about 145 um of channel remains after ``nuc``'s margins and
-halos. The access and capture registers need about 56 um of it. A logic column
-of 1.12 to 1.24 mm at the left end of the top bar carries the bank bus into
-the channel and holds the ring node and the memory test under the top-edge
-pins. The short leg is laid out as in ``nuc``.
+The six banks stand in two rows of three, right-aligned in the top bar from
+x = 1,150.56 um, with their pins facing each other across one middle channel
+where the six bank tiles sit. The two rows take 1,253.4 um of the bar's
+height. The channel is 160.32 um wide, 145.20 um (38 rows) between the
+macros' halos of 9.60 x 7.56 um. The access and capture registers of each
+bank take a region 37.80 um deep beside its macro's pins, which leaves
+69.60 um between the two rows of regions. Metal5 crosses the channel on 381
+tracks, of which the grid's straps take about 23, so about 358 are left for
+the bank bus. The logic column at the left end of the top bar is 1,121.76 um
+wide. It carries the bank bus into the channel and holds the ring node and
+the memory test under the top-edge pins, in a region of 405 x 174 um. The
+ring and test pins keep ``nuc``'s share of the width. The short leg is laid
+out as in ``nuc``, with the clock root at the inner corner, so the ``clk``
+pin and the pixel handshake pins stand just below the lower bank row.
+
+The spare-cell clusters of the banks are found by query from the banks that
+the netlist holds. ``nuc`` pairs its banks by row (``bank_row0_left`` and so
+on), and the derivative pairs the two banks of each column in the middle
+channel (``bank_column0`` to ``bank_column2``), so it has three bank
+clusters in place of six and twelve clusters in all.
+
+The register tree starts behind 14 buffers at the port in place of 10
+(``flow/compact.mk``). The derivative's register tree is about 0.2 ns
+shorter than ``nuc``'s while its SRAM trunk reaches the macros as late, and
+with ten buffers bank 2, both window line buffers and the motion macro fell
+up to 0.28 ns below the window's lower bound at the slow corner.
 
 The short leg is the tight side. ``nuc``'s bottom row (output strip, motion
 macro, two line buffers and their gaps) ends 1,790.51 um from the left edge,
