@@ -401,3 +401,36 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - 662,100
      - :doc:`release_1_4`
+   * - nuc from the new sources
+     - 2e094b5
+     - ``nuc`` to GDS from the parameterized sources; final DEF byte-identical to release 1.4's
+     - 34,935 (as release 1.4)
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - 10,423
+     - 0
+     - 662,100
+     - :doc:`compact_trial`
+   * - compact-10 (derivative)
+     - working tree before 409f655
+     - derivative placed, tree, trial route; ten root buffers left four SRAM leads under the window
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 445
+     - 0
+     - n/a
+     - :doc:`compact_trial`
+   * - compact-t1 (derivative)
+     - dbc0fe5
+     - derivative placed, tree (fourteen root buffers), trial route, no ECO stage; early sign-off PARTIAL, nothing failed
+     - 27,350 placed (cells by kind)
+     - -0.38 placed, ideal clocks; 0 with the SRAM clocks 1.378 ns ahead; +0.678 after the tree
+     - -145.67 placed, ideal clocks; 0 after the tree
+     - not repaired
+     - 59
+     - 0
+     - 414,382 (synthesis)
+     - :doc:`compact_trial`
