@@ -8,6 +8,24 @@ package nuc_model_pkg;
   localparam int BLOCK_LINES = 24;
   localparam int BLOCK_COLUMNS = 32;
 
+  // PARTS
+  // nuc: twelve banks of 16 lines; nuc_compact: six banks of 32 lines and the PART register
+  localparam int NUC_OFFSET_BANKS = 12;
+  localparam int NUC_BANK_LINES = 16;
+  localparam int COMPACT_OFFSET_BANKS = 6;
+  localparam int COMPACT_BANK_LINES = 32;
+  localparam bit [7:0] COMPACT_PART_VALUE = 8'h01;
+
+  // MEMORY BIST
+  // A group takes 8 cycles to settle, ten March C- operations a word at one every other cycle, and 8 to drain.
+  // The small group's deepest macro is the motion macro.
+  localparam int BIST_SETTLE_CYCLES = 8;
+  localparam int BIST_DRAIN_CYCLES = 8;
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int SMALL_GROUP_WORDS = 1024;
+  localparam int SMALL_MACROS = 4;  // lb_even, lb_odd, lb_offset, motion macro
+  localparam int SMALL_FAIL_BIT = 12;
+
   // UPDATE LFSR
   localparam bit [15:0] LFSR_SEED = 16'hACE1;
   localparam bit [15:0] LFSR_MASK = 16'hB400;
@@ -61,7 +79,15 @@ package nuc_model_pkg;
     int written_words;
     int changed_offsets;
 
-    function new();
+    // PART
+    int offset_banks;
+    int bank_lines;
+    bit part_register;
+
+    function new(int banks = NUC_OFFSET_BANKS, int lines_a_bank = NUC_BANK_LINES, bit has_part_register = 1'b0);
+      offset_banks = banks;
+      bank_lines = lines_a_bank;
+      part_register = has_part_register;
       lines = LINES;
       columns = COLUMNS;
       beats = BEATS;
@@ -250,6 +276,76 @@ package nuc_model_pkg;
         maintained_frames = 0;
       end
       frame_count++;
+    endfunction
+
+    // BANK MAPPING
+    function int bank_of(int line);
+      return line / bank_lines;
+    endfunction
+
+    function int bank_word(int line, int beat);
+      return (line % bank_lines) * beats + beat;
+    endfunction
+
+    function int bank_words();
+      return bank_lines * beats;
+    endfunction
+
+    // BIST SCHEDULE AND FAIL BITS
+    // Bank pairs first, then the small macros together. Fail bit b is bank b, bits 12 to 15 the small macros.
+    function int bist_groups();
+      return offset_banks / 2 + 1;
+    endfunction
+
+    function longint bist_group_cycles(int group);
+      int words;
+      words = group < offset_banks / 2 ? bank_words() : SMALL_GROUP_WORDS;
+      return longint'(BIST_SETTLE_CYCLES + 2 * MARCH_OPERATIONS * words + BIST_DRAIN_CYCLES);
+    endfunction
+
+    function longint bist_group_start(int group);
+      longint start;
+      start = 0;
+      for (int earlier = 0; earlier < group; earlier++) start += bist_group_cycles(earlier);
+      return start;
+    endfunction
+
+    // Rising edges of clk from the first that sees test_bist_en with the engine idle to the one that raises
+    // test_bist_done
+    function longint bist_done_edges();
+      return bist_group_start(bist_groups());
+    endfunction
+
+    function bit [15:0] bank_fail_bit(int bank);
+      bit [15:0] bits;
+      bits = '0;
+      if (bank >= 0 && bank < offset_banks) bits[bank] = 1'b1;
+      return bits;
+    endfunction
+
+    function bit [15:0] small_fail_bit(int macro);
+      bit [15:0] bits;
+      bits = '0;
+      if (macro >= 0 && macro < SMALL_MACROS) bits[SMALL_FAIL_BIT + macro] = 1'b1;
+      return bits;
+    endfunction
+
+    function bit [15:0] bist_group_macros(int group);
+      bit [15:0] bits;
+      bits = '0;
+      if (group < offset_banks / 2) begin
+        bits = bank_fail_bit(2 * group) | bank_fail_bit(2 * group + 1);
+      end else if (group == offset_banks / 2) begin
+        for (int macro = 0; macro < SMALL_MACROS; macro++) bits |= small_fail_bit(macro);
+      end
+      return bits;
+    endfunction
+
+    // PART REGISTER
+    // mapped clear: the address answers BAD_ADDRESS with data 0, as in release 1.4
+    function void part_answer(output bit mapped, output bit [7:0] value);
+      mapped = part_register;
+      value = part_register ? COMPACT_PART_VALUE : 8'h00;
     endfunction
 
     // A frame cut short by rst_n leaves its written-back lines unknown

@@ -194,8 +194,59 @@ module nuc_model_tb;
     if (nuc_model::lfsr_step(16'hACE1) != 16'hE270) fail("LFSR step");
   endtask
 
+  // PART FIGURES
+  // The specification's figures of each part against those that the model derives from its banks
+  task automatic part_figures(string name, int banks, int lines_a_bank, bit has_part_register,
+                              longint done_edges, longint bank_group_cycles, int groups, int last_word,
+                              bit [7:0] part_value);
+    nuc_model part;
+    bit mapped;
+    bit [7:0] value;
+    bit [15:0] all_macros;
+
+    part = new(banks, lines_a_bank, has_part_register);
+    if (part.bist_groups() != groups) fail($sformatf("%s: %0d BIST groups", name, part.bist_groups()));
+    if (part.bist_done_edges() != done_edges) fail($sformatf("%s: BIST done after %0d edges", name, part.bist_done_edges()));
+    if (part.bist_group_cycles(0) != bank_group_cycles || part.bist_group_cycles(groups - 1) != 20496)
+      fail($sformatf("%s: BIST groups of %0d and %0d cycles", name, part.bist_group_cycles(0),
+                     part.bist_group_cycles(groups - 1)));
+    if (part.bist_group_start(groups - 1) != longint'(groups - 1) * bank_group_cycles)
+      fail($sformatf("%s: the last BIST group starts at %0d", name, part.bist_group_start(groups - 1)));
+
+    // every fail bit in one group only; bank bits from 0, the small macros at 12 to 15
+    all_macros = '0;
+    for (int group = 0; group < groups; group++) begin
+      if ((all_macros & part.bist_group_macros(group)) != 16'h0000)
+        fail($sformatf("%s: BIST group %0d shares a fail bit", name, group));
+      all_macros |= part.bist_group_macros(group);
+    end
+    if (all_macros != (16'hF000 | 16'((1 << banks) - 1)))
+      fail($sformatf("%s: the BIST groups cover fail bits %h", name, all_macros));
+    if (part.bist_group_macros(1) != 16'h000C || part.bist_group_macros(groups - 1) != 16'hF000)
+      fail($sformatf("%s: BIST groups 1 and %0d hold %h and %h", name, groups - 1, part.bist_group_macros(1),
+                     part.bist_group_macros(groups - 1)));
+    if (part.bank_fail_bit(banks) != 16'h0000 || part.small_fail_bit(3) != 16'h8000)
+      fail($sformatf("%s: fail bits out of place", name));
+
+    // bank of each line and the word in it
+    if (part.bank_of(0) != 0 || part.bank_of(lines_a_bank - 1) != 0 || part.bank_of(lines_a_bank) != 1 ||
+        part.bank_of(LINES - 1) != banks - 1)
+      fail($sformatf("%s: bank mapping", name));
+    if (part.bank_word(LINES - 1, BEATS - 1) != last_word || part.bank_word(lines_a_bank, 0) != 0 ||
+        part.bank_words() != last_word + 1)
+      fail($sformatf("%s: word mapping", name));
+
+    part.part_answer(mapped, value);
+    if (mapped != has_part_register || value != part_value)
+      fail($sformatf("%s: PART answers mapped %b with %h", name, mapped, value));
+    $display("model %s: %0d banks of %0d lines, %0d BIST groups, test_bist_done after %0d edges", name, banks,
+             lines_a_bank, part.bist_groups(), part.bist_done_edges());
+  endtask
+
   initial begin
     void'($value$plusargs("flat_frames=%d", flat_frames));
+    part_figures("nuc", NUC_OFFSET_BANKS, NUC_BANK_LINES, 1'b0, 143472, 20496, 7, 1023, 8'h00);
+    part_figures("nuc_compact", COMPACT_OFFSET_BANKS, COMPACT_BANK_LINES, 1'b1, 143424, 40976, 4, 2047, 8'h01);
     model = new();
     arithmetic_corners();
     alternating_columns();

@@ -1,5 +1,6 @@
 // FAULTY MACRO SETTINGS
-// The bist_fault run sets these, and the macro views at the end of this file read them.
+// The bist_fault run sets these, and the macro views at the end of this file read them. The offset bank views
+// also report their clock edges here.
 package nuc_fault_pkg;
 
   string fault_path = "";  // part of the macro's instance path; empty for none
@@ -7,6 +8,11 @@ package nuc_fault_pkg;
   bit fault_value = 1'b0;
   int fault_changes = 0;
   int fault_taken = 0;  // macros that took the fault
+
+  // BANK CLOCKS
+  // One bit for each offset bank macro, set by the macro's view at a clock edge and cleared by the bench
+  int bank_views = 0;
+  bit [15:0] bank_clocked = '0;
 
   function automatic bit path_has(string path, string part);
     for (int start = 0; start + part.len() <= path.len(); start++) begin
@@ -47,6 +53,7 @@ module nuc_tb;
   localparam bit [7:0] ADDRESS_BIST_FAIL_H = 8'h11;
   localparam bit [7:0] ADDRESS_BIST_STATUS = 8'h12;
   localparam bit [7:0] ADDRESS_FRAME_COUNT = 8'h13;
+  localparam bit [7:0] ADDRESS_PART = 8'h14;
 
   // VERSION AND RESET RATE
   localparam bit [7:0] MAP_VERSION = 8'h02;
@@ -88,11 +95,32 @@ module nuc_tb;
 
   localparam real RESET_NS = 160.0;
 
-  // Cycles of the memory BIST up to the first with test_bist_done high, the first being the one that begins at
-  // the first edge that sees test_bist_en with the engine idle
+  // PART FIGURES
+  // BIST_DONE_CYCLES counts the cycles of the memory BIST up to the first with test_bist_done high, the first
+  // being the one that begins at the first edge that sees test_bist_en with the engine idle. The bank groups
+  // come first, the small group last.
+`ifdef NUC_COMPACT
+  localparam int PART_OFFSET_BANKS = 6;
+  localparam int PART_BANK_LINES = 32;
+  localparam bit PART_REGISTER = 1'b1;
+  localparam bit [7:0] PART_READ_CODE = CODE_OK;
+  localparam bit [7:0] PART_READ_DATA = 8'h01;
+  localparam longint BIST_DONE_CYCLES = 143425;
+  localparam longint BIST_BANK_GROUP_CYCLES = 40976;
+  localparam int BIST_GROUPS = 4;
+  localparam int FAULT_BANK = 5;
+`else
+  localparam int PART_OFFSET_BANKS = 12;
+  localparam int PART_BANK_LINES = 16;
+  localparam bit PART_REGISTER = 1'b0;
+  localparam bit [7:0] PART_READ_CODE = CODE_BAD_ADDRESS;
+  localparam bit [7:0] PART_READ_DATA = 8'h00;
   localparam longint BIST_DONE_CYCLES = 143473;
-  localparam longint BIST_GROUP_CYCLES = 20496;
+  localparam longint BIST_BANK_GROUP_CYCLES = 20496;
   localparam int BIST_GROUPS = 7;
+  localparam int FAULT_BANK = 3;
+`endif
+  localparam longint BIST_SMALL_GROUP_CYCLES = 20496;
 
   // DUT PORTS
   logic         clk;
@@ -121,7 +149,11 @@ module nuc_tb;
   wire          test_bist_done;
   wire          test_bist_fail;
 
+`ifdef NUC_COMPACT
+  nuc_compact dut (
+`else
   nuc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -671,6 +703,23 @@ module nuc_tb;
     if (bist_start_edge >= 0 && bist_done_edge < 0 && test_bist_done === 1'b1) bist_done_edge = cycle;
   end
 
+  // BANK CLOCKS
+  // At most two offset banks run in a cycle: a frame's read and write-back banks after a bank boundary, a BIST
+  // pair, or the fill's bank and the next. The count starts once a release of rst_n has passed the reset
+  // synchronizer, since the macros' state in reset is not specified.
+  int cycles_after_reset = 0;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      cycles_after_reset = 0;
+    end else if (cycles_after_reset < 16) begin
+      cycles_after_reset++;
+    end
+    if (monitors_on && cycles_after_reset >= 16 && $countones(nuc_fault_pkg::bank_clocked) > 2)
+      fail($sformatf("offset banks %b all run in one cycle", nuc_fault_pkg::bank_clocked));
+    nuc_fault_pkg::bank_clocked = '0;
+  end
+
   // BIST RESULT HOLD
   bit bist_result_held = 0;
   bit bist_result_fail = 0;
@@ -1009,6 +1058,10 @@ module nuc_tb;
       expect_read(ADDRESS_BIST_FAIL_H, 8'h00);
       expect_read(ADDRESS_BIST_STATUS, 8'h00);
       expect_read(ADDRESS_FRAME_COUNT, 8'h00);
+
+      // PART is not copied from the core, so it answers as outside reset
+      expect_read(ADDRESS_PART, PART_READ_DATA, PART_READ_CODE);
+      expect_write(ADDRESS_PART, 8'h5A, CODE_BAD_ADDRESS);
       check_status(8'h01, 8'hF1);
       rst_n = 1'b1;
       transferred_config = staged_config();
@@ -1149,6 +1202,7 @@ module nuc_tb;
 
       if (scene == SCENE_HOT) begin
         if ((line == 15 && column == 240) || (line == 15 && column == 255) || (line == 31 && column == 236)) raw = 30000;
+        if ((line == 31 && column == 255) || (line == 63 && column == 240) || (line == 63 && column == 255)) raw = 30000;
         if (line == 100 && column == 100) raw = 65535;
         if (line == 120 && column == 50) gain = 0;
       end
@@ -1323,6 +1377,7 @@ module nuc_tb;
       ring_collect(tag, echo, code);
       if (code != CODE_BUSY) fail($sformatf("fill request during the BIST gives code %h, not BUSY", code));
       expect_read(ADDRESS_BIST_STATUS, 8'h00);
+      expect_read(ADDRESS_PART, PART_READ_DATA, PART_READ_CODE);
 
       // a commit during the BIST is staged and answered BUSY
       ring_write(ADDRESS_T_REF_L, 8'h20, code);
@@ -1360,15 +1415,26 @@ module nuc_tb;
     endtask
 
     // BIST WITH A FAULTY MACRO
-    // Fail bits as BIST_FAIL_H and BIST_FAIL_L read them: banks 0 to 11, then the line buffers and the motion
-    // macro, which make up the last group
+    // Fail bits as BIST_FAIL_H and BIST_FAIL_L read them: the part's banks from bit 0, then the line buffers and
+    // the motion macro at bits 12 to 15, which make up the last group. Bits of banks that the part lacks belong
+    // to no group.
     function automatic bit [15:0] group_macros(int group);
       bit [15:0] macros;
       macros = '0;
       for (int macro = 0; macro < 16; macro++) begin
-        if ((macro < 12 ? macro / 2 : BIST_GROUPS - 1) == group) macros[macro] = 1'b1;
+        if (macro < PART_OFFSET_BANKS && macro / 2 == group) macros[macro] = 1'b1;
+        if (macro >= 12 && group == BIST_GROUPS - 1) macros[macro] = 1'b1;
       end
       return macros;
+    endfunction
+
+    // Every group before another is a bank group
+    function automatic longint group_start(int group);
+      return group * BIST_BANK_GROUP_CYCLES;
+    endfunction
+
+    function automatic longint group_cycles(int group);
+      return group < BIST_GROUPS - 1 ? BIST_BANK_GROUP_CYCLES : BIST_SMALL_GROUP_CYCLES;
     endfunction
 
     task automatic wait_until_cycle(longint target);
@@ -1425,7 +1491,7 @@ module nuc_tb;
       tested = '0;
       for (int group = 0; group < BIST_GROUPS; group++) begin
         tested |= group_macros(group);
-        wait_until_cycle(start_edge + group * BIST_GROUP_CYCLES + BIST_GROUP_CYCLES / 2);
+        wait_until_cycle(start_edge + group_start(group) + group_cycles(group) / 2);
         expect_fail_bits((previous_mask & ~tested) | (fail_mask & tested),
                          $sformatf("in the march of group %0d", group));
         ring_read(ADDRESS_BIST_STATUS, status, code);
@@ -1433,7 +1499,7 @@ module nuc_tb;
           fail($sformatf("BIST_STATUS reads %h code %h before the BIST is done", status, code));
       end
 
-      limit = cycle + 2 * BIST_GROUP_CYCLES;
+      limit = cycle + 2 * BIST_SMALL_GROUP_CYCLES;
       while (test_bist_done !== 1'b1 && cycle < limit) @(negedge clk);
       if (test_bist_done !== 1'b1) fail("test_bist_done does not rise");
       if (bist_done_edge < 0) bist_done_edge = cycle;
@@ -1541,6 +1607,18 @@ module nuc_tb;
       queue_frame(SCENE_TEXTURE, 2, 100, 0);
       wait_frames_done();
       wait_cycles(20000);
+      drain_timeline(20000);
+      check_idle_status();
+
+      // test_mode high, scan off, while the engine is idle and the ring quiet: the reset synchronizers pass
+      // rst_n straight through and the ring node runs on clk, so no state changes, and the engine runs on after
+      test_mode = 1'b1;
+      wait_cycles(300);
+      test_mode = 1'b0;
+      wait_ring_cycles(8);
+      check_idle_status();
+      queue_frame(SCENE_TEXTURE, 3);
+      wait_frames_done();
       drain_timeline(20000);
       check_idle_status();
     endtask
@@ -1861,11 +1939,12 @@ module nuc_tb;
       end
       tags.delete();
 
-      // unmapped and read-only addresses
-      expect_read(8'h14, 8'h00, CODE_BAD_ADDRESS);
+      // unmapped and read-only addresses; PART is unmapped in nuc and read-only in nuc_compact
+      expect_read(ADDRESS_PART, PART_READ_DATA, PART_READ_CODE);
       expect_read(8'h7F, 8'h00, CODE_BAD_ADDRESS);
       expect_read(8'hFF, 8'h00, CODE_BAD_ADDRESS);
-      expect_write(8'h14, 8'h55, CODE_BAD_ADDRESS);
+      expect_write(ADDRESS_PART, 8'h55, CODE_BAD_ADDRESS);
+      expect_read(ADDRESS_PART, PART_READ_DATA, PART_READ_CODE);
       expect_write(8'hC3, 8'h55, CODE_BAD_ADDRESS);
       foreach (reset_values[address]) begin
         if (address == ADDRESS_ID || address == ADDRESS_VERSION || address >= ADDRESS_STATUS)
@@ -1984,6 +2063,21 @@ module nuc_tb;
       table_read_word(191, 0, read_value);
       table_read_word(1, 1, read_value);
 
+      // the last and first words on each side of every bank boundary of either part, all written before any is
+      // read back, so that an address that reaches the wrong bank or word shows; the frames then read them
+      for (int line = 31; line < LINES; line += 32) begin
+        table_write_word(line, 252, 16'(-1000 - 37 * line));
+        table_write_word(line, 254, 16'(700 + 41 * line));
+        if (line + 1 < LINES) table_write_word(line + 1, 0, 16'(-300 - 53 * line));
+        if (line + 1 < LINES) table_write_word(line + 1, 3, 16'(1500 + 29 * line));
+      end
+      for (int line = 31; line < LINES; line += 32) begin
+        table_read_word(line, 252, read_value);
+        table_read_word(line, 254, read_value);
+        if (line + 1 < LINES) table_read_word(line + 1, 0, read_value);
+        if (line + 1 < LINES) table_read_word(line + 1, 3, read_value);
+      end
+
       // a TABLE_DATA read in the packet right after TABLE_ADDR_H, in the gap
       expect_write(ADDRESS_TABLE_ADDR_L, 8'd9);
       tags.push_back(ring_post(1'b1, NODE_ID, ADDRESS_TABLE_ADDR_H, 8'd9));
@@ -2058,6 +2152,11 @@ module nuc_tb;
         queue_frame(SCENE_TEXTURE, 4);
         table_wait_done(seen_cycle);
         add_table_event(EVENT_FILL, seen_cycle, request_cycle, 0, 0, 16'h1234);
+        wait_headers(4, 100000);
+        $display("header after the fill request: %0d cycles", header_cycles[3] - request_cycle);
+        if (header_cycles[3] < request_cycle + 12288)
+          fail($sformatf("header accepted %0d cycles after the fill request, while the fill of 12,288 cycles runs",
+                         header_cycles[3] - request_cycle));
       end
       wait_headers(4, 100000);
       wait_frames_done();
@@ -2160,7 +2259,7 @@ module nuc_tb;
 
       run_bist();
 
-      // zeros in every bank, which held 3 before the BIST
+      // zeros in every bank, which held 3 before the BIST; steps of 16 lines reach every bank of either part
       for (int bank = 0; bank < 12; bank++) begin
         table_read_word(16 * bank, 0, read_value);
         table_read_word(16 * bank + 7, 20 * bank + 9, read_value);
@@ -2184,6 +2283,7 @@ module nuc_tb;
       shortint read_value;
       longint first_start;
       longint second_start;
+      longint third_start;
       start_up();
       program_config(make_config(1, 0, 40, 20000, 700, 64));
       table_fill_value(16'sd5);
@@ -2192,11 +2292,16 @@ module nuc_tb;
       wait_frames_done();
       wait_cycles(400);
 
-      // bank 3, in the second group, then the motion macro, in the last one
-      run_faulty_bist("g_bank[3].u_bank.u_sram.u_macro", 37, 1'b1, 16'h0008, 16'h0000, -1, first_start);
-      run_faulty_bist("u_motion.u_macro", 9, 1'b0, 16'h8000, 16'h0008, first_start, second_start);
+      // one bank (nuc: bank 3, in the second group; nuc_compact: bank 5, the last, in the third), then the
+      // motion macro, in the last group
+      run_faulty_bist($sformatf("g_bank[%0d].u_bank.u_sram.u_macro", FAULT_BANK), 37, 1'b1, 16'(1 << FAULT_BANK),
+                      16'h0000, -1, first_start);
+      run_faulty_bist("u_motion.u_macro", 9, 1'b0, 16'h8000, 16'(1 << FAULT_BANK), first_start, second_start);
 
-      // every bank passed the second BIST, so the table reads 0
+      // then a line buffer, in the last group too, which clears the motion macro's bit
+      run_faulty_bist("u_lb_odd.u_macro", 21, 1'b1, 16'h2000, 16'h8000, second_start, third_start);
+
+      // every bank passed the later BISTs, so the table reads 0
       for (int bank = 0; bank < 12; bank += 3) table_read_word(16 * bank + 5, 17 * bank + 3, read_value);
       drain_timeline(20000);
       check_idle_status();
@@ -2219,7 +2324,8 @@ module nuc_tb;
       queue_frame(SCENE_HOT, 2, 60, 0);
       wait_frames_done();
 
-      // the tail of lines 15 and 31 and the pixels around each hot one (review R1)
+      // the tail of lines 15, 31 and 63 and the pixels around each hot one (review R1). Lines 31 and 63 end a
+      // bank in both parts.
       for (int column = 224; column < 256; column++) table_read_word(15, column, read_value);
       for (int column = 228; column < 256; column++) table_read_word(31, column, read_value);
       for (int column = 238; column < 256; column++) begin
@@ -2229,6 +2335,15 @@ module nuc_tb;
       for (int column = 234; column < 239; column++) begin
         table_read_word(30, column, read_value);
         table_read_word(32, column, read_value);
+      end
+      for (int column = 252; column < 256; column++) begin
+        table_read_word(30, column, read_value);
+        table_read_word(32, column, read_value);
+      end
+      for (int column = 224; column < 256; column++) table_read_word(63, column, read_value);
+      for (int column = 238; column < 256; column++) begin
+        table_read_word(62, column, read_value);
+        table_read_word(64, column, read_value);
       end
       table_read_word(100, 100, read_value);
       table_read_word(120, 50, read_value);
@@ -2250,10 +2365,30 @@ module nuc_tb;
 
   bench_sequences sequences;
 
+  // The part's figures in this bench against those that the model derives from its bank count and depth
+  function automatic void check_part_figures();
+    bit mapped;
+    bit [7:0] value;
+    if (model.bist_done_edges() + 1 != BIST_DONE_CYCLES || model.bist_groups() != BIST_GROUPS)
+      fail($sformatf("bench: the model's BIST takes %0d groups and %0d edges", model.bist_groups(),
+                     model.bist_done_edges()));
+    for (int group = 0; group < BIST_GROUPS; group++) begin
+      if (model.bist_group_macros(group) != sequences.group_macros(group) ||
+          model.bist_group_start(group) != sequences.group_start(group) ||
+          model.bist_group_cycles(group) != sequences.group_cycles(group))
+        fail($sformatf("bench: BIST group %0d differs from the model's", group));
+    end
+    if (model.bank_fail_bit(FAULT_BANK) != 16'(1 << FAULT_BANK) || model.bank_of(LINES - 1) != PART_OFFSET_BANKS - 1)
+      fail("bench: the model's banks differ from the part's");
+    model.part_answer(mapped, value);
+    if ((mapped ? CODE_OK : CODE_BAD_ADDRESS) != PART_READ_CODE || value != PART_READ_DATA)
+      fail("bench: the model's PART answer differs from the part's");
+  endfunction
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    model = new();
+    model = new(PART_OFFSET_BANKS, PART_BANK_LINES, PART_REGISTER);
     staged_reset();
     transferred_config = RESET_CONFIG;
     rst_n = 1'b1;
@@ -2265,6 +2400,7 @@ module nuc_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (staged_config() != RESET_CONFIG) fail("bench: the register reset values differ from the model's");
     sequences = new();
+    check_part_figures();
 
     case (test_name)
       "workload": sequences.test_workload();
@@ -2291,14 +2427,15 @@ module nuc_tb;
 endmodule
 
 // FAULTY MACRO VIEWS
-// These stand in for the kit's views of the two single-port macro types in every run: the kit's behavioural
-// core, with one bit of the read data stuck in the instance that nuc_fault_pkg names. A force from the bench
-// would have to name the macro through dut, which sign-off does not allow and whose names differ between the
-// RTL and the flat netlists. The end of the instance path is alike in all of them
-// (g_bank[3].u_bank.u_sram.u_macro in the RTL, u_g_bank[3].u_bank.u_sram.u_macro in a netlist), so each
-// instance finds out from its own path whether it is the faulty one.
+// These stand in for the kit's views of every macro type in every run (the 2048x64 serves nuc_compact
+// alone): the kit's behavioural core, with one bit of the read data stuck in the instance that
+// nuc_fault_pkg names. A force from the bench would have to name the macro through dut, which sign-off does not
+// allow and whose names differ between the RTL and the flat netlists. The end of the instance path is alike in
+// all of them (g_bank[3].u_bank.u_sram.u_macro in the RTL, u_g_bank[3].u_bank.u_sram.u_macro in a netlist,
+// behind u_nuc in nuc_compact), so each instance finds out from its own path whether it is the faulty one.
 module nuc_tb_stuck_bit #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit COUNTED = 1'b1  // clear on the second read port of a two-port macro
 ) (
   input  logic [WIDTH-1:0] clean,
   output logic [WIDTH-1:0] read_data
@@ -2313,7 +2450,7 @@ module nuc_tb_stuck_bit #(
     if (nuc_fault_pkg::fault_path != "" && nuc_fault_pkg::path_has($sformatf("%m"), nuc_fault_pkg::fault_path)) begin
       stuck_mask[nuc_fault_pkg::fault_bit] = 1'b1;
       stuck_value[nuc_fault_pkg::fault_bit] = nuc_fault_pkg::fault_value;
-      nuc_fault_pkg::fault_taken++;
+      if (COUNTED) nuc_fault_pkg::fault_taken++;
       $display("read data bit %0d stuck at %b in %m", nuc_fault_pkg::fault_bit, nuc_fault_pkg::fault_value);
     end
   end
@@ -2374,6 +2511,74 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     .read_data(A_DOUT)
   );
 
+  // CLOCK EDGES
+  int view_index;
+
+  initial view_index = nuc_fault_pkg::bank_views++;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK) nuc_fault_pkg::bank_clocked[view_index] = 1'b1;
+
+endmodule
+
+module RM_IHPSG13_1P_2048x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [10:0] A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [10:0] A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  wire [63:0] core_read_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(64),
+    .P_ADDR_WIDTH(11)
+  ) u_core (
+    .A_CLK(A_CLK),
+    .A_MEN(A_MEN),
+    .A_WEN(A_WEN),
+    .A_REN(A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DLY(A_DLY),
+    .A_DIN(A_DIN),
+    .A_DOUT(core_read_data),
+    .A_BM(A_BM),
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM)
+  );
+
+  nuc_tb_stuck_bit #(
+    .WIDTH(64)
+  ) u_stuck (
+    .clean(core_read_data),
+    .read_data(A_DOUT)
+  );
+
+  // CLOCK EDGES
+  int view_index;
+
+  initial view_index = nuc_fault_pkg::bank_views++;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK) nuc_fault_pkg::bank_clocked[view_index] = 1'b1;
+
 endmodule
 
 module RM_IHPSG13_1P_1024x16_c2_bm_bist (
@@ -2426,6 +2631,104 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
   ) u_stuck (
     .clean(core_read_data),
     .read_data(A_DOUT)
+  );
+
+endmodule
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  wire [31:0] core_read_a;
+  wire [31:0] core_read_b;
+
+  SRAM_2P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(32),
+    .P_ADDR_WIDTH(8)
+  ) u_core (
+    .A_CLK(A_CLK),
+    .A_MEN(A_MEN),
+    .A_WEN(A_WEN),
+    .A_REN(A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DLY(A_DLY),
+    .A_DIN(A_DIN),
+    .A_DOUT(core_read_a),
+    .A_BM(A_BM),
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM),
+    .B_CLK(B_CLK),
+    .B_MEN(B_MEN),
+    .B_WEN(B_WEN),
+    .B_REN(B_REN),
+    .B_ADDR(B_ADDR),
+    .B_DLY(B_DLY),
+    .B_DIN(B_DIN),
+    .B_DOUT(core_read_b),
+    .B_BM(B_BM),
+    .B_BIST_CLK(B_BIST_CLK),
+    .B_BIST_EN(B_BIST_EN),
+    .B_BIST_MEN(B_BIST_MEN),
+    .B_BIST_WEN(B_BIST_WEN),
+    .B_BIST_REN(B_BIST_REN),
+    .B_BIST_ADDR(B_BIST_ADDR),
+    .B_BIST_DIN(B_BIST_DIN),
+    .B_BIST_BM(B_BIST_BM)
+  );
+
+  // The stuck bit is a bit of the array, so both read ports show it
+  nuc_tb_stuck_bit #(
+    .WIDTH(32)
+  ) u_stuck_a (
+    .clean(core_read_a),
+    .read_data(A_DOUT)
+  );
+
+  nuc_tb_stuck_bit #(
+    .WIDTH(32),
+    .COUNTED(1'b0)
+  ) u_stuck_b (
+    .clean(core_read_b),
+    .read_data(B_DOUT)
   );
 
 endmodule

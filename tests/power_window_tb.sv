@@ -31,6 +31,10 @@ module power_window_tb;
     a_count (.clock(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN));
   bind RM_IHPSG13_1P_1024x64_c2_bm_bist power_access_count #(.CELL("RM_IHPSG13_1P_1024x64_c2_bm_bist"), .PIN("A_BIST_CLK"))
     a_bist_count (.clock(A_BIST_CLK), .memory_enable(A_BIST_MEN), .write_enable(A_BIST_WEN), .read_enable(A_BIST_REN));
+  bind RM_IHPSG13_1P_2048x64_c2_bm_bist power_access_count #(.CELL("RM_IHPSG13_1P_2048x64_c2_bm_bist"), .PIN("A_CLK"))
+    a_count (.clock(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN));
+  bind RM_IHPSG13_1P_2048x64_c2_bm_bist power_access_count #(.CELL("RM_IHPSG13_1P_2048x64_c2_bm_bist"), .PIN("A_BIST_CLK"))
+    a_bist_count (.clock(A_BIST_CLK), .memory_enable(A_BIST_MEN), .write_enable(A_BIST_WEN), .read_enable(A_BIST_REN));
   bind RM_IHPSG13_1P_1024x16_c2_bm_bist power_access_count #(.CELL("RM_IHPSG13_1P_1024x16_c2_bm_bist"), .PIN("A_CLK"))
     a_count (.clock(A_CLK), .memory_enable(A_MEN), .write_enable(A_WEN), .read_enable(A_REN));
   bind RM_IHPSG13_1P_1024x16_c2_bm_bist power_access_count #(.CELL("RM_IHPSG13_1P_1024x16_c2_bm_bist"), .PIN("A_BIST_CLK"))
