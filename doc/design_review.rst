@@ -372,8 +372,10 @@ the two offset macros' views.
      - minor
      - A read-only ``PART`` register at 0x14, unmapped in ``nuc``, which
        answers it as release 1.4 does.
-     - Bench reads of 0x14 on both parts; the equivalence proof of ``nuc``'s
-       sources against release 1.4's RTL.
+     - Bench reads and writes of 0x14 on both parts in the ring, malformed,
+       bist and bist_fault runs (outside reset, in core reset and while the
+       BIST runs); the equivalence proof of ``nuc``'s sources against release
+       1.4's RTL (``make release-equivalence``).
    * - D5
      - The logic column's width of 1,273 um holds only without margins; with
        ``nuc``'s margins and strip gap it is about 1,237 um, and about
