@@ -434,3 +434,25 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - 414,382 (synthesis)
      - :doc:`compact_trial`
+   * - bench-compact-1
+     - working tree before 33f94e8
+     - sign-off's lock, design, bench, coverage, mutants on ``nuc_compact``: mutants 23 of 30, FAIL; two checks added
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench_parts`
+   * - bench-both
+     - 33f94e8
+     - the same groups on ``nuc`` (mutants 28/30, 20/20) and ``nuc_compact`` (27/30, 17/20), both pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench_parts`
