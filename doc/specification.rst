@@ -817,7 +817,14 @@ Bank *b* holds lines 32b to 32b + 31, and the word address within the bank is
 schedule`_, and so is the lag of the write-back, so after each of the five
 bank boundaries (lines 32, 64, 96, 128 and 160) two tiles are enabled while
 the first line of the new bank streams and until the last write-back of the
-line before it lands. The flush after line 191 writes bank 5 only and crosses
+line before it lands. With one lane and ``UPDATE_EN`` set, the new bank's
+tile is enabled from two cycles before the edge at which beat 0 of line 32b
+is accepted, and the old bank's stays enabled through 278 cycles after it,
+since the write-back of beat 63 of line 32b - 1 is requested 275 cycles and
+written 277 cycles after that edge. Both tiles therefore run for 281 cycles,
+the same figure as at ``nuc``'s boundaries, and one tile runs at any other
+time of a frame. With ``UPDATE_EN`` clear there is no write-back and they
+overlap for two cycles. The flush after line 191 writes bank 5 only and crosses
 no boundary. A table read or write goes to bank ``line / 32`` at the same word
 address.
 
