@@ -37,6 +37,13 @@ final GDS                  differs only in the dates of the library record
                            and of 421 structure records (BGNLIB, BGNSTR)
 =========================  ==================================================
 
+Sign-off's checks that read the RTL, the bench or the netlists then ran on
+``nuc`` with the new sources and the new bench, on that layout
+(``signoff run signoff/nuc.toml --only gatesim,equiv,rtl,structure,crossings,faults``
+at commit c5406e1, 12 minutes): gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7,
+structure 7 of 7, crossings 10 of 10 and the bank-5 read fault 1 of 1, all
+PASS. The lock, design, bench, coverage and mutant groups pass in CI.
+
 The bank tiles of the derivative are a module of their own
 (``nuc_offset_bank_2048``), chosen by the loop that builds them in ``nuc``.
 A wrapper chosen inside ``nuc_offset_bank`` would have put a generate scope
@@ -245,13 +252,27 @@ floorplan and scan targets (``check-targets``)     pass
 the same on a bank turned upside down              fails, as it must
 the same on broken chains (scan fault)             fails on all four cases, as it must
 placed netlist against the RTL (``equivalence``)   EQUIVALENT, exit 0
+sign-off's rtl, structure and crossings            PASS (7, 7 and 10 items), on t1's
+                                                   netlist and trial-route DEF
+sign-off's faults (the bank-5 read fault)          PASS: the bist run fails on it
 =================================================  ========================================
+
+Sign-off's rtl, structure and crossings checks read the final DEF that
+``signoff/nuc_compact.toml`` names, which the trial does not have, so they
+ran with a copy of that configuration in the build folder whose ``[files]``
+name t1's synthesized netlist and trial-route DEF. The rtl check proved all
+but 138 of 18,589 compare points and matched those on 20,000 random cycles,
+as it does on ``nuc`` (140 of 23,448).
 
 Not run, or failed
 ------------------
 
-- No hold repair, ECO stage, sign-off timing, power, static drop, DRC or
-  LVS was run on the derivative: they belong to its full pass.
+- No hold repair, ECO stage, sign-off timing, power, static drop, DRC,
+  LVS, gatesim or equiv was run on the derivative: they belong to its full
+  pass. The four-state reset and scan shift simulations
+  (``tests/reset_x_tb.sv``, ``tests/scan_shift_tb.sv``) instantiate ``nuc``
+  only, and the netlist bench and power targets pass no define for the
+  derivative yet.
 - The lead check fails on the path figures above.
 - The timing after the tree uses wires from placement, not extraction.
 - The logic column is nearly empty while the middle channel is the only
