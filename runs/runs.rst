@@ -456,3 +456,25 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - n/a
      - n/a
      - :doc:`bench_parts`
+   * - nuc-recheck
+     - c5406e1
+     - sign-off's gatesim, equiv, rtl, structure, crossings and faults on ``nuc`` with the new sources and bench, all PASS
+     - as release 1.4
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - 10,423
+     - 0
+     - 662,100
+     - :doc:`compact_trial`
+   * - compact-t1 checks
+     - 5fbc0e4
+     - sign-off's rtl, structure, crossings on the derivative's trial netlist and route, faults on its sources, all PASS
+     - 27,350 placed
+     - n/a
+     - n/a
+     - n/a
+     - 59
+     - 0
+     - 414,382 (synthesis)
+     - :doc:`compact_trial`
