@@ -468,7 +468,7 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 662,100
      - :doc:`compact_trial`
    * - compact-t1 checks
-     - 5fbc0e4
+     - c5406e1
      - sign-off's rtl, structure, crossings on the derivative's trial netlist and route, faults on its sources, all PASS
      - 27,350 placed
      - n/a
