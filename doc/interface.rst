@@ -181,10 +181,12 @@ ready, bit 3 configuration transfer pending, bit 4 frame in progress, bit 5
 ``ERR_HEADER``, bit 6 ``ERR_LINE``, bit 7 ``ERR_STRAY``.
 
 The core's status (bits 4 to 7, the BIST result and the frame count) is copied
-to the ring domain by a free-running handshake, so it lags the core by a few
-``ring_clk`` cycles. While the core is in reset these fields read 0
-(``STATUS`` bits 4 to 7, ``BIST_FAIL_L``, ``BIST_FAIL_H``, ``BIST_STATUS`` and
-``FRAME_COUNT``).
+to the ring domain by a free-running handshake, so it lags the core. A read
+shows a change of these fields only if the node takes its data at the fourth
+``ring_clk`` edge after the change or a later one, and always from the twelfth
+edge on (:doc:`specification`, Configuration). While the core is in reset
+these fields read 0 (``STATUS`` bits 4 to 7, ``BIST_FAIL_L``, ``BIST_FAIL_H``,
+``BIST_STATUS`` and ``FRAME_COUNT``).
 
 Table access
 ~~~~~~~~~~~~

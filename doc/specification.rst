@@ -214,8 +214,28 @@ Line buffers
 Two two-port 256 x 32 macros hold, for even and for odd columns, the corrected
 pixels of lines *y* - 1 and *y* - 2 as one 32-bit word a column. A third holds
 the offset words of line *y* - 1 from their read to their write-back, ping-pong
-by line parity. The line buffers and the update units are clocked only in
-frames with ``UPDATE_EN`` set.
+by line parity.
+
+The line buffers and the update units run on the update clock gate, and the
+motion macro on a gate of its own with the same enable, so the three
+line-buffer macros and the motion macro are clocked together. With one lane
+their clocks run only:
+
+- in a frame with ``UPDATE_EN`` set, from the edge after the one that accepts
+  the header until the flush is done, at the latest through the 283rd edge
+  after the one that accepts the frame's last beat,
+- in a frame with ``UPDATE_EN`` clear, at the edge after the one that accepts
+  the header and at the 13th and 14th edges after the one that accepts the
+  last beat, so that the update path sees the frame start and answers the
+  flush,
+- in the memory BIST, from the second edge of its last group through the edge
+  after the first one at which ``test_bist_en`` is low, so from the 122,978th
+  edge after the first at which ``test_bist_en`` is high and the engine is
+  idle (122,930th in ``nuc_compact``),
+- through a core reset, until its release has passed the reset synchronizer.
+
+They are stopped between frames, during table operations and while the BIST
+tests the offset banks.
 
 Configuration
 -------------
@@ -229,6 +249,27 @@ follows the release of either reset. The engine loads the transferred set as
 its active configuration when it accepts the next header, so a frame is always
 processed with one whole set.
 
+The core's status (``STATUS`` bits 4 to 7, the BIST result and the frame
+count) reaches the ring domain through a free-running four-phase handshake of
+its own. The core takes a snapshot at the edge at which it raises the request.
+The request passes a two-stage synchronizer into the ``ring_clk`` domain, which
+loads the snapshot into its copy at the next edge, the third ``ring_clk`` edge
+after the snapshot, and returns the acknowledge through a two-stage
+synchronizer into ``clk``. The core then lowers the request, the ring side
+lowers the acknowledge in turn, and the core takes the next snapshot as it
+raises the request again. One round takes at most six ``ring_clk`` and six
+``clk`` cycles.
+
+A change of the status at a ``clk`` edge is therefore in the copy at the third
+``ring_clk`` edge after it at the earliest. The node takes the data of a read
+at the edge that samples the packet's third byte, so a read shows the change
+only if that edge is the fourth after the change or a later one. At the latest
+the change goes into the next snapshot and is loaded three ``ring_clk`` edges
+after it, within nine ``ring_clk`` and six ``clk`` cycles of the change. With
+``clk`` at 103 MHz or faster that is no later than the eleventh ``ring_clk``
+edge, so every read whose data is taken at the twelfth edge after the change
+or a later one shows it.
+
 Table operations
 ~~~~~~~~~~~~~~~~
 
@@ -238,6 +279,11 @@ and holds the input off from the moment it starts until it is done. A fill
 writes one bank at a time, a word a cycle (12,288 cycles), so no table
 operation draws more macro power than a full-load frame. While ``test_bist_en`` is high no table
 operation starts.
+
+A beat that waits at the input through a fill, a header or any other, is
+accepted in the first input slot whose edge is at least the second after the
+edge that writes the fill's last word (word 1,023 of bank 11, or word 2,047 of
+bank 5 in ``nuc_compact``).
 
 Resets
 ------
@@ -324,11 +370,16 @@ seven groups in turn: banks 0 and 1, 2 and 3, and so on to 10 and 11, then the
 three line-buffer macros with the motion macro. Each group runs March C-
 (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with all-zero and all-one
 words through the macros' BIST ports. Each macro's read data is compared next
-to it and a mismatch sets that macro's sticky fail bit. ``test_bist_done``
-rises when the last group is done, and ``test_bist_fail`` rises with it if any
-fail bit is set. Neither is high before that cycle. Both stay until
-``test_bist_en`` falls and are low from the second rising edge of ``clk``
-after it. A fail bit stays readable on the ring until its group's turn in the
+to it and a mismatch sets that macro's sticky fail bit. Each macro takes its
+BIST enable (``A_BIST_EN``, and ``B_BIST_EN`` of a two-port macro) from a
+register beside it on the macro's own clock, so outside a core reset the
+enable changes only at an edge of that clock. It rises at the first edge of
+the macro's clock in its group and falls at an edge of it when the group or
+the BIST ends, so no macro is switched between its ports while its clock is
+stopped. ``test_bist_done`` rises when the last group is done, and
+``test_bist_fail`` rises with it if any fail bit is set. Neither is high
+before that cycle. Both stay until ``test_bist_en`` falls and are low from
+the second rising edge of ``clk`` after it. A fail bit stays readable on the ring until its group's turn in the
 next BIST, which clears it, or until ``rst_n``, which clears all of them. A
 ring reset alone leaves them. A BIST clears the motion count.
 

@@ -9,41 +9,89 @@ takes the derivative's figures from constants with the specification's
 values. The model takes the bank count, the lines a bank and the part
 register in its constructor and derives from them what differs between the
 parts. Both parts run the same twelve runs. No check was removed or
-loosened, and every expectation for ``nuc`` is release 1.4's.
+loosened, every check of release 1.4's bench expects for ``nuc`` what it
+expected there, and the checks added since run on both parts.
 
 Sign-off runs
 -------------
 
-``signoff run CONFIG --only lock,design,bench,coverage,mutants`` on the
-sources and bench as committed at 33f94e8, each with its own ``--out``:
+``signoff run CONFIG --only lock,design,bench,coverage,mutants``, each with
+its own ``--out``. The first two rows ran on the sources and bench as
+committed at 33f94e8. The last two ran on the working tree on top of commit
+7d29948, whose RTL, model and sign-off files are those of 33f94e8, with the
+bench, specification and interface changes of this record (nothing of them
+committed yet), into ``build/bench_rules/nuc`` and
+``build/bench_rules/compact``:
 
-===============  ===========  ====================  ======================  ==========================
-Configuration    Bench runs   Coverage, lines and   Mutants, all / control  Survivors
-                              branches
-===============  ===========  ====================  ======================  ==========================
-``nuc``          12 of 12     99.22% / 99.06%       28 of 30 / 20 of 20     14, 25
-``nuc_compact``  12 of 12     99.22% / 99.06%       27 of 30 / 17 of 20     12, 22, 29; 95, 99, 107
-===============  ===========  ====================  ======================  ==========================
+===============  ===============  ==========  ===============  ===================  =================
+Configuration    Sources          Bench runs  Coverage, lines  Mutants, all /       Survivors
+                                              and branches     control
+===============  ===============  ==========  ===============  ===================  =================
+``nuc``          33f94e8          12 of 12    99.22% / 99.06%  28 of 30 / 20 of 20  14, 25
+``nuc_compact``  33f94e8          12 of 12    99.22% / 99.06%  27 of 30 / 17 of 20  12, 22, 29; 95,
+                                                                                    99, 107
+``nuc``          7d29948 and the  12 of 12    99.22% / 99.06%  28 of 30 / 20 of 20  14, 25
+                 working tree
+``nuc_compact``  7d29948 and the  12 of 12    99.22% / 99.06%  27 of 30 / 20 of 20  12, 22, 29
+                 working tree
+===============  ===============  ==========  ===============  ===================  =================
 
-Each took about 9 minutes at four threads. Both parts report latency 13
-cycles and a frame of 49,436 cycles, and ``test_bist_done`` is first high in
-cycle 143,473 on ``nuc`` and 143,425 on ``nuc_compact``.
+Each took 8 to 10 minutes at four threads (the last two 9 min 28 s and
+7 min 56 s), and the twelve bench runs take 22.6 s and 19.8 s together. Both
+parts report latency 13 cycles and a frame of 49,436 cycles, and
+``test_bist_done`` is first high in cycle 143,473 on ``nuc`` and 143,425 on
+``nuc_compact``. The mutants drawn are the same in both pairs of runs.
 
 The first run on the derivative caught 23 of 30. Mutants 6, 8 and 27 kept
 bank macros clocked and 15 held the core in reset while ``test_mode`` was
 high. Two checks were added (at most two offset banks clocked in any cycle;
 a ``test_mode`` interval in the frame gap leaves the state unchanged), and
-all four are now caught. The survivors left cannot be seen at the ports:
+all four are now caught. At 33f94e8 three control mutants of the derivative
+survived for want of a stated rule. Each now has one in the specification and
+a check in the bench, and the derivative's run catches all three:
+
+- 95 (``rtl/nuc_sram_2p256x32.sv:41``, the BIST enable register of
+  ``lb_even`` stuck at 1) is no clock gate. Its clock edges are unchanged, but
+  the macro's ``A_BIST_EN`` and ``B_BIST_EN`` rise with the last group's
+  enable two cycles before its clock runs in that group. The rule (Memory
+  BIST) is that a macro's BIST enable changes only at an edge of its own
+  clock. Caught in the bist run: ``BIST enable of
+  nuc_tb.dut.u_nuc.u_update_path.u_line_buffer.u_lb_even.u_macro changes at
+  edge 234836 without an edge of the macro's own clock``.
+- 99 (``rtl/nuc_sequencer.sv:235``, ``!table_want`` stuck at 1 in the accept
+  window) takes a beat that waited through a fill in the slot one edge after
+  the fill's last write, where the rule (Table operations) asks for the first
+  slot from the second edge. Caught in the table run: ``header that waited
+  through a fill accepted at edge 199937, 1 edges after the fill's last write
+  at 199936, not in the first slot from 2``.
+- 107 (``rtl/nuc_cdc.sv:385``, ``~status_request`` inverted in the status
+  capture) retakes the snapshot at every edge while the request waits for its
+  acknowledge. The ring copy can then be loaded with the status of the
+  ``clk`` cycle before, where the rule keeps it more than two ``ring_clk``
+  cycles old, so the lag is shortened, not lengthened, and the word can change
+  while the ring side takes it. The rule
+  (Configuration) bounds the lag on both sides. Caught in the malformed run
+  in 5 of its 24 changes: ``STATUS reads 80 with ERR_STRAY in a read taken at
+  ring_clk edge 3 after the beat that set it``.
+
+The line-buffer and motion-macro clocks also have their rule now (Line
+buffers), with a check of its own, which no drawn mutant reaches.
+
+Each of the three changes was also applied by hand to a copy of the RTL
+(``build/bench_rules/rtl_m95``, ``rtl_m99``, ``rtl_m107``, the first with a
+second wrapper for ``lb_even`` alone) and fails the same run on both parts
+with the same line, on ``nuc`` at edge 234884 for 95. A copy whose update
+clock gate has its test enable tied high (``rtl_gate``) fails the table run on
+both parts with ``line buffers or motion macro clocked at edge 89, outside a
+frame's update and flush and the BIST's last group``, while mutant 95 leaves
+that check passing.
+
+The survivors left cannot be seen at the ports:
 
 - 12 changes no value (a cleared bit that never borrows in the rounding sum),
 - 22 reloads a reset value at the first clock edge in reset,
 - 29 needs column 1 in stage 4 one cycle after column 255, which one lane
-  never gives,
-- 95 holds a line-buffer clock gate open, which costs power only,
-- 99 moves a header 4 cycles earlier after a fill (12,316 against 12,320
-  cycles), which the fill check sees but no stated rule bounds,
-- 107 lengthens the status copy's lag, which the specification bounds only
-  as a few ``ring_clk`` cycles.
+  never gives.
 
 Survivors 14 and 25 on ``nuc`` are flops that the specification lists as not
 needing their reset. Lines that no run reaches, on both parts: the memory
@@ -192,3 +240,63 @@ Every changed line of the bench's checks, with its reason::
     unchanged. nuc_model_tb checks these for both parts in every run (143,472 and 143,424 edges, 7 and 4 groups,
     20,496 and 40,976 cycles a bank group, last word 1,023 and 2,047, PART answer); a copy of the model whose
     bank groups take the small group's depth fails it (3 checks).
+  
+  Added for the rules of the update clocks, the BIST enables, the end of a fill and the status copy's lag
+  (working tree on 7d29948; all new, on both parts, with the same figures for both)
+  
+  Constants (new)
+    UPDATE_FLUSH_LAST 283, UPDATE_OFF_FLUSH_FIRST 13, UPDATE_OFF_FLUSH_LAST 14, UPDATE_BIST_FIRST 2
+                          Specification, Line buffers: the update clocks run through at most the 283rd edge after
+                          the last beat with UPDATE_EN set, at the 13th and 14th with it clear, and from the second
+                          edge of the BIST's last group.
+    FILL_ACCEPT_FIRST 2   Specification, Table operations: the first input slot from the second edge after the
+                          fill's last write.
+    STATUS_HIDDEN_LAST 3, STATUS_SHOWN_FIRST 12
+                          Specification, Configuration: a read shows a status change from the fourth ring_clk edge
+                          after it at the earliest and always from the twelfth.
+  
+  Every run, line-buffer and motion-macro clocks (new)
+    if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::update_clocked && !update_clock_allowed(cycle))
+      fail(...);
+         The views of the 256x32 and 1024x16 macros report each clock edge. Allowed: from the edge after a header
+         to UPDATE_FLUSH_LAST edges after the last beat with UPDATE_EN set, the edge after the header and
+         UPDATE_OFF_FLUSH_FIRST to UPDATE_OFF_FLUSH_LAST after the last beat with it clear, the BIST from
+         UPDATE_BIST_FIRST edges into its last group through the edge after the first at which test_bist_en is
+         low, and reset as for the bank clocks. A core reset closes a frame's window. Fails on a copy whose update
+         gate is held open (rtl_gate).
+  
+  Every run, BIST enables (new)
+    if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::bist_enable_stray != "") fail(...);
+         Every macro view notes a change of A_BIST_EN (and B_BIST_EN) in a time step without an edge of its own
+         clock (Specification, Memory BIST). Answers mutant 95 of nuc_compact (rtl/nuc_sram_2p256x32.sv:41).
+  
+  test_table, the fill that holds off a waiting header
+    new: check_fill_accept(header_cycles[3], "header");
+         The header is taken at the first slot edge from FILL_ACCEPT_FIRST edges after the fill's last write into
+         a bank, which the bank views report (seen: 5 edges after it, in both parts). The check before it, no
+         earlier than 12,288 cycles after the request, stays. Answers mutant 99 of nuc_compact
+         (rtl/nuc_sequencer.sv:235), which takes it 1 edge after the write.
+  
+  test_table, stray beats through fills (new)
+    check_fill_accept(last_stray_cycle, "stray beat"); for each further fill, and
+    if (phases != 4'hF) fail("bench: the fills ended in slot phases ... only");
+         Fills with a stray beat waiting from the fill's first write on, each after a longer wait, until the fill
+         has ended in each of the four phases of the input slot (6 fills in both parts), so that the exact check
+         also holds where the header's fill ends in another phase. Each fill and the single write before it go to
+         the model, and lines 0 and 191 are read back after the last.
+  
+  test_malformed, the status copy's lag (new)
+    if (taken <= STATUS_HIDDEN_LAST && value[7]) fail(...);
+    if (taken >= STATUS_SHOWN_FIRST && !value[7]) fail(...);
+         24 times: a core reset, a wait of 0 to 23 ring_clk cycles that moves the change through the handshake's
+         round, then a stray beat placed in the first ring_clk period of a STATUS read, so that its data byte is
+         taken at the third ring_clk edge after ERR_STRAY is set, and two more reads taken at the seventh and
+         twelfth (seen: shown at the seventh after 16 of 24). Answers mutant 107 of nuc_compact
+         (rtl/nuc_cdc.sv:385), which shows it at the third edge in 5 of 24.
+  
+  Stimulus only (no check changed)
+    - the views of the 64-bit banks report writes through the functional port (nuc_fault_pkg::bank_written) and
+      the bench keeps the edge of the last (last_bank_write); the ring driver keeps the ring_clk edge at which each
+      packet starts (ring_start_edge); the input monitor keeps the edge of the last stray beat.
+    - test_malformed: the lag check, then a core reset and strays_taken cleared before the run's first strays.
+    - test_table: the fills with stray beats after the read back, and two more table reads.

@@ -1,6 +1,6 @@
 // FAULTY MACRO SETTINGS
-// The bist_fault run sets these, and the macro views at the end of this file read them. The offset bank views
-// also report their clock edges here.
+// The bist_fault run sets these, and the macro views at the end of this file read them. The macro views also
+// report their clock edges, bank writes and BIST enables here.
 package nuc_fault_pkg;
 
   string fault_path = "";  // part of the macro's instance path; empty for none
@@ -13,6 +13,13 @@ package nuc_fault_pkg;
   // One bit for each offset bank macro, set by the macro's view at a clock edge and cleared by the bench
   int bank_views = 0;
   bit [15:0] bank_clocked = '0;
+
+  // UPDATE CLOCKS, BANK WRITES AND BIST ENABLES
+  // Set by the views and cleared by the bench: a clock edge at a line buffer or the motion macro, a write into an
+  // offset bank, and the path of a macro whose BIST enable changed in a time step without an edge of its clock
+  bit update_clocked = 1'b0;
+  bit bank_written = 1'b0;
+  string bist_enable_stray = "";
 
   function automatic bit path_has(string path, string part);
     for (int start = 0; start + part.len() <= path.len(); start++) begin
@@ -90,10 +97,28 @@ module nuc_tb;
   localparam int EVENT_READ = 5;
   localparam int EVENT_UNSURE_WRITE = 6;
 
+  // STATUS COPY LAG
+  // A change of the core's status at a clk edge is not seen by a read whose data byte the node takes at the first
+  // to third ring_clk edge after it, and is seen by every read from the twelfth on. The data byte of a read is
+  // taken at the third edge after the one after which its first byte is driven.
+  localparam int STATUS_HIDDEN_LAST = 3;
+  localparam int STATUS_SHOWN_FIRST = 12;
+
   // A table operation that ran before a header is seen done on the ring within this many cycles of it
   localparam longint ORDER_MARGIN = 2000;
 
   localparam real RESET_NS = 160.0;
+
+  // UPDATE CLOCK WINDOWS
+  // Edges after the last beat of a frame through which the update clocks may run: to the end of the flush with
+  // UPDATE_EN set, the flush's start and end with it clear. Edges after the first of the BIST's last group.
+  localparam int UPDATE_FLUSH_LAST = 283;
+  localparam int UPDATE_OFF_FLUSH_FIRST = 13;
+  localparam int UPDATE_OFF_FLUSH_LAST = 14;
+  localparam int UPDATE_BIST_FIRST = 2;
+
+  // A beat that waits through a fill is taken in the first input slot from this edge after the fill's last write
+  localparam int FILL_ACCEPT_FIRST = 2;
 
   // PART FIGURES
   // BIST_DONE_CYCLES counts the cycles of the memory BIST up to the first with test_bist_done high, the first
@@ -574,11 +599,22 @@ module nuc_tb;
   int headers_taken = 0;
   longint header_cycles [$];
   int strays_taken = 0;
+  longint last_stray_cycle = -1;
   bit expect_err_stray = 0;
   bit expect_err_header = 0;
   bit expect_err_line = 0;
   bit previous_input_ready = 0;
   int frames_completed = 0;
+
+  // Edges at which the line buffers and the motion macro may be clocked, besides reset and the BIST
+  longint update_open_from = -1;
+  longint update_window_first [$];
+  longint update_window_last [$];
+
+  function automatic void add_update_window(longint first, longint last);
+    update_window_first.push_back(first);
+    update_window_last.push_back(last);
+  endfunction
 
   function automatic void take_input_beat();
     longint accept;
@@ -595,6 +631,8 @@ module nuc_tb;
         current_frame.frame_config = transferred_config;
         in_frame = 1;
         headers_taken++;
+        add_update_window(accept + 1, accept + 1);
+        if (current_frame.frame_config.update_en) update_open_from = accept + 1;
         if (measure_latency && header_cycles.size() > 0 &&
             accept - header_cycles[header_cycles.size()-1] > frame_interval_max)
           frame_interval_max = accept - header_cycles[header_cycles.size()-1];
@@ -608,6 +646,7 @@ module nuc_tb;
       end else begin
         expect_err_stray = 1;
         strays_taken++;
+        last_stray_cycle = accept;
       end
     end else begin
       if (s_axis_tuser) expect_err_header = 1;
@@ -617,6 +656,12 @@ module nuc_tb;
       if (current_frame.data.size() == FRAME_BEATS) begin
         current_frame.input_closed = 1;
         in_frame = 0;
+        if (current_frame.frame_config.update_en) begin
+          add_update_window(update_open_from, accept + UPDATE_FLUSH_LAST);
+          update_open_from = -1;
+        end else begin
+          add_update_window(accept + UPDATE_OFF_FLUSH_FIRST, accept + UPDATE_OFF_FLUSH_LAST);
+        end
       end
     end
   endfunction
@@ -686,15 +731,20 @@ module nuc_tb;
   // until the next clk edge in the compiled simulator, a cycle late. It rises only where the input is
   // closed, so the next edge finds the engine idle.
   bit bist_wanted = 0;
+  longint update_bist_first = -1;
+  longint update_bist_last = -1;
 
   always @(posedge clk) begin
     #(1.0);
     if (!bist_wanted) begin
+      if (test_bist_en && update_bist_first >= 0) update_bist_last = cycle + 2;
       test_bist_en = 1'b0;
     end else if (!test_bist_en && s_axis_tready === 1'b0) begin
       test_bist_en = 1'b1;
       bist_start_edge = cycle + 1;
       bist_done_edge = -1;
+      update_bist_first = bist_start_edge + (BIST_GROUPS - 1) * BIST_BANK_GROUP_CYCLES + UPDATE_BIST_FIRST;
+      update_bist_last = -1;
     end
   end
 
@@ -707,7 +757,21 @@ module nuc_tb;
   // At most two offset banks run in a cycle: a frame's read and write-back banks after a bank boundary, a BIST
   // pair, or the fill's bank and the next. The count starts once a release of rst_n has passed the reset
   // synchronizer, since the macros' state in reset is not specified.
+  // The line buffers and the motion macro run only in a frame's update and flush windows and in the BIST's last
+  // group, and every macro's BIST enable changes only with an edge of its own clock. The last write into an
+  // offset bank is kept for the fill's end.
   int cycles_after_reset = 0;
+  longint last_bank_write = -1;
+
+  function automatic bit update_clock_allowed(longint edge_index);
+    if (update_open_from >= 0 && edge_index >= update_open_from) return 1;
+    if (update_bist_first >= 0 && edge_index >= update_bist_first && (update_bist_last < 0 || edge_index <= update_bist_last))
+      return 1;
+    foreach (update_window_first[position]) begin
+      if (edge_index >= update_window_first[position] && edge_index <= update_window_last[position]) return 1;
+    end
+    return 0;
+  endfunction
 
   always @(negedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -718,6 +782,20 @@ module nuc_tb;
     if (monitors_on && cycles_after_reset >= 16 && $countones(nuc_fault_pkg::bank_clocked) > 2)
       fail($sformatf("offset banks %b all run in one cycle", nuc_fault_pkg::bank_clocked));
     nuc_fault_pkg::bank_clocked = '0;
+    if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::update_clocked && !update_clock_allowed(cycle))
+      fail($sformatf("line buffers or motion macro clocked at edge %0d, outside a frame's update and flush and the BIST's last group",
+                     cycle));
+    nuc_fault_pkg::update_clocked = 1'b0;
+    while (update_window_last.size() > 0 && update_window_last[0] < cycle - 100000) begin
+      void'(update_window_first.pop_front());
+      void'(update_window_last.pop_front());
+    end
+    if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::bist_enable_stray != "")
+      fail($sformatf("BIST enable of %s changes at edge %0d without an edge of the macro's own clock",
+                     nuc_fault_pkg::bist_enable_stray, cycle));
+    nuc_fault_pkg::bist_enable_stray = "";
+    if (nuc_fault_pkg::bank_written) last_bank_write = cycle;
+    nuc_fault_pkg::bank_written = 1'b0;
   end
 
   // BIST RESULT HOLD
@@ -740,6 +818,7 @@ module nuc_tb;
   bit ring_answered [int];
   bit ring_lost [int];
   longint ring_start_cycle [int];
+  longint ring_start_edge [int];  // the ring_clk edge after which the first byte is driven
   int ring_next_tag = 1;
   int ring_position = 0;
   bit ring_hold = 0;
@@ -756,6 +835,7 @@ module nuc_tb;
         ring_current = ring_queue.pop_front();
         ring_flight.push_back(ring_current);
         ring_start_cycle[ring_current.tag] = cycle;
+        ring_start_edge[ring_current.tag] = ring_cycle;
         ring_in_valid = 1'b1;
         ring_in_data = ring_current.bytes[7:0];
         ring_position = 1;
@@ -885,6 +965,8 @@ module nuc_tb;
 
   // RESETS
   function automatic void core_reset_effects();
+    if (update_open_from >= 0) add_update_window(update_open_from, cycle);
+    update_open_from = -1;
     if (in_frame) begin
       current_frame.aborted = 1;
       current_frame.input_closed = 1;
@@ -1169,6 +1251,82 @@ module nuc_tb;
       if (accepted) add_table_event(EVENT_FILL, seen_cycle, request_cycle, 0, 0, value);
       ring_read(ADDRESS_TABLE_CMD, command, code);
       if (code != CODE_OK || command[1]) fail($sformatf("TABLE_CMD after a fill reads %h code %h", command, code));
+    endtask
+
+    // A beat that waited at the input through a fill is taken in the first input slot from FILL_ACCEPT_FIRST edges
+    // after the fill's last write into a bank; every slot edge lies a multiple of four edges after another
+    function automatic void check_fill_accept(longint accept_edge, string what);
+      if (last_bank_write < 0 || accept_edge < last_bank_write + FILL_ACCEPT_FIRST ||
+          accept_edge > last_bank_write + FILL_ACCEPT_FIRST + 3)
+        fail($sformatf("%s that waited through a fill accepted at edge %0d, %0d edges after the fill's last write at %0d, not in the first slot from %0d",
+                       what, accept_edge, accept_edge - last_bank_write, last_bank_write, FILL_ACCEPT_FIRST));
+    endfunction
+
+    // STATUS COPY LAG
+    // After a core reset a stray beat sets ERR_STRAY at the edge that accepts it. The beat is placed in the
+    // first ring_clk period of a STATUS read, so that this read's data byte is taken at the third ring_clk edge
+    // after the change, and two more reads take theirs at the seventh and the twelfth.
+    task automatic check_status_lag(int changes);
+      int shown_seventh;
+      shown_seventh = 0;
+      for (int change = 0; change < changes; change++) begin
+        longint slot_edge;
+        longint accept_edge;
+        longint first_edge;
+        int tags [3];
+        int strays_before;
+        bit placed;
+
+        core_reset_pulse();
+        settle_config();
+        if (ring_queue.size() > 0 || ring_flight.size() > 0) fail("bench: the ring is busy before the status lag check");
+
+        // after a wait that moves the change through the handshake's cycle, an input slot edge, and then a
+        // ring_clk edge after which one comes in the second to fourth clk edge
+        wait_ring_cycles(change);
+        while (s_axis_tready !== 1'b1) @(negedge clk);
+        slot_edge = cycle + 1;
+        placed = 0;
+        while (!placed) begin
+          @(posedge ring_clk);
+          #(1.0);
+          accept_edge = cycle + 2;
+          while ((accept_edge - slot_edge) % 4 != 0) accept_edge++;
+          placed = ring_position == 0 && accept_edge <= cycle + 4 && 1.0 + (accept_edge - cycle) * period_ns < 40.0;
+        end
+        first_edge = ring_cycle;
+        strays_before = strays_taken;
+        tags[0] = ring_post(1'b0, NODE_ID, ADDRESS_STATUS, 8'h00);
+        source_push({12{16'hC3C3}}, 1'b0, 1'b0, int'(accept_edge - cycle - 2));
+
+        // the other reads start after the fourth and the ninth edge
+        wait (ring_cycle == first_edge + 4);
+        #(1.0);
+        tags[1] = ring_post(1'b0, NODE_ID, ADDRESS_STATUS, 8'h00);
+        wait (ring_cycle == first_edge + 9);
+        #(1.0);
+        tags[2] = ring_post(1'b0, NODE_ID, ADDRESS_STATUS, 8'h00);
+
+        for (int read = 0; read < 3; read++) begin
+          bit [7:0] value;
+          bit [7:0] code;
+          longint taken;
+          ring_collect(tags[read], value, code);
+          taken = ring_start_edge[tags[read]] + 3 - first_edge;
+          ring_start_edge.delete(tags[read]);
+          if (code != CODE_OK) fail($sformatf("STATUS read in the status lag check gives code %h", code));
+          if (read == 0 && (strays_taken != strays_before + 1 || last_stray_cycle != accept_edge))
+            fail($sformatf("bench: the stray beat of the status lag check is not taken at edge %0d", accept_edge));
+          if (taken <= STATUS_HIDDEN_LAST && value[7])
+            fail($sformatf("STATUS reads %h with ERR_STRAY in a read taken at ring_clk edge %0d after the beat that set it",
+                           value, taken));
+          if (taken >= STATUS_SHOWN_FIRST && !value[7])
+            fail($sformatf("STATUS reads %h without ERR_STRAY in a read taken at ring_clk edge %0d after the beat that set it",
+                           value, taken));
+          if (read == 1 && value[7]) shown_seventh++;
+        end
+      end
+      $display("status lag: ERR_STRAY shown at the seventh ring_clk edge after %0d of %0d changes", shown_seventh, changes);
     endtask
 
     // SCENE
@@ -2157,12 +2315,56 @@ module nuc_tb;
         if (header_cycles[3] < request_cycle + 12288)
           fail($sformatf("header accepted %0d cycles after the fill request, while the fill of 12,288 cycles runs",
                          header_cycles[3] - request_cycle));
+        check_fill_accept(header_cycles[3], "header");
       end
       wait_headers(4, 100000);
       wait_frames_done();
 
       // read back
       foreach (written[entry]) table_read_word(entry / COLUMNS, entry % COLUMNS, read_value);
+      table_read_word(0, 0, read_value);
+      table_read_word(191, 255, read_value);
+
+      // a stray beat waiting through a fill, until the fill has ended in each phase of the input slot
+      begin
+        bit [3:0] phases;
+        int fills;
+        phases = '0;
+        fills = 0;
+        for (int attempt = 0; attempt < 16 && phases != 4'hF; attempt++) begin
+          longint request_cycle;
+          longint seen_cycle;
+          longint limit;
+          bit accepted;
+          int strays_before;
+          wait_ring_cycles(1 + 3 * attempt);
+          expect_write(ADDRESS_TABLE_DATA_L, 8'(40 + attempt));
+          table_request(ADDRESS_TABLE_DATA_H, 8'h00, request_cycle, accepted);
+          table_wait_done(seen_cycle);
+          add_table_event(EVENT_WRITE, seen_cycle, request_cycle, table_line_mirror, table_column_mirror, 16'(40 + attempt));
+          table_request(ADDRESS_TABLE_CMD, 8'h01, request_cycle, accepted);
+
+          // the beat comes once the fill writes, so that it cannot be taken ahead of the fill
+          limit = cycle + 2000;
+          while (last_bank_write < request_cycle && cycle < limit) @(negedge clk);
+          strays_before = strays_taken;
+          source_push({12{16'h5A5A}}, 1'b0, 1'b0, 0);
+          table_wait_done(seen_cycle);
+          add_table_event(EVENT_FILL, seen_cycle, request_cycle, 0, 0, 16'(40 + attempt));
+          limit = cycle + 2000;
+          while (strays_taken == strays_before && cycle < limit) @(negedge clk);
+          if (strays_taken == strays_before) fail("the beat that waited through a fill is not accepted");
+          else begin
+            longint offset;
+            check_fill_accept(last_stray_cycle, "stray beat");
+            offset = last_stray_cycle - last_bank_write - FILL_ACCEPT_FIRST;
+            if (offset >= 0 && offset < 4) phases[offset] = 1'b1;
+          end
+          fills++;
+        end
+        $display("%0d fills ended in input slot phases %b", fills, phases);
+        if (phases != 4'hF) fail($sformatf("bench: the fills ended in slot phases %b only", phases));
+      end
       table_read_word(0, 0, read_value);
       table_read_word(191, 255, read_value);
       drain_timeline(20000);
@@ -2173,6 +2375,12 @@ module nuc_tb;
       program_config(make_config(1, 1, 32, 20000, 600, 64));
       table_fill_value(16'sd5);
       settle_config();
+
+      // the lag of the status copy, then a core reset clears ERR_STRAY again
+      check_status_lag(24);
+      core_reset_pulse();
+      settle_config();
+      strays_taken = 0;
 
       // pixel beats before any header
       for (int count = 0; count < 5; count++) source_push({12{16'h1234}}, 1'b0, count == 4, 0);
@@ -2518,6 +2726,16 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   always @(posedge A_CLK or posedge A_BIST_CLK) nuc_fault_pkg::bank_clocked[view_index] = 1'b1;
 
+  // WRITES AND BIST ENABLE
+  real clock_time = -1.0;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK) begin
+    clock_time = $realtime;
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1) nuc_fault_pkg::bank_written = 1'b1;
+  end
+
+  always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
+
 endmodule
 
 module RM_IHPSG13_1P_2048x64_c2_bm_bist (
@@ -2579,6 +2797,16 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
 
   always @(posedge A_CLK or posedge A_BIST_CLK) nuc_fault_pkg::bank_clocked[view_index] = 1'b1;
 
+  // WRITES AND BIST ENABLE
+  real clock_time = -1.0;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK) begin
+    clock_time = $realtime;
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1) nuc_fault_pkg::bank_written = 1'b1;
+  end
+
+  always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
+
 endmodule
 
 module RM_IHPSG13_1P_1024x16_c2_bm_bist (
@@ -2632,6 +2860,16 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
     .clean(core_read_data),
     .read_data(A_DOUT)
   );
+
+  // CLOCK EDGES AND BIST ENABLE
+  real clock_time = -1.0;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK) begin
+    nuc_fault_pkg::update_clocked = 1'b1;
+    clock_time = $realtime;
+  end
+
+  always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
 
 endmodule
 
@@ -2730,5 +2968,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     .clean(core_read_b),
     .read_data(B_DOUT)
   );
+
+  // CLOCK EDGES AND BIST ENABLES
+  real clock_time = -1.0;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK or posedge B_CLK or posedge B_BIST_CLK) begin
+    nuc_fault_pkg::update_clocked = 1'b1;
+    clock_time = $realtime;
+  end
+
+  always @(A_BIST_EN or B_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
 
 endmodule
