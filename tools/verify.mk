@@ -11,7 +11,10 @@ SIM_MODELS = -DFUNCTIONAL \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
-SIMULATE = $(POPPY) sim --threads $(NUM_CORES) -nospecify $(SIM_MODELS)
+# The part's defines from its design file's bench (NUC_COMPACT for nuc_compact), which select the part in every
+# testbench.
+PART_DEFINES = $(addprefix -D,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"].get("defines", [])))'))
+SIMULATE = $(POPPY) sim --threads $(NUM_CORES) -nospecify $(SIM_MODELS) $(PART_DEFINES)
 
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)

@@ -3,7 +3,9 @@
 # reads the timing views back. Each session takes NUM_CORES threads, so the targets below build one rule at a time.
 STA = sta
 FINAL_RESULTS ?= $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
-VIEWS_BUILD = build/views
+# Each part's views stand in its own build folder, named by its top (build/views/nuc.lef,
+# build/compact/views/nuc_compact.lef).
+VIEWS_BUILD = $(PART_BUILD)/views
 VIEWS_WORK = $(VIEWS_BUILD)/work
 VIEWS_READBACK = $(VIEWS_BUILD)/readback
 
@@ -41,9 +43,9 @@ MODEL_MODES = func shift
 # SPEED GRADES
 # Every mode has its constraints at each grade. The base grade's views keep the plain names, and those of another
 # grade carry it (nuc_120_func.sdc, nuc_120_func_slow.lib). Scan shift times alike at every grade, so its models are
-# written once, at the base grade, and serve every grade.
+# written once, at the base grade, and serve every grade. A part with one grade shares nothing.
 VIEW_BASE_GRADE = $(firstword $(GRADES))
-SHARED_MODEL_MODES = shift
+SHARED_MODEL_MODES = $(if $(word 2,$(GRADES)),shift)
 VIEW_SHIFT_PERIOD = 40
 view_base = $(filter $(VIEW_BASE_GRADE),$(1))
 view_name = $(DESIGN)$(if $(call view_base,$(1)),,_$(1))
@@ -246,20 +248,42 @@ endef
 $(foreach grade,$(GRADES),$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(eval $(call model_readback_rule,$(grade),$(mode),$(corner))))))
 
-views-readback: $(VIEW_READBACK_LOGS)
+# MODEL FIGURES
+# The setup, hold and clock-to-output figures of each mode's models at the three corners, for the integration
+# notes. Every clock-to-output arc must grow from the fast to the typical to the slow corner, which a model written
+# with another corner's libraries in its session would break.
+VIEW_FIGURES = $(foreach grade,$(GRADES),$(foreach mode,$(call view_model_modes,$(grade)),\
+	$(call view_readback,$(grade))/figures_$(mode).txt))
+
+define model_figures_rule
+$(call view_readback,$(1))/figures_$(2).txt: $(foreach corner,$(VIEW_CORNERS),$(call view_model,$(1),$(2),$(corner))) \
+		flow/views/model_figures.py
+	mkdir -p $(call view_readback,$(1))
+	python3 flow/views/model_figures.py $(foreach corner,$(VIEW_CORNERS),--$(corner) $(call view_model,$(1),$(2),$(corner))) \
+		> $$@.part || (cat $$@.part; rm -f $$@.part; exit 1)
+	mv $$@.part $$@
+	tail -1 $$@ | sed 's/^/grade $(1), $(2): /'
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(call view_model_modes,$(grade)),$(eval $(call model_figures_rule,$(grade),$(mode)))))
+
+views-readback: $(VIEW_READBACK_LOGS) $(VIEW_FIGURES)
 
 # FAULT
 # The layout read-back on a copy of the abstract cut off halfway must fail, and so must the pin channel check on
 # channels widened by 3 um, which then take in the neighbouring pixel inputs' metal, the routing trial on the stock
-# abstract, whose obstructions fill the notch, and the model read-back when the model is missing. Of the grades, the
-# period check must refuse the faster grade's func constraints against the base grade's period, and the shift
-# comparison must refuse a copy of the faster grade's shift constraints whose clk has the core period.
+# abstract, whose obstructions fill the notch, the model read-back when the model is missing, and the model figures
+# with the slow func model standing in for the fast one. Of the grades, the period check must refuse the last
+# grade's func constraints against a period that is not theirs: the base grade's where there are two grades, else
+# the shift period. With two grades the shift comparison must also refuse a copy of the faster grade's shift
+# constraints whose clk has the core period.
 VIEWS_FAULT = $(VIEWS_BUILD)/fault
 VIEW_FAULT_GRADE = $(lastword $(GRADES))
+VIEW_FAULT_PERIOD = $(if $(word 2,$(GRADES)),$(GRADE_PERIOD_$(VIEW_BASE_GRADE)),$(VIEW_SHIFT_PERIOD))
 
 views-fault: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) $(VIEWS_WORK)/$(DESIGN)_func_compare_model.sdc \
 		$(VIEWS_READBACK)/timing_slow.log $(call view_sdc,$(VIEW_FAULT_GRADE),func) \
-		$(foreach grade,$(GRADES),$(call view_sdc,$(grade),shift))
+		$(foreach grade,$(GRADES),$(call view_sdc,$(grade),shift)) \
+		$(foreach corner,slow typ,$(call view_model,$(VIEW_BASE_GRADE),func,$(corner))) flow/views/model_figures.py
 	mkdir -p $(VIEWS_FAULT)
 	head -c $$(($$(stat -c %s $(VIEW_LEF)) / 2)) $(VIEW_LEF) > $(VIEWS_FAULT)/$(DESIGN)_truncated.lef
 	LEF_FILE=$(VIEWS_FAULT)/$(DESIGN)_truncated.lef PIN_FILE=$(VIEW_PINS) DEF_FILE=$(VIEW_DEF) $(VIEW_LAYOUT_READ) \
@@ -284,10 +308,17 @@ views-fault: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) $(
 		status=$$?; \
 		grep "^FAIL" $(VIEWS_FAULT)/model.log; \
 		test $$status -ne 0 && grep -q "^FAIL missing view" $(VIEWS_FAULT)/model.log
-	$(call view_period,$(call view_sdc,$(VIEW_FAULT_GRADE),func),$(GRADE_PERIOD_$(VIEW_BASE_GRADE))); \
+	python3 flow/views/model_figures.py --slow $(call view_model,$(VIEW_BASE_GRADE),func,slow) \
+		--typ $(call view_model,$(VIEW_BASE_GRADE),func,typ) --fast $(call view_model,$(VIEW_BASE_GRADE),func,slow) \
+		> $(VIEWS_FAULT)/corners.log; \
 		status=$$?; \
-		echo "period check of $(notdir $(call view_sdc,$(VIEW_FAULT_GRADE),func)) at grade $(VIEW_BASE_GRADE): exit $$status, 1 wanted"; \
+		grep "^FAIL" $(VIEWS_FAULT)/corners.log; \
+		test $$status -eq 1 && grep -q "^FAIL model corners: [0-9]* of [0-9]* clock-to-output arcs" $(VIEWS_FAULT)/corners.log
+	$(call view_period,$(call view_sdc,$(VIEW_FAULT_GRADE),func),$(VIEW_FAULT_PERIOD)); \
+		status=$$?; \
+		echo "period check of $(notdir $(call view_sdc,$(VIEW_FAULT_GRADE),func)) against $(VIEW_FAULT_PERIOD) ns: exit $$status, 1 wanted"; \
 		test $$status -eq 1
+ifneq ($(word 2,$(GRADES)),)
 	sed 's/^\(create_clock -name clk -period\) [0-9.]*/\1 $(GRADE_PERIOD_$(VIEW_FAULT_GRADE))/' \
 		$(call view_sdc,$(VIEW_FAULT_GRADE),shift) > $(VIEWS_FAULT)/$(DESIGN)_core_period_shift.sdc
 	! cmp -s $(call view_sdc,$(VIEW_FAULT_GRADE),shift) $(VIEWS_FAULT)/$(DESIGN)_core_period_shift.sdc
@@ -297,6 +328,7 @@ views-fault: $(VIEW_LEF) $(VIEW_PINS) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) $(
 		cat $(VIEWS_FAULT)/shift_grades.log; \
 		echo "shift comparison against a shift clock of the core period: exit $$status, 1 wanted"; \
 		test $$status -eq 1 && grep -q "^> create_clock -name clk" $(VIEWS_FAULT)/shift_grades.log
+endif
 
 clean-views:
 	rm -rf $(VIEWS_BUILD)
