@@ -126,6 +126,29 @@ foreach clock $::env(CLOCKS) {
   }
 }
 
+# ROOT INSERTION
+# The late arrival of clk at the SRAM trunk's root and at the two ends of the register root chain, from the port.
+set head "(clk ^) r "
+set chain {}
+foreach cell [get_cells -quiet clkbuf_register_root_*] {
+  lappend chain [get_full_name $cell]
+}
+set chain [lsort -dictionary $chain]
+if {![llength $chain] || ![llength [get_cells -quiet clkbuf_sram_root]]} {
+  fail "the layout has no SRAM trunk root or no register root chain"
+}
+set root_pins [list trunk clkbuf_sram_root/A chain_in [lindex $chain 0]/A chain_out [lindex $chain end]/X]
+set insertion {}
+foreach {name pin} $root_pins {
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    fail "no arrival of clk at $pin"
+  }
+  lappend insertion $name [format %.3f $late]
+}
+puts $report [format "clk root insertion %s %s chain_buffers %d" $corner $insertion [llength $chain]]
+
 # PORT MARGINS
 set groups [list \
   pixel_in {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast} in \

@@ -946,8 +946,8 @@ slew and 0.020 pF the ``A_DOUT`` ``cell_rise`` gives 9.156 ns at the slow
 corner (rows 0.3496 and 0.5952 ns read 9.1269, 9.1794 and 9.1837, 9.2363 ns at
 0.0100 and 0.0339 pF), 5.519 ns at typical and 3.416 ns at fast. The smallest
 ``cell_fall`` at the smallest clock slew and 0.0035 pF is 8.892, 5.336 and
-3.295 ns. The five bounds of `SRAM clock lead`_, with the same path figures,
-the same derates, setups, holds and spreads, give at 103 MHz (ns):
+3.295 ns. The five bounds of `SRAM clock lead`_, with ``nuc``'s path figures,
+derates, setups, holds and spreads, give at 103 MHz (ns):
 
 ======  ==========  ==========  ===========  ===========  ==========  ==========
 Corner  Read setup  Input hold  Input setup  Gate enable  Read hold   Window
@@ -967,8 +967,37 @@ clock slew). The typical hold of the 2048 x 64 is 0.662 ns, 1 ps above the
 The read hold binds the upper bound at typical and fast. Release 1.4's leads
 lie inside this window, and its least lead at slow (1.378 ns) leaves the bank
 read 0.46 ns, against 2.27 ns with the 1024 x 64. The clock structure of
-`Clock tree`_ therefore stays, and the lead check holds the derivative's layout
-to these rows and to the path figures that they rest on.
+`Clock tree`_ therefore stays.
+
+The derivative's own layout differs from ``nuc``'s in its path figures: the
+even line buffer's longest input path (2.192 ns at slow) and the line
+buffers' gate-enable sums (up to 1.995 ns) lie beyond ``nuc``'s. The derivative's
+window therefore rests on path figures measured on its own final layout, in
+func, bist and shift at each corner: every spread, longest input path and
+gate-enable sum is the largest measured, plus 5 ps, rounded up to 10 ps, and
+every shortest input path is the least measured, less 5 ps, rounded down to
+1 ps. The load and capture-wire figures stay ``nuc``'s. The same five bounds
+then give these windows (ns), which ``checks/sram_lead_window_compact.txt``
+holds together with the figures:
+
+=========  ======  ======  ========  =======  =====  ==================
+Macro      Corner  Spread  Shortest  Longest  Gate   Window
+=========  ======  ======  ========  =======  =====  ==================
+2048x64    slow    0.24    0.359     3.80     2.19   1.02-4.39
+2048x64    typ     0.14    0.219     2.32     1.35   0.64-4.94
+2048x64    fast    0.09    0.141     1.45     0.85   0.43-3.02
+1024x16    slow    0.05    0.368     0.98     1.10   0.67-6.68
+1024x16    typ     0.03    0.224     0.60     0.69   0.47-3.97
+1024x16    fast    0.02    0.144     0.38     0.46   0.35-2.42
+2P 256x32  slow    0.19    0.336     2.20     2.00   0.97-4.77
+2P 256x32  typ     0.13    0.205     1.35     1.19   0.59-2.72
+2P 256x32  fast    0.11    0.134     0.85     0.71   0.45-1.65
+=========  ======  ======  ========  =======  =====  ==================
+
+The input hold sets every lower bound and the read hold every upper bound but
+the 2048 x 64's at slow, where the input setup binds (4.39 ns). The lead check
+holds the derivative's layout to these rows. The derivative's target asks for
+at least 0.10 ns between every lead and its window's bounds at each corner.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1013,6 +1042,13 @@ The register tree starts behind 14 buffers at the port in place of 10
 shorter than ``nuc``'s while its SRAM trunk reaches the macros as late, and
 with ten buffers bank 2, both window line buffers and the motion macro fell
 up to 0.28 ns below the window's lower bound at the slow corner.
+
+The SRAM trunk's tree takes an ``sg13g2_buf_8`` at its root
+(``SRAM_TRUNK_ROOT_BUFFER``). The tree builder chose an ``sg13g2_buf_1``
+there, which drives an ``sg13g2_buf_16`` and an ``sg13g2_buf_4`` about
+300 um apart between the bank rows, and its slew was 0.400 ns at the slow
+corner against the clock-path limit of 0.38 ns. With the larger cell the
+worst clock-path slew is 0.265 ns.
 
 The short leg is the tight side. ``nuc``'s bottom row (output strip, motion
 macro, two line buffers and their gaps) ends 1,790.51 um from the left edge,

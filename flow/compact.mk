@@ -22,3 +22,8 @@ export RING_SPAN_SHARE = 0.11176
 # up to 0.28 ns below the window of the SRAM clock lead at the slow corner and 0.08 ns at fast. Fourteen buffers add
 # about 0.42 ns at slow and 0.18 ns at fast.
 export REGISTER_ROOT_BUFFERS = 14
+
+# The tree builder put an sg13g2_buf_1 at the root of the SRAM trunk's tree, which drives an sg13g2_buf_16 and an
+# sg13g2_buf_4 over about 300 um between the bank rows, and its output slew was 0.400 ns at the slow corner against
+# the clock-path limit of 0.38 ns. The tree's root is therefore an sg13g2_buf_8, as is the trunk's buffer at the port.
+export SRAM_TRUNK_ROOT_BUFFER = sg13g2_buf_8
