@@ -310,8 +310,9 @@ $(FLOW_BUILD)/buffers.rpt: $(FINAL_ODB) flow/report_buffers.tcl flow/cell_kinds.
 	cat $@
 
 # BUFFER TARGETS
-# Hold buffers and other repair buffers of the final layout against release 1.3's targets.
-HOLD_BUFFER_TARGET = 1400
+# Hold buffers and other repair buffers of the final layout against release 1.3's targets. The derivative holds
+# its hold buffers to release 1.4's count.
+HOLD_BUFFER_TARGET = $(if $(filter compact,$(PART)),585,1400)
 REPAIR_BUFFER_TARGET = 3100
 
 .PHONY: buffer-targets buffer-targets-fault
@@ -329,14 +330,99 @@ buffer-targets-fault: $(FLOW_BUILD)/cells.rpt checks/buffer_targets.py
 		cat $(FLOW_BUILD)/buffer_targets_fault.log; \
 		test $$status -eq 1 && grep -q "^FAIL hold buffers" $(FLOW_BUILD)/buffer_targets_fault.log
 
+# DERIVATIVE TARGETS
+# nuc_compact's own targets on its final layout: placed standard cells as sign-off counts them, hold buffers with
+# none on SRAM inputs, other repair buffers, full-load standard-cell power at 103 MHz (release 1.4's), the least
+# distance of any SRAM's clock lead to a bound of its window at each corner, and the die's bounding box. The lead
+# figures are read from make PART=compact sram-lead, which must have run on the same layout.
+COMPACT_CELL_TARGET = 31537
+COMPACT_POWER_TARGET_MW = 25.506
+COMPACT_LEAD_MARGIN = 0.10
+COMPACT_AREA_TARGET = 9000000
+COMPACT_TARGETS_FAULT = $(PART_BUILD)/targets_fault
+
+# compact_buffer_check REPORT and compact_part_check DEF POWER LEAD: the two scripts on these files.
+compact_buffer_check = python3 checks/buffer_targets.py $(1) --hold $(HOLD_BUFFER_TARGET) --repair $(REPAIR_BUFFER_TARGET) \
+	--cells $(COMPACT_CELL_TARGET) --no-sram-hold
+compact_part_check = python3 checks/part_targets.py --def $(1) --power $(2) --power-max $(COMPACT_POWER_TARGET_MW) \
+	--lead $(3) --lead-margin $(COMPACT_LEAD_MARGIN) --grade $(LAYOUT_GRADE) --area-max $(COMPACT_AREA_TARGET)
+
+# compact_fault NAME TEXT CHECK: CHECK on the copy NAME must fail with TEXT.
+# compact_count_copy KIND COUNT NAME: a copy NAME.rpt of the cell report with COUNT cells of KIND, its total moved by
+# as much, and for hold buffers its first endpoint too.
+compact_fault = $(3) > $(COMPACT_TARGETS_FAULT)/$(1).log; \
+	status=$$?; \
+	grep "^FAIL" $(COMPACT_TARGETS_FAULT)/$(1).log; \
+	test $$status -eq 1 && grep -q "^FAIL $(2)" $(COMPACT_TARGETS_FAULT)/$(1).log
+compact_count_copy = awk -v kind="$(1)" -v count=$$(($(2))) '/^Hold buffers by endpoint/ { endpoints = 1; print; next } \
+	!endpoints && index($$0, kind " ") == 1 { delta = count - $$NF; $$NF = count } \
+	!endpoints && /^total without physical cells / { $$NF += delta } \
+	endpoints && kind == "hold buffers" && !moved { $$NF += delta; moved = 1 } 1' \
+	$(FLOW_BUILD)/cells.rpt > $(COMPACT_TARGETS_FAULT)/$(3).rpt
+
+# The power window is set further down, so it is made from the recipe.
+COMPACT_TARGET_INPUTS = $(FLOW_BUILD)/cells.rpt checks/buffer_targets.py checks/part_targets.py
+
+.PHONY: compact-targets compact-targets-fault
+
+ifeq ($(PART),compact)
+compact-targets: $(COMPACT_TARGET_INPUTS)
+	$(MAKE) --no-print-directory $(POWER_BUILD)/full.power
+	status=0; \
+	$(call compact_buffer_check,$(FLOW_BUILD)/cells.rpt) || status=1; \
+	$(call compact_part_check,$(FINAL_DEF),$(POWER_BUILD)/full.power,$(SRAM_LEAD_BUILD)/sram_lead.txt) || status=1; \
+	exit $$status
+
+# The checks must fail on copies of the cell report with one hold buffer or repair buffer over its target, with
+# more synthesized logic alone than the cell target, or with the first endpoint of the hold buffers an SRAM input;
+# on a copy of the power whose standard cells draw 1 uW over the target; on a copy of the lead report whose first
+# typical row leads by 0.05 ns over its lower bound; and on a copy of the layout whose die is widened to 1 um over
+# the area target.
+compact-targets-fault: $(COMPACT_TARGET_INPUTS)
+	$(MAKE) --no-print-directory $(POWER_BUILD)/full.power
+	rm -rf $(COMPACT_TARGETS_FAULT)
+	mkdir -p $(COMPACT_TARGETS_FAULT)
+	$(call compact_count_copy,hold buffers,$(HOLD_BUFFER_TARGET) + 1,hold_over)
+	$(call compact_fault,hold_over,hold buffers: [0-9]*$(comma) target,$(call compact_buffer_check,$(COMPACT_TARGETS_FAULT)/hold_over.rpt))
+	$(call compact_count_copy,other repair buffers,$(REPAIR_BUFFER_TARGET) + 1,repair_over)
+	$(call compact_fault,repair_over,other repair buffers: ,$(call compact_buffer_check,$(COMPACT_TARGETS_FAULT)/repair_over.rpt))
+	$(call compact_count_copy,synthesized logic,$(COMPACT_CELL_TARGET) + 1,cells_over)
+	$(call compact_fault,cells_over,placed standard cells: [0-9]*$(comma) target,$(call compact_buffer_check,$(COMPACT_TARGETS_FAULT)/cells_over.rpt))
+	awk 'endpoint && !done { $$0 = sprintf("%-32s %7d", "SRAM inputs", $$NF); done = 1 } /^Hold buffers by endpoint/ { endpoint = 1 } 1' \
+		$(FLOW_BUILD)/cells.rpt > $(COMPACT_TARGETS_FAULT)/sram_hold.rpt
+	! cmp -s $(FLOW_BUILD)/cells.rpt $(COMPACT_TARGETS_FAULT)/sram_hold.rpt
+	$(call compact_fault,sram_hold,hold buffers on SRAM inputs: [1-9],$(call compact_buffer_check,$(COMPACT_TARGETS_FAULT)/sram_hold.rpt))
+	awk '$$1 == "cells_mw" { $$2 = sprintf("%.4f", $(COMPACT_POWER_TARGET_MW) + 0.001) } 1' $(POWER_BUILD)/full.power \
+		> $(COMPACT_TARGETS_FAULT)/full_over.power
+	$(call compact_fault,full_over,full-load standard-cell power: ,$(call compact_part_check,$(FINAL_DEF),$(COMPACT_TARGETS_FAULT)/full_over.power,$(SRAM_LEAD_BUILD)/sram_lead.txt))
+	awk '$$2 == "typ" && !done { for (field = 5; field < NF; field += 2) if ($$field == "lower") lower = $$(field + 1); \
+		for (field = 5; field < NF; field += 2) if ($$field == "lead_low") $$(field + 1) = sprintf("%.4f", lower + 0.05); done = 1 } 1' \
+		$(SRAM_LEAD_BUILD)/sram_lead.txt > $(COMPACT_TARGETS_FAULT)/lead_close.txt
+	! cmp -s $(SRAM_LEAD_BUILD)/sram_lead.txt $(COMPACT_TARGETS_FAULT)/lead_close.txt
+	$(call compact_fault,lead_close,SRAM lead margin at typ: ,$(call compact_part_check,$(FINAL_DEF),$(POWER_BUILD)/full.power,$(COMPACT_TARGETS_FAULT)/lead_close.txt))
+	awk -v limit=$(COMPACT_AREA_TARGET) '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ && !done { points = 0; \
+		for (field = 2; field < NF; field++) if ($$field == "(") { x = $$(field + 1) + 0; y = $$(field + 2) + 0; \
+			if (!points || x < left) left = x; if (!points || x > right) right = x; \
+			if (!points || y < bottom) bottom = y; if (!points || y > top) top = y; points++ } \
+		wide = left + int(limit * units * units / (top - bottom)) + units; \
+		for (field = 2; field < NF; field++) if ($$field == "(" && $$(field + 1) + 0 == right) $$(field + 1) = wide; done = 1 } 1' \
+		$(FINAL_DEF) > $(COMPACT_TARGETS_FAULT)/wide.def
+	! cmp -s $(FINAL_DEF) $(COMPACT_TARGETS_FAULT)/wide.def
+	touch -r $(FINAL_DEF) $(COMPACT_TARGETS_FAULT)/wide.def
+	$(call compact_fault,wide,die area: ,$(call compact_part_check,$(COMPACT_TARGETS_FAULT)/wide.def,$(POWER_BUILD)/full.power,$(SRAM_LEAD_BUILD)/sram_lead.txt))
+else
+compact-targets compact-targets-fault:
+	$(MAKE) --no-print-directory PART=compact $@
+endif
+
 $(FLOW_BUILD)/macro_outputs.rpt: $(FINAL_ODB) $(FINAL_SPEF) flow/report_macro_outputs.tcl
 	$(MACRO_OUTPUT_REPORT) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	sed -n '/^Macro outputs/,$$p' $@.log > $@
 	cat $@
 
-# The README's picture of the routed layout, 800 pixels wide.
+# The README's picture of the routed layout, 800 pixels wide, and the derivative's for its integration notes.
 doc-picture: $(ROUTED_IMAGE)
-	convert $< -resize 800x doc/layout.png
+	convert $< -resize 800x $(if $(filter compact,$(PART)),doc/layout_compact.png,doc/layout.png)
 
 check-targets: $(PLACED_DEF)
 	DEF_FILE=$< $(TARGET_CHECK)
@@ -349,27 +435,56 @@ check-targets-fault: $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml --early $< --out $(EARLY_BUILD)/early_$$config || exit 1; \
+		signoff run signoff/$$config.toml --early $< --out $(EARLY_BUILD)/early_$$config -j $(NUM_CORES) || exit 1; \
 	done
 
 # SIGN-OFF
-# From a clean build: synthesis and the layout to GDS, the project's own checks and the hand-off views, then the
-# sign-off of each configuration, one after the other and with nothing else running. All of them run; the target
-# fails if any of them or a sign-off run fails. Run beside the checks and a CI run, sign-off's proof of the final
-# netlist against the RTL ran at a lower effort and left the SRAM clock pins unmatched (runs/release_1_4.rst).
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# From a clean build: each part's synthesis and layout to GDS, its own checks, their faults and the hand-off views,
+# the two parts side by side at NUM_CORES threads each, then the sign-off of each configuration, one after the other
+# and with nothing else running. All of them run; the target fails if any of them or a sign-off run fails. Run beside
+# the checks and a CI run, sign-off's proof of the final netlist against the RTL ran at a lower effort and left the
+# SRAM clock pins unmatched (runs/release_1_4.rst). SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_ARGS =
+SIGNOFF_PARTS = nuc compact
+SIGNOFF_LOGS = build/signoff_logs
 
 # A target check whose miss stands in signoff/pending under its name is reported as open and does not fail the
-# target, as in CI. Every other check must pass. The one layout is signed off at each grade, one configuration
-# after the other.
-TARGET_CHECKS = buffer-targets
+# target, as in CI. Every other check must pass. nuc's one layout is signed off at each grade, one configuration
+# after the other. The comparisons with older releases and the model concern nuc alone.
+PART_CHECKS = checks own-checks views extra-rules scan-check-fault scan-chains-fault clock-slew-fault sram-lead-fault \
+	buffer-targets-fault $(if $(filter nuc,$(PART)),model-check release-diff revision-diff,compact-targets-fault)
+TARGET_CHECKS = $(if $(filter nuc,$(PART)),buffer-targets,compact-targets)
 SIGNOFF_CONFIGS = $(DESIGN) $(if $(filter 120,$(GRADES)),$(DESIGN)_120)
+SIGNOFF_STATUS = $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
+	$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status)
+
+.PHONY: signoff-layout signoff-runs signoff-status
 
 signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory PART=$$part signoff-layout > $(SIGNOFF_LOGS)/$$part.log 2>&1 & \
+	done; \
+	wait
+	for part in $(SIGNOFF_PARTS); do \
+		grep -E "^(PASS|FAIL|OPEN|MISS)|^make.*Error" $(SIGNOFF_LOGS)/$$part.log | sed "s/^/$$part: /"; \
+	done
+	for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory PART=$$part signoff-runs; \
+	done
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory PART=$$part signoff-status || status=1; \
+	done; \
+	exit $$status
+
+# One part: its layout from a clean build, its checks and its target checks.
+signoff-layout:
 	$(MAKE) clean-flow clean-checks clean-power
+	rm -f $(SIGNOFF_STATUS)
 	$(MAKE) gds routed-image layout-reports
-	$(MAKE) -k checks model-check own-checks views release-diff revision-diff; echo $$? > $(FLOW_BUILD)/own_checks.status
+	$(MAKE) -k $(PART_CHECKS); echo $$? > $(FLOW_BUILD)/own_checks.status
 	status=0; \
 	for check in $(TARGET_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(FLOW_BUILD)/$$check.log 2>&1 && continue; \
@@ -378,19 +493,22 @@ signoff:
 		grep "^FAIL" $(FLOW_BUILD)/$$check.log; \
 	done; \
 	echo $$status > $(FLOW_BUILD)/target_checks.status
+
+signoff-runs:
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(FLOW_BUILD)/signoff_$$config.status; \
 	done
-	for status in $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
-		$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status); do \
-		echo "$$status: $$(cat $$status)"; \
+
+# A status file that a run never wrote counts as a failure.
+signoff-status:
+	for status in $(SIGNOFF_STATUS); do \
+		echo "$$status: $$(cat $$status 2> /dev/null || echo missing)"; \
 	done
-	test "$$(cat $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
-		$(foreach config,$(SIGNOFF_CONFIGS),$(FLOW_BUILD)/signoff_$(config).status) | tr -d '\n')" = 0000
+	test "$$(cat $(SIGNOFF_STATUS) | tr -d '\n')" = "$$(printf '0%.0s' $(SIGNOFF_STATUS))"
 
 # The kit's extra DRC rules on the final layout, in a run of their own.
 extra-rules: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out build/signoff/extra_rules -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc --out $(PART_BUILD)/signoff/extra_rules -j $(NUM_CORES)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/synth
@@ -458,11 +576,12 @@ release-diff-fault: $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netl
 		test $$status -eq 1 && grep -q "^FAIL not in checks/release_1_2_difference.txt" $(REVISIONS_BUILD)/diff_fault/diff.log
 
 # THE BENCH ON THE FINAL NETLIST
-# Every run of design.json in the simulator, on the final netlist with its standard-cell models. Each run must pass.
-BENCH_BUILD = build/bench/$(CHECK_GRADE)
+# Every run of the part's design file in the simulator, on the final netlist with its standard-cell models, under
+# the part's defines. Each run must pass.
+BENCH_BUILD = $(PART_BUILD)/bench/$(CHECK_GRADE)
 BENCH_NETLIST = $(FINAL_NETLIST)
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1].split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1].split()[0] for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 
 .PHONY: bench-final
 
@@ -508,9 +627,10 @@ clean-checks:
 # ==============================================================================
 
 # Power from testbench activity, static drop and TopMetal2 spacing, on the routed design. POWER_STAGE=place
-# takes the placed design instead, with parasitics estimated from placement.
+# takes the placed design instead, with parasitics estimated from placement. Each part's results go under its own
+# build folder.
 POWER_STAGE = route
-POWER_BUILD = build/power/$(POWER_STAGE)/$(CHECK_GRADE)
+POWER_BUILD = $(PART_BUILD)/power/$(POWER_STAGE)/$(CHECK_GRADE)
 
 POWER_ROUTED_NETLIST = $(FINAL_NETLIST)
 POWER_ROUTED_SPEF = $(FINAL_SPEF)
@@ -579,14 +699,20 @@ $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_DEF) $(POWER_SPEF) check
 		|| (grep -E "^FAIL|^Error" $(POWER_BUILD)/$*.power.log; rm -f $@; exit 1)
 	grep -E "^Annotated pins|^Standard cells" $(POWER_BUILD)/$*.power.log
 
+# The derivative holds its full-load standard cells to release 1.4's at 103 MHz, nuc to release 1.2's.
+POWER_TARGET_DESIGN = $(if $(filter compact,$(PART)),--design $(DESIGN))
+
 power: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
-	python3 checks/power_targets.py $(POWER_BUILD) --grade $(CHECK_GRADE)
+	python3 checks/power_targets.py $(POWER_BUILD) --grade $(CHECK_GRADE) $(POWER_TARGET_DESIGN)
 
 # A window that never opens (a fourth frame of the partial run, which has three) must stop the simulation's
 # rule and leave a log that the access count refuses. The power of the full-load window read under a scope
 # that matches no pin must fail, and so must the targets on a copy of the figures whose idle window is the
-# full-load one, and on a copy whose full-load standard cells draw 28.2 mW, over 95% of release 1.2's.
+# full-load one, and on a copy whose full-load standard cells draw 28.2 mW, over 95% of release 1.2's (for the
+# derivative 25.6 mW, over release 1.4's 25.506 mW).
 POWER_FAULT = $(POWER_BUILD)/fault
+POWER_FULL_CELLS_FAULT_MW = $(if $(filter compact,$(PART)),25.6,28.2)
+POWER_FULL_CELLS_REFERENCE = $(if $(filter compact,$(PART)),release 1.4's at 103 MHz,release 1.2's)
 POWER_RUN_late = +test=partial +window=lines +frame=4 +first_line=8 +lines=16 +period_ns=$(CHECK_PERIOD)
 
 power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
@@ -603,16 +729,16 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 		test $$status -ne 0 && grep -q "^FAIL activity" $(POWER_FAULT)/scope.log
 	cp $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) $(POWER_FAULT)
 	cp $(POWER_BUILD)/full.power $(POWER_FAULT)/idle.power
-	python3 checks/power_targets.py $(POWER_FAULT) --grade $(CHECK_GRADE) > $(POWER_FAULT)/targets.log; \
+	python3 checks/power_targets.py $(POWER_FAULT) --grade $(CHECK_GRADE) $(POWER_TARGET_DESIGN) > $(POWER_FAULT)/targets.log; \
 		status=$$?; \
 		grep "idle" $(POWER_FAULT)/targets.log; \
 		test $$status -eq 1 && grep -q "^FAIL idle standard cells" $(POWER_FAULT)/targets.log
 	cp $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power) $(POWER_FAULT)
-	awk '$$1 == "cells_mw" { $$2 = "28.2" } 1' $(POWER_BUILD)/full.power > $(POWER_FAULT)/full.power
-	python3 checks/power_targets.py $(POWER_FAULT) --grade 103 > $(POWER_FAULT)/recovered.log; \
+	awk '$$1 == "cells_mw" { $$2 = "$(POWER_FULL_CELLS_FAULT_MW)" } 1' $(POWER_BUILD)/full.power > $(POWER_FAULT)/full.power
+	python3 checks/power_targets.py $(POWER_FAULT) --grade 103 $(POWER_TARGET_DESIGN) > $(POWER_FAULT)/recovered.log; \
 		status=$$?; \
-		grep "release 1.2" $(POWER_FAULT)/recovered.log; \
-		test $$status -eq 1 && grep -q "^FAIL full load standard cells / release 1.2's" $(POWER_FAULT)/recovered.log
+		grep "$(POWER_FULL_CELLS_REFERENCE)" $(POWER_FAULT)/recovered.log; \
+		test $$status -eq 1 && grep -q "^FAIL full load standard cells / $(POWER_FULL_CELLS_REFERENCE)" $(POWER_FAULT)/recovered.log
 
 # POWER BY GROUP
 # Each window's standard-cell power split into the groups that the buffer report gives every instance, from the
@@ -719,7 +845,7 @@ tm2-spacing-fault: $(POWER_LAYOUT)
 # sign-off does. The rules are nominal, so the slow corner takes 12% more capacitance and the fast corner 12%
 # less, the spread that sign-off applies. The corners take their Liberty files as the integration figures do.
 # No target here depends on the layout files, so CLOCK_SLEW_DEF may name a layout built elsewhere.
-CLOCK_SLEW_BUILD = build/clock_slew/$(CHECK_GRADE)
+CLOCK_SLEW_BUILD = $(PART_BUILD)/clock_slew/$(CHECK_GRADE)
 CLOCK_SLEW_DEF = $(FINAL_DEF)
 CLOCK_SLEW_MODES = func bist shift
 CLOCK_SLEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -789,7 +915,7 @@ clock-slew-fault:
 # derives for its macro type, corner and grade (SRAM clock lead), kept in checks/sram_lead_window.txt. Each mode is
 # checked on the final layout, extracted as for the clock-slew check, at the check's grade. One session takes all
 # three corners, which give the same arrivals as a session of each corner alone.
-SRAM_LEAD_BUILD = build/sram_lead/$(CHECK_GRADE)
+SRAM_LEAD_BUILD = $(PART_BUILD)/sram_lead/$(CHECK_GRADE)
 SRAM_LEAD_DEF = $(FINAL_DEF)
 SRAM_LEAD_MODES = func bist shift
 SRAM_LEAD_WINDOW = $(if $(filter compact,$(PART)),checks/sram_lead_window_compact.txt,checks/sram_lead_window.txt)
@@ -822,17 +948,19 @@ sram-lead:
 
 # The same check must fail on a copy of the layout in which the clock pins of bank 0's macro hang on the leaf net
 # of its own read-data registers, so that it leads them by nothing, and on a copy of the window without the rows of
-# the base grade, and on a copy of the window whose longest input path for the 1024x64 banks at the slow corner
-# lies 1 ns below the layout's longest.
-SRAM_LEAD_FAULT = build/sram_lead/fault
+# the base grade, and on a copy of the window whose longest input path for the offset banks at the slow corner
+# lies 1 ns below the layout's longest. The banks are named as the part's layout names them.
+SRAM_LEAD_FAULT = $(PART_BUILD)/sram_lead/fault
+SRAM_LEAD_BANKS = $(if $(filter compact,$(PART)),$(INSTANCE_PREFIX)g_bank_2048.)g_bank
+SRAM_LEAD_BANKS_PATTERN = $(subst .,\.,$(SRAM_LEAD_BANKS))
 
 sram-lead-fault:
 	rm -rf $(SRAM_LEAD_FAULT)
 	mkdir -p $(SRAM_LEAD_FAULT)
 	net=$$(awk '/^NETS / { nets = 1 } nets && $$1 == "-" { net = $$2 } \
-		nets && index($$0, "( g_bank\\[0\\].u_bank.u_sram.read_data\\[0\\]$$_DFF_P_ CLK )") { print net; exit }' \
+		nets && index($$0, "( $(SRAM_LEAD_BANKS)\\[0\\].u_bank.u_sram.read_data\\[0\\]$$_DFF_P_ CLK )") { print net; exit }' \
 		$(SRAM_LEAD_DEF)); \
-	test -n "$$net" && awk -v late="$$net" 'BEGIN { macro = "g_bank\\[0\\].u_bank.u_sram.u_macro" } \
+	test -n "$$net" && awk -v late="$$net" 'BEGIN { macro = "$(SRAM_LEAD_BANKS)\\[0\\].u_bank.u_sram.u_macro" } \
 		/^NETS / { nets = 1 } \
 		nets { for (pin = 1; pin <= 2; pin++) { text = "( " macro (pin == 1 ? " A_CLK" : " A_BIST_CLK") " ) "; \
 			at = index($$0, text); if (at) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(text)); moved++ } } } \
@@ -842,8 +970,8 @@ sram-lead-fault:
 		{ print } END { if (moved != 2) exit 1 }' $(SRAM_LEAD_DEF) > $(SRAM_LEAD_FAULT)/late_clock.def
 	$(call sram_lead_run,$(SRAM_LEAD_FAULT)/late_clock.def,func,$(LAYOUT_GRADE),$(SRAM_LEAD_WINDOW),$(SRAM_LEAD_FAULT)/late_clock); \
 		status=$$?; \
-		grep -E "^FAIL|g_bank\[0\]" $(SRAM_LEAD_FAULT)/late_clock.log; \
-		test $$status -eq 1 && grep -q "^FAIL sram lead: func fast: g_bank\[0\]\.u_bank\.u_sram\.u_macro leads its registers by" \
+		grep -E "^FAIL|$(SRAM_LEAD_BANKS_PATTERN)\[0\]" $(SRAM_LEAD_FAULT)/late_clock.log; \
+		test $$status -eq 1 && grep -q "^FAIL sram lead: func fast: $(SRAM_LEAD_BANKS_PATTERN)\[0\]\.u_bank\.u_sram\.u_macro leads its registers by" \
 			$(SRAM_LEAD_FAULT)/late_clock.log
 	grep -v "^lead 103 " $(SRAM_LEAD_WINDOW) > $(SRAM_LEAD_FAULT)/one_grade.txt
 	$(call sram_lead_run,$(SRAM_LEAD_DEF),func,103,$(SRAM_LEAD_FAULT)/one_grade.txt,$(SRAM_LEAD_FAULT)/one_grade); \
@@ -853,16 +981,16 @@ sram-lead-fault:
 	$(call sram_lead_run,$(SRAM_LEAD_DEF),func,$(LAYOUT_GRADE),$(SRAM_LEAD_WINDOW),$(SRAM_LEAD_FAULT)/layout); \
 		status=$$?; \
 		test $$status -le 1 && test -s $(SRAM_LEAD_FAULT)/layout.txt || { grep "^FAIL" $(SRAM_LEAD_FAULT)/layout.log; exit 1; }
-	limit=$$(awk '$$2 == "slow" && $$4 == "RM_IHPSG13_1P_1024x64_c2_bm_bist" { for (field = 5; field < NF; field++) \
+	limit=$$(awk '$$2 == "slow" && $$4 == "$(BANK_MACRO)" { for (field = 5; field < NF; field++) \
 		if ($$field == "longest" && $$(field + 1) > longest) longest = $$(field + 1) } \
 		END { if (longest > 1) printf "%.3f", longest - 1 }' $(SRAM_LEAD_FAULT)/layout.txt); \
 	test -n "$$limit" && awk -v limit="$$limit" \
-		'$$1 == "paths" && $$2 == "RM_IHPSG13_1P_1024x64_c2_bm_bist" && $$3 == "slow" { $$5 = limit; changed++ } \
+		'$$1 == "paths" && $$2 == "$(BANK_MACRO)" && $$3 == "slow" { $$5 = limit; changed++ } \
 		{ print } END { if (changed != 1) exit 1 }' $(SRAM_LEAD_WINDOW) > $(SRAM_LEAD_FAULT)/tight_longest.txt
 	$(call sram_lead_run,$(SRAM_LEAD_DEF),func,$(LAYOUT_GRADE),$(SRAM_LEAD_FAULT)/tight_longest.txt,$(SRAM_LEAD_FAULT)/tight_longest); \
 		status=$$?; \
 		grep "^FAIL" $(SRAM_LEAD_FAULT)/tight_longest.log; \
-		test $$status -eq 1 && grep -q "^FAIL sram lead: func slow: g_bank\[[0-9]*\]\.u_bank\.u_sram\.u_macro has a longest input path of [0-9.]* ns, over its allowance of" \
+		test $$status -eq 1 && grep -q "^FAIL sram lead: func slow: $(SRAM_LEAD_BANKS_PATTERN)\[[0-9]*\]\.u_bank\.u_sram\.u_macro has a longest input path of [0-9.]* ns, over its allowance of" \
 			$(SRAM_LEAD_FAULT)/tight_longest.log
 
 clean-power:
@@ -872,18 +1000,19 @@ clean-power:
 # INTEGRATION
 # ==============================================================================
 
-INTEGRATION_BUILD = build/integration
+INTEGRATION_BUILD = $(PART_BUILD)/integration
 
 .PHONY: pin-table pin-table-fault power-table power-table-fault
 
 # PIN TABLE
-# The pin order of the final layout, committed as doc/pins.rst. PIN_TABLE_SOURCE names the build that the
-# DEF comes from.
+# The pin order of the final layout, committed as doc/pins.rst, and as doc/pins_compact.rst for the derivative.
+# PIN_TABLE_SOURCE names the build that the DEF comes from.
 PIN_TABLE_DEF = $(FINAL_DEF)
+PIN_TABLE_DOC = $(if $(filter compact,$(PART)),doc/pins_compact.rst,doc/pins.rst)
 PIN_TABLE_SOURCE = the routed build of commit $(shell git rev-parse --short HEAD)
 
 pin-table: $(PIN_TABLE_DEF) checks/pin_table.py
-	python3 checks/pin_table.py $(PIN_TABLE_DEF) doc/pins.rst --source "$(PIN_TABLE_SOURCE)"
+	python3 checks/pin_table.py $(PIN_TABLE_DEF) $(PIN_TABLE_DOC) --source "$(PIN_TABLE_SOURCE)"
 
 # The same table from a copy of the pins whose clk stands 10 um inside the notch's top edge must fail.
 pin-table-fault: $(PIN_TABLE_DEF) checks/pin_table.py

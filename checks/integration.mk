@@ -4,10 +4,11 @@
 
 # The figures of the integration notes, measured on the final layout: clock insertion delay and port margins
 # at each corner, the current at each supply tap and the scan chains. The clock and tap figures are measured at
-# each grade into a folder of the grade (build/figures/120), and the chains once. No target here depends on the
-# layout files, so that figures of a layout copied elsewhere (FINAL_DEF=... on the command line) never start the
-# flow. Each script fails when a file is missing. FIGURES_COMMIT names the commit that the layout was built from.
-FIGURES_BUILD = build/figures
+# each grade into a folder of the grade (build/figures/120, build/compact/figures/103 for the derivative), and the
+# chains once. No target here depends on the layout files, so that figures of a layout copied elsewhere
+# (FINAL_DEF=... on the command line) never start the flow. Each script fails when a file is missing.
+# FIGURES_COMMIT names the commit that the layout was built from.
+FIGURES_BUILD = $(PART_BUILD)/figures
 FIGURES_COMMIT = $(shell git rev-parse --short HEAD)
 FIGURES_THREADS = $(NUM_CORES)
 FIGURES_CORNERS = slow typ fast
@@ -77,7 +78,7 @@ $(foreach grade,$(GRADES),$(eval $(call clock_figures_rule,$(grade))))
 # TAP_POWER is a function of the grade. A file named on the command line serves every grade, and may hold the
 # power of another build: TAP_UNMATCHED_PCT then allows that share of the power on cells that the layout lacks,
 # and of the layout's cells without power.
-TAP_POWER = build/power/$(POWER_STAGE)/$(1)/full.instances
+TAP_POWER = $(PART_BUILD)/power/$(POWER_STAGE)/$(1)/full.instances
 TAP_UNMATCHED_PCT = 0
 TAP_SETUP = LEF_FILES="$(FIGURES_LEFS)" $(IR_SETUP) MAX_UNMATCHED_PCT=$(TAP_UNMATCHED_PCT)
 
@@ -111,10 +112,10 @@ $(CHAIN_FIGURES):
 # FAULTS
 # At the check grade, the clock figures from a copy of the parasitics cut after its first net must fail, and so
 # must the tap currents of a copy of the layout whose VDD has lost one of its top-edge taps. So must the chains
-# of copies of the netlist in which one flop's scan input is cut off, a spare flop's SCE is tied high, a spare
-# flop's Q drives a spare inverter, or a chain flop is taken off its chain. The flop taken off is the first from
-# the thousandth scan flop on whose Q goes straight to the next SCD. It then reads its own Q, and the next flop
-# reads what it read.
+# of copies of the netlist in which the scan input of the first flop that is not a spare is cut off, a spare
+# flop's SCE is tied high, a spare flop's Q drives a spare inverter, or a chain flop is taken off its chain. The
+# flop taken off is the first from the thousandth scan flop on whose Q goes straight to the next SCD. It then
+# reads its own Q, and the next flop reads what it read.
 # The annotated share of the cut parasitics is counted from drivers and can read below zero, so the clock fault
 # accepts any share in its message.
 integration-figures-fault: clock-latency-fault tap-current-fault scan-chains-fault
@@ -151,7 +152,8 @@ scan_chains_fault = python3 checks/scan_chains.py $(FIGURES_FAULT)/$(1).v $(FIGU
 
 scan-chains-fault:
 	mkdir -p $(FIGURES_FAULT)
-	sed -E '0,/\.SCD\([^)]*\)/s//.SCD(scan_cut)/' $(FINAL_NETLIST) > $(FIGURES_FAULT)/chain_cut.v
+	awk '$$1 ~ /^sg13g2_/ { spare = ($$2 ~ /^spare_/) } !cut && !spare && sub(/\.SCD\([^)]*\)/, ".SCD(scan_cut)") { cut = 1 } 1' \
+		$(FINAL_NETLIST) > $(FIGURES_FAULT)/chain_cut.v
 	! cmp -s $(FINAL_NETLIST) $(FIGURES_FAULT)/chain_cut.v
 	$(call scan_chains_fault,chain_cut,chain [0-9] is cut)
 	awk '$$1 ~ /^sg13g2_/ { flop = !done && $$2 ~ /^spare_.*_flop_1$$/; high = $$2; sub(/_flop_1$$/, "_tied_high_1", high) } \

@@ -11,11 +11,15 @@ WINDOWS = [
 
 IDLE_CELLS_PCT = 15.0
 PARTIAL_TOTAL_PCT = 60.0
-# Release 1.3 recovers at least 5% of release 1.2's full-load standard-cell power, at release 1.2's grade.
-RELEASE_1_2_FULL_CELLS_MW = 29.569
-RECOVERED_CELLS_PCT = 95.0
-RECOVERED_GRADE = "103"
 GRADES = ("103", "120")
+
+# FULL-LOAD STANDARD CELLS
+# nuc recovers at least 5% of release 1.2's full-load standard-cell power, at release 1.2's grade. nuc_compact
+# draws at most release 1.4's at 103 MHz.
+FULL_CELLS = {
+    "nuc": ("release 1.2's", 29.569, 95.0, "103"),
+    "nuc_compact": ("release 1.4's at 103 MHz", 25.506, 100.0, "103"),
+}
 
 
 def read_figures(path):
@@ -36,11 +40,17 @@ def read_figures(path):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[2] != "--grade" or sys.argv[3] not in GRADES:
-        print("FAIL power targets: usage: power_targets.py POWER_FOLDER --grade " + "|".join(GRADES))
+    usage = "power_targets.py POWER_FOLDER --grade " + "|".join(GRADES) + " [--design " + "|".join(FULL_CELLS) + "]"
+    arguments = sys.argv[1:]
+    design = "nuc"
+    if len(arguments) == 5 and arguments[3] == "--design":
+        design = arguments[4]
+        arguments = arguments[:3]
+    if len(arguments) != 3 or arguments[1] != "--grade" or arguments[2] not in GRADES or design not in FULL_CELLS:
+        print("FAIL power targets: usage: " + usage)
         sys.exit(1)
     folder = sys.argv[1]
-    grade = sys.argv[3]
+    grade = arguments[2]
 
     power = {}
     for window, _ in WINDOWS:
@@ -72,9 +82,10 @@ def main():
         ("table fill macros / full load macros", power["fill"]["macro_mw"], full["macro_mw"], 100.0, False),
         ("memory BIST macros / full load macros", power["bist"]["macro_mw"], full["macro_mw"], 100.0, False),
     ]
-    if grade == RECOVERED_GRADE:
-        checks.append(("full load standard cells / release 1.2's", full["cells_mw"], RELEASE_1_2_FULL_CELLS_MW,
-                       RECOVERED_CELLS_PCT, True))
+    reference_name, reference_mw, reference_pct, reference_grade = FULL_CELLS[design]
+    if grade == reference_grade:
+        checks.append((f"full load standard cells / {reference_name}", full["cells_mw"], reference_mw, reference_pct,
+                       True))
     misses = 0
     for name, value, reference, limit_pct, inclusive in checks:
         ratio_pct = 100.0 * value / reference if reference > 0 else float("inf")

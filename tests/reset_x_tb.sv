@@ -39,7 +39,11 @@ module reset_x_tb;
   int      failures = 0;
   realtime ready_time = 0.0;
 
+`ifdef NUC_COMPACT
+  nuc_compact dut (.*);
+`else
   nuc dut (.*);
+`endif
 
   // CLOCKS
   always #(CLK_PERIOD / 2.0) clk = ~clk;

@@ -40,7 +40,11 @@ module scan_shift_tb;
   bit   shifted_in [CHAINS][];
   logic shifted_out [CHAINS][];
 
+`ifdef NUC_COMPACT
+  nuc_compact dut (.*);
+`else
   nuc dut (.*);
+`endif
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 

@@ -11,8 +11,11 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # TEST TOP
 # The block alone in a top with a margin round it, as the chip sees it. The margin is a whole number of Metal2 and
-# Metal3 pitches, so the block's pins stay on the top's tracks.
-set margin [expr {round(201.6 * $dbu)}]
+# Metal3 pitches, so the block's pins stay on the top's tracks, and keeps every edge of either part off the
+# boundaries of the global router's 6.3 um cells. Where the notch's upright edge lies on such a boundary, the
+# router finds no track from the pixel inputs' cells into the notch and reports 193 tracks of overflow, although
+# detailed routing then connects every pin without a violation. A margin of 201.6 um put nuc_compact's edge there.
+set margin [expr {round(204.96 * $dbu)}]
 set width [expr {[$master getWidth] + 2 * $margin}]
 set height [expr {[$master getHeight] + 2 * $margin}]
 set block [odb::dbBlock_create [odb::dbChip_create $db $tech] test_top]
