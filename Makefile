@@ -452,7 +452,8 @@ SIGNOFF_LOGS = build/signoff_logs
 # target, as in CI. Every other check must pass. nuc's one layout is signed off at each grade, one configuration
 # after the other. The comparisons with older releases and the model concern nuc alone.
 PART_CHECKS = checks own-checks views extra-rules scan-check-fault scan-chains-fault clock-slew-fault sram-lead-fault \
-	buffer-targets-fault $(if $(filter nuc,$(PART)),model-check release-diff revision-diff,compact-targets-fault)
+	buffer-targets-fault reset-check-fault clock-gating-fault power-fault power-groups-fault ir-drop-fault tm2-spacing-fault \
+	$(if $(filter nuc,$(PART)),model-check release-diff revision-diff,compact-targets-fault)
 TARGET_CHECKS = $(if $(filter nuc,$(PART)),buffer-targets,compact-targets)
 SIGNOFF_CONFIGS = $(DESIGN) $(if $(filter 120,$(GRADES)),$(DESIGN)_120)
 SIGNOFF_STATUS = $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
