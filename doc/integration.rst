@@ -15,6 +15,10 @@ is byte for byte the release build's. The one layout is signed
 off at both grades (:doc:`specification`, Speed grades), and a figure that
 the grade changes is given at both.
 
+The derivative ``nuc_compact``, with six 2048 x 64 offset banks on a smaller
+L and at 103 MHz only, has notes of its own, :doc:`integration_compact`,
+which give its figures and what differs from ``nuc``.
+
 Release 1.4
 -----------
 
@@ -101,6 +105,13 @@ x = 1884.44 to 1885.44 um, and on its top edge (y = 1005.48 um) the Metal2
 pins span y = 1005.48 to 1006.48 um. No metal of the block lies outside the
 L. The LEF cuts each pin out of its layer's obstruction with the layer's
 spacing on either side and needs no channel from the pin to the edge.
+
+The pixel inputs stand about 5 um apart, closer than the global router's
+routing cells (6.3 um on this kit). Where a cell boundary of the chip's global
+router falls exactly on the notch's upright edge, the router finds no free
+track from the pins' cells into the notch and reports overflow, although
+detailed routing connects every pin (``runs/views.rst``, Derivative
+nuc_compact). The block should then be moved by a fraction of a routing cell.
 
 Supply
 ------

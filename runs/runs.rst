@@ -478,3 +478,47 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - 414,382 (synthesis)
      - :doc:`compact_trial`
+   * - compact-c1
+     - 7d29948
+     - final (ECO, GDS); sign-off s1: 30 passed, record not yet written; own clock-slew 0.400 ns and SRAM lead path figures failed
+     - 29,037 placed
+     - +0.710
+     - 0
+     - +0.105 (fast)
+     - 59
+     - 0
+     - 551,982
+     - :doc:`release_1_5`
+   * - compact-r15
+     - 7d29948, 15 root buffers
+     - final; register arrival +0.03 ns at slow, lead margin 0.093 ns at fast, not taken
+     - n/a
+     - +0.952 (ECO stage)
+     - n/a
+     - +0.109 (ECO stage, fast)
+     - 364
+     - 0
+     - n/a
+     - :doc:`release_1_5`
+   * - compact-c2
+     - c8d6440
+     - final; sign-off s2 SIGNOFF PASS (30 passed, record written); own checks and the derivative's targets all pass
+     - 28,886 placed
+     - +0.740
+     - 0
+     - +0.092 (fast, shift)
+     - 430
+     - 0
+     - 549,598
+     - :doc:`release_1_5`
+   * - nuc at ab6464f
+     - ab6464f
+     - final; synthesized netlist, final DEF and netlist byte-identical to release 1.4's
+     - as release 1.4
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - :doc:`release_1_5`

@@ -29,3 +29,18 @@ nuc_120,setup_slack_ns,0.33711
 nuc_120,synth_cells,25649
 nuc_120,timed_endpoints,60990
 nuc_120,wire_length_um,3.98951e+06
+nuc_compact,bench_frame_cycles,49436
+nuc_compact,bench_latency_cycles,13
+nuc_compact,cell_area_um2,549598
+nuc_compact,core_area_um2,8.67777e+06
+nuc_compact,die_area_um2,8.77879e+06
+nuc_compact,excepted_endpoints,628
+nuc_compact,exceptions,16
+nuc_compact,hold_slack_ns,0.091911
+nuc_compact,max_delays_ns,9.708
+nuc_compact,period_ns,9.708
+nuc_compact,power_mw,27.0289
+nuc_compact,setup_slack_ns,0.739802
+nuc_compact,synth_cells,22378
+nuc_compact,timed_endpoints,48318
+nuc_compact,wire_length_um,2.51199e+06

@@ -399,3 +399,229 @@ Warnings, failures and what was not run:
 - ``make views-fault`` is not part of ``make signoff`` and was not run on
   the release build. The views were not compared with sign-off's timing,
   whose reports were not yet written.
+
+Derivative nuc_compact
+----------------------
+
+``make PART=compact views`` writes the derivative's views under its own cell
+name into ``build/compact/views/``, beside ``nuc``'s in ``build/views/``.
+On the final database of the layout that commit 7d29948 builds, it first
+stopped at the routing trial (below) and then passed with the changed trial,
+in 13 minutes. The figures here are from a later run on the final database,
+after the ECO stage, of the layout that commit ab6464f builds. That is the
+layout of the closure run (run c2 in ``runs/release_1_5.rst``), with the
+``sg13g2_buf_8`` at the SRAM trunk's root, since the layout flow's files
+have not changed since c8d6440. It ran in 11.5 minutes on four threads with
+exit 0, and ``make -n`` showed no layout step beforehand. The derivative is
+not yet released.
+
+The rules are ``nuc``'s, with these changes, which hold for both parts and
+stand in commit ab6464f:
+
+- Each part's views go to its own build folder (``VIEWS_BUILD``).
+- The derivative has one grade, 103 MHz, so it has no grade comparison and
+  no shared models. Its ``shift`` models are written in the base grade's
+  rule, as ``nuc``'s are.
+- The model figures (``flow/views/model_figures.py``) read each mode's
+  three models at 0.1 ns of transition on the clock and data pins and 10 fF
+  beyond each output pin. They give the setup, hold and clock-to-output
+  figures of each port group for the integration notes, and fail unless
+  every clock-to-output arc grows from the fast to the typical to the slow
+  corner, which a model written with another corner's libraries in its
+  session would break.
+- The routing trial places the block 204.96 um from the test top's edges
+  in place of 201.6 um (below).
+
+Views
+~~~~~
+
+=============================================  =================================================================================================
+File                                           Content
+=============================================  =================================================================================================
+``nuc_compact.gds``                            the flow's GDS, whose SRAM cells already hold the kit's layouts (371 cells under ``nuc_compact``)
+``nuc_compact.lef``, ``nuc_compact_pins.csv``  the abstract of the L and every pin shape with its channel
+``nuc_compact.def``                            the routed DEF
+``nuc_compact.v``, ``nuc_compact_physical.v``  28,894 and 246,551 instances
+``nuc_compact_{slow,typ,fast}.spef``           one extraction of 29,340 nets, capacitance scaled per corner
+``nuc_compact_{func,bist,shift}.sdc``          each mode at 103 MHz, 608 port delays each
+``nuc_compact_func_{slow,typ,fast}.lib``       functional models
+``nuc_compact_shift_{slow,typ,fast}.lib``      scan shift models
+=============================================  =================================================================================================
+
+The physical netlist holds 2 antenna diodes, 115,968 fill cells and 101,687
+decap cells (97,212 ``sg13g2_decap_8`` and 4,475 ``sg13g2_decap_4``). The
+abstract has 585 obstruction rectangles (Metal2 50, Metal3 510, every other
+layer 2, TopMetal2 17) with 46 Metal2, 261 Metal3 and 10 TopMetal2 pin
+channels, as in the first run and as ``nuc``'s but for two Metal3
+rectangles. The pin table (``make PART=compact pin-table``) differs from the
+first run's only in the commit that it names.
+
+The constraint files count the port budgets from
+``u_nuc.g_bank_2048.g_bank[0].u_bank.access_data[8]`` (``clk``) and
+``u_nuc.u_cdc.u_core_reset_sync/first_stage`` (``ring_clk``) in ``func``
+and ``bist``, and from ``u_nuc.g_bank_2048.g_bank[0].u_bank.access_data[4]``
+in ``shift``, each the register whose clock arrives nearest its clock's
+mean. The first run took ``u_nuc.u_offset_net.return_beat[5]``,
+``u_nuc.u_cdc.table_hold[9]`` and ``u_nuc.u_offset_net.address_macro[4]``.
+The ring reference is a synchronizer flop whose flat name holds a ``/``.
+The timer finds it by that name (one pin), but a chip tool that splits
+names at the divider would have to escape it.
+
+Read-back
+~~~~~~~~~
+
+==========================================  ==========================================================
+Read                                        Result
+==========================================  ==========================================================
+tech LEF and ``nuc_compact.lef``            block of 3628.8 x 2419.2 um, 309 pins, 317 pin shapes
+                                            checked against the obstructions, LAYOUT READ-BACK PASS
+cell and SRAM LEF and ``nuc_compact.def``   246,551 instances, 309 ports, a die of 6 corners and
+                                            7,023,034.4 um2, equal to the abstract's outline
+``nuc_compact.gds`` against the pin table   each of the 317 channels holds only its pin's own metal
+``nuc_compact.lef`` in a test top           307 nets, 0 unrouted, 0 violations, 0 wiring faults,
+                                            ROUTING TRIAL PASS
+netlists, SPEF and SDC at each corner       both netlists link with 307 ports, 356 drivers
+                                            unannotated, all on nets without a load,
+                                            TIMING READ-BACK PASS three times
+each of the six models                      MODEL READ-BACK PASS six times
+model figures, ``func`` and ``shift``       MODEL CORNERS PASS: 174 clock-to-output arcs grow from
+                                            fast to typ to slow, in each mode
+==========================================  ==========================================================
+
+Worst setup and hold slack as the timer read the views (ns):
+
+=======  ================  ================  ================
+Mode     Slow              Typical           Fast
+=======  ================  ================  ================
+func     +0.665 / +0.284   +2.345 / +0.180   +3.125 / +0.108
+bist     +0.665 / +0.284   +2.345 / +0.180   +3.125 / +0.108
+shift    +15.851 / +0.280  +17.366 / +0.160  +18.249 / +0.089
+=======  ================  ================  ================
+
+These agree with the ECO stage's last reading of the same layout (setup
++0.666 ns at slow, hold +0.108 ns at fast in ``func`` and +0.088 ns in
+``shift``).
+
+The models were written one corner a session. As a spot check, the latest
+clock-to-output of the corrected stream reads 4.613 ns in the slow model,
+2.899 ns in the typical and 1.948 ns in the fast, and that of
+``s_axis_tready`` 7.422, 4.612 and 3.017 ns.
+
+Model against the block, in ps, worst port of each kind (model's slack less
+the block's):
+
+=======  =======  ===========  ==========  ===========  ===============  ==============
+Model    Corner   Input setup  Input hold  Bounds       Output setup     Output hold
+=======  =======  ===========  ==========  ===========  ===============  ==============
+func     slow     -2.6         -10.1       +1429.2      -56.8            +41.8
+func     typical  -2.8         -4.3        +875.0       -34.1            +25.2
+func     fast     -2.0         -15.6       +570.0       -22.4            +17.0
+shift    slow     -2.6         -10.1       none         -56.8            +41.8
+shift    typical  -2.8         -4.3        none         -34.2            +25.2
+shift    fast     -2.0         -15.6       none         -22.4            +17.0
+=======  =======  ===========  ==========  ===========  ===============  ==============
+
+As for ``nuc``, the worst bound is ``ring_rst_n`` (1.43 ns too optimistic at
+the slow corner), so the three latency-free bounds must be judged against the
+block's own figures at the chip, and output hold is up to 42 ps optimistic.
+Input hold is now up to 15.6 ps pessimistic at the fast corner
+(``s_axis_tdata[9]``).
+
+The two layouts against each other:
+
+=========================================  ====================  ====================
+Figure                                     7d29948's layout      ab6464f's layout
+=========================================  ====================  ====================
+instances, logical / physical netlist      29,045 / 246,605      28,894 / 246,551
+GDS cells under ``nuc_compact``            372                   371
+extracted nets                             29,491                29,340
+``func`` setup, slow / hold, fast (ns)     +0.622 / +0.109       +0.665 / +0.108
+``shift`` setup, slow / hold, fast (ns)    +16.053 / +0.104      +15.851 / +0.089
+corrected stream, latest out, slow (ns)    4.665                 4.613
+``s_axis_tready``, latest out, slow (ns)   7.263                 7.422
+input hold, model less block, worst (ps)   -8.1                  -15.6
+``ring_rst_n`` bound, slow (ps)            +1407.8               +1429.2
+output setup / hold, slow (ps)             -56.6 / +41.6         -56.8 / +41.8
+pin channel fault, faults found            24                    22
+=========================================  ====================  ====================
+
+Routing trial
+~~~~~~~~~~~~~
+
+The first run, on 7d29948's layout, stopped at the routing trial:
+
+::
+
+   [INFO GRT-9038] Overflow: 193 tracks on 151 gcell edges, 151 edges short of tracks.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow sat in the last column of global routing cells inside the
+block along the notch's upright edge, one track for each of the 192 pixel
+inputs and ``rst_n``. The cells are 6.3 um wide and the test top placed the
+block 201.6 um (32 cells) from its edge, so the derivative's notch edge at
+x = 1814.4 um (288 cells) fell exactly on a cell boundary. The router then
+finds no free track from the pin's cell into the notch, although each pin's
+channel reaches the edge. ``nuc``'s edge at 1885.44 um lies 1.74 um past a
+cell boundary and passed. We checked the cause in a scratch copy of the trial, with
+``nuc``'s abstract from its last views build:
+
+=============================================================  =============================================
+Trial                                                          Result
+=============================================================  =============================================
+``nuc_compact``, block at 201.6 um (notch edge on a boundary)  193 tracks of overflow on 151 edges, GRT-0116
+``nuc_compact``, the same with congestion allowed              detailed routing: 0 violations, 0 unrouted
+``nuc``, block moved 4.56 um right (notch edge on a boundary)  193 tracks of overflow on 157 edges, GRT-0116
+``nuc``, the same with congestion allowed                      detailed routing: 0 violations, 0 unrouted
+``nuc_compact``, block at 204.96 um                            0 unrouted, 0 violations
+``nuc``, block at 204.96 um                                    0 unrouted, 0 violations
+=============================================================  =============================================
+
+The overflow is therefore the global router's count at a cell boundary and
+not a fault of either abstract. The trial now places the block 204.96 um
+from the test top's edges, a whole number of Metal2 and Metal3 pitches that
+keeps every edge of both parts off the cell boundaries. The integration
+notes tell the chip team about the placement that provokes it. The stock
+abstract still fails the trial, with the congestion at the notch's inner
+corner. On ab6464f's layout, whose pins are those of 7d29948's, the trial
+passed at the first attempt.
+
+Faults
+~~~~~~
+
+``make PART=compact views-fault`` on ab6464f's views passed in 8 s. Each
+fault failed as it must:
+
+- the layout read-back of the abstract cut off halfway: exit 1
+  (``LEFPARS-1: the file ends too early``);
+- the pin channel check on channels widened by 3 um:
+  ``FAIL pin access: 22 faults in the channels of 317 pin shapes``;
+- the routing trial on the stock abstract: exit 1, GRT-0116 with up to 437%
+  of the routing capacity asked for near the notch's inner corner;
+- the model read-back without a model:
+  ``FAIL missing view: build/compact/views/fault/nuc_compact_func_slow.lib``;
+- the model figures with the slow model as the fast one:
+  ``FAIL model corners: 174 of 174 clock-to-output arcs do not grow from fast to typ to slow``;
+- the period check of ``nuc_compact_func.sdc`` against the shift period of
+  40 ns: exit 1. With one grade there is no faster grade's file to refuse,
+  and no shift comparison to test.
+
+``make PART=compact pin-table-fault`` also failed its bad input as it must:
+``FAIL pin table: clk on Metal2 at (1819.100, 977.680) lies on no edge of the
+outline``.
+
+Warnings, and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- LPN-0006 once for each ``func`` model (exceptions with ``-to`` or
+  ``-through`` left out), and the routing trial's one warning that no timing
+  was loaded.
+- Each timing read-back printed 504 warnings, twice the 252 spare gates and
+  flops (336 spares less 84 tie cells), as ``nuc``'s 630 are twice its 315.
+  The model read-backs printed none. ``check_setup -multiple_clock`` counts
+  365 ring-node register pins with both clocks, as in ``nuc``.
+- ``nuc``'s views were not rebuilt with the changed rules in these runs. The
+  model figures ran on ``nuc``'s models in ``build/views`` (174 arcs in order
+  in each mode), and the new trial placement on its abstract there
+  (0 unrouted, 0 violations, and the stock abstract still fails).
+- The views were not compared with sign-off's timing of the derivative,
+  whose record is ``runs/release_1_5.rst``.
