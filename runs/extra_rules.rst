@@ -22,7 +22,13 @@ a863a43, routed                862          0            1,771 s  pass
 19ae5df, release 1.2           862          0            1,896 s  pass
 fa69ac4, release 1.3           862          0            2,057 s  pass
 3e6a420, release 1.4           862          0            1,822 s  pass
+nuc_compact c2 (c8d6440)       862          0            in s2    pass
 =============================  ===========  ===========  =======  ==========
+
+The derivative's whole sign-off runs (s1 on c1, s2 on c2) ran the same 862
+rules within their drc group and found no marker. ``make signoff`` still
+runs ``make extra-rules`` for both parts, with
+``signoff/nuc_compact_extra_rules.toml`` for the derivative.
 
 Release 1.1 adds the decap and spare cells and puts the notch pins on the
 outline. Its run, on the GDS of the clean checkout of 66bae5f, gave the same

@@ -148,7 +148,8 @@ hold, fast corner          +0.105 ns     +0.105 ns     +0.092 ns
 Sign-off counts 28,886 placed cells and 549,598 um2 of cell area, 0 router
 and 0 DRC violations, a static drop of 0.336% on its own workload, 0.363 ns
 of clock skew and 0.203 ns of port skew; its power is 27.029 mW over the
-whole bench run. Its RTL check rests 138 of 18,589 compare points (the
+whole bench run. Its DRC ran the kit's 862 rules, the extra rules among them,
+with no marker (``runs/extra_rules.rst``). Its RTL check rests 138 of 18,589 compare points (the
 lanes' coupling products) on 20,000 random cycles, as it rested 140 points
 of ``nuc`` at release 1.4; the project's own proof of the placed netlist
 against the RTL ended EQUIVALENT. ``runs/signoff.csv`` now holds the
