@@ -262,6 +262,29 @@ the signal pins, 0 unrouted, 0 violations) and the new model-corner check
 (174 clock-to-output arcs growing from fast to typical to slow in each
 model), and every read-back passed.
 
+Sign-off of ``nuc`` on that layout with the new bench (run s3, 78 minutes,
+nothing else running) passed 30 groups, record included (17 of 17 figures
+equal to release 1.4's), and failed one::
+
+  FAIL  rtl          4 of 6 items passed, 3527 s
+          error registers: 197 of 6298 registers' next states are undecided, with differences elsewhere: g_lane[0].u_lane.coupling_high[10], ...
+          fail macros: 38 of 4450 macro inputs differ from the RTL: u_update_path.u_motion.u_motion.u_macro/A_BIST_CLK, ...
+          note: 16 registers of the final netlist have no partner: clkgate_sram_0, clkgate_sram_1, clkgate_sram_10, ...
+  SIGNOFF FAIL nuc (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, levels
+
+This is the failure that release 1.4 saw once beside a CI run: the check's
+optimised read of the RTL left an empty log after two minutes, and the
+proof fell back to a conflict limit of 100, which leaves the SRAM clock pins
+behind the gate copies unmatched. The same read by hand takes 6 seconds.
+Here nothing but the run's own jobs ran beside it (the mutant and gate-level
+runs and DRC, at four threads), and the check started 48 minutes into the
+run. The same check alone on the same files (``--only rtl``, 4 minutes)
+passed, 7 of 7, with 140 of 23,448 points on random cycles as at release
+1.4. ``nuc``'s sign-off at this commit is therefore not shown in one whole
+run; ``make signoff`` will show it or repeat the miss, and a miss there goes
+to the pending list with a reason that starts with "tool:".
+
+
 CI
 --
 
@@ -283,6 +306,5 @@ Not run
 
 - ``make signoff`` from a clean checkout over ``nuc``, ``nuc_120`` and
   ``nuc_compact``, and the ``--release`` runs of the three configurations.
-- Sign-off of ``nuc`` and ``nuc_120`` at this commit; their layout is
-  release 1.4's byte for byte, and their sign-off's source groups pass with
-  the new bench.
+- Sign-off of ``nuc_120`` at this commit, and a whole run of ``nuc`` that
+  passes its RTL check (above); their layout is release 1.4's byte for byte.

@@ -522,3 +522,14 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - as release 1.4
      - :doc:`release_1_5`
+   * - nuc-s3
+     - ab6464f
+     - sign-off of nuc: 30 passed, record 17 of 17, rtl failed (conflict limit 100 after an empty optimised read); rtl alone passed
+     - 34,935 placed
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - :doc:`release_1_5`
