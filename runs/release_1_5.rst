@@ -7,8 +7,9 @@ sources and scripts. This record covers the derivative's first full pass to
 GDS, its closure, the bench and own checks on both parts, and CI. The
 derivative's trial layout is in :doc:`compact_trial`. Every run below used
 four threads. ``make signoff`` from a clean checkout over all three
-configurations and the ``--release`` runs have not been made yet, so release
-1.5 is not yet released and 1.4 (3e6a420) stays the current release.
+configurations has not been made yet, nor have the ``--release`` runs of
+``nuc`` and ``nuc_120``, so release 1.5 is not yet released and 1.4
+(3e6a420) stays the current release.
 
 Bench
 -----
@@ -155,6 +156,15 @@ of ``nuc`` at release 1.4; the project's own proof of the placed netlist
 against the RTL ended EQUIVALENT. ``runs/signoff.csv`` now holds the
 derivative's rows from this run, so a run without ``--record`` compares
 against them.
+
+Then, on the same build with nothing else running, the release bars
+(``signoff run signoff/nuc_compact.toml --release -j 4``, run s2r, 50
+minutes)::
+
+  PASS  rtl          7 of 7 items passed, 2134 s
+  PASS  mutants      2 of 2 items passed, 2951 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS nuc_compact: 31 passed; not applicable: frozen, rebuilt, levels
 
 Own checks on c2
 ~~~~~~~~~~~~~~~~
@@ -305,6 +315,7 @@ Not run
 -------
 
 - ``make signoff`` from a clean checkout over ``nuc``, ``nuc_120`` and
-  ``nuc_compact``, and the ``--release`` runs of the three configurations.
+  ``nuc_compact``, and the ``--release`` runs of ``nuc`` and ``nuc_120``
+  (the derivative's ran on the development build, run s2r).
 - Sign-off of ``nuc_120`` at this commit, and a whole run of ``nuc`` that
   passes its RTL check (above); their layout is release 1.4's byte for byte.

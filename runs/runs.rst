@@ -533,3 +533,14 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - as release 1.4
      - :doc:`release_1_5`
+   * - compact-s2r
+     - ab6464f
+     - sign-off of nuc_compact with the release bars on the c2 build: SIGNOFF PASS, 31 passed, record 17 of 17
+     - 28,886 placed
+     - +0.740
+     - 0
+     - +0.092 (fast, shift)
+     - 430
+     - 0
+     - 549,598
+     - :doc:`release_1_5`
