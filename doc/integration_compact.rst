@@ -10,13 +10,17 @@ function, registers, resets, ring node, modes, port budgets and pin order are
 say otherwise. The part is delivered as one hard block under the cell name
 ``nuc_compact``.
 
-**The derivative is not yet released.** The figures here come from the
-layout that commit ab6464f builds, taken on the final database after the ECO
-stage. It is the layout of the closure run (run c2), since the layout flow's
-files have not changed since c8d6440, and its sign-off is recorded in
-``runs/release_1_5.rst``. The views are built from that database by
-``make PART=compact views`` into ``build/compact/views/`` and read back there
-(``runs/views.rst``, Derivative nuc_compact).
+The derivative is released in release 1.5 (commit 2cd3c70). The figures
+here come from the layout that commit ab6464f builds, taken on the final
+database after the ECO stage: the layout of the closure run (run c2), since
+the layout flow's files have not changed since c8d6440. The release build,
+``make signoff`` from a clean checkout of 2cd3c70 (run rel15), rebuilt the
+same final DEF byte for byte, wrote the same views (the GDS differs only in
+the dates of its library and structure records) and read them back, and
+signed the part off with the release bars (``runs/release_1_5.rst``). The
+views are built from that database by ``make PART=compact views`` into
+``build/compact/views/`` and read back there (``runs/views.rst``,
+Derivative nuc_compact).
 
 .. image:: layout_compact.png
    :width: 480

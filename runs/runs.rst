@@ -544,3 +544,36 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - 549,598
      - :doc:`release_1_5`
+   * - rel15-nuc
+     - 2cd3c70
+     - release build from a clean checkout (make signoff with the release bars): layout equal to release 1.4's, own checks pass, sign-off of nuc SIGNOFF PASS, 31 passed, record 17 of 17
+     - 34,935 placed
+     - +1.559
+     - 0
+     - +0.044 (fast, shift)
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - :doc:`release_1_5`
+   * - rel15-nuc_120
+     - 2cd3c70
+     - release build, the same layout signed off as nuc_120: SIGNOFF PASS, 31 passed, record 17 of 17
+     - 34,935 placed
+     - +0.337
+     - 0
+     - +0.044 (fast, shift)
+     - as release 1.4
+     - 0
+     - as release 1.4
+     - :doc:`release_1_5`
+   * - rel15-compact
+     - 2cd3c70
+     - release build: layout equal to c2's, own checks and targets pass, sign-off of nuc_compact: first run failed rtl alone (proof at conflict limit 100, SRAM clock pins unmatched), second whole run on the same build SIGNOFF PASS, 31 passed, record 17 of 17
+     - 28,886 placed
+     - +0.740
+     - 0
+     - +0.092 (fast, shift)
+     - 430
+     - 0
+     - 549,598
+     - :doc:`release_1_5`

@@ -412,8 +412,12 @@ after the ECO stage, of the layout that commit ab6464f builds. That is the
 layout of the closure run (run c2 in ``runs/release_1_5.rst``), with the
 ``sg13g2_buf_8`` at the SRAM trunk's root, since the layout flow's files
 have not changed since c8d6440. It ran in 11.5 minutes on four threads with
-exit 0, and ``make -n`` showed no layout step beforehand. The derivative is
-not yet released.
+exit 0, and ``make -n`` showed no layout step beforehand. The release build
+of commit 2cd3c70 (``make signoff`` from a clean checkout, run rel15 in
+``runs/release_1_5.rst``) rebuilt the same final DEF and wrote the same
+views, byte for byte but for the dates in the GDS's library and structure
+records (compared record by record), and read each back with every read-back passing, the model-corner check
+included (174 clock-to-output arcs in each model).
 
 The rules are ``nuc``'s, with these changes, which hold for both parts and
 stand in commit ab6464f:
