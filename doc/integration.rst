@@ -473,12 +473,13 @@ next bit. Every chain ends on a plain core flop, never on a synchronizer or a
 ring register.
 
 For the memory test, ``test_bist_en`` is raised while the engine is idle and
-the ring is quiet. The BIST then runs March C- through the macros' BIST
-ports in seven groups (banks 0 and 1 to banks 10 and 11, then the three line
-buffers with the motion macro). ``test_bist_done`` rises at the 143,472nd
-rising edge of ``clk`` after the first edge at which ``test_bist_en`` is high
-and the engine is idle (1.39 ms at 103 MHz, 1.20 ms at 120 MHz). ``test_bist_fail`` is the OR of
-the macros' fail bits. Both stay until ``test_bist_en`` falls. The fail bit of each macro can be read on the ring in
+the ring is quiet. The BIST then runs March C- through the macros' BIST ports
+in seven groups (banks 0 and 1 to banks 10 and 11, then the three line buffers
+with the motion macro). ``test_bist_done`` rises at the 143,472nd rising edge
+of ``clk`` after the first edge at which ``test_bist_en`` is high, the engine
+is idle and ``s_axis_tready`` is low (1.39 ms at 103 MHz, 1.20 ms at 120 MHz).
+``test_bist_fail`` is the OR of the macros' fail bits. Both stay until
+``test_bist_en`` falls. The fail bit of each macro can be read on the ring in
 ``BIST_FAIL_L`` and ``BIST_FAIL_H`` until the next BIST. A passing BIST leaves
 the offset table at zero, so the table must be loaded again afterwards.
 

@@ -301,10 +301,10 @@ are on no chain.
 The memory BIST runs March C- in four groups, banks 0 and 1, 2 and 3, 4 and 5,
 then the three line buffers with the motion macro. ``test_bist_done`` rises at
 the 143,424th rising edge of ``clk`` after the first edge at which
-``test_bist_en`` is high and the engine is idle (1.392 ms at 103 MHz). A
-failing bank *b* sets bit *b* of ``BIST_FAIL_L``, and bits 6 and 7 of
-``BIST_FAIL_L`` and 0 to 3 of ``BIST_FAIL_H`` read 0 (:doc:`interface`, The
-two parts). The table fill still takes 12,288 cycles.
+``test_bist_en`` is high, the engine is idle and ``s_axis_tready`` is low
+(1.392 ms at 103 MHz). A failing bank *b* sets bit *b* of ``BIST_FAIL_L``, and
+bits 6 and 7 of ``BIST_FAIL_L`` and 0 to 3 of ``BIST_FAIL_H`` read 0
+(:doc:`interface`, The two parts). The table fill still takes 12,288 cycles.
 
 Layers and keep-outs
 --------------------

@@ -69,7 +69,9 @@ Byte  Name         Content
 The node forwards every byte and its valid one ``ring_clk`` cycle later.
 Packets with another node id pass unchanged. For its own id (parameter
 ``NODE_ID``, default 0x21), the node replaces byte 2 of a read and byte 3 of
-every packet.
+every packet. A read takes its data at the edge that samples byte 2. A write
+acts, and its code is decided, at the edge that samples byte 3, so a packet
+cut short changes nothing.
 
 ======  ============  ===============================================================
 Code    Name          Meaning
@@ -77,7 +79,9 @@ Code    Name          Meaning
 0x00    NONE          no node served the packet (left by the originator)
 0x01    OK            done
 0x02    BUSY          the core is in reset or the memory BIST is running; commits are
-                      staged and transferred later, table requests are not applied
+                      staged and transferred later, and a table request is not applied
+                      and changes no register (``TABLE_ADDR_H`` and the staged
+                      ``TABLE_DATA_H`` keep their values)
 0x03    NOT_READY     ``TABLE_DATA`` read before its prefetch landed; data is 0x00
 0x04    REFUSED       a table request met one still pending; nothing was changed
 0x05    BAD_ADDRESS   unmapped register, or a table address beyond line 191; nothing
@@ -98,7 +102,7 @@ Address  Name                    Type  Reset   Content
 0x01     ``VERSION``             RO    0x02    register map version (0x01 in release 1.1);
                                                ``PART`` qualifies it
 0x02     ``CONTROL``             RW    0x00    bit 0 ``UPDATE_EN``, bit 1 ``MOTION_BYPASS``;
-                                               commits
+                                               bits 7:2 read 0; commits
 0x03     ``UPDATE_RATE``         RW    0x08    bits 5:0, rate = value / 256; bits 7:6 read 0;
                                                commits (0x10 in release 1.1)
 0x04     ``T_REF_L``             RW    0x00    ``T_REF[7:0]``
@@ -113,7 +117,9 @@ Address  Name                    Type  Reset   Content
 0x0D     ``TABLE_DATA_H``        RW    0x00    read: prefetched offset [15:8]; write: writes
                                                {H, L} to the table at ``TABLE_ADDR``
 0x0E     ``TABLE_CMD``           RW    0x00    write bit 0: fill the table with the staged
-                                               ``TABLE_DATA``; read: bit 0 pending, bit 1 ready
+                                               ``TABLE_DATA``, and a write with bit 0 clear
+                                               does nothing and is answered OK; read: bit 0
+                                               pending, bit 1 ready
 0x0F     ``STATUS``              RO    --      see below
 0x10     ``BIST_FAIL_L``         RO    0x00    fail bits of banks 0 to 7 (``nuc_compact``:
                                                banks 0 to 5, bits 7:6 read 0)
@@ -125,10 +131,12 @@ Address  Name                    Type  Reset   Content
 0x14     ``PART``                RO    0x01    ``nuc_compact`` only; unmapped in ``nuc``
 =======  ======================  ====  ======  ===================================================
 
-The reset values are those of releases 1.2 and 1.3. After ``rst_n`` alone, ``ring_rst_n``
-alone or both, ``UPDATE_RATE`` reads 0x08 and the core updates at 8/256 until
-another rate is written and transferred, since the core's own reset
-configuration and the ring node's staged register both hold 0x08.
+The reset values are those of releases 1.2 and 1.3. After a reset that
+includes ``ring_rst_n``, ``UPDATE_RATE`` reads 0x08 and the core updates at
+8/256 until another rate is written and transferred, since the core's own reset
+configuration and the ring node's staged register both hold 0x08. ``rst_n``
+alone keeps the ring registers, so a rate written earlier reads back, and the
+transfer after the release gives it to the core.
 
 The two parts
 ~~~~~~~~~~~~~
@@ -150,6 +158,10 @@ write 0x14                        BAD_ADDRESS, nothing changed     BAD_ADDRESS, 
                                   ``lb_offset``, motion macro
 ``test_bist_done`` rises after    143,472 ``clk`` edges            143,424 ``clk`` edges
 ================================  ===============================  ===============================
+
+Both counts start at the first edge at which ``test_bist_en`` is high, the
+engine is idle and ``s_axis_tready`` is low (:doc:`specification`, Memory
+BIST).
 
 A failing macro sets its own bit only. In ``nuc_compact`` a fault in bank *b*
 sets bit *b* of ``BIST_FAIL_L``, and bank 5 is the last bank.
@@ -180,6 +192,10 @@ holds them true, so test patterns for release 1.2 do not serve release 1.3.
 ready, bit 3 configuration transfer pending, bit 4 frame in progress, bit 5
 ``ERR_HEADER``, bit 6 ``ERR_LINE``, bit 7 ``ERR_STRAY``.
 
+Bit 3 is set by a commit, by a ring reset and while the core is in reset. It
+stays set until that set's transfer has landed in the core and the transfer
+handshake is idle again.
+
 The core's status (bits 4 to 7, the BIST result and the frame count) is copied
 to the ring domain by a free-running handshake, so it lags the core. A read
 shows a change of these fields only if the node takes its data at the fourth
@@ -187,6 +203,12 @@ shows a change of these fields only if the node takes its data at the fourth
 edge on (:doc:`specification`, Configuration). While the core is in reset
 these fields read 0 (``STATUS`` bits 4 to 7, ``BIST_FAIL_L``, ``BIST_FAIL_H``,
 ``BIST_STATUS`` and ``FRAME_COUNT``).
+
+Bit 4 rises when a header is accepted. A frame is completed when its flush
+ends, and there ``FRAME_COUNT`` counts it and bit 4 falls, which a read shows
+with this lag. ``BIST_STATUS`` bits 0 and 1 follow ``test_bist_done`` and
+``test_bist_fail`` with the same lag, so they read 0 once ``test_bist_en`` has
+fallen. The fail bits in ``BIST_FAIL_L`` and ``BIST_FAIL_H`` stay.
 
 Table access
 ~~~~~~~~~~~~
@@ -205,28 +227,36 @@ Races
 
 Where two requests meet on one register or resource, the outcome is:
 
-=======================================  ================================================
+=======================================  ==========================================================
 Case                                     Outcome
-=======================================  ================================================
+=======================================  ==========================================================
 table request while one is pending       REFUSED, nothing changed, the first completes
 ``TABLE_DATA`` read before prefetch      NOT_READY, data 0x00; retry
 table request during a frame             waits for the end of the frame and its flush
 header while a table operation runs      not accepted until the operation is done
 table request while the core is in       BUSY, not applied
-reset or ``test_bist_en`` is high
+reset
+table request while ``test_bist_en``     BUSY, not applied. The node sees the BIST with the
+is high                                  status lag (Registers), so a request whose status byte
+                                         is taken before the twelfth ``ring_clk`` edge after
+                                         ``test_bist_en`` rises or falls may be answered either
+                                         way. A request answered OK is carried out after the
+                                         BIST.
 commit during a transfer                 staged; a second transfer follows, and the core
                                          gets the last values written
 two commits before the next header       the core uses the last whole set transferred
                                          before the header
-configuration write during core reset    staged, BUSY; transferred after the release
+commit during core reset                 staged, BUSY; transferred after the release. A low
+                                         byte is staged and answered OK.
 ``rst_n`` during a table operation       ring side abandons it (pending clears); a write
                                          may or may not have reached the table
-``ring_rst_n`` during a table operation  the core finishes it; the answer is dropped
+``ring_rst_n`` during a table operation  the core finishes it, after the frame if the request
+                                         waits for one; the answer is dropped
 ``rst_n`` mid-frame                      output stops at once; the next frame restarts
                                          at a header after the first transfer lands
 ``ring_rst_n`` mid-frame                 frame continues; reset values apply from the
                                          header after their transfer
-=======================================  ================================================
+=======================================  ==========================================================
 
 Register reads never wait. A read of a configuration register returns the
 staged value, and a low byte reads back as written even before its high byte
@@ -238,6 +268,7 @@ stays set until the answer has crossed back, so a request sent a few
 ``ring_clk`` cycles after the answer landed can still be REFUSED.
 
 After ``ring_rst_n`` rises the node ignores the ring until its third
-``ring_clk`` edge, and a packet whose bytes straddle that moment is lost. A
-packet must start after a cycle with ``ring_in_valid`` low. After ``rst_n``
-rises the node answers BUSY for two to three more ``ring_clk`` cycles.
+``ring_clk`` edge, and a packet whose bytes straddle that moment is lost. The
+first packet after the release must start after a cycle with ``ring_in_valid``
+low. After ``rst_n`` rises the node answers BUSY for two to three more
+``ring_clk`` cycles.

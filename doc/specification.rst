@@ -206,7 +206,9 @@ offset hold, so their addresses never meet.
 After the last beat of line 191 the input is held off while the flush writes
 back line 191 (neighbours cut at the bottom edge). The engine is idle again
 282 cycles after the last beat was accepted (about 150 with two lanes), so
-the flush is a small part of the frame.
+the flush is a small part of the frame. A waiting header is accepted 284
+cycles after the last beat. In a frame with ``UPDATE_EN`` clear the flush has
+no write-back, and a waiting header is accepted 16 cycles after the last beat.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -230,8 +232,8 @@ their clocks run only:
   flush,
 - in the memory BIST, from the second edge of its last group through the edge
   after the first one at which ``test_bist_en`` is low, so from the 122,978th
-  edge after the first at which ``test_bist_en`` is high and the engine is
-  idle (122,930th in ``nuc_compact``),
+  edge after the first at which ``test_bist_en`` is high, the engine is idle
+  and ``s_axis_tready`` is low (122,930th in ``nuc_compact``),
 - through a core reset, until its release has passed the reset synchronizer.
 
 They are stopped between frames, during table operations and while the BIST
@@ -269,6 +271,20 @@ after it, within nine ``ring_clk`` and six ``clk`` cycles of the change. With
 ``clk`` at 103 MHz or faster that is no later than the eleventh ``ring_clk``
 edge, so every read whose data is taken at the twelfth edge after the change
 or a later one shows it.
+
+The configuration transfer runs the same four-phase round in the other
+direction, so its round also takes at most six ``ring_clk`` and six ``clk``
+cycles. A commit writes its value into the staged set at the edge that samples
+its status byte, and the pending bit is set at the next edge. The ring side
+captures the staged set at the edge at which it raises the request, and the
+core loads that set at the third ``clk`` edge after it. With the handshake
+idle, the transfer that carries the commit starts at the second ``ring_clk``
+edge after the commit's. In the worst case a transfer starts at the commit's
+own edge and captures the set as it was before the commit, and the next one
+starts when that round ends, within six ``ring_clk`` and six ``clk`` cycles.
+The core therefore holds the committed set within six ``ring_clk`` and nine
+``clk`` cycles of the edge that samples the commit's status byte (327 ns at
+103 MHz, 315 ns at 120 MHz), and every header accepted after that uses it.
 
 Table operations
 ~~~~~~~~~~~~~~~~
@@ -312,7 +328,8 @@ edges and applied as a synchronous clear.
    packet state and outputs;
  - leaves the core running on its active configuration; the core-side ends of
    the handshakes are cleared synchronously, and a table operation that has
-   started in the core finishes, with its answer dropped;
+   started in the core finishes, with its answer dropped, as does a request
+   that waits in the core for the end of a frame, after that frame;
  - starts a transfer of the reset values once released, which the core loads
    at its next header, so the engine again runs on what the ring reads back.
 
@@ -345,6 +362,7 @@ Input                                   Outcome
 pixel beat before any header            accepted and dropped, ``ERR_STRAY`` set
 ``tuser`` on a beat inside a frame      taken as a pixel beat, ``ERR_HEADER`` set
 ``tlast`` missing or misplaced          beat taken by position, ``ERR_LINE`` set
+``tlast`` on a header beat              flag ignored, no error bit set
 more than 192 lines                     extra beats dropped as strays
 ======================================  =========================================
 
@@ -365,23 +383,27 @@ Memory BIST
 ~~~~~~~~~~~
 
 While ``test_bist_en`` is high the input is held off and no table operation
-starts. The BIST starts when the engine is idle between frames and tests
-seven groups in turn: banks 0 and 1, 2 and 3, and so on to 10 and 11, then the
-three line-buffer macros with the motion macro. Each group runs March C-
-(w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with all-zero and all-one
-words through the macros' BIST ports. Each macro's read data is compared next
-to it and a mismatch sets that macro's sticky fail bit. Each macro takes its
-BIST enable (``A_BIST_EN``, and ``B_BIST_EN`` of a two-port macro) from a
-register beside it on the macro's own clock, so outside a core reset the
-enable changes only at an edge of that clock. It rises at the first edge of
-the macro's clock in its group and falls at an edge of it when the group or
-the BIST ends, so no macro is switched between its ports while its clock is
-stopped. ``test_bist_done`` rises when the last group is done, and
-``test_bist_fail`` rises with it if any fail bit is set. Neither is high
-before that cycle. Both stay until ``test_bist_en`` falls and are low from
-the second rising edge of ``clk`` after it. A fail bit stays readable on the ring until its group's turn in the
-next BIST, which clears it, or until ``rst_n``, which clears all of them. A
-ring reset alone leaves them. A BIST clears the motion count.
+starts. The BIST starts when the engine is idle between frames with
+``s_axis_tready`` low, since an edge with an open input slot can take a
+header. It tests seven groups in turn: banks 0 and 1, 2 and 3, and so on to 10
+and 11, then the three line-buffer macros with the motion macro. Each group
+runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
+all-zero and all-one words through the macros' BIST ports. Each macro's read
+data is compared next to it and a mismatch sets that macro's sticky fail bit.
+Each macro takes its BIST enable (``A_BIST_EN``, and ``B_BIST_EN`` of a
+two-port macro) from a register beside it on the macro's own clock, so outside
+a core reset the enable changes only at an edge of that clock. It rises at the
+first edge of the macro's clock in its group and falls at an edge of it when
+the group or the BIST ends, so no macro is switched between its ports while
+its clock is stopped. ``test_bist_done`` rises when the last group is done,
+and ``test_bist_fail`` rises with it if any fail bit is set. Neither is high
+before that cycle. Both stay until ``test_bist_en`` falls and are low from the
+second rising edge of ``clk`` after it. A fail bit stays readable on the ring
+until its group's turn in the next BIST, which clears it, or until ``rst_n``,
+which clears all of them. A ring reset alone leaves them. A BIST clears the
+motion count. A core reset stops a running BIST. With ``test_bist_en`` still
+high, the BIST starts again from the beginning once the release has passed the
+reset synchronizer, and ``test_bist_done`` rises a whole BIST later.
 
 The BIST issues one operation every other cycle, so a pair of banks draws
 the access power of one bank at full rate, which stays below the macro power
@@ -389,9 +411,9 @@ of a full-load frame with one lane. Each group takes 20,496 cycles: 8 to
 settle its clock gates (the fail bits of the group are cleared in the
 seventh), 10,240 operations over 20,480 cycles and 8 to drain the compare
 pipeline. ``test_bist_done`` therefore rises at the 143,472nd rising edge of
-``clk`` after the first edge at which ``test_bist_en`` is high and the
-engine is idle, so it is first high in the 143,473rd cycle counted from that
-edge. March C- ends by writing
+``clk`` after the first edge at which ``test_bist_en`` is high, the engine is
+idle and ``s_axis_tready`` is low, so it is first high in the 143,473rd cycle
+counted from that edge. March C- ends by writing
 and reading zeros, so after a passing BIST every offset of the table reads 0.
 
 Test mode
@@ -891,8 +913,8 @@ operation every other cycle and the 8 cycles at each end of a group are as in
 `Memory BIST`_. A bank group runs over 2,048 words and takes 8 + 40,960 + 8 =
 40,976 cycles. The small group is unchanged and takes 20,496 cycles.
 ``test_bist_done`` therefore rises at the 3 x 40,976 + 20,496 = 143,424th
-rising edge of ``clk`` after the first edge at which ``test_bist_en`` is high
-and the engine is idle.
+rising edge of ``clk`` after the first edge at which ``test_bist_en`` is high,
+the engine is idle and ``s_axis_tready`` is low.
 
 Fail bits keep their places in ``BIST_FAIL_H`` for the small macros (bits 4 to
 7 in both parts). ``BIST_FAIL_L`` bits 0 to 5 are banks 0 to 5, and bits 6 and
