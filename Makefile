@@ -74,7 +74,7 @@ FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 include tools/views.mk
 
 .PHONY: synth floorplan place cts grt route timing-eco finish gds layout-reports route-summary doc-picture image routed-image place-timing placed-def \
-	check-targets check-targets-fault early signoff extra-rules clean-flow
+	check-targets check-targets-fault constraint-check-fault early signoff extra-rules clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -164,9 +164,36 @@ $(FINAL_GDS): $(FINAL_DEF)
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 
-# Placement through the stock steps (global, repair, detailed), then every mode's constraints against it.
+# Placement through the stock steps (global, repair, detailed), then every mode's constraints against it. Each
+# mode's report is kept in CONSTRAINT_LOGS, and the check's own status decides.
+MODE_SDC_DIR = constraints
+CONSTRAINT_LOGS = $(FLOW_BUILD)/constraints
+
 place: $(LAYOUT_RESULTS)/3_place.odb
-	$(CONSTRAINT_CHECK)
+	mkdir -p $(CONSTRAINT_LOGS)
+	for mode in func bist shift; do \
+		$(call constraint_check,$$mode,$(MODE_SDC_DIR)/$$mode.sdc) > $(CONSTRAINT_LOGS)/$$mode.log 2>&1; \
+		status=$$?; \
+		sed -n '/^Constraint check/,$$p' $(CONSTRAINT_LOGS)/$$mode.log; \
+		test $$status -eq 0 && grep -q "^Constraint check, mode $$mode: clean$$" $(CONSTRAINT_LOGS)/$$mode.log \
+			|| { tail -5 $(CONSTRAINT_LOGS)/$$mode.log; echo "FAIL constraint check, mode $$mode: status $$status"; exit 1; }; \
+	done
+
+# The same checks, with a copy of the functional constraints that names test_scan_enable for test_scan_en, must fail
+# the placement step.
+CONSTRAINT_FAULT = $(FLOW_BUILD)/constraint_fault
+
+constraint-check-fault: $(LAYOUT_RESULTS)/3_place.odb
+	rm -rf $(CONSTRAINT_FAULT)
+	mkdir -p $(CONSTRAINT_FAULT)
+	cp constraints/bist.sdc constraints/shift.sdc $(CONSTRAINT_FAULT)
+	sed 's/get_ports test_scan_en\]/get_ports test_scan_enable]/' constraints/func.sdc > $(CONSTRAINT_FAULT)/func.sdc
+	! cmp -s constraints/func.sdc $(CONSTRAINT_FAULT)/func.sdc
+	$(MAKE) --no-print-directory place MODE_SDC_DIR=$(CONSTRAINT_FAULT) CONSTRAINT_LOGS=$(CONSTRAINT_FAULT)/logs \
+		> $(CONSTRAINT_FAULT)/place.log 2>&1; \
+		status=$$?; \
+		grep -E "test_scan_enable|^FAIL" $(CONSTRAINT_FAULT)/place.log | head -3; \
+		test $$status -ne 0 && grep -q "^FAIL constraint check, mode func" $(CONSTRAINT_FAULT)/place.log
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -453,7 +480,7 @@ SIGNOFF_LOGS = build/signoff_logs
 # after the other. The comparisons with older releases and the model concern nuc alone.
 PART_CHECKS = checks own-checks views extra-rules scan-check-fault scan-chains-fault clock-slew-fault sram-lead-fault \
 	buffer-targets-fault reset-check-fault clock-gating-fault power-fault power-groups-fault ir-drop-fault tm2-spacing-fault \
-	$(if $(filter nuc,$(PART)),model-check release-diff revision-diff,compact-targets-fault)
+	constraint-check-fault $(if $(filter nuc,$(PART)),model-check release-diff revision-diff macro-reset-fault,compact-targets-fault)
 TARGET_CHECKS = $(if $(filter nuc,$(PART)),buffer-targets,compact-targets)
 SIGNOFF_CONFIGS = $(DESIGN) $(if $(filter 120,$(GRADES)),$(DESIGN)_120)
 SIGNOFF_STATUS = $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
@@ -605,9 +632,33 @@ PLACED_NETLIST = $(CHECKS_BUILD)/$(DESIGN)_placed.v
 include tools/verify.mk
 
 .PHONY: checks equivalence equivalence-fault reset-check reset-check-fault scan-check scan-check-fault \
-	clock-gating clock-gating-fault clean-checks
+	clock-gating clock-gating-fault macro-reset macro-reset-final macro-reset-fault clean-checks
 
-checks: equivalence reset-check scan-check clock-gating
+checks: equivalence reset-check scan-check clock-gating macro-reset-final
+
+# MACRO INPUTS AND RESETS
+# No register with an asynchronous reset may reach a macro input through logic, clock buffers or clock gates alone,
+# so that a reset changes the macros' pins only at clock edges (specification, Resets).
+MACRO_RESET_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+macro-reset: $(PLACED_NETLIST) checks/macro_reset.py
+	python3 checks/macro_reset.py $< $(DESIGN) $(MACRO_RESET_LIBS)
+
+# The final netlist also holds the clock tree's SRAM gate copies.
+macro-reset-final: $(FINAL_NETLIST) checks/macro_reset.py
+	python3 checks/macro_reset.py $< $(DESIGN) $(MACRO_RESET_LIBS)
+
+# Release 1.5's RTL, whose bank tiles cleared their access registers asynchronously, must fail.
+RELEASE_1_5 = 2cd3c70
+
+macro-reset-fault: $(call revision_netlist,$(RELEASE_1_5)) checks/macro_reset.py
+	mkdir -p $(CHECKS_BUILD)
+	python3 checks/macro_reset.py $< $(DESIGN) $(MACRO_RESET_LIBS) > $(CHECKS_BUILD)/macro_reset_fault.log; \
+		status=$$?; \
+		grep "^FAIL" $(CHECKS_BUILD)/macro_reset_fault.log; \
+		test $$status -eq 1 && grep -q "^  g_bank\[0\]\.u_bank\.access_address\[\*\]: 10$$" \
+			$(CHECKS_BUILD)/macro_reset_fault.log
 
 clock-gating: $(PLACED_NETLIST)
 	python3 checks/clock_gating.py $<

@@ -307,8 +307,19 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
 Both are asynchronous and active low, and each flop takes only a reset
 synchronized to its own clock. Each reset's assertion acts at once in its own
-domain. Where it acts in the other domain, it is synchronized there on both
-edges and applied as a synchronous clear.
+domain, except at the macros. Where it acts in the other domain, it is
+synchronized there on both edges and applied as a synchronous clear.
+
+A macro's pins, its clock among them, change only at an edge of that clock,
+also when a reset asserts. The registers that drive a macro's pins have no
+reset. The enables of the gates on the macro clocks take the core reset
+through a second two-stage synchronizer, so that it asserts as well as
+releases at ``clk`` edges, and they keep every macro clock running from the
+fifth ``clk`` edge after ``rst_n`` falls at the latest. No request is made in
+reset, so each of these registers loads an idle access at that edge, well
+inside the minimum reset length. A core reset clears the bank request's
+selects and its read and write flags but not its address, data and mask, so a
+table write that the reset cuts reaches its bank whole or not at all.
 
 ``rst_n`` alone (core reset):
  - clears the pipeline, the output FIFO and every handshake end in the
@@ -391,11 +402,12 @@ runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
 all-zero and all-one words through the macros' BIST ports. Each macro's read
 data is compared next to it and a mismatch sets that macro's sticky fail bit.
 Each macro takes its BIST enable (``A_BIST_EN``, and ``B_BIST_EN`` of a
-two-port macro) from a register beside it on the macro's own clock, so outside
-a core reset the enable changes only at an edge of that clock. It rises at the
-first edge of the macro's clock in its group and falls at an edge of it when
-the group or the BIST ends, so no macro is switched between its ports while
-its clock is stopped. ``test_bist_done`` rises when the last group is done,
+two-port macro) from a register beside it on the macro's own clock, so the
+enable changes only at an edge of that clock, also in a core reset. It rises
+at the first edge of the macro's clock in its group and falls at an edge of it
+when the group or the BIST ends, so no macro is switched between its ports
+while its clock is stopped. The BIST port's memory, write and read enables are
+low whenever its BIST enable is low. ``test_bist_done`` rises when the last group is done,
 and ``test_bist_fail`` rises with it if any fail bit is set. Neither is high
 before that cycle. Both stay until ``test_bist_en`` falls and are low from the
 second rising edge of ``clk`` after it. A fail bit stays readable on the ring

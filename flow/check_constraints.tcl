@@ -6,7 +6,7 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(ODB_FILE)
 
 set mode $::env(MODE)
-tee -variable sdc_log [list read_sdc constraints/$mode.sdc]
+tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock}
 
 set faults {}

@@ -56,6 +56,8 @@ module nuc
 
   // CLOCKS AND RESETS
   logic core_rst_n;
+  logic gate_reset_stage;
+  logic gate_rst_n;
   logic ring_clock;
   logic ring_core_rst_n;
   logic clk_lanes;
@@ -159,6 +161,13 @@ module nuc
     .test_mode(test_mode),
     .reset_out_n(core_rst_n)
   );
+
+  // The gates of the macro clocks take the core reset with its assertion synchronized as well, so that a reset
+  // never changes a macro's clock between edges.
+  always_ff @(posedge clk) begin
+    gate_reset_stage <= core_rst_n;
+    gate_rst_n <= gate_reset_stage;
+  end
 
   nuc_clock_mux u_clock_mux_ring (
     .clock0(ring_clk),
@@ -309,6 +318,7 @@ module nuc
   ) u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .gate_rst_n(gate_rst_n),
     .test_scan_en(test_scan_en),
     .core_config_valid(core_config_valid),
     .frame_update_en(active_config.update_en),

@@ -107,25 +107,19 @@ module nuc_line_buffer
   end
 
   // PIXEL LINE MACROS
+  // The registers in front of the macros have no reset, so that their pins change only at clock edges, also
+  // when a reset asserts. This clock runs during the core reset, in which their inputs are idle.
   // Macro 0 holds even columns and macro 1 odd ones, one word {line y-2, line y-1} a column. With
   // two lanes each macro serves its own lane; with one, the column's parity picks the macro.
   // Each column is written three cycles after its read, so a read never meets a write of its address.
   for (genvar side = 0; side < 2; side++) begin : g_side
     localparam int LANE = (LANES == 2) ? side : 0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_enable[side] <= 1'b0;
-        write_enable[side] <= 1'b0;
-      end else begin
-        read_enable[side] <= pixel_valid & ((LANES == 2) | (pixel_column[0] == side[0]));
-        write_enable[side] <= valid_4 & (group_4.line != FLUSH_LINE) & ((LANES == 2) | (group_4.column[0] == side[0]));
-      end
-    end
-
     assign read_capture[side] = read_data[side];
 
     always_ff @(posedge clk) begin
+      read_enable[side] <= pixel_valid & ((LANES == 2) | (pixel_column[0] == side[0]));
+      write_enable[side] <= valid_4 & (group_4.line != FLUSH_LINE) & ((LANES == 2) | (group_4.column[0] == side[0]));
       read_address[side] <= {1'b0, pixel_column[7:1]};
       write_address[side] <= {1'b0, group_4.column[7:1]};
       write_data[side] <= {read_capture[side][15:0], group_4.pixel[LANE]};
@@ -178,15 +172,14 @@ module nuc_line_buffer
   // The 64-bit word goes in as two halves on consecutive cycles, into the half of the line's parity.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_write_enable <= 1'b0;
       offset_high_pending <= 1'b0;
     end else begin
-      offset_write_enable <= offset_valid | offset_high_pending;
       offset_high_pending <= offset_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    offset_write_enable <= offset_valid | offset_high_pending;
     offset_high_address <= {offset_line[0], offset_beat, 1'b1};
     offset_high_data <= offset_word[63:32];
     if (offset_valid) begin
@@ -199,15 +192,8 @@ module nuc_line_buffer
   end
 
   // OFFSET WORD READS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offset_read_enable <= 1'b0;
-    end else begin
-      offset_read_enable <= offset_read;
-    end
-  end
-
   always_ff @(posedge clk) begin
+    offset_read_enable <= offset_read;
     offset_read_port <= offset_read_address;
   end
 

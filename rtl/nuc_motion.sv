@@ -177,33 +177,34 @@ module nuc_motion
     end
   end
 
+  // The port registers have no reset, so that the macro's pins change only at clock edges, also when a reset
+  // asserts. This clock runs during the core reset, in which no access is requested.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_enable <= 1'b0;
-      port_write <= 1'b0;
-      port_address <= '0;
-      port_write_data <= '0;
       flags_row <= '0;
-    end else begin
-      port_enable <= mean_request | flag_request | flag_read_stage[0] | mean_read_stage[2] | (|flag_write_stage);
-      port_write <= mean_read_stage[2] | (|flag_write_stage);
-      if (mean_read_stage[2]) begin
-        port_address <= {mean_row, mean_block};
-        port_write_data <= mean;
-        flags_row[mean_block] <= moved;
-      end else if (flag_write_stage[0]) begin
-        port_address <= FLAG_BASE + (frame_parity ? FLAG_HALF : 10'd0) + {4'd0, mean_row, 1'b0};
-        port_write_data <= flags_row[15:0];
-      end else if (flag_write_stage[1]) begin
-        port_address <= port_address + 10'd1;
-        port_write_data <= flags_row[31:16];
-      end else if (mean_request) begin
-        port_address <= {line_sum_line[7:3], line_sum_block};
-      end else if (flag_request) begin
-        port_address <= FLAG_BASE + (frame_parity ? 10'd0 : FLAG_HALF) + {4'd0, flag_request_row, 1'b0};
-      end else if (flag_read_stage[0]) begin
-        port_address <= port_address + 10'd1;
-      end
+    end else if (mean_read_stage[2]) begin
+      flags_row[mean_block] <= moved;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_enable <= mean_request | flag_request | flag_read_stage[0] | mean_read_stage[2] | (|flag_write_stage);
+    port_write <= mean_read_stage[2] | (|flag_write_stage);
+    if (mean_read_stage[2]) begin
+      port_address <= {mean_row, mean_block};
+      port_write_data <= mean;
+    end else if (flag_write_stage[0]) begin
+      port_address <= FLAG_BASE + (frame_parity ? FLAG_HALF : 10'd0) + {4'd0, mean_row, 1'b0};
+      port_write_data <= flags_row[15:0];
+    end else if (flag_write_stage[1]) begin
+      port_address <= port_address + 10'd1;
+      port_write_data <= flags_row[31:16];
+    end else if (mean_request) begin
+      port_address <= {line_sum_line[7:3], line_sum_block};
+    end else if (flag_request) begin
+      port_address <= FLAG_BASE + (frame_parity ? 10'd0 : FLAG_HALF) + {4'd0, flag_request_row, 1'b0};
+    end else if (flag_read_stage[0]) begin
+      port_address <= port_address + 10'd1;
     end
   end
 

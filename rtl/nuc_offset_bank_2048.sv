@@ -44,26 +44,16 @@ module nuc_offset_bank_2048 #(
   );
 
   // ACCESS REGISTERS (edge 1)
-  always_ff @(posedge tile_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      access_enable <= 1'b0;
-      access_write <= 1'b0;
-    end else begin
-      access_enable <= request_select & (request_read | request_write);
-      access_write <= request_select & request_write;
-    end
-  end
-
-  always_ff @(posedge tile_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      access_address <= '0;
-      access_data <= '0;
-      access_mask <= '0;
-    end else if (request_select) begin
-      access_address <= request_address;
-      access_data <= request_data;
-      access_mask <= request_mask;
-    end
+  // No reset, so that the macro's pins change only at clock edges, also when a reset asserts. The tile's clock
+  // runs during the core reset, in which no request is selected, so these load an idle access. The address, data
+  // and mask load at every edge from request registers that no reset changes, so a request that a reset cuts
+  // reaches the macro whole or not at all.
+  always_ff @(posedge tile_clock) begin
+    access_enable <= request_select & (request_read | request_write);
+    access_write <= request_select & request_write;
+    access_address <= request_address;
+    access_data <= request_data;
+    access_mask <= request_mask;
   end
 
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_mask
@@ -97,5 +87,6 @@ module nuc_offset_bank_2048 #(
   assert property (@(posedge clk) disable iff (!rst_n) request_select && request_read |-> gate_enable);
   assert property (@(posedge clk) disable iff (!rst_n) access_enable |-> gate_enable);
   assert property (@(posedge clk) disable iff (!rst_n) !(request_select && request_read && request_write));
+  assert property (@(posedge clk) !rst_n |-> !request_select);
 
 endmodule

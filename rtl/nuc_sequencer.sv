@@ -10,6 +10,7 @@ module nuc_sequencer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    gate_rst_n,        // core reset, asserted and released at clock edges
   input  logic                    test_scan_en,
 
   // INPUT
@@ -502,14 +503,10 @@ module nuc_sequencer
     .gated_clk(request_clock)
   );
 
-  always_ff @(posedge request_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      request_table <= 1'b0;
-      request_bank <= '0;
-      request_address <= '0;
-      request_data <= '0;
-      request_mask <= '0;
-    end else if (send_any) begin
+  // No reset: a request that a core reset cuts keeps its address, data and mask, so a bank tile takes either the
+  // whole request or none of it.
+  always_ff @(posedge request_clock) begin
+    if (send_any) begin
       request_table <= next_table;
       request_bank <= next_bank;
       request_address <= next_address;
@@ -547,9 +544,10 @@ module nuc_sequencer
     end
   end
 
-  // Gates are open during reset, here and below, so that gated registers see clock edges while cleared.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Gates are open during reset, here and below, so that gated registers see clock edges while cleared. The gates
+  // of the macro clocks open at the clocked reset, so that their enables change only at clock edges.
+  always_ff @(posedge clk) begin
+    if (!gate_rst_n) begin
       bank_enable <= '1;
     end else begin
       bank_enable <= bank_wanted | request_select | previous_select;
@@ -569,12 +567,18 @@ module nuc_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lanes_enable <= 1'b1;
-      update_enable <= 1'b1;
-      motion_enable <= 1'b1;
     end else begin
       lanes_enable <= (state_next == STATE_ACTIVE)
                     | (state_next == STATE_FLUSH)
                     | (state_next == STATE_TABLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!gate_rst_n) begin
+      update_enable <= 1'b1;
+      motion_enable <= 1'b1;
+    end else begin
       update_enable <= update_wanted;
       motion_enable <= update_wanted;
     end

@@ -34,26 +34,26 @@ module nuc_sram_1p1024x16 (
   logic [GROUPS-1:0] group_mismatch;
 
   // BIST INPUT STAGE
+  // The registers in front of the macro have no reset, so that its pins change only at clock edges, also when a
+  // reset asserts. This clock runs during the core reset, in which the BIST inputs are idle. A group ends with
+  // idle drain cycles on a running clock, so the BIST port is off again before any functional access.
+  always_ff @(posedge clk) begin
+    test_enable <= bist_enable;
+    test_write <= bist_enable & bist_write;
+    test_read <= bist_enable & bist_read;
+    test_address <= bist_address;
+    test_data <= bist_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      test_enable <= 1'b0;
-      test_write <= 1'b0;
-      test_read <= 1'b0;
-      test_address <= '0;
-      test_data <= 1'b0;
       test_clear <= 1'b0;
     end else begin
-      test_enable <= bist_enable;
-      test_write <= bist_enable & bist_write;
-      test_read <= bist_enable & bist_read;
-      test_address <= bist_address;
-      test_data <= bist_data;
       test_clear <= bist_enable & bist_clear;
     end
   end
 
   // MACRO
-  // The BIST port is released as soon as the group ends, even if this clock is already gated off.
   RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(enable),
@@ -65,7 +65,7 @@ module nuc_sram_1p1024x16 (
     .A_DOUT(macro_read_data),
     .A_BM(write_mask),
     .A_BIST_CLK(clk),
-    .A_BIST_EN(test_enable & bist_enable),
+    .A_BIST_EN(test_enable),
     .A_BIST_MEN(test_write | test_read),
     .A_BIST_WEN(test_write),
     .A_BIST_REN(test_read),

@@ -38,27 +38,27 @@ module nuc_sram_2p256x32 (
   // The group's march covers 1024 addresses, and this macro takes part below 256 only.
   assign in_range = (bist_address[9:8] == 2'b00);
 
+  // The registers in front of the macro have no reset, so that its pins change only at clock edges, also when a
+  // reset asserts. This clock runs during the core reset, in which the BIST inputs are idle. A group ends with
+  // idle drain cycles on a running clock, so the BIST port is off again before any functional access.
+  always_ff @(posedge clk) begin
+    test_enable <= bist_enable;
+    test_write <= bist_enable & bist_write & in_range;
+    test_read <= bist_enable & bist_read & in_range;
+    test_address <= bist_address[7:0];
+    test_data <= bist_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      test_enable <= 1'b0;
-      test_write <= 1'b0;
-      test_read <= 1'b0;
-      test_address <= '0;
-      test_data <= 1'b0;
       test_clear <= 1'b0;
     end else begin
-      test_enable <= bist_enable;
-      test_write <= bist_enable & bist_write & in_range;
-      test_read <= bist_enable & bist_read & in_range;
-      test_address <= bist_address[7:0];
-      test_data <= bist_data;
       test_clear <= bist_enable & bist_clear;
     end
   end
 
   // MACRO
-  // Port A writes and port B reads, in BIST as in operation. The BIST ports are released as soon as the group
-  // ends, even if this clock is already gated off.
+  // Port A writes and port B reads, in BIST as in operation.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(write_enable),
@@ -70,7 +70,7 @@ module nuc_sram_2p256x32 (
     .A_DOUT(),
     .A_BM({WIDTH{1'b1}}),
     .A_BIST_CLK(clk),
-    .A_BIST_EN(test_enable & bist_enable),
+    .A_BIST_EN(test_enable),
     .A_BIST_MEN(test_write),
     .A_BIST_WEN(test_write),
     .A_BIST_REN(1'b0),
@@ -87,7 +87,7 @@ module nuc_sram_2p256x32 (
     .B_DOUT(macro_read_data),
     .B_BM({WIDTH{1'b0}}),
     .B_BIST_CLK(clk),
-    .B_BIST_EN(test_enable & bist_enable),
+    .B_BIST_EN(test_enable),
     .B_BIST_MEN(test_read),
     .B_BIST_WEN(1'b0),
     .B_BIST_REN(test_read),

@@ -20,6 +20,7 @@ package nuc_fault_pkg;
   bit update_clocked = 1'b0;
   bit bank_written = 1'b0;
   string bist_enable_stray = "";
+  string bist_port_stray = "";  // path of a macro whose BIST port was driven at an edge while its BIST enable was low
 
   function automatic bit path_has(string path, string part);
     for (int start = 0; start + part.len() <= path.len(); start++) begin
@@ -758,8 +759,8 @@ module nuc_tb;
   // pair, or the fill's bank and the next. The count starts once a release of rst_n has passed the reset
   // synchronizer, since the macros' state in reset is not specified.
   // The line buffers and the motion macro run only in a frame's update and flush windows and in the BIST's last
-  // group, and every macro's BIST enable changes only with an edge of its own clock. The last write into an
-  // offset bank is kept for the fill's end.
+  // group, and every macro's BIST enable changes only with an edge of its own clock. A BIST port whose enable is
+  // low has its memory, write and read enables low. The last write into an offset bank is kept for the fill's end.
   int cycles_after_reset = 0;
   longint last_bank_write = -1;
 
@@ -794,6 +795,10 @@ module nuc_tb;
       fail($sformatf("BIST enable of %s changes at edge %0d without an edge of the macro's own clock",
                      nuc_fault_pkg::bist_enable_stray, cycle));
     nuc_fault_pkg::bist_enable_stray = "";
+    if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::bist_port_stray != "")
+      fail($sformatf("BIST port of %s driven at edge %0d while its BIST enable is low", nuc_fault_pkg::bist_port_stray,
+                     cycle));
+    nuc_fault_pkg::bist_port_stray = "";
     if (nuc_fault_pkg::bank_written) last_bank_write = cycle;
     nuc_fault_pkg::bank_written = 1'b0;
   end
@@ -2736,6 +2741,15 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
 
+  string view_path;
+
+  initial view_path = $sformatf("%m");
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b0 && {A_BIST_MEN, A_BIST_WEN, A_BIST_REN} !== 3'b000)
+      nuc_fault_pkg::bist_port_stray = view_path;
+  end
+
 endmodule
 
 module RM_IHPSG13_1P_2048x64_c2_bm_bist (
@@ -2807,6 +2821,15 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
 
   always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
 
+  string view_path;
+
+  initial view_path = $sformatf("%m");
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b0 && {A_BIST_MEN, A_BIST_WEN, A_BIST_REN} !== 3'b000)
+      nuc_fault_pkg::bist_port_stray = view_path;
+  end
+
 endmodule
 
 module RM_IHPSG13_1P_1024x16_c2_bm_bist (
@@ -2870,6 +2893,15 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
   end
 
   always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
+
+  string view_path;
+
+  initial view_path = $sformatf("%m");
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b0 && {A_BIST_MEN, A_BIST_WEN, A_BIST_REN} !== 3'b000)
+      nuc_fault_pkg::bist_port_stray = view_path;
+  end
 
 endmodule
 
@@ -2978,5 +3010,19 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   end
 
   always @(A_BIST_EN or B_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
+
+  string view_path;
+
+  initial view_path = $sformatf("%m");
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b0 && {A_BIST_MEN, A_BIST_WEN, A_BIST_REN} !== 3'b000)
+      nuc_fault_pkg::bist_port_stray = view_path;
+  end
+
+  always @(posedge B_BIST_CLK) begin
+    if (B_BIST_EN === 1'b0 && {B_BIST_MEN, B_BIST_WEN, B_BIST_REN} !== 3'b000)
+      nuc_fault_pkg::bist_port_stray = view_path;
+  end
 
 endmodule
