@@ -75,10 +75,10 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
 # Any stage's database as DEF.
 STAGE_DEF = ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-CONSTRAINT_CHECK = for mode in func bist shift; do \
-	MODE=$$mode ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb \
+# constraint_check MODE SDC: one mode's constraints against the placed design. laypnr exits 1 on a fault.
+constraint_check = MODE=$(1) SDC_FILE=$(2) ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
-	$(LAYPNR) -exit flow/check_constraints.tcl | grep -A100 "^Constraint check" || exit 1; done
+	$(LAYPNR) -exit flow/check_constraints.tcl
 
 TIMING_SETUP = ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
