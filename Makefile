@@ -480,7 +480,7 @@ SIGNOFF_LOGS = build/signoff_logs
 # after the other. The comparisons with older releases and the model concern nuc alone.
 PART_CHECKS = checks own-checks views extra-rules scan-check-fault scan-chains-fault clock-slew-fault sram-lead-fault \
 	buffer-targets-fault reset-check-fault clock-gating-fault power-fault power-groups-fault ir-drop-fault tm2-spacing-fault \
-	constraint-check-fault $(if $(filter nuc,$(PART)),model-check release-diff revision-diff macro-reset-fault,compact-targets-fault)
+	constraint-check-fault $(if $(filter nuc,$(PART)),model-check release-diff revision-diff current-diff macro-reset-fault,compact-targets-fault)
 TARGET_CHECKS = $(if $(filter nuc,$(PART)),buffer-targets,compact-targets)
 SIGNOFF_CONFIGS = $(DESIGN) $(if $(filter 120,$(GRADES)),$(DESIGN)_120)
 SIGNOFF_STATUS = $(FLOW_BUILD)/own_checks.status $(FLOW_BUILD)/target_checks.status \
@@ -547,24 +547,27 @@ clean-flow:
 # ==============================================================================
 
 # Release 1.2 changed the function on release 1.1's masks, and commit 8c1de00 carried that change into the
-# sources. Release 1.3 then clocks the motion unit's block sums through a gate of their own. Each pair of
-# sources, older ones taken from their commits, is synthesized as the current RTL is and compared register by
-# register, and must differ exactly at its list: release-diff from release 1.1 to the folded sources,
-# revision-diff from those to the current RTL.
+# sources. Release 1.3 then clocks the motion unit's block sums through a gate of their own, and its RTL stands
+# through release 1.5. Release 1.6 keeps the macros' pins still through a reset. Each pair of sources, older ones
+# taken from their commits, is synthesized as the current RTL is and compared register by register, and must
+# differ exactly at its list: release-diff from release 1.1 to the folded sources, revision-diff from those to
+# release 1.5, current-diff from release 1.5 to the current RTL.
 RELEASE_1_1 = 66bae5f
 FOLDED_SOURCES = 8c1de00
+RELEASE_1_5 = 2cd3c70
 REVISIONS_BUILD = build/revisions
 DIFF_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 revision_netlist = $(REVISIONS_BUILD)/$(1)/flow/synth/$(DESIGN).v
 
-.PHONY: release-diff release-diff-fault revision-diff
+.PHONY: release-diff release-diff-fault revision-diff current-diff
 
 .PRECIOUS: $(REVISIONS_BUILD)/%/src/design.json $(REVISIONS_BUILD)/%/flow/synth/$(DESIGN).v
 
 $(REVISIONS_BUILD)/%/src/design.json:
 	rm -rf $(REVISIONS_BUILD)/$*/src
 	mkdir -p $(REVISIONS_BUILD)/$*/src
-	git archive $* design.json rtl | tar -x -C $(REVISIONS_BUILD)/$*/src
+	git archive -o $(REVISIONS_BUILD)/$*/src.tar $* design.json rtl
+	tar -x -f $(REVISIONS_BUILD)/$*/src.tar -C $(REVISIONS_BUILD)/$*/src
 
 ifeq ($(filter $(REVISIONS_BUILD)/%,$(FLOW_BUILD)),)
 $(REVISIONS_BUILD)/%/flow/synth/$(DESIGN).v: $(REVISIONS_BUILD)/%/src/design.json tools/synth.tcl $(wildcard constraints/*.sdc)
@@ -577,16 +580,24 @@ release-diff: $(REVISIONS_BUILD)/release_1_2.txt
 
 revision-diff: $(REVISIONS_BUILD)/release_1_3.txt
 
+current-diff: $(REVISIONS_BUILD)/release_1_6.txt
+
 $(REVISIONS_BUILD)/release_1_2.txt: $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netlist,$(FOLDED_SOURCES)) \
 		checks/logic_diff.py checks/release_1_2_difference.txt
 	python3 checks/logic_diff.py $(call revision_netlist,$(RELEASE_1_1)) $(call revision_netlist,$(FOLDED_SOURCES)) \
 		$(DIFF_LIB) --work $(REVISIONS_BUILD)/release_1_2 --report $@.part --expect checks/release_1_2_difference.txt
 	mv $@.part $@
 
-$(REVISIONS_BUILD)/release_1_3.txt: $(call revision_netlist,$(FOLDED_SOURCES)) $(SYNTH_NETLIST) \
+$(REVISIONS_BUILD)/release_1_3.txt: $(call revision_netlist,$(FOLDED_SOURCES)) $(call revision_netlist,$(RELEASE_1_5)) \
 		checks/logic_diff.py checks/release_1_3_difference.txt
-	python3 checks/logic_diff.py $(call revision_netlist,$(FOLDED_SOURCES)) $(SYNTH_NETLIST) \
+	python3 checks/logic_diff.py $(call revision_netlist,$(FOLDED_SOURCES)) $(call revision_netlist,$(RELEASE_1_5)) \
 		$(DIFF_LIB) --work $(REVISIONS_BUILD)/release_1_3 --report $@.part --expect checks/release_1_3_difference.txt
+	mv $@.part $@
+
+$(REVISIONS_BUILD)/release_1_6.txt: $(call revision_netlist,$(RELEASE_1_5)) $(SYNTH_NETLIST) \
+		checks/logic_diff.py checks/release_1_6_difference.txt
+	python3 checks/logic_diff.py $(call revision_netlist,$(RELEASE_1_5)) $(SYNTH_NETLIST) \
+		$(DIFF_LIB) --work $(REVISIONS_BUILD)/release_1_6 --report $@.part --expect checks/release_1_6_difference.txt
 	mv $@.part $@
 
 # The first comparison with a copy of the folded netlist whose first nand2 is a nor2 must fail.
@@ -650,8 +661,6 @@ macro-reset-final: $(FINAL_NETLIST) checks/macro_reset.py
 	python3 checks/macro_reset.py $< $(DESIGN) $(MACRO_RESET_LIBS)
 
 # Release 1.5's RTL, whose bank tiles cleared their access registers asynchronously, must fail.
-RELEASE_1_5 = 2cd3c70
-
 macro-reset-fault: $(call revision_netlist,$(RELEASE_1_5)) checks/macro_reset.py
 	mkdir -p $(CHECKS_BUILD)
 	python3 checks/macro_reset.py $< $(DESIGN) $(MACRO_RESET_LIBS) > $(CHECKS_BUILD)/macro_reset_fault.log; \

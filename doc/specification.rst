@@ -237,7 +237,8 @@ their clocks run only:
 - through a core reset, until its release has passed the reset synchronizer.
 
 They are stopped between frames, during table operations and while the BIST
-tests the offset banks.
+tests the offset banks. Their ports are read or written only in a frame with
+``UPDATE_EN`` set, through its flush, and by the BIST.
 
 Configuration
 -------------

@@ -20,6 +20,7 @@ package nuc_fault_pkg;
   bit update_clocked = 1'b0;
   bit bank_written = 1'b0;
   string bist_enable_stray = "";
+  bit update_accessed = 1'b0;  // a functional access of a line buffer or the motion macro at a clock edge
   string bist_port_stray = "";  // path of a macro whose BIST port was driven at an edge while its BIST enable was low
 
   function automatic bit path_has(string path, string part);
@@ -617,6 +618,10 @@ module nuc_tb;
     update_window_last.push_back(last);
   endfunction
 
+  // Edges at which they may be read or written: a frame's update and flush, the BIST, and a reset
+  longint access_window_first [$];
+  longint access_window_last [$];
+
   function automatic void take_input_beat();
     longint accept;
     accept = cycle + 1;
@@ -659,6 +664,8 @@ module nuc_tb;
         in_frame = 0;
         if (current_frame.frame_config.update_en) begin
           add_update_window(update_open_from, accept + UPDATE_FLUSH_LAST);
+          access_window_first.push_back(update_open_from);
+          access_window_last.push_back(accept + UPDATE_FLUSH_LAST);
           update_open_from = -1;
         end else begin
           add_update_window(accept + UPDATE_OFF_FLUSH_FIRST, accept + UPDATE_OFF_FLUSH_LAST);
@@ -759,8 +766,8 @@ module nuc_tb;
   // pair, or the fill's bank and the next. The count starts once a release of rst_n has passed the reset
   // synchronizer, since the macros' state in reset is not specified.
   // The line buffers and the motion macro run only in a frame's update and flush windows and in the BIST's last
-  // group, and every macro's BIST enable changes only with an edge of its own clock. A BIST port whose enable is
-  // low has its memory, write and read enables low. The last write into an offset bank is kept for the fill's end.
+  // group, and are read or written only in a frame's update and flush. Every macro's BIST enable changes only with
+  // an edge of its own clock, and a BIST port whose enable is low has its memory, write and read enables low. The last write into an offset bank is kept for the fill's end.
   int cycles_after_reset = 0;
   longint last_bank_write = -1;
 
@@ -770,6 +777,16 @@ module nuc_tb;
       return 1;
     foreach (update_window_first[position]) begin
       if (edge_index >= update_window_first[position] && edge_index <= update_window_last[position]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit update_access_allowed(longint edge_index);
+    if (update_open_from >= 0 && edge_index >= update_open_from) return 1;
+    if (update_bist_first >= 0 && edge_index >= update_bist_first && (update_bist_last < 0 || edge_index <= update_bist_last))
+      return 1;
+    foreach (access_window_first[position]) begin
+      if (edge_index >= access_window_first[position] && edge_index <= access_window_last[position]) return 1;
     end
     return 0;
   endfunction
@@ -787,9 +804,17 @@ module nuc_tb;
       fail($sformatf("line buffers or motion macro clocked at edge %0d, outside a frame's update and flush and the BIST's last group",
                      cycle));
     nuc_fault_pkg::update_clocked = 1'b0;
+    if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::update_accessed && !update_access_allowed(cycle))
+      fail($sformatf("line buffers or motion macro accessed at edge %0d, outside a frame's update and flush and the BIST",
+                     cycle));
+    nuc_fault_pkg::update_accessed = 1'b0;
     while (update_window_last.size() > 0 && update_window_last[0] < cycle - 100000) begin
       void'(update_window_first.pop_front());
       void'(update_window_last.pop_front());
+    end
+    while (access_window_last.size() > 0 && access_window_last[0] < cycle - 100000) begin
+      void'(access_window_first.pop_front());
+      void'(access_window_last.pop_front());
     end
     if (monitors_on && cycles_after_reset >= 16 && nuc_fault_pkg::bist_enable_stray != "")
       fail($sformatf("BIST enable of %s changes at edge %0d without an edge of the macro's own clock",
@@ -2890,6 +2915,7 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     nuc_fault_pkg::update_clocked = 1'b1;
     clock_time = $realtime;
+    if (A_BIST_EN !== 1'b1 && A_MEN !== 1'b0) nuc_fault_pkg::update_accessed = 1'b1;
   end
 
   always @(A_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
@@ -3007,6 +3033,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   always @(posedge A_CLK or posedge A_BIST_CLK or posedge B_CLK or posedge B_BIST_CLK) begin
     nuc_fault_pkg::update_clocked = 1'b1;
     clock_time = $realtime;
+    if ((A_BIST_EN !== 1'b1 && A_MEN !== 1'b0) || (B_BIST_EN !== 1'b1 && B_MEN !== 1'b0))
+      nuc_fault_pkg::update_accessed = 1'b1;
   end
 
   always @(A_BIST_EN or B_BIST_EN) if ($realtime != clock_time) nuc_fault_pkg::bist_enable_stray = $sformatf("%m");
