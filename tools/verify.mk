@@ -75,28 +75,31 @@ equivalence-fault: $(EQUIVALENCE_INPUTS)
 		test $$status -eq 1
 
 # RELEASE 1.4
-# At its default parameters nuc must stay equal to release 1.4's RTL. Both sides are synthesized with every
-# register kept by name and polarity and with the values that the language leaves open fixed as read, so that
+# At its default parameters nuc in release 1.5's parameterized sources must equal release 1.4's RTL. Release 1.6
+# changed the function on purpose, and current-diff holds that change to its list. Both sides are synthesized with
+# every register kept by name and polarity and with the values that the language leaves open fixed as read, so that
 # the two texts agree there. eqcheck takes no word-level candidate, so release 1.4 as read (its words, with
-# the flip-flops of its netlist) is proved against the netlist of the current sources register by register,
-# and that netlist against the current RTL as the netlist check does, in every mode, since it has no scan to hold
+# the flip-flops of its netlist) is proved against the netlist of release 1.5's sources register by register,
+# and that netlist against those sources as the netlist check does, in every mode, since it has no scan to hold
 # off. Only exit 0 of both passes.
 RELEASE_1_4 = 3e6a420
 RELEASE_EQUIVALENCE = build/rtl_equivalence
 RELEASE_SOURCES = $(RELEASE_EQUIVALENCE)/release
+RELEASE_CANDIDATE = $(RELEASE_EQUIVALENCE)/candidate
 RELEASE_PROOF = $(RELEASE_EQUIVALENCE)/proof
 RELEASE_NETLIST_PROOF = $(RELEASE_EQUIVALENCE)/netlist
 RELEASE_FAULT = $(RELEASE_EQUIVALENCE)/fault
 
-NUC_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RELEASE_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 RELEASE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(RELEASE_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 RELEASE_JOB_LIBS = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(RELEASE_LIBS)))]
 
-# The sources of release 1.4 as its design.json lists them, read when the recipe runs.
-RELEASE_FILES = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-	$(RELEASE_SOURCES)/src/design.json $(RELEASE_SOURCES)/src)
+# The sources of release 1.4 and of release 1.5 as their design.json lists them, read when the recipe runs.
+sources_of = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	$(1)/src/design.json $(1)/src)
+RELEASE_FILES = $(call sources_of,$(RELEASE_SOURCES))
+CANDIDATE_FILES = $(call sources_of,$(RELEASE_CANDIDATE))
 
 # $(1) is the prefix of the netlist, words, stages and log, $(2) the sources.
 release_synthesis = $(GATESYN) -e "set_thread_count $(NUM_CORES)" "read_liberty $(RELEASE_LIBS)" \
@@ -112,26 +115,31 @@ release_job = sed -e "s|@LIBERTY_FILES@|$(RELEASE_JOB_LIBS)|" -e "s|@THREADS@|$(
 .PHONY: release-equivalence release-equivalence-fault release-reference
 
 release-reference:
-	@git cat-file -e $(RELEASE_1_4)^{commit} 2> /dev/null || { \
-		echo "release 1.4 (commit $(RELEASE_1_4)) is not in this checkout's history: fetch it or clone in full"; exit 1; }
-	rm -rf $(RELEASE_SOURCES)
-	mkdir -p $(RELEASE_SOURCES)/src
-	git archive $(RELEASE_1_4) design.json rtl | tar -x -C $(RELEASE_SOURCES)/src
+	@for commit in $(RELEASE_1_4) $(RELEASE_1_5); do \
+		git cat-file -e $$commit^{commit} 2> /dev/null || { \
+			echo "commit $$commit is not in this checkout's history: fetch it or clone in full"; exit 1; }; \
+	done
+	rm -rf $(RELEASE_SOURCES) $(RELEASE_CANDIDATE)
+	mkdir -p $(RELEASE_SOURCES)/src $(RELEASE_CANDIDATE)/src
+	git archive -o $(RELEASE_SOURCES)/src.tar $(RELEASE_1_4) design.json rtl
+	tar -x -f $(RELEASE_SOURCES)/src.tar -C $(RELEASE_SOURCES)/src
+	git archive -o $(RELEASE_CANDIDATE)/src.tar $(RELEASE_1_5) design.json rtl
+	tar -x -f $(RELEASE_CANDIDATE)/src.tar -C $(RELEASE_CANDIDATE)/src
 	$(call release_synthesis,$(RELEASE_SOURCES)/release,$(RELEASE_FILES))
 
 release-equivalence: release-reference
 	rm -rf $(RELEASE_PROOF) $(RELEASE_NETLIST_PROOF)
 	mkdir -p $(RELEASE_PROOF)/in $(RELEASE_NETLIST_PROOF)/in
 	cp $(RELEASE_SOURCES)/release_words.v $(RELEASE_PROOF)/in
-	$(call release_synthesis,$(RELEASE_PROOF)/in/candidate,$(NUC_FILES))
+	$(call release_synthesis,$(RELEASE_PROOF)/in/candidate,$(CANDIDATE_FILES))
 	$(call release_job,$(RELEASE_PROOF))
 	(cd "$$(realpath $(RELEASE_PROOF))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
 		status=$$?; \
 		grep -h "Verdict" $(RELEASE_PROOF)/eqcheck.out || tail -5 $(RELEASE_PROOF)/eqcheck.out; \
-		echo "release 1.4 against the current sources: exit $$status"; \
+		echo "release 1.4 against release 1.5's sources: exit $$status"; \
 		test $$status -eq 0
 	$(GATESYN) ref --threads $(NUM_CORES) --top nuc $(addprefix --lib ,$(RELEASE_LIBS)) \
-		--findings $(RELEASE_NETLIST_PROOF)/reference.findings -o $(RELEASE_NETLIST_PROOF)/in/ref.v $(NUC_FILES) \
+		--findings $(RELEASE_NETLIST_PROOF)/reference.findings -o $(RELEASE_NETLIST_PROOF)/in/ref.v $(CANDIDATE_FILES) \
 		> $(RELEASE_NETLIST_PROOF)/reference.log 2>&1 || (tail -20 $(RELEASE_NETLIST_PROOF)/reference.log; exit 1)
 	cp $(RELEASE_PROOF)/in/candidate_net.v $(RELEASE_NETLIST_PROOF)/in/net.v
 	sed -e "s|@LIBERTY_FILES@|$(RELEASE_JOB_LIBS)|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@TOP@|nuc|" -e "/^constants:/d" \
@@ -139,18 +147,19 @@ release-equivalence: release-reference
 	(cd "$$(realpath $(RELEASE_NETLIST_PROOF))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
 		status=$$?; \
 		grep -h "Verdict" $(RELEASE_NETLIST_PROOF)/eqcheck.out || tail -5 $(RELEASE_NETLIST_PROOF)/eqcheck.out; \
-		echo "current sources against their netlist: exit $$status"; \
+		echo "release 1.5's sources against their netlist: exit $$status"; \
 		test $$status -eq 0
 
-# The same proof on a copy of the sources whose ring node answers another block identifier must end with exit 1.
+# The same proof on a copy of release 1.5's sources whose ring node answers another block identifier must end with
+# exit 1.
 release-equivalence-fault: release-reference
 	rm -rf $(RELEASE_FAULT)
-	mkdir -p $(RELEASE_FAULT)/src $(RELEASE_FAULT)/in
-	cp --parents $(NUC_FILES) $(RELEASE_FAULT)/src
-	sed "s/BLOCK_ID = 8'h4E;/BLOCK_ID = 8'h4F;/" rtl/nuc_ring_node.sv > $(RELEASE_FAULT)/src/rtl/nuc_ring_node.sv
-	! cmp -s rtl/nuc_ring_node.sv $(RELEASE_FAULT)/src/rtl/nuc_ring_node.sv || (echo "fault not planted"; exit 1)
+	mkdir -p $(RELEASE_FAULT)/in
+	cp -r $(RELEASE_CANDIDATE)/src $(RELEASE_FAULT)/src
+	sed "s/BLOCK_ID = 8'h4E;/BLOCK_ID = 8'h4F;/" $(RELEASE_CANDIDATE)/src/rtl/nuc_ring_node.sv > $(RELEASE_FAULT)/src/rtl/nuc_ring_node.sv
+	! cmp -s $(RELEASE_CANDIDATE)/src/rtl/nuc_ring_node.sv $(RELEASE_FAULT)/src/rtl/nuc_ring_node.sv || (echo "fault not planted"; exit 1)
 	cp $(RELEASE_SOURCES)/release_words.v $(RELEASE_FAULT)/in
-	$(call release_synthesis,$(RELEASE_FAULT)/in/candidate,$(addprefix $(RELEASE_FAULT)/src/,$(NUC_FILES)))
+	$(call release_synthesis,$(RELEASE_FAULT)/in/candidate,$(call sources_of,$(RELEASE_FAULT)))
 	$(call release_job,$(RELEASE_FAULT))
 	(cd "$$(realpath $(RELEASE_FAULT))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
 		status=$$?; \

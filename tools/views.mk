@@ -150,9 +150,10 @@ $(VIEWS_WORK)/$(DESIGN)_%_model.sdc: $(VIEWS_BUILD)/$(DESIGN)_%.sdc
 # The shift constraints of the grades differ in the reset bound alone, one core period, which never applies while
 # shift holds both resets by case analysis. The shared models wait for this comparison, which fails on any other
 # difference.
-# view_grade_difference BASE OTHER: the differing lines, and a failure unless each is the reset bound's value.
-view_grade_difference = test -s $(1) && test -s $(2) && diff $(1) $(2) | grep "^[<>]" \
-	| awk '{ print } !/get_ports \{rst_n\}\]\] [0-9.]+$$/ { other++ } END { exit (other > 0) }'
+# view_grade_difference BASE OTHER: the differing lines, and a failure unless each is the reset bound's value. A
+# diff that cannot compare the two prints a line that fails too.
+view_grade_difference = test -s $(1) && test -s $(2) && { diff $(1) $(2); test $$? -le 1 || echo "diff failed"; } \
+	| grep "^[<>]\|^diff failed" | awk '{ print } !/get_ports \{rst_n\}\]\] [0-9.]+$$/ { other++ } END { exit (other > 0) }'
 
 $(VIEWS_WORK)/$(DESIGN)_%_grades.txt: $(foreach grade,$(GRADES),$(call view_sdc,$(grade),%))
 	rm -f $@ $@.part
