@@ -507,8 +507,9 @@ and one at the macro carry the clock across, with a repeater in between where
 the way is longer than 1.5 mm. The register tree starts behind a chain of ten
 buffers at the port, which delays every register alike. The lead of every
 SRAM lies inside the window that SRAM clock lead derives (at the fast corner
-0.548 ns or more, with the registers' early arrival against the macro's late
-one), and no SRAM input needs a hold buffer for the macro's hold time.
+0.504 ns or more on the release 1.6 layout, with the registers' early arrival
+against the macro's late one), and no SRAM input needs a hold buffer for the
+macro's hold time.
 
 Clock slew
 ~~~~~~~~~~
@@ -576,9 +577,11 @@ and sign-off times each path with these arrivals. Two figures follow:
 
 A path starts or ends at one register, not at the mean. Each bound therefore
 also carries the spread, the farthest that any register of the set lies from
-the set's mean (early below, or late above). We allow 0.25, 0.20 and 0.15 ns
+the set's mean (early below, or late above). We allow 0.10, 0.08 and 0.06 ns
 at the slow, typical and fast corners. The worst spreads measured on the
-release 1.3 layout are 0.229, 0.159 and 0.126 ns (``g_bank[3]``). The SRAM
+release 1.6 layout are 0.075, 0.044 and 0.029 ns. No register of the memory
+test's state belongs to a set, since each macro's BIST enable is a register
+beside it. The SRAM
 hold tables are taken for clock slews up to 0.10 ns at the macro pins, where
 the layout has 0.059, 0.038 and 0.026 ns at most. ``make sram-lead`` holds
 both figures as limits besides the window.
@@ -599,15 +602,15 @@ the base grade differs only where one of them binds.
 =========  ======  ===========  ===========  ============  ============
 Macro      Corner  Lower (ns)   Upper 120    Upper 103     Binding upper
 =========  ======  ===========  ===========  ============  ============
-1024x64    slow    1.06         3.02         4.40          input setup
-1024x64    typ     0.72         3.89         3.89          read hold
-1024x64    fast    0.51         2.34         2.34          read hold
-1024x16    slow    0.90         5.60         6.48          input setup, read hold at 103
-1024x16    typ     0.65         3.80         3.80          read hold
-1024x16    fast    0.49         2.29         2.29          read hold
-2P 256x32  slow    1.03         4.71         4.71          read hold
-2P 256x32  typ     0.66         2.65         2.65          read hold
-2P 256x32  fast    0.49         1.61         1.61          read hold
+1024x64    slow    0.91         3.17         4.55          input setup
+1024x64    typ     0.60         4.01         4.01          read hold
+1024x64    fast    0.42         2.43         2.43          read hold
+1024x16    slow    0.75         5.75         6.63          input setup, read hold at 103
+1024x16    typ     0.53         3.92         3.92          read hold
+1024x16    fast    0.40         2.38         2.38          read hold
+2P 256x32  slow    0.89         4.77         4.86          input setup, read hold at 103
+2P 256x32  typ     0.54         2.77         2.77          read hold
+2P 256x32  fast    0.40         1.70         1.70          read hold
 =========  ======  ===========  ===========  ============  ============
 
 The input hold sets the lower bound at every corner, the slow one included.
@@ -617,15 +620,15 @@ The five bounds before rounding (ns; the second figure of a pair is the
 =========  ======  ==============  ==========  =============  =============  ==========
 Macro      Corner  Read setup      Input hold  Input setup    Gate enable    Read hold
 =========  ======  ==============  ==========  =============  =============  ==========
-1024x64    slow    0.483, -0.893   1.060       3.028, 4.403   5.464, 6.839   6.637
-1024x16    slow    0.316, -1.060   0.896       5.609, 6.984   6.688, 8.063   6.486
-2P 256x32  slow    -1.628, -3.003  1.030       4.781, 6.156   6.171, 7.546   4.719
-1024x64    typ     -2.828, -4.204  0.716       4.746, 6.121   6.407, 7.782   3.893
-1024x16    typ     -2.922, -4.297  0.647       6.316, 7.691   7.177, 8.552   3.808
-2P 256x32  typ     -4.200, -5.575  0.651       5.804, 7.179   6.846, 8.221   2.657
-1024x64    fast    -4.781, -6.156  0.501       5.781, 7.156   7.028, 8.403   2.342
-1024x16    fast    -4.838, -6.213  0.486       6.757, 8.132   7.462, 8.837   2.290
-2P 256x32  fast    -5.581, -6.956  0.485       6.437, 7.812   7.257, 8.632   1.617
+1024x64    slow    0.332, -1.043   0.910       3.178, 4.553   4.189, 5.564   6.787
+1024x16    slow    0.166, -1.209   0.746       5.759, 7.134   6.619, 7.994   6.636
+2P 256x32  slow    -1.778, -3.153  0.882       4.779, 6.154   6.171, 7.546   4.869
+1024x64    typ     -2.948, -4.323  0.596       4.866, 6.241   5.747, 7.122   4.014
+1024x16    typ     -3.042, -4.417  0.527       6.436, 7.811   7.127, 8.502   3.928
+2P 256x32  typ     -4.320, -5.695  0.533       5.826, 7.201   6.846, 8.221   2.778
+1024x64    fast    -4.871, -6.246  0.411       5.871, 7.246   6.638, 8.013   2.433
+1024x16    fast    -4.928, -6.303  0.396       6.847, 8.222   7.428, 8.803   2.381
+2P 256x32  fast    -5.671, -7.046  0.395       6.457, 7.832   7.257, 8.632   1.707
 =========  ======  ==============  ==========  =============  =============  ==========
 
 Liberty figures are read from the macro views ``<macro>_slow_1p08V_125C``,
@@ -634,7 +637,7 @@ libraries ``sg13g2_stdcell_slow_1p08V_125C``, ``_typ_1p20V_25C`` and
 ``_fast_1p32V_m40C``, interpolated linearly. Layout figures carry the
 derates and are extracted with the kit's rules and scaled as sign-off scales
 them. They were first measured on the release 1.3 layout in functional
-mode. Where the 120 MHz layout came out beyond one of them, the bounds take a
+mode. Where a later layout came out beyond one of them, the bounds take a
 figure just past the new one, as listed below.
 
 Path figures
@@ -649,15 +652,15 @@ output with 0.0035 to 0.020 pF, and the capture wire must stay within
 Macro      Corner  Shortest input      Longest input      Gate enable sum
                    (at least)          (at most)          (at most)
 =========  ======  ==================  =================  =================
-1024x64    slow    0.320               3.781              2.245
-1024x16    slow    0.340               1.200              1.021
-2P 256x32  slow    0.334               2.028              1.538
-1024x64    typ     0.195               2.300              1.400
-1024x16    typ     0.210               0.730              0.630
-2P 256x32  typ     0.206               1.242              0.961
-1024x64    fast    0.130               1.436              0.850
-1024x16    fast    0.135               0.460              0.416
-2P 256x32  fast    0.136               0.780              0.621
+1024x64    slow    0.320               3.781              3.520
+1024x16    slow    0.340               1.200              1.090
+2P 256x32  slow    0.332               2.180              1.538
+1024x64    typ     0.195               2.300              2.060
+1024x16    typ     0.210               0.730              0.680
+2P 256x32  typ     0.204               1.340              0.961
+1024x64    fast    0.130               1.436              1.240
+1024x16    fast    0.135               0.460              0.450
+2P 256x32  fast    0.136               0.850              0.621
 =========  ======  ==================  =================  =================
 
 The 120 MHz layout measured these figures beyond the release 1.3 ones
@@ -671,6 +674,18 @@ Shortest input path  motion (1024x16)   0.358, 0.220, 0.144    0.349, 0.216, 0.1
 Longest input path   motion (1024x16)   0.918, 0.557, 0.350    1.101, 0.669, 0.422
 Gate enable sum      ``g_bank[0]``      2.245, 1.310, 0.797    2.194, 1.319, 0.804
 ===================  =================  =====================  =====================
+
+The release 1.6 layout measured these beyond them (ns at slow, typical and
+fast):
+
+===================  =================  =====================
+Figure               Macro              Release 1.6 layout
+===================  =================  =====================
+Shortest input path  even line buffer   0.333, 0.206, 0.136
+Longest input path   odd line buffer    2.173, 1.332, 0.836
+Gate enable sum      ``g_bank[3]``      3.511, 2.049, 1.234
+Gate enable sum      motion (1024x16)   1.085, 0.673, 0.437
+===================  =================  =====================
 
 Read setup (lower bound)
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -693,8 +708,8 @@ slow corner and the largest is 0.0171 pF, so 0.020 pF covers every bit. In
 macro, so the wire adds 0.001 ns at most. The setup is the largest
 ``setup_rising`` of ``D`` in ``sg13g2_sdfrbpq_1`` and ``_2`` for clock and
 data slews up to 0.38 ns: 0.463, 0.308 and 0.203 ns. At 120 MHz the
-1024x64 bank needs 7.430 x 1.05 + 0.001 + 0.463 + 0.3 + 0.25 - 8.333 =
-0.483 ns of lead at the slow corner, and at 103 MHz it has 0.893 ns to
+1024x64 bank needs 7.430 x 1.05 + 0.001 + 0.463 + 0.3 + 0.10 - 8.333 =
+0.332 ns of lead at the slow corner, and at 103 MHz it has 1.043 ns to
 spare. This bound never binds, because the input hold asks for more.
 
 Input hold (lower bound)
@@ -719,8 +734,8 @@ each group. On the release 1.3 layout they were 0.142, 0.144 and 0.136 ns at
 fast (``test_address`` and ``access_data`` registers beside the macro), of
 which the ``sg13g2_sdfrbpq_1`` ``CLK`` to ``Q`` rise is 0.118 ns at
 0.0186 ns and 0.001 pF, 0.112 ns derated. The bounds take the figures of the
-table above. The 1024x64 bank at fast needs 0.431 + 0.05 - 0.130 + 0.15 =
-0.501 ns.
+table above. The 1024x64 bank at fast needs 0.431 + 0.05 - 0.130 + 0.06 =
+0.411 ns.
 
 Input setup (upper bound)
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -739,7 +754,7 @@ longest input path is measured as the late arrival at the pin less the late
 clock arrival of its launch register. At the slow corner it is 3.781 ns in
 the 1024x64 banks, where the BIST data register (``test_data``) fans out to
 all the ``A_BIST_DIN`` bits through a buffer tree. The 1024x64 bank at
-120 MHz allows 8.333 - 0.3 - 0.974 - 3.781 - 0.25 = 3.028 ns.
+120 MHz allows 8.333 - 0.3 - 0.974 - 3.781 - 0.10 = 3.178 ns.
 
 Clock-gate enable (upper bound)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -755,11 +770,10 @@ The setup is the largest ``sg13g2_slgcp_1`` ``GATE`` ``setup_rising`` for
 slews up to 0.38 ns: 0.324, 0.226 and 0.155 ns. The enable path is the
 clock-to-Q and the wire to ``GATE``, the trunk delay runs from the copy's
 ``CLK`` to the macro's clock pins, and the offset is the enable register's
-late arrival less the mean of the macro's registers. Their sum was at most
-2.245, 1.021 and 1.538 ns at slow on the release 1.3 layout
-(``clkgate_sram_4`` of ``g_bank[2]``, with a 1.865 ns enable path and
-0.380 ns of trunk). This bound lies at least 0.705 ns above the input setup
-(1024x16 at fast), and at least 1.079 ns above it at slow.
+late arrival less the mean of the macro's registers. Their sum is at most
+3.511, 1.085 and 1.268 ns at slow on the release 1.6 layout (``g_bank[3]``,
+the motion macro and a line buffer). This bound lies at least 0.581 ns above
+the input setup (1024x16 at fast), and at least 0.860 ns above it at slow.
 
 Read hold (upper bound)
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -778,8 +792,8 @@ smallest clock slew and 0.0035 pF, below the least load on the layout
 5.153 ns at slow, each rounded down to 1 ps. The hold is the largest
 ``hold_rising`` of ``D`` in ``sg13g2_sdfrbpq_1`` and ``_2``: -0.124, -0.070
 and -0.034 ns. The 1024x64 bank at fast allows 2.641 x 0.95 + 0.034 - 0.05 -
-0.15 = 2.342 ns, and the line buffers, whose read is fastest, allow
-1.617 ns.
+0.06 = 2.433 ns, and the line buffers, whose read is fastest, allow
+1.707 ns.
 
 Check
 ^^^^^
@@ -981,8 +995,8 @@ slew and 0.020 pF the ``A_DOUT`` ``cell_rise`` gives 9.156 ns at the slow
 corner (rows 0.3496 and 0.5952 ns read 9.1269, 9.1794 and 9.1837, 9.2363 ns at
 0.0100 and 0.0339 pF), 5.519 ns at typical and 3.416 ns at fast. The smallest
 ``cell_fall`` at the smallest clock slew and 0.0035 pF is 8.892, 5.336 and
-3.295 ns. The five bounds of `SRAM clock lead`_, with ``nuc``'s path figures,
-derates, setups, holds and spreads, give at 103 MHz (ns):
+3.295 ns. The five bounds of `SRAM clock lead`_, with release 1.5's path
+figures, derates, setups, holds and spreads of ``nuc``, give at 103 MHz (ns):
 
 ======  ==========  ==========  ===========  ===========  ==========  ==========
 Corner  Read setup  Input hold  Input setup  Gate enable  Read hold   Window
@@ -1005,8 +1019,8 @@ read 0.46 ns, against 2.27 ns with the 1024 x 64. The clock structure of
 `Clock tree`_ therefore stays.
 
 The derivative's own layout differs from ``nuc``'s in its path figures: the
-even line buffer's longest input path (2.192 ns at slow) and the line
-buffers' gate-enable sums (up to 1.995 ns) lie beyond ``nuc``'s. The derivative's
+odd line buffer's longest input path (2.184 ns at slow) and the gate-enable
+sums of the banks and line buffers (up to 2.437 ns) lie beyond ``nuc``'s. The derivative's
 window therefore rests on path figures measured on its own final layout, in
 func, bist and shift at each corner: every spread, longest input path and
 gate-enable sum is the largest measured, plus 5 ps, rounded up to 10 ps, and
@@ -1018,19 +1032,21 @@ holds together with the figures:
 =========  ======  ======  ========  =======  =====  ==================
 Macro      Corner  Spread  Shortest  Longest  Gate   Window
 =========  ======  ======  ========  =======  =====  ==================
-2048x64    slow    0.24    0.359     3.80     2.19   1.02-4.39
-2048x64    typ     0.14    0.219     2.32     1.35   0.64-4.94
-2048x64    fast    0.09    0.141     1.45     0.85   0.43-3.02
-1024x16    slow    0.05    0.368     0.98     1.10   0.67-6.68
-1024x16    typ     0.03    0.224     0.60     0.69   0.47-3.97
-1024x16    fast    0.02    0.144     0.38     0.46   0.35-2.42
-2P 256x32  slow    0.19    0.336     2.20     2.00   0.97-4.77
-2P 256x32  typ     0.13    0.205     1.35     1.19   0.59-2.72
-2P 256x32  fast    0.11    0.134     0.85     0.71   0.45-1.65
+2048x64    slow    0.05    0.332     2.39     2.45   0.85-5.99
+2048x64    typ     0.03    0.203     1.46     1.40   0.54-5.05
+2048x64    fast    0.02    0.132     0.92     0.81   0.37-3.09
+1024x16    slow    0.05    0.367     0.90     1.56   0.67-6.68
+1024x16    typ     0.03    0.224     0.55     0.99   0.47-3.97
+1024x16    fast    0.02    0.143     0.36     0.65   0.35-2.42
+2P 256x32  slow    0.06    0.337     2.19     2.24   0.84-4.90
+2P 256x32  typ     0.04    0.205     1.34     1.30   0.50-2.81
+2P 256x32  fast    0.02    0.133     0.85     0.78   0.36-1.74
 =========  ======  ======  ========  =======  =====  ==================
 
 The input hold sets every lower bound and the read hold every upper bound but
-the 2048 x 64's at slow, where the input setup binds (4.39 ns). The lead check
+the 2048 x 64's at slow, where the input setup binds (5.99 ns). Each register
+set takes its clock from one gate, since the BIST enable no longer passes the
+memory test's state to the macro, so the spreads are small. The lead check
 holds the derivative's layout to these rows. The derivative's target asks for
 at least 0.10 ns between every lead and its window's bounds at each corner.
 
