@@ -8,49 +8,54 @@ grade, at 120 MHz, and the SDC and functional Liberty views come at each
 grade. These notes say what the chip must provide around it and what it can
 rely on at the block's boundary.
 
-The figures in these notes come from the release 1.4 build of commit
-3e6a420, the final database after the ECO stage. The clock, port and tap
-figures were measured on the development build of the same layout, whose DEF
-is byte for byte the release build's. The one layout is signed
-off at both grades (:doc:`specification`, Speed grades), and a figure that
-the grade changes is given at both.
+The figures in these notes come from run rel16, the build of commit
+ec68283, taken on the final database after the ECO stage. The block is laid
+out once for both grades (:doc:`specification`, Speed grades), and a figure
+that the grade changes is given at both.
 
 The derivative ``nuc_compact``, with six 2048 x 64 offset banks on a smaller
 L and at 103 MHz only, has notes of its own, :doc:`integration_compact`,
 which give its figures and what differs from ``nuc``.
 
-Release 1.4
+Release 1.6
 -----------
 
-Release 1.4 is a new layout of release 1.3's RTL, built to the 120 MHz grade
-with synthesis and every repair at 8.333 ns. Its function at the ports and
-registers, outline, pins, pin order, modes and corners are release 1.3's. A
-chip that has integrated release 1.3 takes release 1.4 at 103 MHz by replacing
-the block's views, and runs it at 120 MHz with the views that carry the grade
-in their names:
+Release 1.6 changes the RTL at the SRAMs and is a new layout inside the same
+outline, built to the 120 MHz grade as before. Its function at the ports and
+registers, pins, pin order, outline, modes and corners are release 1.5's. A
+chip that has integrated release 1.5 replaces the block's views as follows:
 
 ==============================================  ===================================================
-View                                            Release 1.4 against release 1.3
+View                                            Release 1.6 against release 1.5
 ==============================================  ===================================================
-``nuc_pins.csv``                                unchanged, byte for byte
+``nuc_pins.csv``                                unchanged: every pin's name, place, layer and size
 ``nuc.lef``                                     outline, pins and obstructions unchanged; the pins'
                                                 antenna figures follow the new routing
 ``nuc.gds``, ``nuc.def``                        a new layout inside the same outline
-``nuc.v``, ``nuc_physical.v``                   a new netlist: synthesized and repaired at
-                                                8.333 ns, ten buffers at the register tree's root
-                                                in place of six
+``nuc.v``, ``nuc_physical.v``                   a new netlist of the new RTL: 32,200 instances,
+                                                macros included, in place of 34,941
 ``nuc_{slow,typ,fast}.spef``                    new
-``nuc_func_*.lib``                              new timing models, 103 MHz
+``nuc_func_*.lib``, ``nuc_120_func_*.lib``      new timing models
 ``nuc_shift_*.lib``                             new timing models, which serve both grades
-``nuc_{func,bist,shift}.sdc``                   103 MHz as before; the port budgets' reference
-                                                register, the flop nearest the mean clock
-                                                arrival, is another flop
-``nuc_120_{func,bist,shift}.sdc``               added: each mode at 120 MHz
-``nuc_120_func_{slow,typ,fast}.lib``            added: the functional models at 120 MHz
+``nuc_{func,bist,shift}.sdc``                   clocks and budgets as before; the port budgets'
+                                                reference registers are the new layout's,
+                                                ``u_sequencer.core_table_rdata[12]`` on ``clk``
+                                                and ``u_ring_node.table_request_data[20]`` on
+                                                ``ring_clk``
+``nuc_120_{func,bist,shift}.sdc``               the same at 120 MHz
 ==============================================  ===================================================
 
-Scan patterns must be generated again from release 1.4's netlist, because the
-chains follow the new placement. Their lengths are release 1.3's (Test).
+The block's mean ``clk`` arrival is 0.14 to 0.25 ns later than in release
+1.5 (Clocks), so the chip's tree must be balanced again against it. Scan
+patterns must be generated again from the new netlist, because the chains
+follow the new placement. Chains 0 to 6 now hold 787 flops and chain 7 holds
+786 (Test).
+
+A core reset now changes an SRAM's pins only at an edge of that SRAM's clock.
+The registers in front of the macros have no reset, and the SRAM clock gates
+take ``rst_n`` through a second two-stage synchronizer, so these registers
+load an idle access while ``clk`` runs in the reset (:doc:`specification`,
+Resets).
 
 At 120 MHz only the core clock's period and the setup side of the port
 budgets change (Port budgets). The clock tree, the hold side of every budget,
@@ -61,12 +66,12 @@ means:
 Item                                            103 MHz                   120 MHz
 ==============================================  ========================  ===================
 ``clk`` period at the slow corner               9.708 ns                  8.333 ns
-mean ``clk`` arrival, slow / typ / fast         3.329 / 2.116 / 1.422 ns  the same
-pixel stream setup margin, slow                 2.160 ns                  1.335 ns
-corrected stream setup margin, slow             3.504 ns                  2.819 ns
+mean ``clk`` arrival, slow / typ / fast         3.574 / 2.297 / 1.563 ns  the same
+pixel stream setup margin, slow                 1.936 ns                  1.111 ns
+corrected stream setup margin, slow             3.366 ns                  2.681 ns
 ring port margins, every hold margin            as in Port budgets        the same
-supply current a rail at 1.25x full load        44.0 mA                   51.2 mA
-full-load power                                 42.236 mW                 49.159 mW
+supply current a rail at 1.25x full load        43.7 mA                   50.9 mA
+full-load power                                 41.964 mW                 48.843 mW
 ==============================================  ========================  ===================
 
 The clock latency is the same at both grades, since both time the one layout
@@ -110,7 +115,7 @@ The pixel inputs stand about 5 um apart, closer than the global router's
 routing cells (6.3 um on this kit). Where a cell boundary of the chip's global
 router falls exactly on the notch's upright edge, the router finds no free
 track from the pins' cells into the notch and reports overflow, although
-detailed routing connects every pin (``runs/views.rst``, Derivative
+detailed routing connects every pin (run record Hand-off views, Derivative
 nuc_compact). The block should then be moved by a fraction of a routing cell.
 
 Supply
@@ -123,21 +128,21 @@ TopMetal1 straps, joined to them by four TopVia2 cuts each.
 ====  ======  ===================  ===================  ===================  ===================
 Rail  Edge    Centre (um)          Width x depth (um)   1.25x, 103 MHz (mA)  1.25x, 120 MHz (mA)
 ====  ======  ===================  ===================  ===================  ===================
-VDD   left    (5.00, 502.56)       8 x 10               17.2                 20.0
+VDD   left    (5.00, 502.56)       8 x 10               17.0                 19.8
 VDD   left    (5.00, 1752.56)      8 x 10               13.4                 15.6
 VDD   top     (644.60, 2511.20)    6 x 5                4.3                  5.0
-VDD   top     (1894.60, 2511.20)   6 x 5                4.6                  5.3
-VDD   top     (3144.60, 2511.20)   6 x 5                4.5                  5.3
-VSS   left    (5.00, 527.56)       8 x 10               18.8                 21.8
+VDD   top     (1894.60, 2511.20)   6 x 5                4.5                  5.2
+VDD   top     (3144.60, 2511.20)   6 x 5                4.5                  5.2
+VSS   left    (5.00, 527.56)       8 x 10               18.6                 21.6
 VSS   left    (5.00, 1777.56)      8 x 10               14.5                 16.9
 VSS   top     (619.60, 2511.20)    6 x 5                3.4                  3.9
-VSS   top     (1869.60, 2511.20)   6 x 5                3.7                  4.3
-VSS   top     (3119.60, 2511.20)   6 x 5                3.7                  4.3
+VSS   top     (1869.60, 2511.20)   6 x 5                3.6                  4.2
+VSS   top     (3119.60, 2511.20)   6 x 5                3.6                  4.2
 ====  ======  ===================  ===================  ===================  ===================
 
 The currents are those of the static-drop analysis at 1.25 times full-load
-power at each grade (52.795 mW and 44.0 mA a rail at 103 MHz, 61.448 mW and
-51.2 mA a rail at 120 MHz), summed where the grid leaves each pin. We
+power at each grade (52.455 mW and 43.7 mA a rail at 103 MHz, 61.054 mW and
+50.9 mA a rail at 120 MHz), summed where the grid leaves each pin. We
 measured them with openroad's grid analysis (``make tap-current``) on the
 routed layout with the build's own cell powers and the same pins as the
 project's drop check. At both grades the left pins carry 70% (VDD) and 76%
@@ -162,7 +167,7 @@ chip's grid up to the pins.
 ==================================  =====  ================  ================  ================  ================
 Level                               Share  VDD, 103 MHz      VSS, 103 MHz      VDD, 120 MHz      VSS, 120 MHz
 ==================================  =====  ================  ================  ================  ================
-block, from its pins to the cells   1.6%   0.589% (7.07 mV)  0.543% (6.52 mV)  0.686% (8.23 mV)  0.633% (7.59 mV)
+block, from its pins to the cells   1.6%   0.509% (6.11 mV)  0.492% (5.91 mV)  0.592% (7.11 mV)  0.573% (6.88 mV)
 chip grid, up to the block's pins   0.4%   the chip's own    the chip's own    the chip's own    the chip's own
 ==================================  =====  ================  ================  ================  ================
 
@@ -172,8 +177,8 @@ The block's figures come from the project's drop check (``make ir-drop``) at
 Decoupling
 ~~~~~~~~~~
 
-The free rows hold 101,650 decoupling cells (97,245 ``sg13g2_decap_8`` and
-4,405 ``sg13g2_decap_4``), 3.53 nF between the rails, placed before detailed
+The free rows hold 101,590 decoupling cells (97,593 ``sg13g2_decap_8`` and
+3,997 ``sg13g2_decap_4``), 3.53 nF between the rails, placed before detailed
 routing. At full load the standard cells of release 1.0 draw 29.106 mW, which
 is 235.5 pC in one cycle of 9.708 ns at 1.2 V. We size the decoupling so that
 this charge, taken from the block's own capacitance while the chip's grid has
@@ -182,20 +187,21 @@ not yet answered, moves the rail by no more than 5% (60 mV). That asks for
 rails, so the decap cells add 3.54 nF. A cell holds 35.45 fF (decap_8) or
 17.91 fF (decap_4), from an AC simulation of the kit's transistor netlist at
 the typical corner and 1.2 V. The SRAMs' charge is left out, since their
-internal capacitance is not given. Release 1.4's standard cells draw
-25.506 mW at full load at 103 MHz, 206.3 pC a cycle, and 29.673 mW at
-120 MHz, 206.1 pC in a cycle of 8.333 ns. The same capacitance holds the rail
-to about 52.5 mV (4.4%) at either grade, since the charge that a cycle draws
+internal capacitance is not given. Release 1.6's standard cells draw
+25.147 mW at full load at 103 MHz, 203.4 pC a cycle, and 29.255 mW at
+120 MHz, 203.2 pC in a cycle of 8.333 ns. The same capacitance holds the rail
+to about 51.8 mV (4.3%) at either grade, since the charge that a cycle draws
 hardly depends on the clock.
 
 The cells go where the static drop is largest with only the clock network
 switching, which is the charge drawn at the clock edge. On release 1.1's
 database 98.8% of the clock tree buffers, all 32 SRAM clock buffers, 48 of
 the 53 clock gates and every cell of the lane had decap cells within about
-25 um. Release 1.4's placement of them was not measured. They take 1.27 mm2,
-46% of the free row area, and add 0.079 mW of leakage at the typical corner
-(0.020 mW slow, 0.293 mW fast), which is 0.19% of full-load power at 103 MHz
-and 0.16% at 120 MHz.
+25 um. Release 1.6's placement of them was not measured. On release 1.4's
+layout, which held 60 more of them, they took 1.27 mm2, 46% of the free row
+area, and added 0.079 mW of leakage at the typical corner (0.020 mW slow,
+0.293 mW fast), 0.19% of that layout's full-load power at 103 MHz and 0.16%
+at 120 MHz.
 
 Clocks
 ------
@@ -216,7 +222,10 @@ of the clock gate above its registers, on a trunk of its own off the pin, so
 it takes the edge ahead of the registers around it, which gives its inputs
 hold margin and its read data setup margin. The root chain sets that lead,
 which the specification bounds for each macro (SRAM clock lead). The SRAM
-clock pins are therefore left out of the insertion delays below.
+clock pins are therefore left out of the insertion delays below. At the slow
+corner three pins of the lanes' and the update path's gated trees see up to
+0.432 ns of slew, over the clock-path limit of 0.38 ns (:doc:`specification`,
+Clock slew), and this miss is open.
 
 The insertion delay from each clock pin to the registers was measured in
 openroad (``make integration-figures``) on the routed layout with the flow's
@@ -230,27 +239,26 @@ early and late over all registers, as the port budgets count it.
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    2.978 / 3.710           1.095 / 1.296           3.329 / 1.185
-typ     1.888 / 2.358           0.692 / 0.824           2.116 / 0.752
-fast    1.261 / 1.574           0.456 / 0.545           1.422 / 0.495
+slow    3.248 / 3.973           1.119 / 1.418           3.574 / 1.287
+typ     2.075 / 2.561           0.707 / 0.898           2.297 / 0.814
+fast    1.399 / 1.782           0.464 / 0.590           1.563 / 0.534
 ======  ======================  ======================  =================
 
-The figures cover the 5,959 flop clock pins on ``clk`` and the 365 register
+The figures cover the 5,961 flop clock pins on ``clk`` and the 365 register
 clock pins on ``ring_clk`` (360 flops, the lockup latch and four spare
 flops). The 19 SRAM clock pins are left out, as in the port budgets. They are
-clocked at 1.36 to 1.90 ns at the slow corner, 0.88 to 1.21 ns at the typical
-and 0.59 to 0.81 ns at the fast. In scan shift the ring registers take
+clocked at 1.57 to 2.20 ns at the slow corner, 1.03 to 1.46 ns at the typical
+and 0.72 to 1.04 ns at the fast. In scan shift the ring registers take
 ``clk`` and arrive with the core's.
 
 The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
 should see its clock edge when the block's registers see theirs. By the
-flow's extraction that is 3.33 ns at the slow corner, 2.12 ns at the typical
-and 1.42 ns at the fast after the edge at the ``clk`` pin, at either grade and
-within 0.04 ns of release 1.3's. An early launch at the notch or a late
-capture on the left edge eats hold margin, and a late launch or an early
-capture eats the stream budgets.
+flow's extraction that is 3.57 ns at the slow corner, 2.30 ns at the typical
+and 1.56 ns at the fast after the edge at the ``clk`` pin, at either grade. An
+early launch at the notch or a late capture on the left edge eats hold
+margin, and a late launch or an early capture eats the stream budgets.
 
 ``ring_clk`` must run for the engine to start, because after ``rst_n`` the
 input stays closed until the first configuration transfer from the ring
@@ -353,7 +361,7 @@ At the notch the chip must meet these:
 - the pixel stream arrives at the pins at most 3.9 ns (3.35 ns at 120 MHz)
   after the block's mean ``clk`` arrival, at the slow corner;
 - it changes no earlier than that mean arrival, at the fast corner, where
-  the block keeps only 0.140 ns of hold margin;
+  the block keeps only 0.097 ns of hold margin;
 - ``s_axis_tready`` reaches the readout block's register within 3.9 ns
   (3.35 ns at 120 MHz), including its setup and any clock difference, into
   at most 10 fF;
@@ -368,7 +376,7 @@ On the left edge the chip must meet these:
 - the AGC stage's hold is met with data that may change at the block's mean
   ``clk`` arrival, so its clock must not arrive later than that;
 - ``m_axis_tready`` arrives within 4.9 ns (4.21 ns at 120 MHz) and changes no
-  earlier than the mean arrival, where the block keeps 0.118 ns of hold
+  earlier than the mean arrival, where the block keeps 0.128 ns of hold
   margin.
 
 The block's own margins on these paths, measured in the same openroad
@@ -378,14 +386,14 @@ sessions as the insertion delay, are below. Hold is the same at both grades.
 Paths                            Setup, slow,        Setup, slow,        Hold, fast (ns)
                                  103 MHz (ns)        120 MHz (ns)
 ===============================  ==================  ==================  ===============
-pixel stream in                  2.160               1.335               0.140
-``s_axis_tready`` out            3.690               2.865               0.679
-corrected stream out             3.504               2.819               0.237
-``m_axis_tready`` in             1.808               1.123               0.118
-ring in                          17.911              17.911              0.150
-ring out                         20.144              20.144              0.223
-scan in                          1.719               0.894               0.164
-test out                         2.535               1.847               0.193
+pixel stream in                  1.936               1.111               0.097
+``s_axis_tready`` out            3.629               2.804               0.575
+corrected stream out             3.366               2.681               0.196
+``m_axis_tready`` in             1.983               1.298               0.128
+ring in                          16.944              16.944              0.183
+ring out                         20.017              20.017              0.271
+scan in                          1.315               0.490               0.144
+test out                         2.703               2.016               0.244
 ===============================  ==================  ==================  ===============
 
 Resets
@@ -456,15 +464,15 @@ Chain  Flops   Notes
 =====  ======  ================================================
 0      787
 1      787
-2      786
+2      787
 3      787
 4      787
-5      786
+5      787
 6      787
 7      786     360 ring-domain flops, lockup latch, 426 core flops
 =====  ======  ================================================
 
-The 6,293 flops are balanced within one flop. Chain 7 starts with the ring
+The 6,295 flops are balanced within one flop. Chain 7 starts with the ring
 node's registers, whose clock in shift comes through the ring clock mux. The
 lockup latch ``scan_lockup_7`` (``sg13g2_dllrq_1``) follows them. It is
 transparent while the last ring flop's clock is low, so it holds that flop's
@@ -495,8 +503,8 @@ in the routed and the logical netlist alike, and the chip's flow must keep
 them. The two scan flops of a cluster are clocked from the branch of the
 registers nearest to them and are on no scan chain.
 
-In release 1.4 every spare is unused, since its RTL is release 1.3's, which
-carries release 1.2's change. The chip's flow must keep them unconnected.
+In release 1.6 every spare is unused, since its RTL change was laid out
+anew. The chip's flow must keep them unconnected.
 
 Layers and keep-outs
 --------------------
@@ -551,7 +559,7 @@ power, with the bench run and window of each figure, the ratios against the
 targets and the static-drop figures.
 
 The chip should plan its supply with the full-load window, which is the
-block's highest steady draw. Full load is 42.236 mW at 103 MHz and 49.159 mW
-at 120 MHz, 35.2 mA and 41.0 mA a rail at 1.2 V, and the static-drop figures
-above are taken at 1.25 times that. Of it, the standard cells draw 25.506 mW
-and 29.673 mW and the SRAMs 16.730 mW and 19.486 mW.
+block's highest steady draw. Full load is 41.964 mW at 103 MHz and 48.843 mW
+at 120 MHz, 35.0 mA and 40.7 mA a rail at 1.2 V, and the static-drop figures
+above are taken at 1.25 times that. Of it, the standard cells draw 25.147 mW
+and 29.255 mW and the SRAMs 16.817 mW and 19.588 mW.

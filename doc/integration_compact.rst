@@ -10,17 +10,11 @@ function, registers, resets, ring node, modes, port budgets and pin order are
 say otherwise. The part is delivered as one hard block under the cell name
 ``nuc_compact``.
 
-The derivative is released in release 1.5 (commit 2cd3c70). The figures
-here come from the layout that commit ab6464f builds, taken on the final
-database after the ECO stage: the layout of the closure run (run c2), since
-the layout flow's files have not changed since c8d6440. The release build,
-``make signoff`` from a clean checkout of 2cd3c70 (run rel15), rebuilt the
-same final DEF byte for byte, wrote the same views (the GDS differs only in
-the dates of its library and structure records) and read them back, and
-signed the part off with the release bars (``runs/release_1_5.rst``). The
-views are built from that database by ``make PART=compact views`` into
-``build/compact/views/`` and read back there (``runs/views.rst``,
-Derivative nuc_compact).
+The derivative was first released in release 1.5. The figures here come
+from run rel16, the build of commit ec68283, taken on the final database
+after the ECO stage. The views are built from that database by
+``make PART=compact views`` into ``build/compact/views/`` and read back there
+(run record Hand-off views, Derivative nuc_compact).
 
 .. image:: layout_compact.png
    :width: 480
@@ -48,6 +42,38 @@ hold one cell ``nuc_compact`` in libraries named by mode and corner, such as
 under ``u_nuc.``, the instance of ``nuc`` in the derivative's top, so the
 constraints' reference registers and any scan pattern use these names.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the derivative's RTL as ``nuc``'s (:doc:`integration`,
+Release 1.6) and is a new layout inside the same outline. Its function at
+the ports and registers, pins, pin order, modes and corners are release
+1.5's. A chip that has integrated release 1.5 replaces the views as follows:
+
+=============================================  =================================================
+View                                           Release 1.6 against release 1.5
+=============================================  =================================================
+``nuc_compact_pins.csv``                       unchanged: every pin's name, place, layer and size
+``nuc_compact.lef``                            outline, pins and obstructions unchanged; the
+                                               pins' antenna figures follow the new routing
+``nuc_compact.gds``                            a new layout inside the same outline
+``nuc_compact.v``, ``nuc_compact_physical.v``  a new netlist of the new RTL: 27,528 instances,
+                                               macros included, in place of 28,894
+``nuc_compact_{slow,typ,fast}.spef``           new
+``nuc_compact_{func,shift}_*.lib``             new timing models (Timing models)
+``nuc_compact_{func,bist,shift}.sdc``          clocks and budgets as before; the port budgets'
+                                               reference registers are the new layout's,
+                                               ``u_nuc.u_input.drift[9]`` on ``clk`` and
+                                               ``u_nuc.u_cdc.ring_status[16]`` on ``ring_clk``
+=============================================  =================================================
+
+The mean ``clk`` arrival is 0.07 to 0.14 ns later than in release 1.5
+(Clocks), so the chip's tree must be balanced again against it. Scan patterns
+must be generated again from the new netlist, because the chains follow the
+new placement. Chain 0 now holds 656 flops and chains 1 to 7 hold 655 (Test).
+A core reset changes an SRAM's pins only at an edge of that SRAM's clock, as
+in ``nuc`` (:doc:`specification`, Resets).
+
 Against nuc
 -----------
 
@@ -56,7 +82,7 @@ account. The ports, the port budgets and the order of the signal pins are
 unchanged, and the pins' places follow the smaller outline.
 
 ==================================  ===============================  ===============================
-Item                                ``nuc`` (release 1.4)            ``nuc_compact``
+Item                                ``nuc`` (release 1.6)            ``nuc_compact``
 ==================================  ===============================  ===============================
 cell name                           ``nuc``                          ``nuc_compact``
 core clock grades                   103 and 120 MHz                  103 MHz
@@ -65,25 +91,25 @@ notch at the lower right            1885.44 x 1005.48 um             1814.40 x 9
 area of the L                       7.583 mm2                        7.023 mm2
 macros                              16 (12 x 1024 x 64 banks)        10 (6 x 2048 x 64 banks)
 macro area                          3.536 mm2                        3.318 mm2
-instances in the netlist            34,941, macros included          28,894, macros included
+instances in the netlist            32,200, macros included          27,528, macros included
 spare cells                         420 in 15 clusters               336 in 12 clusters
-scan flops, chain length            6,293, 786 to 787                5,239, 654 to 655
+scan flops, chain length            6,295, 786 to 787                5,241, 655 to 656
 ``PART`` (0x14)                     BAD_ADDRESS, data 0x00           OK, data 0x01
 BIST groups                         7                                4
 ``test_bist_done`` after            143,472 ``clk`` edges            143,424 ``clk`` edges
 ``BIST_FAIL_L``, ``BIST_FAIL_H``    banks 0 to 11                    banks 0 to 5, bits of banks
                                                                      6 to 11 read 0
-mean ``clk`` arrival, slow          3.329 ns                         3.552 ns
+mean ``clk`` arrival, slow          3.574 ns                         3.692 ns
 supply taps, left edge              VSS 25 um above VDD              VSS 25 um below VDD
 supply taps, top edge               VDD 25 um right of VSS           VDD 25 um left of VSS
-full-load power                     42.236 mW                        41.859 mW
+full-load power                     41.964 mW                        41.864 mW
 ==================================  ===============================  ===============================
 
 The readout block must fit the smaller notch. A read of ``PART`` tells the
 firmware which part it runs on, and the BIST takes 1.392 ms at 103 MHz, 48
 cycles less than ``nuc``'s. The chip's tree must balance the neighbours'
-clocks to the derivative's own mean arrival (Clocks), which lies 0.14 to
-0.22 ns later than ``nuc``'s, and the chip grid must meet the taps where the
+clocks to the derivative's own mean arrival (Clocks), which lies 0.07 to
+0.12 ns later than ``nuc``'s, and the chip grid must meet the taps where the
 derivative has them (Supply). Scan patterns come from the derivative's own
 netlist.
 
@@ -131,14 +157,14 @@ Supply
 Each rail has five TopMetal2 pins, two on the left edge, which are the ends of
 the block's TopMetal2 straps, and three on the top edge, which are stubs on
 TopMetal1 straps. The currents are those of the grid analysis at 1.25 times
-full-load power (52.324 mW, 43.6 mA a rail), with each cell's power from the
+full-load power (52.330 mW, 43.6 mA a rail), with each cell's power from the
 derivative's full-load window (Power), summed where the grid leaves each pin
 (``make PART=compact tap-current``):
 
 ====  ======  ===================  ===================  ===============
 Rail  Edge    Centre (um)          Width x depth (um)   1.25x (mA)
 ====  ======  ===================  ===================  ===============
-VDD   left    (5.00, 502.56)       8 x 10               17.1
+VDD   left    (5.00, 502.56)       8 x 10               17.2
 VDD   left    (5.00, 1702.56)      8 x 10               13.2
 VDD   top     (594.60, 2416.70)    6 x 5                4.1
 VDD   top     (1794.60, 2416.70)   6 x 5                4.6
@@ -154,13 +180,13 @@ The left pins carry 70% (VDD) and 76% (VSS) of the current, as in ``nuc``.
 The chip grid's duties are ``nuc``'s: a TopMetal2 connection onto each of the
 ten pins, the five pins of a rail at one potential, and at most 0.4% of the
 supply (4.8 mV) from the chip's supply to any pin at these currents. The
-block's own static drop at 1.25 times full load is 0.560% (6.72 mV) on VDD and
-0.497% (5.97 mV) on VSS, against its share of 1.6% (``make PART=compact
+block's own static drop at 1.25 times full load is 0.495% (5.94 mV) on VDD and
+0.465% (5.58 mV) on VSS, against its share of 1.6% (``make PART=compact
 ir-drop``).
 
-The free rows hold 101,687 decoupling cells (97,212 ``sg13g2_decap_8`` and
-4,475 ``sg13g2_decap_4``), 3.53 nF between the rails. A cycle of full load
-draws 187.2 pC in the standard cells at 103 MHz, which the decap cells alone
+The free rows hold 101,483 decoupling cells (97,583 ``sg13g2_decap_8`` and
+3,900 ``sg13g2_decap_4``), 3.53 nF between the rails. A cycle of full load
+draws 187.3 pC in the standard cells at 103 MHz, which the decap cells alone
 hold within 53 mV (4.4%).
 
 Clocks
@@ -173,26 +199,30 @@ reaches the macros as late (:doc:`specification`, Floorplan of the
 derivative). The SRAM trunk starts at an ``sg13g2_buf_8`` at the pin
 (``clkbuf_sram_root``), and the tree built below it has an
 ``sg13g2_buf_8`` at its root too (``clkbuf_0_clknet_sram_root``), which
-keeps its slew within the clock-path limit. The insertion delay was
-measured in openroad on the routed layout with the flow's parasitics, in
-functional mode and with the constraints' derates (``make PART=compact
-clock-latency``), as for ``nuc``:
+keeps its slew within the clock-path limit. The register tree's root
+(``clkbuf_0_clk``) takes its edge with 0.407 ns of slew at the slow corner,
+over the limit of 0.38 ns (:doc:`specification`, Clock slew), and this miss
+is open.
+
+The insertion delay was measured in openroad on the routed layout with the
+flow's parasitics, in functional mode and with the constraints' derates
+(``make PART=compact clock-latency``), as for ``nuc``:
 
 ======  ======================  ======================  =================
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    3.211 / 3.915           1.086 / 1.320           3.552 / 1.211
-typ     2.058 / 2.500           0.689 / 0.835           2.274 / 0.769
-fast    1.415 / 1.711           0.454 / 0.554           1.563 / 0.508
+slow    3.383 / 4.007           1.108 / 1.360           3.692 / 1.250
+typ     2.160 / 2.582           0.699 / 0.863           2.376 / 0.790
+fast    1.470 / 1.776           0.465 / 0.577           1.633 / 0.523
 ======  ======================  ======================  =================
 
-The figures cover the 4,899 flop clock pins on ``clk`` and the 365 register
+The figures cover the 4,901 flop clock pins on ``clk`` and the 365 register
 clock pins on ``ring_clk``. The 13 SRAM clock pins are left out, as in the
-port budgets. They are clocked at 1.26 to 1.83 ns at the slow corner, 0.82 to
-1.19 ns at the typical and 0.57 to 0.81 ns at the fast. The readout block's
-launch and the AGC stage's capture should see their clock edge 3.55 ns
-(slow), 2.27 ns (typical) and 1.56 ns (fast) after the edge at the ``clk``
+port budgets. They are clocked at 1.25 to 1.68 ns at the slow corner, 0.82 to
+1.10 ns at the typical and 0.54 to 0.76 ns at the fast. The readout block's
+launch and the AGC stage's capture should see their clock edge 3.69 ns
+(slow), 2.38 ns (typical) and 1.63 ns (fast) after the edge at the ``clk``
 pin.
 
 Both trees start at the ``clk`` pin. The SRAM trunk's root buffer
@@ -206,13 +236,13 @@ arrival of the edge, counted from the ``clk`` pin (``clk root insertion`` in
 Corner  SRAM trunk root, input    Root chain, input (ns)    Root chain, output
         (ns)                                                (ns)
 ======  ========================  ========================  ====================
-slow    0.022                     0.022                     1.476
-typ     0.015                     0.015                     0.925
-fast    0.010                     0.010                     0.633
+slow    0.022                     0.022                     1.682
+typ     0.015                     0.015                     1.051
+fast    0.010                     0.010                     0.709
 ======  ========================  ========================  ====================
 
-The chain thus adds 1.454 ns at the slow corner, 0.910 ns at the typical and
-0.623 ns at the fast. The register tree below it takes the edge from there
+The chain thus adds 1.660 ns at the slow corner, 1.036 ns at the typical and
+0.699 ns at the fast. The register tree below it takes the edge from there
 to the registers' mean arrival in the first table.
 
 Port budgets
@@ -226,18 +256,18 @@ from the same sessions as the insertion delay:
 ===============================  ==================  ===============
 Paths                            Setup, slow (ns)    Hold, fast (ns)
 ===============================  ==================  ===============
-pixel stream in                  0.751               0.118
-``s_axis_tready`` out            1.845               1.173
-corrected stream out             3.591               0.207
-``m_axis_tready`` in             1.103               0.129
-ring in                          17.668              0.170
-ring out                         20.077              0.231
-scan in                          1.092               0.158
-test out                         2.629               0.208
+pixel stream in                  1.618               0.076
+``s_axis_tready`` out            2.541               0.984
+corrected stream out             3.223               0.247
+``m_axis_tready`` in             1.617               0.083
+ring in                          17.459              0.163
+ring out                         19.750              0.326
+scan in                          1.285               0.121
+test out                         3.038               0.266
 ===============================  ==================  ===============
 
-The pixel stream keeps 0.75 ns of setup margin at the slow corner, against
-2.16 ns in ``nuc``, whose layout is built to 120 MHz.
+The pixel stream keeps 1.62 ns of setup margin at the slow corner, against
+1.94 ns in ``nuc``, whose layout is built to 120 MHz.
 
 Timing models
 -------------
@@ -257,9 +287,9 @@ slow, typical and fast corners:
 =======================================================================  ============  ========================  =====================
 Inputs                                                                   Clock         Setup                     Hold
 =======================================================================  ============  ========================  =====================
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``  ``clk``       0.850 / 0.540 / 0.309     3.253 / 2.040 / 1.377
-``m_axis_tready``                                                        ``clk``       -0.291 / -0.283 / -0.285  3.115 / 1.957 / 1.330
-``ring_in_data``, ``ring_in_valid``                                      ``ring_clk``  2.094 / 1.254 / 0.775     0.704 / 0.436 / 0.291
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``  ``clk``       -0.343 / -0.232 / -0.206  3.597 / 2.267 / 1.530
+``m_axis_tready``                                                        ``clk``       -1.079 / -0.689 / -0.506  3.450 / 2.181 / 1.477
+``ring_in_data``, ``ring_in_valid``                                      ``ring_clk``  2.294 / 1.381 / 0.845     0.740 / 0.461 / 0.316
 =======================================================================  ============  ========================  =====================
 
 Clock-to-output in ns, earliest to latest:
@@ -267,25 +297,25 @@ Clock-to-output in ns, earliest to latest:
 =======================================================================  ============  ==============  ==============  ==============
 Outputs                                                                  Clock         Slow            Typical         Fast
 =======================================================================  ============  ==============  ==============  ==============
-``s_axis_tready``                                                        ``clk``       7.047 to 7.422  4.340 to 4.612  2.866 to 3.017
-``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``  ``clk``       4.380 to 4.613  2.770 to 2.899  1.877 to 1.948
-``ring_out_data``, ``ring_out_valid``                                    ``ring_clk``  2.058 to 2.227  1.271 to 1.370  0.825 to 0.881
-``test_scan_out``, ``test_bist_done``, ``test_bist_fail``                ``clk``       4.441 to 5.709  2.795 to 3.552  1.877 to 2.342
+``s_axis_tready``                                                        ``clk``       6.743 to 6.889  4.164 to 4.264  2.725 to 2.774
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``  ``clk``       4.764 to 5.169  3.007 to 3.210  2.007 to 2.114
+``ring_out_data``, ``ring_out_valid``                                    ``ring_clk``  2.338 to 2.563  1.444 to 1.590  0.939 to 1.049
+``test_scan_out``, ``test_bist_done``, ``test_bist_fail``                ``clk``       4.794 to 5.491  2.994 to 3.480  1.995 to 2.327
 =======================================================================  ============  ==============  ==============  ==============
 
 In the scan shift models (``nuc_compact_shift_*.lib``) every port times
 against ``clk``. The stream ports read as in the functional models. The chain
-inputs need -1.641 / -1.118 / -0.841 ns of setup and 3.109 / 1.979 /
-1.369 ns of hold, and ``test_scan_en`` needs 3.409 / 2.062 / 1.308 ns of
-setup and 3.147 / 1.981 / 1.345 ns of hold. The ring outputs change 4.438 to
-4.606 ns after the edge at the slow corner.
+inputs need -1.809 / -1.266 / -0.944 ns of setup and 3.645 / 2.266 /
+1.511 ns of hold, and ``test_scan_en`` needs 1.803 / 1.130 / 0.734 ns of
+setup and 3.442 / 2.149 / 1.431 ns of hold. The ring outputs change 4.893 to
+5.122 ns after the edge at the slow corner.
 
 Timed as one instance against the block's own budgets, the models are within
-15.6 ps of the block's netlist and parasitics on every port-to-register check,
-up to 57 ps pessimistic on output setup and up to 42 ps optimistic on output
+9.8 ps of the block's netlist and parasitics on every port-to-register check,
+up to 61 ps pessimistic on output setup and up to 45 ps optimistic on output
 hold. As for ``nuc``, they cannot state the latency-free bounds of ``rst_n``,
 ``ring_rst_n`` and the first register of chain 7, and read ``ring_rst_n`` up
-to 1.43 ns too optimistic, so these three must be judged against the block's
+to 1.66 ns too optimistic, so these three must be judged against the block's
 own figures or flat.
 
 Test
@@ -294,8 +324,8 @@ Test
 Scan runs as in ``nuc``, on eight chains. Chain 7 starts with the ring
 node's registers, followed by the lockup latch ``u_nuc.scan_lockup_7``.
 Tracing the routed netlist from each ``test_scan_in[i]`` (``make PART=compact
-scan-chains``) gives chains 0 to 6 of 655 flops and chain 7 of 654, the
-latch after its 360 ring flops, for all 5,239 scan flops. The 24 spare flops
+scan-chains``) gives chain 0 of 656 flops and chains 1 to 7 of 655, the
+latch after chain 7's 360 ring flops, for all 5,241 scan flops. The 24 spare flops
 are on no chain.
 
 The memory BIST runs March C- in four groups, banks 0 and 1, 2 and 3, 4 and 5,
@@ -332,20 +362,20 @@ windows as ``nuc``'s (:doc:`power`). The rows below are copied from
 ==============  ====================  ===========  ===========  ===================================
 Window          Standard cells (mW)   SRAMs (mW)   Total (mW)   Against the target
 ==============  ====================  ===========  ===========  ===================================
-full load       23.142                18.717       41.859
-idle            2.948                 0.010        2.958        standard cells 12.7% of full load,
+full load       23.146                18.717       41.864
+idle            2.965                 0.010        2.975        standard cells 12.8% of full load,
                                                                 at most 15%
-partial load    10.192                3.167        13.359       total 31.9% of full load, at most
+partial load    10.184                3.167        13.351       total 31.9% of full load, at most
                                                                 60%
-table fill      7.105                 16.017       23.122       no target
-memory BIST     4.770                 15.999       20.769       no target
+table fill      7.057                 16.018       23.075       no target
+memory BIST     4.742                 15.999       20.741       no target
 ==============  ====================  ===========  ===========  ===================================
 
 Full load is 34.9 mA a rail at 1.2 V. The SRAMs draw 18.7 mW against
-``nuc``'s 16.7 mW, as the specification's estimate for the larger banks
-gives, and the standard cells 2.4 mW less. No other window draws more
+``nuc``'s 16.8 mW, as the specification's estimate for the larger banks
+gives, and the standard cells 2.0 mW less. No other window draws more
 than full load. At 1.25 times the power of the fill and BIST windows the
-block's static drop is at most 0.389% (VDD, fill).
+block's static drop is at most 0.330% (VSS, BIST).
 
 Not measured
 ------------
