@@ -115,6 +115,12 @@ failed, each because the RTL changed on purpose:
   53% to 55% (53.0% before). The fix took 18,900 um2 out of the synthesized
   cells and the outline is frozen, so the miss stands in ``signoff/pending``.
 
+CI on a fresh clone of ec68283 with an empty ``HOME``, beside the layout run
+below: 30 passed, 0 failed, ``check-targets`` open on the pending list
+(1,029 s). Its sources checks: ``nuc`` mutants 28 of 30 and 20 of 20
+(survivors 14, 26), ``nuc_compact`` 27 of 30 and 19 of 20 (survivors 12, 23,
+31 and 109; README, weaknesses of the derivative), bench 16 of 16 on both.
+
 Release build (run rel16)
 -------------------------
 
@@ -197,3 +203,68 @@ inside its window, ``nuc``'s by 0.084 ns at the least (bank 3, fast). The input
 hold still sets every lower bound; the two-port macros' upper bound at slow
 and 120 MHz is now their input setup (4.77 ns), and the derivative's 2048x64
 upper bound at slow rises from 4.39 to 5.99 ns.
+
+The kit's extra DRC rules (``make extra-rules``, 862 rules) found no marker on
+either GDS (4,405 s for ``nuc`` and 3,961 s for ``nuc_compact``). Every
+other project check and fault run passed on both parts; ``make
+compact-targets`` met all of the derivative's targets and ``make
+buffer-targets`` missed its one (3,527 other repair buffers).
+
+Sign-off
+~~~~~~~~
+
+The three runs went one after the other at eight threads with ``--record``,
+the derivative first, since its layout phase ended first.
+
+``nuc_compact`` failed at routing and was stopped after 65 minutes, with
+``drc``, ``faults``, ``goals`` and ``record`` not finished, to leave the time
+to ``nuc``::
+
+  PASS  crossings    10 of 10 items passed, 228 s
+  PASS  slack        57 of 57 items passed, 1183 s
+  PASS  lvs          12 of 12 items passed, 2318 s
+  FAIL  routing      5 of 7 items passed, 2964 s
+  PASS  gatesim      24 of 24 items passed, 3085 s
+  PASS  rtl          7 of 7 items passed, 3356 s
+  PASS  mutants      2 of 2 items passed, 3872 s
+
+Its routing check finds 6 cut-spacing violations of Via3 and Via4 against
+obstructions at three pixel-input pins on the notch edge
+(``s_axis_tdata[5]``, ``[25]``, ``[66]``) and 115 violations in three tiles
+of the short leg, 83 of them on Metal2 (86 metal spacing, 18 cut spacing, 11
+minimum width). The router's last iteration and the ECO stage's route
+reported none, and release 1.5's derivative layout passed the same check.
+The layout was not repaired in this release; the miss stands in
+``signoff/pending``. The extra rules' DRC above found no marker, so the
+violations are the router's rules of the LEF, not the kit's deck.
+
+``nuc`` (103 MHz) had passed every group that had ended when this record was
+written, with ``drc``, ``faults``, ``goals`` and ``record`` still running::
+
+  PASS  crossings    10 of 10 items passed, 270 s
+  PASS  slack        57 of 57 items passed, 1088 s
+  PASS  ir           2 of 2 items passed, 1818 s
+  PASS  gatesim      24 of 24 items passed, 2009 s
+  PASS  routing      6 of 6 items passed, 2332 s
+  PASS  rtl          7 of 7 items passed, 2571 s
+  PASS  lvs          12 of 12 items passed, 2981 s
+  PASS  mutants      2 of 2 items passed, 3346 s
+
+Its worst slacks, from the run's own reports: setup +1.042 ns at the slow
+corner (``func``, ``bist``) and +15.050 ns in ``shift``, hold +0.098 ns at
+the fast corner (``func``, ``bist``) and +0.067 ns in ``shift``. The mutants
+left are 14 and 26, the two flags whose reset cannot be seen. The derivative's
+run read setup +1.078 ns and hold +0.061 ns (+16.612 and +0.048 ns in
+``shift``), and its mutants left 12, 23, 31 and 109 (README, weaknesses of the
+derivative). ``nuc_120``'s run was not made; the ECO stage read +0.038 ns of
+setup at 120 MHz at the slow corner, so its sign-off is the one most at risk.
+
+Not run
+~~~~~~~
+
+- ``nuc_120``'s sign-off of this layout, and ``--release`` runs of any
+  configuration.
+- The derivative's sign-off DRC, fault run and record, stopped after its
+  routing failed.
+- A repair of the derivative's routing and of either part's clock-path slew.
+- Density rules and fill; test pattern generation.

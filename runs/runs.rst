@@ -577,3 +577,36 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - 549,598
      - :doc:`release_1_5`
+   * - rel16-nuc
+     - ec68283
+     - release 1.6 build: RTL with the SRAM pins held through a core reset, new layout, own checks pass but clock-path slew (0.432 ns) and, with ec68283's windows, the SRAM lead; sign-off of nuc: every group that had ended passed (slack, routing, LVS, rtl, gatesim, mutants), drc, faults and record still running when recorded
+     - 32,200 (cells.rpt)
+     - +1.042
+     - 0
+     - +0.067 (fast, shift)
+     - 6,496
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel16-nuc_120
+     - ec68283
+     - the same layout at 120 MHz: sign-off not run; ECO stage figures
+     - 32,200 (cells.rpt)
+     - +0.038 (ECO stage)
+     - 0
+     - +0.096 (fast, ECO stage)
+     - 6,496
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel16-compact
+     - ec68283
+     - release 1.6 build of the derivative: own checks pass but clock-path slew (0.407 ns) and, with ec68283's windows, the SRAM lead; targets met; sign-off FAIL at routing (6 via cut-spacing violations at three pixel-input pins and 115 in three tiles), stopped before drc, faults and record
+     - 27,528 (cells.rpt)
+     - +1.078
+     - 0
+     - +0.048 (fast, shift)
+     - 152
+     - 0
+     - n/a
+     - :doc:`release_1_6`
