@@ -238,8 +238,7 @@ The layout was not repaired in this release; the miss stands in
 ``signoff/pending``. The extra rules' DRC above found no marker, so the
 violations are the router's rules of the LEF, not the kit's deck.
 
-``nuc`` (103 MHz) had passed every group that had ended when this record was
-written, with ``drc``, ``faults``, ``goals`` and ``record`` still running::
+``nuc`` (103 MHz) signed off, in 82 minutes::
 
   PASS  crossings    10 of 10 items passed, 270 s
   PASS  slack        57 of 57 items passed, 1088 s
@@ -249,6 +248,13 @@ written, with ``drc``, ``faults``, ``goals`` and ``record`` still running::
   PASS  rtl          7 of 7 items passed, 2571 s
   PASS  lvs          12 of 12 items passed, 2981 s
   PASS  mutants      2 of 2 items passed, 3346 s
+  PASS  drc          3 of 3 items passed, 4873 s
+  PASS  faults       1 of 1 items passed, 82 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nuc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``runs/signoff.csv`` holds its figures; the derivative's and ``nuc_120``'s
+rows are release 1.5's.
 
 Its worst slacks, from the run's own reports: setup +1.042 ns at the slow
 corner (``func``, ``bist``) and +15.050 ns in ``shift``, hold +0.098 ns at
@@ -256,13 +262,14 @@ the fast corner (``func``, ``bist``) and +0.067 ns in ``shift``. The mutants
 left are 14 and 26, the two flags whose reset cannot be seen. The derivative's
 run read setup +1.078 ns and hold +0.061 ns (+16.612 and +0.048 ns in
 ``shift``), and its mutants left 12, 23, 31 and 109 (README, weaknesses of the
-derivative). ``nuc_120``'s run was not made; the ECO stage read +0.038 ns of
+derivative). ``nuc_120``'s run had not ended; the ECO stage read +0.038 ns of
 setup at 120 MHz at the slow corner, so its sign-off is the one most at risk.
 
 Not run
 ~~~~~~~
 
-- ``nuc_120``'s sign-off of this layout, and ``--release`` runs of any
+- ``nuc_120``'s sign-off of this layout (started after ``nuc``'s and not
+  ended when this record was written), and ``--release`` runs of any
   configuration.
 - The derivative's sign-off DRC, fault run and record, stopped after its
   routing failed.

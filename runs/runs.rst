@@ -579,7 +579,7 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - :doc:`release_1_5`
    * - rel16-nuc
      - ec68283
-     - release 1.6 build: RTL with the SRAM pins held through a core reset, new layout, own checks pass but clock-path slew (0.432 ns) and, with ec68283's windows, the SRAM lead; sign-off of nuc: every group that had ended passed (slack, routing, LVS, rtl, gatesim, mutants), drc, faults and record still running when recorded
+     - release 1.6 build: RTL with the SRAM pins held through a core reset, new layout, own checks pass but clock-path slew (0.432 ns) and, with ec68283's windows, the SRAM lead; sign-off of nuc SIGNOFF PASS, 30 passed, record written
      - 32,200 (cells.rpt)
      - +1.042
      - 0
@@ -590,7 +590,7 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - :doc:`release_1_6`
    * - rel16-nuc_120
      - ec68283
-     - the same layout at 120 MHz: sign-off not run; ECO stage figures
+     - the same layout at 120 MHz: sign-off not ended at this record; ECO stage figures
      - 32,200 (cells.rpt)
      - +0.038 (ECO stage)
      - 0

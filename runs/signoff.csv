@@ -1,19 +1,19 @@
 name,figure,value
 nuc,bench_frame_cycles,49436
 nuc,bench_latency_cycles,13
-nuc,cell_area_um2,662100
+nuc,cell_area_um2,637372
 nuc,core_area_um2,9.37387e+06
 nuc,die_area_um2,9.47886e+06
 nuc,excepted_endpoints,628
 nuc,exceptions,16
-nuc,hold_slack_ns,0.043937
+nuc,hold_slack_ns,0.067273
 nuc,max_delays_ns,9.708
 nuc,period_ns,9.708
-nuc,power_mw,28.825
-nuc,setup_slack_ns,1.55855
-nuc,synth_cells,25649
-nuc,timed_endpoints,60990
-nuc,wire_length_um,3.98951e+06
+nuc,power_mw,28.6933
+nuc,setup_slack_ns,1.0419
+nuc,synth_cells,23292
+nuc,timed_endpoints,58393
+nuc,wire_length_um,3.87876e+06
 nuc_120,bench_frame_cycles,49436
 nuc_120,bench_latency_cycles,13
 nuc_120,cell_area_um2,662100
