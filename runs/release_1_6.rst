@@ -274,4 +274,6 @@ Not run
 - The derivative's sign-off DRC, fault run and record, stopped after its
   routing failed.
 - A repair of the derivative's routing and of either part's clock-path slew.
+- ``doc/power_120.rst``, which needs ``nuc_120``'s sign-off folder, so it
+  still gives release 1.4's build.
 - Density rules and fill; test pattern generation.
