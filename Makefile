@@ -132,6 +132,13 @@ $(LAYOUT_RESULTS)/5_route.sdc: $(LAYOUT_RESULTS)/5_route.odb
 ECO_HOLD_MARGIN = 0.04
 ECO_SETUP_MARGIN = 0.1
 
+# Before the repairs, each clock pin above 0.36 ns at the slow corner, the limit of 0.38 ns less room for what
+# the router and sign-off's extraction add, gets a repeater halfway along its wire (flow/eco.tcl). Fill cells give
+# way to the repeaters and are laid again from the flow's list.
+export ECO_CLOCK_SLEW = 0.36
+export ECO_CLOCK_REPEATER = sg13g2_buf_8
+export ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+
 # Sign-off extracts once with the kit's rules, and times the slow corner with every capacitance 1.12 times the
 # extracted one and the fast corner with 0.88 times. The stage extracts each corner with a copy of the rules whose
 # capacitance tables are scaled so. Resistance tables (RESOVER) stay as they are.

@@ -117,6 +117,177 @@ rename ::sta::every_scene ::sta::scenes
 propagate_clocks
 report_scenes "ECO before"
 
+# CLOCK-PATH SLEW
+# The tree builder spaces its buffers by the wires it estimates at placement, and the router can lay the branches
+# of a star-shaped clock net longer: on release 1.6's layouts the lanes' and the update path's gated trees left
+# second-level buffers about 870 um from their root at up to 0.432 ns, and the derivative's register tree root,
+# 955 um from the last sg13g2_buf_2 of the root chain, at 0.407 ns, against the clock-path limit of 0.38 ns at the
+# slow corner. On the slow corner's extraction (the last that report_scenes made), each input pin of the clock
+# network whose slew is above ECO_CLOCK_SLEW takes a repeater (ECO_CLOCK_REPEATER) halfway between its driver and
+# itself. The repeater delays that one branch by little, since it halves the wire that set the slew, and the hold
+# and setup repair below time the change. Fill cells give way while the repeaters are legalized with every other
+# cell fixed, the nets that they split lose their wires, and the router routes those again.
+proc clock_network_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ([[$iterm getInst] findITerm GCLK] ne "NULL" || [string match *clock_mux* [[$iterm getInst] getName]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The repeater stands on a row, at the point of the straight way from driver to load, or else of one of the two
+# ways along x and y, that lies nearest its middle. The middle of a long clock wire often lies on a macro, whose
+# rows are cut away, and the legalizer would take a repeater from there to the nearest free row, far off its wire.
+proc on_row {x y} {
+  set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] + $margin && $x <= [$box xMax] - $margin && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc repeater_point {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set step 0} {$step <= 14} {incr step} {
+    foreach share [lsort -unique [list [expr {0.5 - $step * 0.025}] [expr {0.5 + $step * 0.025}]]] {
+      set ways [list [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]]
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set along [expr {$share * $length}]
+      foreach {first second} [list x y y x] {
+        set span [expr {abs([set ${first}1] - [set ${first}0])}]
+        set point [dict create]
+        if {$along <= $span} {
+          dict set point $first [expr {[set ${first}0] + ([set ${first}1] < [set ${first}0] ? -$along : $along)}]
+          dict set point $second [set ${second}0]
+        } else {
+          dict set point $first [set ${first}1]
+          set rest [expr {$along - $span}]
+          dict set point $second [expr {[set ${second}0] + ([set ${second}1] < [set ${second}0] ? -$rest : $rest)}]
+        }
+        lappend ways [list [dict get $point x] [dict get $point y]]
+      }
+      foreach way $ways {
+        lassign $way x y
+        if {[on_row $x $y]} {
+          return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+      }
+    }
+  }
+  return [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+}
+
+proc repair_clock_slew {last} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set over {}
+  set checked 0
+  foreach net [$block getNets] {
+    if {![clock_network_net $net]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr checked
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {$slew > $::env(ECO_CLOCK_SLEW)} {
+          lappend over [list $iterm $driver $slew]
+        }
+      }
+    }
+  }
+  if {!$checked} {
+    error "ECO clock slew: no clock pin found"
+  }
+  if {![llength $over]} {
+    puts "ECO clock slew: none of $checked clock pins is above $::env(ECO_CLOCK_SLEW) ns at the slow corner"
+    return 0
+  }
+  if {$last} {
+    error "ECO clock slew: [llength $over] clock pins still above $::env(ECO_CLOCK_SLEW) ns after three rounds of repeaters"
+  }
+
+  source flow/fastroute.tcl
+  global_route -start_incremental
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(ECO_FILL_CELLS)} {
+      lappend fillers $inst
+    }
+  }
+  foreach inst $fillers {
+    odb::dbInst_destroy $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set touched {}
+  set index 0
+  foreach item $over {
+    lassign $item iterm driver slew
+    set net [$iterm getNet]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    lassign [repeater_point $driver_x $driver_y $load_x $load_y] x y
+    set pin [sta::db_to_sta_pin $iterm]
+    set name [get_full_name $pin]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name clkbuf_slew_${::round}_$index -net_name clknet_slew_${::round}_$index
+    set new_net [$iterm getNet]
+    set repeater [[driver_of $new_net] getInst]
+    $new_net setSigType CLOCK
+    # The repairs below keep the repeater as it stands.
+    set_dont_touch [get_cells [$repeater getName]]
+    lappend touched $net $new_net
+    puts [format "ECO clock slew: %s at %.3f ns, repeater %s at (%.1f, %.1f) um" $name $slew [$repeater getName] $x $y]
+    incr index
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 20 -verbose 0
+  filler_placement $::env(ECO_FILL_CELLS)
+  puts "ECO clock slew: $index repeaters for [llength $over] of $checked clock pins above $::env(ECO_CLOCK_SLEW) ns"
+  return $index
+}
+
+# A round extracts the slow corner again, so a branch that a repeater left above the figure gets another.
+for {set round 0} {[repair_clock_slew [expr {$round == 3}]]} {incr round} {
+  eco_extract $::env(RCX_RULES_SLOW)
+}
+
 # REPAIR
 # Hold and limits on the extracted wires in every scene above, then incremental routing of the change.
 eco_repair_hold $::env(RCX_RULES_FAST)

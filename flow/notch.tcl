@@ -1,7 +1,10 @@
 # NOTCH
 # The floorplan closes the notch with an obstruction on every layer, reaching its edges, and the router keeps a
-# layer's spacing from an obstruction. Metal and via obstructions are therefore set back from the notch's two inner
-# edges by that spacing, so pins and wires can end on the outline and never cross it.
+# layer's spacing from an obstruction. Metal obstructions are therefore set back from the notch's two inner edges
+# by that spacing, so pins and wires can end on the outline and never cross it. Cut obstructions stay on the
+# outline: the DEF carries the outline alone, and a reader of it closes the notch on every layer from its edges,
+# so a via beside a notch pin must keep each cut layer's spacing from the outline itself (Via1 to Via4 take 0.29 um
+# from three adjacent cuts, which the outline's obstruction counts as).
 source flow/polygon.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -17,7 +20,7 @@ set moved 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [$box getTechLayer]
-  if {![$obstruction isSystemReserved] || [$layer getType] ni {ROUTING CUT}} {
+  if {![$obstruction isSystemReserved] || [$layer getType] ne "ROUTING"} {
     continue
   }
   set x0 [$box xMin]
@@ -37,6 +40,6 @@ foreach obstruction [$block getObstructions] {
   incr moved
 }
 if {!$moved} {
-  error "notch: no obstruction of the outline found at the inner corner"
+  error "notch: no metal obstruction of the outline found at the inner corner"
 }
-puts "Notch: $moved metal and via obstructions set back from the inner edges by their layer's spacing"
+puts "Notch: $moved metal obstructions set back from the inner edges by their layer's spacing, cut obstructions on the outline"
