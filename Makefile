@@ -736,7 +736,7 @@ POWER_SDC = $(if $(filter bist,$*),constraints/bist.sdc,constraints/func.sdc)
 include tools/power.mk
 
 .PHONY: own-checks power power-fault ir-drop ir-drop-fault tm2-spacing tm2-spacing-fault clean-power
-.PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
+.PRECIOUS: $(POWER_BUILD)/%.vcd $(POWER_BUILD)/%.ids.vcd $(POWER_BUILD)/%.access $(POWER_BUILD)/%.power
 
 # Every check that reads the constraints or clocks the bench runs at each grade, one grade after the other.
 GRADE_CHECKS = power power-groups ir-drop clock-slew sram-lead
@@ -756,12 +756,18 @@ grade-checks: $(GRADE_CHECKS)
 $(POWER_BUILD)/%.access: $(POWER_BUILD)/%.vcd checks/macro_access.py
 	python3 checks/macro_access.py $(POWER_BUILD)/$*.log $@ $(POWER_MACRO_LIBS) || (rm -f $@; exit 1)
 
+# The power tool's activity reader takes a value change whose identifier code starts with '#' for a time stamp
+# and stops. Such codes are legal, and on a vector or real variable they stand after a space, so each is renamed
+# before the reader sees the dump.
+$(POWER_BUILD)/%.ids.vcd: $(POWER_BUILD)/%.vcd checks/vcd_ids.py
+	python3 checks/vcd_ids.py $< $@.part && mv $@.part $@
+
 LAYOUT_SETUP = LEF_FILES="$(POWER_LEFS)" DEF_FILE=$(POWER_DEF)
 POWER_SETUP = NUC_GRADE=$(CHECK_GRADE) $(LAYOUT_SETUP) LIB_FILES="$(POWER_LIBS)" SPEF_FILE=$(POWER_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	ACTIVITY_SCOPE=power_window_tb/bench/dut MIN_ANNOTATED_PCT=95
 
-$(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_DEF) $(POWER_SPEF) checks/power_report.tcl
-	$(POWER_SETUP) WINDOW=$* SDC_FILE=$(POWER_SDC) ACTIVITY_FILE=$(POWER_BUILD)/$*.vcd ACCESS_FILE=$< REPORT_FILE=$@ \
+$(POWER_BUILD)/%.power: $(POWER_BUILD)/%.access $(POWER_BUILD)/%.ids.vcd $(POWER_DEF) $(POWER_SPEF) checks/power_report.tcl
+	$(POWER_SETUP) WINDOW=$* SDC_FILE=$(POWER_SDC) ACTIVITY_FILE=$(POWER_BUILD)/$*.ids.vcd ACCESS_FILE=$< REPORT_FILE=$@ \
 		INSTANCE_FILE=$(POWER_BUILD)/$*.instances \
 		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_BUILD)/$*.power.log 2>&1 \
 		|| (grep -E "^FAIL|^Error" $(POWER_BUILD)/$*.power.log; rm -f $@; exit 1)
@@ -789,7 +795,7 @@ power-fault: $(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/$(window).power)
 	grep "^POWER WINDOW FAIL" $(POWER_BUILD)/late.log
 	! python3 checks/macro_access.py $(POWER_BUILD)/late.log $(POWER_FAULT)/late.access $(POWER_MACRO_LIBS)
 	$(POWER_SETUP) ACTIVITY_SCOPE=power_window_tb/bench WINDOW=full SDC_FILE=constraints/func.sdc \
-		ACTIVITY_FILE=$(POWER_BUILD)/full.vcd ACCESS_FILE=$(POWER_BUILD)/full.access REPORT_FILE=$(POWER_FAULT)/scope.power \
+		ACTIVITY_FILE=$(POWER_BUILD)/full.ids.vcd ACCESS_FILE=$(POWER_BUILD)/full.access REPORT_FILE=$(POWER_FAULT)/scope.power \
 		INSTANCE_FILE=$(POWER_FAULT)/scope.instances \
 		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit checks/power_report.tcl > $(POWER_FAULT)/scope.log 2>&1; \
 		status=$$?; \
