@@ -8,8 +8,8 @@ grade, at 120 MHz, and the SDC and functional Liberty views come at each
 grade. These notes say what the chip must provide around it and what it can
 rely on at the block's boundary.
 
-The figures in these notes come from run rel16, the build of commit
-ec68283, taken on the final database after the ECO stage. The block is laid
+The figures in these notes come from run rel17, the build of commit
+7012d32, taken on the final database after the ECO stage. The block is laid
 out once for both grades (:doc:`specification`, Speed grades), and a figure
 that the grade changes is given at both.
 
@@ -32,20 +32,21 @@ View                                            Release 1.6 against release 1.5
 ``nuc.lef``                                     outline, pins and obstructions unchanged; the pins'
                                                 antenna figures follow the new routing
 ``nuc.gds``, ``nuc.def``                        a new layout inside the same outline
-``nuc.v``, ``nuc_physical.v``                   a new netlist of the new RTL: 32,200 instances,
+``nuc.v``, ``nuc_physical.v``                   a new netlist of the new RTL: 32,141 instances,
                                                 macros included, in place of 34,941
 ``nuc_{slow,typ,fast}.spef``                    new
 ``nuc_func_*.lib``, ``nuc_120_func_*.lib``      new timing models
 ``nuc_shift_*.lib``                             new timing models, which serve both grades
 ``nuc_{func,bist,shift}.sdc``                   clocks and budgets as before; the port budgets'
                                                 reference registers are the new layout's,
-                                                ``u_sequencer.core_table_rdata[12]`` on ``clk``
-                                                and ``u_ring_node.table_request_data[20]`` on
-                                                ``ring_clk``
+                                                ``u_mbist.state[0]`` on ``clk`` and
+                                                ``u_ring_node.table_request_data[20]`` on
+                                                ``ring_clk``, and in scan shift
+                                                ``u_sequencer.table_count[1]`` for every port
 ``nuc_120_{func,bist,shift}.sdc``               the same at 120 MHz
 ==============================================  ===================================================
 
-The block's mean ``clk`` arrival is 0.14 to 0.25 ns later than in release
+The block's mean ``clk`` arrival is 0.14 to 0.24 ns later than in release
 1.5 (Clocks), so the chip's tree must be balanced again against it. Scan
 patterns must be generated again from the new netlist, because the chains
 follow the new placement. Chains 0 to 6 now hold 787 flops and chain 7 holds
@@ -66,12 +67,12 @@ means:
 Item                                            103 MHz                   120 MHz
 ==============================================  ========================  ===================
 ``clk`` period at the slow corner               9.708 ns                  8.333 ns
-mean ``clk`` arrival, slow / typ / fast         3.574 / 2.297 / 1.563 ns  the same
-pixel stream setup margin, slow                 1.936 ns                  1.111 ns
-corrected stream setup margin, slow             3.366 ns                  2.681 ns
+mean ``clk`` arrival, slow / typ / fast         3.569 / 2.293 / 1.557 ns  the same
+pixel stream setup margin, slow                 1.940 ns                  1.115 ns
+corrected stream setup margin, slow             3.361 ns                  2.676 ns
 ring port margins, every hold margin            as in Port budgets        the same
-supply current a rail at 1.25x full load        43.7 mA                   50.9 mA
-full-load power                                 41.964 mW                 48.843 mW
+supply current a rail at 1.25x full load        43.8 mA                   51.0 mA
+full-load power                                 42.050 mW                 48.944 mW
 ==============================================  ========================  ===================
 
 The clock latency is the same at both grades, since both time the one layout
@@ -129,20 +130,20 @@ TopMetal1 straps, joined to them by four TopVia2 cuts each.
 Rail  Edge    Centre (um)          Width x depth (um)   1.25x, 103 MHz (mA)  1.25x, 120 MHz (mA)
 ====  ======  ===================  ===================  ===================  ===================
 VDD   left    (5.00, 502.56)       8 x 10               17.0                 19.8
-VDD   left    (5.00, 1752.56)      8 x 10               13.4                 15.6
+VDD   left    (5.00, 1752.56)      8 x 10               13.5                 15.7
 VDD   top     (644.60, 2511.20)    6 x 5                4.3                  5.0
 VDD   top     (1894.60, 2511.20)   6 x 5                4.5                  5.2
 VDD   top     (3144.60, 2511.20)   6 x 5                4.5                  5.2
 VSS   left    (5.00, 527.56)       8 x 10               18.6                 21.6
-VSS   left    (5.00, 1777.56)      8 x 10               14.5                 16.9
+VSS   left    (5.00, 1777.56)      8 x 10               14.6                 16.9
 VSS   top     (619.60, 2511.20)    6 x 5                3.4                  3.9
 VSS   top     (1869.60, 2511.20)   6 x 5                3.6                  4.2
 VSS   top     (3119.60, 2511.20)   6 x 5                3.6                  4.2
 ====  ======  ===================  ===================  ===================  ===================
 
 The currents are those of the static-drop analysis at 1.25 times full-load
-power at each grade (52.455 mW and 43.7 mA a rail at 103 MHz, 61.054 mW and
-50.9 mA a rail at 120 MHz), summed where the grid leaves each pin. We
+power at each grade (52.563 mW and 43.8 mA a rail at 103 MHz, 61.179 mW and
+51.0 mA a rail at 120 MHz), summed where the grid leaves each pin. We
 measured them with openroad's grid analysis (``make tap-current``) on the
 routed layout with the build's own cell powers and the same pins as the
 project's drop check. At both grades the left pins carry 70% (VDD) and 76%
@@ -167,7 +168,7 @@ chip's grid up to the pins.
 ==================================  =====  ================  ================  ================  ================
 Level                               Share  VDD, 103 MHz      VSS, 103 MHz      VDD, 120 MHz      VSS, 120 MHz
 ==================================  =====  ================  ================  ================  ================
-block, from its pins to the cells   1.6%   0.509% (6.11 mV)  0.492% (5.91 mV)  0.592% (7.11 mV)  0.573% (6.88 mV)
+block, from its pins to the cells   1.6%   0.610% (7.31 mV)  0.666% (7.99 mV)  0.710% (8.52 mV)  0.775% (9.30 mV)
 chip grid, up to the block's pins   0.4%   the chip's own    the chip's own    the chip's own    the chip's own
 ==================================  =====  ================  ================  ================  ================
 
@@ -177,8 +178,8 @@ The block's figures come from the project's drop check (``make ir-drop``) at
 Decoupling
 ~~~~~~~~~~
 
-The free rows hold 101,590 decoupling cells (97,593 ``sg13g2_decap_8`` and
-3,997 ``sg13g2_decap_4``), 3.53 nF between the rails, placed before detailed
+The free rows hold 101,595 decoupling cells (97,572 ``sg13g2_decap_8`` and
+4,023 ``sg13g2_decap_4``), 3.53 nF between the rails, placed before detailed
 routing. At full load the standard cells of release 1.0 draw 29.106 mW, which
 is 235.5 pC in one cycle of 9.708 ns at 1.2 V. We size the decoupling so that
 this charge, taken from the block's own capacitance while the chip's grid has
@@ -188,9 +189,9 @@ rails, so the decap cells add 3.54 nF. A cell holds 35.45 fF (decap_8) or
 17.91 fF (decap_4), from an AC simulation of the kit's transistor netlist at
 the typical corner and 1.2 V. The SRAMs' charge is left out, since their
 internal capacitance is not given. Release 1.6's standard cells draw
-25.147 mW at full load at 103 MHz, 203.4 pC a cycle, and 29.255 mW at
-120 MHz, 203.2 pC in a cycle of 8.333 ns. The same capacitance holds the rail
-to about 51.8 mV (4.3%) at either grade, since the charge that a cycle draws
+25.233 mW at full load at 103 MHz, 204.1 pC a cycle, and 29.355 mW at
+120 MHz, 203.8 pC in a cycle of 8.333 ns. The same capacitance holds the rail
+to about 51.9 mV (4.3%) at either grade, since the charge that a cycle draws
 hardly depends on the clock.
 
 The cells go where the static drop is largest with only the clock network
@@ -222,10 +223,15 @@ of the clock gate above its registers, on a trunk of its own off the pin, so
 it takes the edge ahead of the registers around it, which gives its inputs
 hold margin and its read data setup margin. The root chain sets that lead,
 which the specification bounds for each macro (SRAM clock lead). The SRAM
-clock pins are therefore left out of the insertion delays below. At the slow
-corner three pins of the lanes' and the update path's gated trees see up to
-0.432 ns of slew, over the clock-path limit of 0.38 ns (:doc:`specification`,
-Clock slew), and this miss is open.
+clock pins are therefore left out of the insertion delays below.
+
+The gated trees of the lanes and the update path carry four
+``sg13g2_buf_8`` repeaters (``clkbuf_slew_0_*`` and ``clkbuf_slew_1_*``).
+Each stands near the middle of a wire that would otherwise bring more than
+0.36 ns of slew to its end pin at the slow corner. Every pin of the clock
+network is within the clock-path limit of 0.38 ns (:doc:`specification`,
+Clock slew) in each mode and at each corner. The worst is 0.359 ns at the
+slow corner, at ``clkbuf_slew_1_014777/A`` (``make clock-slew``).
 
 The insertion delay from each clock pin to the registers was measured in
 openroad (``make integration-figures``) on the routed layout with the flow's
@@ -239,15 +245,15 @@ early and late over all registers, as the port budgets count it.
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    3.248 / 3.973           1.119 / 1.418           3.574 / 1.287
-typ     2.075 / 2.561           0.707 / 0.898           2.297 / 0.814
-fast    1.399 / 1.782           0.464 / 0.590           1.563 / 0.534
+slow    3.192 / 3.998           1.119 / 1.419           3.569 / 1.287
+typ     2.059 / 2.566           0.707 / 0.898           2.293 / 0.814
+fast    1.400 / 1.750           0.464 / 0.590           1.557 / 0.534
 ======  ======================  ======================  =================
 
 The figures cover the 5,961 flop clock pins on ``clk`` and the 365 register
 clock pins on ``ring_clk`` (360 flops, the lockup latch and four spare
 flops). The 19 SRAM clock pins are left out, as in the port budgets. They are
-clocked at 1.57 to 2.20 ns at the slow corner, 1.03 to 1.46 ns at the typical
+clocked at 1.56 to 2.19 ns at the slow corner, 1.03 to 1.46 ns at the typical
 and 0.72 to 1.04 ns at the fast. In scan shift the ring registers take
 ``clk`` and arrive with the core's.
 
@@ -255,7 +261,7 @@ The chip's tree must balance the neighbours' clocks against the block's mean
 arrival, not against the ``clk`` pin. The readout block launches the pixel
 stream and the AGC stage captures the corrected stream, so each of them
 should see its clock edge when the block's registers see theirs. By the
-flow's extraction that is 3.57 ns at the slow corner, 2.30 ns at the typical
+flow's extraction that is 3.57 ns at the slow corner, 2.29 ns at the typical
 and 1.56 ns at the fast after the edge at the ``clk`` pin, at either grade. An
 early launch at the notch or a late capture on the left edge eats hold
 margin, and a late launch or an early capture eats the stream budgets.
@@ -361,7 +367,7 @@ At the notch the chip must meet these:
 - the pixel stream arrives at the pins at most 3.9 ns (3.35 ns at 120 MHz)
   after the block's mean ``clk`` arrival, at the slow corner;
 - it changes no earlier than that mean arrival, at the fast corner, where
-  the block keeps only 0.097 ns of hold margin;
+  the block keeps only 0.131 ns of hold margin;
 - ``s_axis_tready`` reaches the readout block's register within 3.9 ns
   (3.35 ns at 120 MHz), including its setup and any clock difference, into
   at most 10 fF;
@@ -376,7 +382,7 @@ On the left edge the chip must meet these:
 - the AGC stage's hold is met with data that may change at the block's mean
   ``clk`` arrival, so its clock must not arrive later than that;
 - ``m_axis_tready`` arrives within 4.9 ns (4.21 ns at 120 MHz) and changes no
-  earlier than the mean arrival, where the block keeps 0.128 ns of hold
+  earlier than the mean arrival, where the block keeps 0.160 ns of hold
   margin.
 
 The block's own margins on these paths, measured in the same openroad
@@ -386,14 +392,14 @@ sessions as the insertion delay, are below. Hold is the same at both grades.
 Paths                            Setup, slow,        Setup, slow,        Hold, fast (ns)
                                  103 MHz (ns)        120 MHz (ns)
 ===============================  ==================  ==================  ===============
-pixel stream in                  1.936               1.111               0.097
-``s_axis_tready`` out            3.629               2.804               0.575
-corrected stream out             3.366               2.681               0.196
-``m_axis_tready`` in             1.983               1.298               0.128
-ring in                          16.944              16.944              0.183
-ring out                         20.017              20.017              0.271
-scan in                          1.315               0.490               0.144
-test out                         2.703               2.016               0.244
+pixel stream in                  1.940               1.115               0.131
+``s_axis_tready`` out            3.615               2.790               0.583
+corrected stream out             3.361               2.676               0.204
+``m_axis_tready`` in             1.988               1.303               0.160
+ring in                          16.944              16.944              0.216
+ring out                         20.126              20.126              0.208
+scan in                          1.206               0.381               0.177
+test out                         2.660               1.973               0.227
 ===============================  ==================  ==================  ===============
 
 Resets
@@ -559,7 +565,7 @@ power, with the bench run and window of each figure, the ratios against the
 targets and the static-drop figures.
 
 The chip should plan its supply with the full-load window, which is the
-block's highest steady draw. Full load is 41.964 mW at 103 MHz and 48.843 mW
-at 120 MHz, 35.0 mA and 40.7 mA a rail at 1.2 V, and the static-drop figures
-above are taken at 1.25 times that. Of it, the standard cells draw 25.147 mW
-and 29.255 mW and the SRAMs 16.817 mW and 19.588 mW.
+block's highest steady draw. Full load is 42.050 mW at 103 MHz and 48.944 mW
+at 120 MHz, 35.0 mA and 40.8 mA a rail at 1.2 V, and the static-drop figures
+above are taken at 1.25 times that. Of it, the standard cells draw 25.233 mW
+and 29.355 mW and the SRAMs 16.817 mW and 19.588 mW.

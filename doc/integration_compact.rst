@@ -11,7 +11,7 @@ say otherwise. The part is delivered as one hard block under the cell name
 ``nuc_compact``.
 
 The derivative was first released in release 1.5. The figures here come
-from run rel16, the build of commit ec68283, taken on the final database
+from run rel17, the build of commit 7012d32, taken on the final database
 after the ECO stage. The views are built from that database by
 ``make PART=compact views`` into ``build/compact/views/`` and read back there
 (run record Hand-off views, Derivative nuc_compact).
@@ -57,7 +57,7 @@ View                                           Release 1.6 against release 1.5
 ``nuc_compact.lef``                            outline, pins and obstructions unchanged; the
                                                pins' antenna figures follow the new routing
 ``nuc_compact.gds``                            a new layout inside the same outline
-``nuc_compact.v``, ``nuc_compact_physical.v``  a new netlist of the new RTL: 27,528 instances,
+``nuc_compact.v``, ``nuc_compact_physical.v``  a new netlist of the new RTL: 27,535 instances,
                                                macros included, in place of 28,894
 ``nuc_compact_{slow,typ,fast}.spef``           new
 ``nuc_compact_{func,shift}_*.lib``             new timing models (Timing models)
@@ -67,7 +67,7 @@ View                                           Release 1.6 against release 1.5
                                                ``u_nuc.u_cdc.ring_status[16]`` on ``ring_clk``
 =============================================  =================================================
 
-The mean ``clk`` arrival is 0.07 to 0.14 ns later than in release 1.5
+The mean ``clk`` arrival is 0.02 to 0.03 ns later than in release 1.5
 (Clocks), so the chip's tree must be balanced again against it. Scan patterns
 must be generated again from the new netlist, because the chains follow the
 new placement. Chain 0 now holds 656 flops and chains 1 to 7 hold 655 (Test).
@@ -91,7 +91,7 @@ notch at the lower right            1885.44 x 1005.48 um             1814.40 x 9
 area of the L                       7.583 mm2                        7.023 mm2
 macros                              16 (12 x 1024 x 64 banks)        10 (6 x 2048 x 64 banks)
 macro area                          3.536 mm2                        3.318 mm2
-instances in the netlist            32,200, macros included          27,528, macros included
+instances in the netlist            32,141, macros included          27,535, macros included
 spare cells                         420 in 15 clusters               336 in 12 clusters
 scan flops, chain length            6,295, 786 to 787                5,241, 655 to 656
 ``PART`` (0x14)                     BAD_ADDRESS, data 0x00           OK, data 0x01
@@ -99,17 +99,17 @@ BIST groups                         7                                4
 ``test_bist_done`` after            143,472 ``clk`` edges            143,424 ``clk`` edges
 ``BIST_FAIL_L``, ``BIST_FAIL_H``    banks 0 to 11                    banks 0 to 5, bits of banks
                                                                      6 to 11 read 0
-mean ``clk`` arrival, slow          3.574 ns                         3.692 ns
+mean ``clk`` arrival, slow          3.569 ns                         3.571 ns
 supply taps, left edge              VSS 25 um above VDD              VSS 25 um below VDD
 supply taps, top edge               VDD 25 um right of VSS           VDD 25 um left of VSS
-full-load power                     41.964 mW                        41.864 mW
+full-load power                     42.050 mW                        41.874 mW
 ==================================  ===============================  ===============================
 
 The readout block must fit the smaller notch. A read of ``PART`` tells the
 firmware which part it runs on, and the BIST takes 1.392 ms at 103 MHz, 48
 cycles less than ``nuc``'s. The chip's tree must balance the neighbours'
-clocks to the derivative's own mean arrival (Clocks), which lies 0.07 to
-0.12 ns later than ``nuc``'s, and the chip grid must meet the taps where the
+clocks to the derivative's own mean arrival (Clocks), which lies up to
+0.03 ns later than ``nuc``'s, and the chip grid must meet the taps where the
 derivative has them (Supply). Scan patterns come from the derivative's own
 netlist.
 
@@ -157,7 +157,7 @@ Supply
 Each rail has five TopMetal2 pins, two on the left edge, which are the ends of
 the block's TopMetal2 straps, and three on the top edge, which are stubs on
 TopMetal1 straps. The currents are those of the grid analysis at 1.25 times
-full-load power (52.330 mW, 43.6 mA a rail), with each cell's power from the
+full-load power (52.342 mW, 43.6 mA a rail), with each cell's power from the
 derivative's full-load window (Power), summed where the grid leaves each pin
 (``make PART=compact tap-current``):
 
@@ -180,12 +180,12 @@ The left pins carry 70% (VDD) and 76% (VSS) of the current, as in ``nuc``.
 The chip grid's duties are ``nuc``'s: a TopMetal2 connection onto each of the
 ten pins, the five pins of a rail at one potential, and at most 0.4% of the
 supply (4.8 mV) from the chip's supply to any pin at these currents. The
-block's own static drop at 1.25 times full load is 0.495% (5.94 mV) on VDD and
+block's own static drop at 1.25 times full load is 0.496% (5.95 mV) on VDD and
 0.465% (5.58 mV) on VSS, against its share of 1.6% (``make PART=compact
 ir-drop``).
 
-The free rows hold 101,483 decoupling cells (97,583 ``sg13g2_decap_8`` and
-3,900 ``sg13g2_decap_4``), 3.53 nF between the rails. A cycle of full load
+The free rows hold 101,479 decoupling cells (97,586 ``sg13g2_decap_8`` and
+3,893 ``sg13g2_decap_4``), 3.53 nF between the rails. A cycle of full load
 draws 187.3 pC in the standard cells at 103 MHz, which the decap cells alone
 hold within 53 mV (4.4%).
 
@@ -199,10 +199,13 @@ reaches the macros as late (:doc:`specification`, Floorplan of the
 derivative). The SRAM trunk starts at an ``sg13g2_buf_8`` at the pin
 (``clkbuf_sram_root``), and the tree built below it has an
 ``sg13g2_buf_8`` at its root too (``clkbuf_0_clknet_sram_root``), which
-keeps its slew within the clock-path limit. The register tree's root
-(``clkbuf_0_clk``) takes its edge with 0.407 ns of slew at the slow corner,
-over the limit of 0.38 ns (:doc:`specification`, Clock slew), and this miss
-is open.
+keeps its slew within the clock-path limit. An ``sg13g2_buf_8`` repeater
+(``clkbuf_slew_0_011190``) stands near the middle of the wire from the last
+buffer of the register root chain to the register tree's root
+(``clkbuf_0_clk``). Every pin of the clock network is within the clock-path
+limit of 0.38 ns (:doc:`specification`, Clock slew) in each mode and at each
+corner. The worst is 0.214 ns at the slow corner, at ``clockgate$_3/CLK``
+(``make PART=compact clock-slew``).
 
 The insertion delay was measured in openroad on the routed layout with the
 flow's parasitics, in functional mode and with the constraints' derates
@@ -212,38 +215,38 @@ flow's parasitics, in functional mode and with the constraints' derates
 Corner  ``clk`` min / max (ns)  ``ring_clk`` min / max  Mean, ``clk`` /
                                 (ns)                    ``ring_clk`` (ns)
 ======  ======================  ======================  =================
-slow    3.383 / 4.007           1.108 / 1.360           3.692 / 1.250
-typ     2.160 / 2.582           0.699 / 0.863           2.376 / 0.790
-fast    1.470 / 1.776           0.465 / 0.577           1.633 / 0.523
+slow    3.267 / 3.879           1.108 / 1.361           3.571 / 1.250
+typ     2.088 / 2.503           0.699 / 0.864           2.301 / 0.790
+fast    1.428 / 1.730           0.465 / 0.578           1.589 / 0.523
 ======  ======================  ======================  =================
 
 The figures cover the 4,901 flop clock pins on ``clk`` and the 365 register
 clock pins on ``ring_clk``. The 13 SRAM clock pins are left out, as in the
 port budgets. They are clocked at 1.25 to 1.68 ns at the slow corner, 0.82 to
 1.10 ns at the typical and 0.54 to 0.76 ns at the fast. The readout block's
-launch and the AGC stage's capture should see their clock edge 3.69 ns
-(slow), 2.38 ns (typical) and 1.63 ns (fast) after the edge at the ``clk``
+launch and the AGC stage's capture should see their clock edge 3.57 ns
+(slow), 2.30 ns (typical) and 1.59 ns (fast) after the edge at the ``clk``
 pin.
 
 Both trees start at the ``clk`` pin. The SRAM trunk's root buffer
 (``clkbuf_sram_root``) and the first buffer of the register root chain
 (``clkbuf_register_root_0``) take the edge at the same time, and the
-chain's fourteen ``sg13g2_buf_2`` pass it on to the register tree. The late
-arrival of the edge, counted from the ``clk`` pin (``clk root insertion`` in
-``build/compact/figures/figures.txt``):
+chain's fourteen ``sg13g2_buf_2`` pass it on through the repeater to the
+register tree. The late arrival of the edge, counted from the ``clk`` pin
+(``clk root insertion`` in ``build/compact/figures/figures.txt``):
 
 ======  ========================  ========================  ====================
 Corner  SRAM trunk root, input    Root chain, input (ns)    Root chain, output
         (ns)                                                (ns)
 ======  ========================  ========================  ====================
-slow    0.022                     0.022                     1.682
-typ     0.015                     0.015                     1.051
-fast    0.010                     0.010                     0.709
+slow    0.022                     0.022                     1.484
+typ     0.015                     0.015                     0.929
+fast    0.011                     0.011                     0.636
 ======  ========================  ========================  ====================
 
-The chain thus adds 1.660 ns at the slow corner, 1.036 ns at the typical and
-0.699 ns at the fast. The register tree below it takes the edge from there
-to the registers' mean arrival in the first table.
+The chain thus adds 1.462 ns at the slow corner, 0.914 ns at the typical and
+0.625 ns at the fast. The repeater and the register tree below it take the
+edge from there to the registers' mean arrival in the first table.
 
 Port budgets
 ------------
@@ -256,17 +259,17 @@ from the same sessions as the insertion delay:
 ===============================  ==================  ===============
 Paths                            Setup, slow (ns)    Hold, fast (ns)
 ===============================  ==================  ===============
-pixel stream in                  1.618               0.076
-``s_axis_tready`` out            2.541               0.984
+pixel stream in                  1.631               0.081
+``s_axis_tready`` out            2.538               0.985
 corrected stream out             3.223               0.247
-``m_axis_tready`` in             1.617               0.083
+``m_axis_tready`` in             1.630               0.088
 ring in                          17.459              0.163
-ring out                         19.750              0.326
-scan in                          1.285               0.121
-test out                         3.038               0.266
+ring out                         19.750              0.328
+scan in                          1.413               0.125
+test out                         3.038               0.268
 ===============================  ==================  ===============
 
-The pixel stream keeps 1.62 ns of setup margin at the slow corner, against
+The pixel stream keeps 1.63 ns of setup margin at the slow corner, against
 1.94 ns in ``nuc``, whose layout is built to 120 MHz.
 
 Timing models
@@ -287,8 +290,8 @@ slow, typical and fast corners:
 =======================================================================  ============  ========================  =====================
 Inputs                                                                   Clock         Setup                     Hold
 =======================================================================  ============  ========================  =====================
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``  ``clk``       -0.343 / -0.232 / -0.206  3.597 / 2.267 / 1.530
-``m_axis_tready``                                                        ``clk``       -1.079 / -0.689 / -0.506  3.450 / 2.181 / 1.477
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``  ``clk``       -0.215 / -0.174 / -0.186  3.473 / 2.218 / 1.518
+``m_axis_tready``                                                        ``clk``       -0.951 / -0.631 / -0.486  3.308 / 2.116 / 1.454
 ``ring_in_data``, ``ring_in_valid``                                      ``ring_clk``  2.294 / 1.381 / 0.845     0.740 / 0.461 / 0.316
 =======================================================================  ============  ========================  =====================
 
@@ -297,22 +300,22 @@ Clock-to-output in ns, earliest to latest:
 =======================================================================  ============  ==============  ==============  ==============
 Outputs                                                                  Clock         Slow            Typical         Fast
 =======================================================================  ============  ==============  ==============  ==============
-``s_axis_tready``                                                        ``clk``       6.743 to 6.889  4.164 to 4.264  2.725 to 2.774
-``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``  ``clk``       4.764 to 5.169  3.007 to 3.210  2.007 to 2.114
-``ring_out_data``, ``ring_out_valid``                                    ``ring_clk``  2.338 to 2.563  1.444 to 1.590  0.939 to 1.049
-``test_scan_out``, ``test_bist_done``, ``test_bist_fail``                ``clk``       4.794 to 5.491  2.994 to 3.480  1.995 to 2.327
+``s_axis_tready``                                                        ``clk``       6.612 to 6.756  4.105 to 4.205  2.704 to 2.753
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``  ``clk``       4.629 to 5.029  2.945 to 3.150  1.989 to 2.092
+``ring_out_data``, ``ring_out_valid``                                    ``ring_clk``  2.338 to 2.563  1.448 to 1.589  0.950 to 1.049
+``test_scan_out``, ``test_bist_done``, ``test_bist_fail``                ``clk``       4.665 to 5.356  2.937 to 3.419  1.975 to 2.305
 =======================================================================  ============  ==============  ==============  ==============
 
 In the scan shift models (``nuc_compact_shift_*.lib``) every port times
 against ``clk``. The stream ports read as in the functional models. The chain
-inputs need -1.809 / -1.266 / -0.944 ns of setup and 3.645 / 2.266 /
-1.511 ns of hold, and ``test_scan_en`` needs 1.803 / 1.130 / 0.734 ns of
-setup and 3.442 / 2.149 / 1.431 ns of hold. The ring outputs change 4.893 to
-5.122 ns after the edge at the slow corner.
+inputs need -1.681 / -1.208 / -0.923 ns of setup and 3.504 / 2.202 /
+1.488 ns of hold, and ``test_scan_en`` needs 1.804 / 1.130 / 0.735 ns of
+setup and 3.301 / 2.085 / 1.409 ns of hold. The ring outputs change 4.758 to
+4.983 ns after the edge at the slow corner.
 
 Timed as one instance against the block's own budgets, the models are within
-9.8 ps of the block's netlist and parasitics on every port-to-register check,
-up to 61 ps pessimistic on output setup and up to 45 ps optimistic on output
+9.9 ps of the block's netlist and parasitics on every port-to-register check,
+up to 56 ps pessimistic on output setup and up to 45 ps optimistic on output
 hold. As for ``nuc``, they cannot state the latency-free bounds of ``rst_n``,
 ``ring_rst_n`` and the first register of chain 7, and read ``ring_rst_n`` up
 to 1.66 ns too optimistic, so these three must be judged against the block's
@@ -362,18 +365,18 @@ windows as ``nuc``'s (:doc:`power`). The rows below are copied from
 ==============  ====================  ===========  ===========  ===================================
 Window          Standard cells (mW)   SRAMs (mW)   Total (mW)   Against the target
 ==============  ====================  ===========  ===========  ===================================
-full load       23.146                18.717       41.864
-idle            2.965                 0.010        2.975        standard cells 12.8% of full load,
+full load       23.156                18.717       41.874
+idle            2.974                 0.010        2.984        standard cells 12.8% of full load,
                                                                 at most 15%
-partial load    10.184                3.167        13.351       total 31.9% of full load, at most
+partial load    10.194                3.167        13.361       total 31.9% of full load, at most
                                                                 60%
-table fill      7.057                 16.018       23.075       no target
-memory BIST     4.742                 15.999       20.741       no target
+table fill      7.067                 16.018       23.085       no target
+memory BIST     4.752                 15.999       20.751       no target
 ==============  ====================  ===========  ===========  ===================================
 
 Full load is 34.9 mA a rail at 1.2 V. The SRAMs draw 18.7 mW against
 ``nuc``'s 16.8 mW, as the specification's estimate for the larger banks
-gives, and the standard cells 2.0 mW less. No other window draws more
+gives, and the standard cells 2.1 mW less. No other window draws more
 than full load. At 1.25 times the power of the fill and BIST windows the
 block's static drop is at most 0.330% (VSS, BIST).
 
