@@ -4,7 +4,10 @@ Release 1.6: SRAM pins through a core reset
 Release 1.6 changes the RTL of both parts so that a core reset never changes
 an SRAM's pins between edges of its clock, and makes the placement step fail
 on a mode's constraint check. Both parts are laid out again and signed off
-from one clean build. Every run below used four threads.
+from one clean build. The first layouts (run rel16, ec68283) missed the
+clock-path slew on both parts and failed sign-off's routing check on the
+derivative. The second (run rel17, 7012d32) mend both and are the release.
+Layouts ran at four threads and sign-off runs at eight.
 
 Cause
 -----
@@ -228,15 +231,17 @@ to ``nuc``::
   PASS  rtl          7 of 7 items passed, 3356 s
   PASS  mutants      2 of 2 items passed, 3872 s
 
-Its routing check finds 6 cut-spacing violations of Via3 and Via4 against
-obstructions at three pixel-input pins on the notch edge
-(``s_axis_tdata[5]``, ``[25]``, ``[66]``) and 115 violations in three tiles
-of the short leg, 83 of them on Metal2 (86 metal spacing, 18 cut spacing, 11
-minimum width). The router's last iteration and the ECO stage's route
-reported none, and release 1.5's derivative layout passed the same check.
-The layout was not repaired in this release; the miss stands in
-``signoff/pending``. The extra rules' DRC above found no marker, so the
-violations are the router's rules of the LEF, not the kit's deck.
+Its routing check lists 6 cut-spacing violations of Via3 and Via4 against
+the notch's obstruction at three pixel-input pins on the notch edge
+(``s_axis_tdata[5]``, ``[25]``, ``[66]``, x = 1814.263 um). The three tile
+reports beside it hold 115 more markers, which sign-off leaves out as the
+checker's tile-edge markers (the same box reads one marker at 5.285 um
+gcells and none at 4.157, 6.571 or 7.2 um). The router's last iteration and
+the ECO stage's route reported none, because the floorplan had set the cut
+obstructions back from the notch edge by the cut spacing, while sign-off
+reads the outline from the DEF and closes the notch from its edges, where
+the adjacent-cut spacing of 0.29 um applies. The second layout below
+mends it.
 
 ``nuc`` (103 MHz) signed off, in 82 minutes::
 
@@ -276,4 +281,194 @@ Not run
 - A repair of the derivative's routing and of either part's clock-path slew.
 - ``doc/power_120.rst``, which needs ``nuc_120``'s sign-off folder, so it
   still gives release 1.4's build.
+- Density rules and fill; test pattern generation.
+
+Second layouts (run rel17)
+--------------------------
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The long wires sit on star-shaped nets that the tree builder left within
+its 1,000 um between buffers: the root of a gated tree (an
+``sg13g2_buf_16``) drives four or five second-level buffers up to 991 um
+away, and the router lays those branches longer than placement estimates
+(3,095 um of wire on ``clknet_0__01027_``, where the estimate read 0.253 ns
+of slew at the far pin against 0.438 ns extracted). Placement estimates do
+not rank the pins as the extraction does, so the repair waits for the routed
+design.
+
+The ECO stage (``flow/eco.tcl``) now times every input pin of the clock
+network on the slow corner's extraction before its repairs. Each pin above
+0.36 ns gets an ``sg13g2_buf_8`` on a row at the point of its wire nearest
+the middle, legalized with every other cell fixed. The split nets lose their
+wires and are routed again, and the fill cells are laid back. A new
+extraction then starts another round, at most three::
+
+  nuc
+  ECO clock slew: clkbuf_2_2_0__01046_/A at 0.419 ns, repeater clkbuf_slew_0_014774 at (1045.9, 1497.0) um
+  ECO clock slew: clkbuf_2_3_0__01046_/A at 0.421 ns, repeater clkbuf_slew_0_114775 at (1205.0, 1142.5) um
+  ECO clock slew: clkbuf_2_2_0__01027_/A at 0.438 ns, repeater clkbuf_slew_0_214776 at (1561.0, 1857.6) um
+  ECO clock slew: 3 repeaters for 3 of 7692 clock pins above 0.36 ns
+  ECO clock slew: clkbuf_2_2_0__01046_/A at 0.368 ns, repeater clkbuf_slew_1_014777 at (1259.0, 1650.6) um
+  ECO clock slew: none of 7696 clock pins is above 0.36 ns at the slow corner
+  nuc_compact
+  ECO clock slew: clkbuf_0_clk/A at 0.414 ns, repeater clkbuf_slew_0_011190 at (1676.9, 940.1) um
+  ECO clock slew: none of 6400 clock pins is above 0.36 ns at the slow corner
+
+The first repeater of the update tree was legalized about 560 um from its
+point, and the second round's repeater takes that branch under the figure.
+
+================================  ==================  ==================
+``make clock-slew``, slow corner  rel16 (ec68283)     rel17 (7012d32)
+================================  ==================  ==================
+``nuc``                           0.432 ns, 3 over    0.359 ns, none over
+``nuc_compact``                   0.407 ns, 2 over    0.214 ns, none over
+================================  ==================  ==================
+
+Notch vias
+~~~~~~~~~~
+
+Sign-off reads the layout from the DEF, which carries the outline alone, and
+closes the notch on every layer from its edges. The floorplan had set every
+metal and cut obstruction of the notch back from its edges by the layer's
+spacing, so the router kept Via3 and Via4 cuts beside three pixel-input pins
+0.275 um from the outline, under the adjacent-cut spacing of 0.29 um. The cut
+obstructions now stand on the outline, as sign-off sees them. A run of
+sign-off's routing check alone on the new derivative layout passed (7
+items), the tiles' other markers unchanged, and the pending row went.
+
+Power windows
+~~~~~~~~~~~~~
+
+On the new layout of ``nuc`` every power window failed to read at both
+grades (``Error: power_report.tcl, 23 stoll``). The power tool's activity
+reader takes a value change whose identifier code starts with ``#`` for a
+time stamp. Such codes are legal VCD, and the bench's dump now gave one
+(``#\'``) to a real variable of a macro view, whose code stands after a
+space. ``checks/vcd_ids.py`` renames every such code before the reader sees
+a window (1,284 of 120,695 codes in the idle window, 5 s), and the reader
+then annotates the same 119,069 pins. ``nuc``'s own checks were run again on
+the same build at 27ec620.
+
+Release build (run rel17)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff``'s steps on a fresh clone of 7012d32 with an empty
+``build/``: both parts' layouts and project checks side by side at four
+threads, then the sign-off runs one after the other at eight threads with
+``--record``, each started as soon as its layout existed. The layouts are
+byte for byte those of the trial build above (the same final DEF). The ECO
+stage of ``nuc`` (120 MHz)::
+
+  ECO after
+  slow         setup   -0.078 u_cdc.config_hold[21]$_DFF_P_/SCD          hold    0.205
+  fast         setup    2.781 u_output.m_axis_tdata[38]$_DFFE_PN0P_/D    hold    0.111
+  shift_fast   setup   18.442                                           hold    0.068
+  ECO: 515 cells added, 139 resized, 381 removed
+
+The stage's slow figure is a port path (``test_scan_in[7]``) timed against
+the budgets' reference register that it chose before its repairs; on the
+final layout the same path reads +0.063 ns in the stage's own timer with the
+budgets read again, and +0.113 ns in sign-off's slack check at 120 MHz.
+
+``nuc``'s own checks failed once, at its power windows (above); ``make
+own-checks`` and ``make power-fault`` were run again on the same build at
+27ec620 and passed. Every other project check and fault run passed on both
+parts at 7012d32. Figures against the first layouts:
+
+======================================  ====================  ====================
+Figure (``make`` target)                rel16 (ec68283)       rel17 (7012d32)
+======================================  ====================  ====================
+``nuc`` clock-path slew, slow           0.432 ns (3 over)     0.359 ns
+``nuc`` SRAM lead, least margin, fast   0.084 ns              0.087 ns
+``nuc`` hold buffers                    415                   352
+``nuc`` other repair buffers            3,527                 3,527 (open)
+``nuc`` cells (cells by kind)           32,200                32,141
+``nuc`` full load, 103 / 120 MHz        41.964 / 48.843 mW    42.050 / 48.944 mW
+``nuc`` static drop, 103 MHz            0.509% / 0.492%       0.610% / 0.666%
+``nuc`` static drop, 120 MHz            0.592% / 0.573%       0.710% / 0.775%
+``nuc_compact`` clock-path slew, slow   0.407 ns (2 over)     0.214 ns
+``nuc_compact`` SRAM lead margin, fast  0.469 ns              0.450 ns
+``nuc_compact`` hold buffers            364                   370
+``nuc_compact`` full load               41.864 mW             41.874 mW
+``nuc_compact`` static drop             0.495% / 0.465%       0.496% / 0.465%
+======================================  ====================  ====================
+
+The kit's extra DRC rules (``make extra-rules``) found no marker on either
+GDS. ``nuc``'s static drop rose by a fifth while its power rose by 0.2%: the
+worst point lies beside bank 1, where two of the repeaters stand. It was not
+traced further; it stays under the 1.6% limit.
+
+Sign-off
+~~~~~~~~
+
+``nuc`` (103 MHz) signed off, in 76 minutes::
+
+  PASS  crossings    10 of 10 items passed, 234 s
+  PASS  slack        57 of 57 items passed, 544 s
+  PASS  routing      6 of 6 items passed, 1916 s
+  PASS  rtl          7 of 7 items passed, 2412 s
+  PASS  lvs          12 of 12 items passed, 2561 s
+  PASS  mutants      2 of 2 items passed, 3146 s
+  PASS  drc          3 of 3 items passed, 4483 s
+  PASS  faults       1 of 1 items passed, 80 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nuc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup +0.938 ns at the slow corner (``func``, ``bist``) and +15.059 ns in
+``shift``, hold +0.111 ns at the fast corner (``func``, ``bist``) and
++0.099 ns in ``shift``; the mutants left are 14 and 26, as before.
+
+``nuc_120``'s first run failed sign-off's RTL check alone, as two runs of
+release 1.5 did: its proof ran at a conflict limit of 100 (``&fraig -x -C
+100``) where the passing runs use 3,000, and left the SRAM clock pins behind
+the gate copies unmatched (38 macro inputs, 189 registers undecided). The
+machine then carried the CI run and both parts' extra-rules DRC beside it.
+Every other group that had ended passed, slack among them (57 of 57; a run
+of slack and electrical alone on the trial build's identical layout read
+setup +0.113 ns and hold +0.099 ns at 120 MHz). It was stopped after the RTL
+check, and the derivative's run went first.
+
+``nuc_compact`` signed off, in 84 minutes::
+
+  PASS  crossings    10 of 10 items passed, 283 s
+  PASS  slack        57 of 57 items passed, 1652 s
+  PASS  routing      6 of 6 items passed, 2458 s
+  PASS  lvs          12 of 12 items passed, 2821 s
+  PASS  rtl          7 of 7 items passed, 2887 s
+  PASS  mutants      2 of 2 items passed, 3423 s
+  PASS  drc          3 of 3 items passed, 4965 s
+  PASS  faults       1 of 1 items passed, 92 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nuc_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup +1.215 ns at the slow corner (``func``, ``bist``) and +16.609 ns in
+``shift``, hold +0.061 ns at the fast corner (``func``, ``bist``) and
++0.050 ns in ``shift``; the mutants left are 12, 23, 31 and 109, as before.
+
+``nuc_120``'s second whole run, with nothing heavy beside it, signed off in
+88 minutes::
+
+  PASS  slack        57 of 57 items passed
+  PASS  rtl          7 of 7 items passed, 2351 s
+  PASS  mutants      2 of 2 items passed, 3012 s
+  PASS  drc          3 of 3 items passed, 5160 s
+  PASS  faults       1 of 1 items passed, 76 s
+  SIGNOFF PASS nuc_120: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup +0.113 ns at the slow corner at 120 MHz (``func``, ``bist``; the port
+path from ``test_scan_in[7]``) and +15.059 ns in ``shift``, hold +0.111 ns and
++0.099 ns. ``runs/signoff.csv`` holds the three runs' figures, and
+``doc/power_120.rst`` is generated from this run's folder.
+``make signoff-status`` on the build: every status 0.
+
+CI on a fresh clone of 27ec620 with an empty ``HOME``, beside the sign-off
+runs: 30 passed, 0 failed, ``check-targets`` open on the pending list (24
+minutes).
+
+Not run
+~~~~~~~
+
+- ``--release`` runs of any configuration.
 - Density rules and fill; test pattern generation.

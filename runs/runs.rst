@@ -601,11 +601,44 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - :doc:`release_1_6`
    * - rel16-compact
      - ec68283
-     - release 1.6 build of the derivative: own checks pass but clock-path slew (0.407 ns) and, with ec68283's windows, the SRAM lead; targets met; sign-off FAIL at routing (6 via cut-spacing violations at three pixel-input pins and 115 in three tiles), stopped before drc, faults and record
+     - release 1.6 build of the derivative: own checks pass but clock-path slew (0.407 ns) and, with ec68283's windows, the SRAM lead; targets met; sign-off FAIL at routing (6 via cut-spacing violations against the notch's outline at three pixel-input pins), stopped before drc, faults and record
      - 27,528 (cells.rpt)
      - +1.078
      - 0
      - +0.048 (fast, shift)
+     - 152
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel17-nuc
+     - 7012d32
+     - release 1.6 build, second layouts: clock-slew repeaters in the ECO stage (worst 0.359 ns), notch cuts on the outline; own checks pass (power and its fault run again at 27ec620, after the power windows' identifier fix); sign-off of nuc SIGNOFF PASS, 30 passed, record written
+     - 32,141 (cells.rpt)
+     - +0.938
+     - 0
+     - +0.099 (fast, shift)
+     - 6,496
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel17-nuc_120
+     - 7012d32
+     - the same layout at 120 MHz: first sign-off run failed rtl alone (proof at conflict limit 100, SRAM clock pins unmatched) and was stopped; second whole run SIGNOFF PASS, 30 passed, record written
+     - 32,141 (cells.rpt)
+     - +0.113
+     - 0
+     - +0.099 (fast, shift)
+     - 6,496
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel17-compact
+     - 7012d32
+     - release 1.6 build of the derivative, second layout: one clock-slew repeater (worst 0.214 ns), notch cuts on the outline; own checks and targets pass; sign-off of nuc_compact SIGNOFF PASS, 30 passed, record written
+     - 27,535 (cells.rpt)
+     - +1.215
+     - 0
+     - +0.050 (fast, shift)
      - 152
      - 0
      - n/a
