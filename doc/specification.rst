@@ -1045,8 +1045,8 @@ Macro      Corner  Spread  Shortest  Longest  Gate   Window
 
 The input hold sets every lower bound and the read hold every upper bound but
 the 2048 x 64's at slow, where the input setup binds (5.99 ns). Each register
-set takes its clock from one gate, since the BIST enable no longer passes the
-memory test's state to the macro, so the spreads are small. The lead check
+set takes its clock from one gate, since each macro's BIST enable is a
+register on the macro's own clock, so the spreads are small. The lead check
 holds the derivative's layout to these rows. The derivative's target asks for
 at least 0.10 ns between every lead and its window's bounds at each corner.
 
