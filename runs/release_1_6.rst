@@ -270,6 +270,34 @@ run read setup +1.078 ns and hold +0.061 ns (+16.612 and +0.048 ns in
 derivative). ``nuc_120``'s run had not ended; the ECO stage read +0.038 ns of
 setup at 120 MHz at the slow corner, so its sign-off is the one most at risk.
 
+Release build at the final commit (run rel18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit a69d905 keeps release 1.2's change files in ``eco/release_1_2/`` and
+``tools/release_1_2/``, which no rule reads, and changes no input of the
+layout. ``make signoff SIGNOFF_ARGS=--record`` started from a fresh clone of
+a69d905 with an empty ``build/``. Both layouts came out byte for byte as in
+rel17 (same ``6_final.def`` and ``6_final.v``). Three sign-offs after the
+checks would have run past the session, so the top make was stopped once both
+parts' layout and check steps had started, and its ``signoff-runs`` step was
+run by hand at once, one configuration at a time at eight threads with
+``--record``, beside the checks. ``make signoff-status`` then read every
+status file of both parts as 0::
+
+  signoff nuc_120      10:16 to 11:54   SIGNOFF PASS nuc_120: 30 passed (rtl 7 of 7)
+  signoff nuc_compact  11:54 to 13:18   SIGNOFF PASS nuc_compact: 30 passed (rtl 7 of 7)
+  signoff nuc          13:18 to 14:44   SIGNOFF PASS nuc: 30 passed (rtl 7 of 7)
+  OPEN buffer-targets  3,527 other repair buffers against at most 3,100
+
+Each part's own checks and fault runs passed (``own_checks.status`` 0), the
+derivative's targets are met, and the power, drop, slew and lead figures are
+rel17's. ``runs/signoff.csv`` came out unchanged from the three records.
+Sign-off's RTL check passed on the first run of each configuration.
+
+CI on a fresh clone of a69d905 with an empty ``HOME``, beside the layout
+steps: 30 passed, 0 failed, ``check-targets`` open on the pending list
+(954 s).
+
 Not run
 ~~~~~~~
 

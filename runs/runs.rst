@@ -643,3 +643,36 @@ still held, and the power-r2 logs are matched to their commit by time only.
      - 0
      - n/a
      - :doc:`release_1_6`
+   * - rel18-nuc
+     - a69d905
+     - release 1.6 build at a69d905 (layout byte for byte rel17's); own checks pass; sign-off of nuc SIGNOFF PASS, 30 passed, record unchanged
+     - 32,141 (cells.rpt)
+     - +0.938
+     - 0
+     - +0.099 (fast, shift)
+     - 6,496
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel18-nuc_120
+     - a69d905
+     - the same layout at 120 MHz: SIGNOFF PASS on its first run, 30 passed, record unchanged
+     - 32,141 (cells.rpt)
+     - +0.113
+     - 0
+     - +0.099 (fast, shift)
+     - 6,496
+     - 0
+     - n/a
+     - :doc:`release_1_6`
+   * - rel18-compact
+     - a69d905
+     - the derivative at a69d905 (layout byte for byte rel17's); own checks and targets pass; SIGNOFF PASS, 30 passed, record unchanged
+     - 27,535 (cells.rpt)
+     - +1.215
+     - 0
+     - +0.050 (fast, shift)
+     - 152
+     - 0
+     - n/a
+     - :doc:`release_1_6`
